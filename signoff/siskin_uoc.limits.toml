@@ -1,0 +1,93 @@
+# Siskin-UOC top level: targets of the specification
+
+kind = "block"
+kit  = "asap7"
+
+# The top's own logic is planned at 20,000 cells; this is a ceiling of twice that.
+cells = 40000
+
+[limits]
+# Static drop is shared out between levels: 1.0% here and 1.0% in each partition.
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M7"
+
+# Clocks
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 0.833
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name           = "reg_clk"
+modes          = ["func"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.025]
+
+# Fetch, north edge
+[[timing.port]]
+name      = "lookup_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.375]
+output_ns = [0.0, 0.420]
+
+# Decoders, west edge
+[[timing.port]]
+name      = "fill_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.415]
+output_ns = [0.0, 0.415]
+
+# Micro-op queue, south edge
+[[timing.port]]
+name      = "uop_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+
+# Instruction cache invalidation, east edge
+[[timing.port]]
+name      = "inval_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+# Register port on reg_clk, east edge
+[[timing.port]]
+name      = "reg_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Scan and any other port in func
+[[timing.port]]
+name       = "*"
+modes      = ["func"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# Every port in shift
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# Drivers and loads at every port
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Dual-thread hit workload, from the bench's 'FIGURE uops_per_cycle' line
+[[goal]]
+figure = "bench_uops_per_cycle"
+min    = 10.0
