@@ -1,0 +1,156 @@
+.. =============================================================================
+.. design_review.rst : findings against the specification and their fixes
+.. =============================================================================
+
+==========================
+Siskin-UOC Design Review
+==========================
+
+------------------------
+1 Findings before design
+------------------------
+
+Findings R1 to R15 were shown against the specification before any design
+work, each by a concrete failing case, and the specification was fixed for
+each. A high finding breaks function or a target in normal operation, and a
+medium finding does so only in a rarer case or costs margin. A finding stays
+open until the test or run that covers it passes. The findings are listed
+below.
+
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
+| ID   | Failing case                                   | Severity | Fix                                            | Covered by                         | Status |
++======+================================================+==========+================================================+====================================+========+
+| R1   | A crossing's second line could be replaced     | high     | Staleness is decided once, at the first grant, | ``+test=races``, ``make model``    | open   |
+|      | after the response went out. Thread 0 hits X1  |          | for both lines. The second line is read in the |                                    |        |
+|      | in bank 0 and X2 in bank 2, X1 is granted with |          | same cycle from another bank, or its bank is   |                                    |        |
+|      | the response, a fill writes the entry of X2 in |          | reserved for the next cycle against writes and |                                    |        |
+|      | that cycle, and X2 is read one cycle later     |          | the other thread. See the specification,       |                                    |        |
+|      | with the new line's micro-ops.                 |          | sections 4.3 and 4.4, and the interface        |                                    |        |
+|      |                                                |          | specification, rules C2 and C3.                |                                    |        |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
+| R2   | The credit check did not cover a crossing. At  | high     | The credit flag counts the grants of its own   | ``+test=credits``                  | open   |
+|      | 16 credits a line of 8 is granted, the next    |          | cycle, and a thread is granted only while at   |                                    |        |
+|      | cycle's flag still shows 16, and a crossing of |          | least 16 credits remain. See the               |                                    |        |
+|      | 8 + 8 follows, 24 micro-ops for 16 free        |          | specification, section 4.5, and the interface  |                                    |        |
+|      | entries.                                       |          | specification, rule U4.                        |                                    |        |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
+| R3   | The packer had nowhere to keep leftover        | high     | Each thread's packer has a leftover register,  | ``+test=crossing``,                | open   |
+|      | micro-ops. Lines of 3 and 8 leave 3 after the  |          | and the top tracks the leftover ahead of the   | ``+test=credits``                  |        |
+|      | first eight-wide output, every later full line |          | lines and holds grants that would overflow it  |                                    |        |
+|      | leaves 3 more, and nothing after the grant may |          | (sized by S5). See the specification, section  |                                    |        |
+|      | stall.                                         |          | 4.5.                                           |                                    |        |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
+| R4   | The workload stayed below 10 micro-ops per     | high     | A crossing reads its two lines in one grant,   | ``+test=workload``                 | open   |
+|      | cycle. Windows of 16 micro-ops in lines of 8,  |          | in one cycle from two banks, so up to four     |                                    |        |
+|      | 5 and 3, with one bank read per line, give 9.3 |          | lines a cycle reach the crossbar. After S1 the |                                    |        |
+|      | per cycle for two threads once bank conflicts  |          | lookup answered from a crossing needs no bank  |                                    |        |
+|      | are counted.                                   |          | read. The bound is derived in the              |                                    |        |
+|      |                                                |          | specification, section 3.4.                    |                                    |        |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
+| R5   | Back-to-back crossings took nine cycles        | medium   | A lookup issues only while its queue and L1    | ``+test=workload``,                | open   |
+|      | without a bank conflict, because the hit queue |          | hold at most two lookups, counted from         | ``+test=crossing`` (latency check  |        |
+|      | did not count the lookup register or the       |          | registered state, and ``lookup_ready`` follows | of rule L7)                        |        |
+|      | second grant of a crossing.                    |          | that. See the specification, section 4.2, and  |                                    |        |
+|      |                                                |          | the interface specification, rule L7.          |                                    |        |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
+| R6   | Two crossings in a row from 24 credits also    | high     | As R2.                                         | ``+test=credits``                  | open   |
+|      | overflow the queue, the case of R2 reached by  |          |                                                |                                    |        |
+|      | another path.                                  |          |                                                |                                    |        |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
+| R7   | A crossing could go stale between its two      | high     | As R1. A crossing once granted is delivered    | ``+test=races``, with an           | open   |
+|      | reads. Its first line is read from bank 0      |          | whole. See the interface specification, rule   | invalidation of the page between   |        |
+|      | while a write replaces its second line in idle |          | C3.                                            | the two reads, ``make model``      |        |
+|      | bank 2, and answering a miss after the first   |          |                                                |                                    |        |
+|      | line was delivered repeats that line.          |          |                                                |                                    |        |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
+| R8   | In B0 a crossing could join a cracked first    | high     | In B0 a crossing joins a second line only of   | ``+test=crossing`` on revision B0, | open   |
+|      | line to a fused second line under one variant  |          | the first line's variant. See the              | with lines of both variants in     |        |
+|      | bit, and eight micro-ops would reach the queue |          | specification, section 12, and the interface   | neighbouring sets                  |        |
+|      | in the wrong format.                           |          | specification, rule C1.                        |                                    |        |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
+| R9   | The register port accepted a write while its   | medium   | ``reg_req`` is registered on ``reg_clk`` by a  | ``+test=reset_reg``, with an       | open   |
+|      | own domain was in reset. With only             |          | flop that ``reg_rst_n`` clears, and that flop  | access in the first cycle after    |        |
+|      | ``reg_rst_n`` asserted and ``reg_req`` held at |          | is synchronized into ``clk``. See the          | the release                        |        |
+|      | 1, the ``clk`` side synchronized the pin and   |          | specification, section 8, and the interface    |                                    |        |
+|      | wrote a control register from changing address |          | specification, rules C15 and C17.              |                                    |        |
+|      | and data.                                      |          |                                                |                                    |        |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
+| R10  | Malformed frames were kept. A beat with a      | medium   | A frame with a beat count of 0 or above 4,     | ``+test=frames``, each malformed   | open   |
+|      | count of 7 writes undefined slots, and a frame |          | more than eight micro-ops, an end offset not   | frame followed by a lookup that    |        |
+|      | whose end offset equals its start makes a line |          | above its start or above 64, or a first beat   | must miss                          |        |
+|      | whose next address is its own, which traps     |          | inside an open frame is dropped. See the       |                                    |        |
+|      | fetch.                                         |          | interface specification, rules F3 and F7.      |                                    |        |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
+| R11  | The bank strip fitted only the two-way macro,  | high     | The floorplan is given for two and three ways, | First synthesis count (sizing run  | open   |
+|      | while the cell count points to three ways      |          | and the first synthesis count decides the      | record), placed-utilization check  |        |
+|      | (about 28,000 cells at two ways against 58,000 |          | setting. See the specification, sections 5.3   | (``scripts/check_floorplan.py``)   |        |
+|      | planned). The 42 um tall ``fakeram_256x64``    |          | and 7.                                         |                                    |        |
+|      | does not fit the two-way strip.                |          |                                                |                                    |        |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
+| R12  | The tag file could not fit in the middle 150   | high     | The macros sit in the middle of the bank and   | Placed-utilization check of each   | open   |
+|      | um of the bank, with about 6,700 um2 of cells  |          | the tag halves at its ends and beside the      | bank region                        |        |
+|      | for 5,400 um2.                                 |          | macros, even sets west and odd sets east. See  | (``scripts/check_floorplan.py``)   |        |
+|      |                                                |          | the specification, section 7.1.                |                                    |        |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
+| R13  | The one-cycle L3 path did not close. 310 um of | high     | Per-bank request bits are registered in L2 so  | Placed and routed timing of the L3 | open   |
+|      | wire (177 ps), 16 loaded stages (400 ps) and   |          | that L3 has about 12 stages, the macro row in  | paths at SS, with flat timing      |        |
+|      | 100 ps of clock-to-output make 887 ps against  |          | the middle cuts the wire to about 210 um, the  | across the levels                  |        |
+|      | the 833 ps period.                             |          | skew between L3 registers and macro clock pins |                                    |        |
+|      |                                                |          | is held to 60 ps, and SLVT is used where       |                                    |        |
+|      |                                                |          | repair needs it. See the specification,        |                                    |        |
+|      |                                                |          | sections 4.3, 7.1 and 11.1.                    |                                    |        |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
+| R14  | One ICGx1 per tag entry drives 57 flops (26    | medium   | The wrapper uses ICGx4, and the tree builder   | Placed and routed clock tree, slew | open   |
+|      | fF) with 364 ps of slew at SS, above the       |          | buffers each gated net for 60 ps of clock-pin  | and insertion delay at every clock |        |
+|      | library's 320 ps, and takes a third of the     |          | slew at typical. See the specification,        | pin                                |        |
+|      | insertion-delay limit.                         |          | section 8.                                     |                                    |        |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
+| R15  | The delivery strip lacked horizontal tracks.   | medium   | Each byte slice holds its byte of both line    | Global-route congestion map of the | open   |
+|      | With the builder at the west end, 448 write    |          | buffers, so only ``fill_uop`` runs along the   | delivery                           |        |
+|      | bits and 40 controls ran east on about 90% of  |          | strip. See the specification, sections 4.6 and |                                    |        |
+|      | the free M4 and M6 tracks.                     |          | 7.1.                                           |                                    |        |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
+
+----------------------
+2 Findings after fixes
+----------------------
+
+Findings S1 to S5 were shown against the specification after the fixes of
+section 1, and it was fixed again for each. They are listed below.
+
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
+| ID   | Failing case                                   | Severity | Fix                                            | Covered by                         | Status |
++======+================================================+==========+================================================+====================================+========+
+| S1   | Thread 0 looks up 0x1000 and then 0x1040. The  | high     | The second line is delivered only when the     | ``+test=crossing``,                | open   |
+|      | line at 0x1000 runs to its window end and the  |          | thread's next lookup is already accepted and   | ``+test=workload``, ``make model`` |        |
+|      | probe finds the line at 0x1040. Delivering     |          | asks for that window, and that lookup is       |                                    |        |
+|      | both lines for the first lookup delivers the   |          | answered from the crossing. See the            |                                    |        |
+|      | second again when 0x1040 is looked up, and     |          | specification, section 3.3, and the interface  |                                    |        |
+|      | delivering it only then costs a second bank    |          | specification, rule C1.                        |                                    |        |
+|      | read and takes the workload below 10.          |          |                                                |                                    |        |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
+| S2   | Old code could enter the cache after its page  | high     | The instruction cache raises ``inval_valid``   | ``+test=races``, ``make model``    | open   |
+|      | was invalidated, by a frame of older           |          | only when the decoders hold no older           |                                    |        |
+|      | instructions whose first beat followed the     |          | instructions of the page. Writes wait two      |                                    |        |
+|      | invalidation, or by a write granted in the     |          | cycles after an invalidation, and a tag        |                                    |        |
+|      | cycle in which the entries compare.            |          | written at the clearing edge is compared with  |                                    |        |
+|      |                                                |          | the invalidation. See the specification,       |                                    |        |
+|      |                                                |          | section 4.7, and the interface specification,  |                                    |        |
+|      |                                                |          | rules V2, C7 and C8.                           |                                    |        |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
+| S3   | It was not defined whether the frames of the   | high     | Each thread has one open frame and one line    | ``+test=frames``, ``make model``   | open   |
+|      | two threads may interleave. For thread 0       |          | buffer, and every frame rule applies per       |                                    |        |
+|      | first, thread 1 first, thread 1 last, thread 0 |          | thread. See the specification, section 4.6,    |                                    |        |
+|      | last, a single frame for both threads would    |          | and the interface specification, rules F2 and  |                                    |        |
+|      | drop or mix the two lines.                     |          | C11.                                           |                                    |        |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
+| S4   | After reset the first victim of every set was  | medium   | The pseudo-LRU resets so that the first victim | ``+test=fills``,                   | open   |
+|      | in bank 0, so the first line of every set went |          | of set s is in bank s mod 4. See the           | ``+test=reset_core``               |        |
+|      | to the same bank and the threads met there on  |          | specification, section 4.8, and the interface  |                                    |        |
+|      | their hits.                                    |          | specification, rule C12.                       |                                    |        |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
+| S5   | The 8-slot leftover register could not hold a  | high     | The leftover register holds 15 slots, and a    | ``+test=crossing``,                | open   |
+|      | leftover of 7 and two lines of 8. Of those 23  |          | thread is granted only when its leftover will  | ``+test=credits``                  |        |
+|      | micro-ops, 15 remain after eight leave.        |          | be at most 7 when the grant's lines reach L5.  |                                    |        |
+|      |                                                |          | See the specification, section 4.5.            |                                    |        |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
