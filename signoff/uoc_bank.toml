@@ -14,6 +14,13 @@ def   = "build/uoc_bank/placed.def"
 name  = "fakeram_256x64"
 model = ["rtl/macro_models/fakeram_256x64.sv"]
 
+# Macro power
+# The locked limits give 2.0 mW for fakeram7_128x64, the two-way macro. At
+# three ways the bank holds fakeram_256x64, which is counted at the same
+# 2.0 mW per data macro that the specification states.
+[power]
+macro_mw.fakeram_256x64 = 2.0
+
 # Modes
 [[mode]]
 name = "func"

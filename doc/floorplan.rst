@@ -1,0 +1,165 @@
+.. =============================================================================
+.. floorplan.rst : floorplan sizes of the partitions and the top
+.. =============================================================================
+
+Siskin-UOC floorplan
+====================
+
+Siskin-UOC is laid out as four copies of the bank partition ``uoc_bank``
+(``u_bank0`` to ``u_bank3``), one delivery partition ``uoc_delivery``
+(``u_delivery``) and the top ``siskin_uoc``. The partitions are full-width
+strips stacked from north to south, so that byte slice m of the line runs
+straight down from macro m of every bank into slice m of the delivery. The
+sizes below follow from the cell counts of the first synthesis at
+``WAYS_PER_BANK`` = 3 (the implementation plan, section 9). They are
+estimates until the RTL is frozen, and are derived again from each new
+count.
+
+1 Outline
+---------
+
+The top is a 2:1 rectangle of 490.104 x 245.052 um. Its regions, from the
+north, are as follows.
+
+================ ================ ====================================================================
+Region           Size (um)        Contents
+================ ================ ====================================================================
+North strip      480 x 11.61      sequencers and lookup registers under the fetch pins; invalidation
+                                  control and register port at the east end
+``u_bank0``      480.000 x 45.630 bank strip
+Channel          480 x 7.02       top logic, wiring to bank 1's control pins
+``u_bank1``      480.000 x 45.630 bank strip
+Middle channel   480 x 7.02       hit queues, grant and credit counters, in its middle 300 um
+``u_bank2``      480.000 x 45.630 bank strip
+Channel          480 x 7.02       pseudo-LRU and buffers
+``u_bank3``      480.000 x 45.630 bank strip
+Channel          480 x 7.02       top logic, read descriptors and write request to the delivery
+``u_delivery``   480.000 x 17.280 delivery strip
+South margin     480 x 5.13       queue pin wiring
+================ ================ ====================================================================
+
+Every strip stands at x = 5.184 um, a multiple of 0.432 um, so that the
+partitions' M5 pins and sites fall on the top's tracks and sites. Strip
+edges fall on whole rows of 0.27 um.
+
+2 Sizes from the cell counts
+----------------------------
+
+Partitions start at 60% utilization, counting the macros, at the floorplan
+stage. The counts and the sizes that follow from them are given in the
+table below. Cell area is the synthesized standard-cell area; the macro
+area is that of the LEF outlines (8 x 16.72 x 42.0 um).
+
+================ ======== ========= ============ ============ ============= ================ ================
+Level            Cells    Registers Cells (um2)  Macros (um2) Core at 60%   Core (um)        Die (um)
+================ ======== ========= ============ ============ ============= ================ ================
+``uoc_bank``     35,750   11,271    6,683        5,618        20,502 um2    477.41 x 42.93   480.000 x 45.630
+``uoc_delivery`` 30,759   6,613     4,815        0            8,025 um2     479.14 x 16.74   480.000 x 17.280
+``siskin_uoc``   18,590   2,926     2,331        0            (own logic)   489.24 x 244.35  490.104 x 245.052
+================ ======== ========= ============ ============ ============= ================ ================
+
+The bank count includes its eight macros. Core heights are rounded to whole
+rows. The bank's core is 159 rows high, 0.93 um more than its 42.0 um
+macros, and the 1.35 um between core and die holds the supply ring. The
+delivery's core is 62 rows high with one row of margin.
+
+The strip width of 480 um holds the 240 um macro row in the middle and the
+two tag halves of about 3,300 um2 each at the ends. The outline is the
+strips plus about 5 um at the sides, so its height is 245.052 um. Of that
+height, the strips take 199.80 um and the south margin 5.13 um. Each of
+the four channels is 7.02 um (26 rows), and the north strip takes the
+remaining 12.04 um to the die edge. A channel must not exceed 12 um.
+
+Scan replacement will add 0.073 um2 for each register (SDFHx1 against
+DFFHQNx1), which is 822 um2 in a bank (4.0 points of utilization) and
+482 um2 in the delivery (5.9 points).
+
+3 Bank
+------
+
+The eight ``fakeram_256x64`` macros stand in one row in the middle 240 um,
+macro m at the east side of column m (30 um wide, from x = 120 + 30m),
+which leaves 13 um west of each macro for its pin column. Every macro pin
+is on M4 at the macro's west edge, so the macros are placed in R0. Macro x
+is a multiple of 0.432 um and y a multiple of 0.048 um (1.824 um), so that
+the M3, M4 and M5 tracks meet the pins. Rows stop 1 um from each macro.
+
+The tag halves are held at the ends by inclusive placement regions: the
+even half (``u_even``), its compares and the even row-select registers west
+of the macro row, the odd half east of it. Only the hit reports then cross
+to the middle.
+
+The bank's pins are placed as follows, all on M5.
+
+=================================== ============================================== =========
+Pins                                Place                                          Pitch (um)
+=================================== ============================================== =========
+``clk``                             middle of the north edge                       
+``cmp_*``, ``inval_*``              north edge, west of ``clk``                    0.192
+``hit_*``, ``mem_*``, ``tagw_*``    north edge, east of ``clk``                    0.192
+``rst_n``, ``scan_*``               north edge, east end of the control pins       0.192
+``wr_data``, ``rd_data`` byte m     south edge under column m, write and read      0.227
+                                    bits side by side
+=================================== ============================================== =========
+
+The grid has M1 and M2 rails, M5 straps of 0.12 um every 5.4 um, which are
+the partition's supply pins, and an M4 and M5 ring in the margin, which
+joins the rail sections that the macro row cuts apart. The M5 straps cross
+the macros' M4 supply bars.
+
+4 Delivery
+----------
+
+The delivery has no macros. Its byte slices lie under the bank columns, and
+its pins are placed as follows, all on M5.
+
+========================================= ============================================= =========
+Pins                                      Place                                         Pitch (um)
+========================================= ============================================= =========
+``rd_data0`` to ``rd_data3``, ``wr_data`` north edge under slice m                      0.091
+``clk``                                   middle of the north edge, between slices 3, 4
+``rdd_*``, ``wr_*``, ``inval_*``, others  north edge, west of slice 0                   0.192
+``uop_data`` byte m                       south edge under slice m                      0.227
+``uop_valid``, ``uop_count``              south edge, east of slice 7                   0.192
+``fill_*``                                south edge, west end                          0.367
+========================================= ============================================= =========
+
+The grid has M1 and M2 rails, M5 straps and M6 straps of 0.288 um every
+5.4 um, which are the partition's supply pins.
+
+5 Top
+-----
+
+The partitions are placed from the abstracts of their own layouts. The top's
+hit queues, grant and credit counters are held by an inclusive region in
+the middle 300 um of the channel between ``u_bank1`` and ``u_bank2``, the
+sequencers in the middle 240 um of the north strip, and the invalidation
+control, register port and registers in the east 100 um of the north strip.
+The pseudo-LRU (about 1,070 um2 of cells, more with its buffers) is left
+free.
+
+The top's pins are placed as follows.
+
+========================================= ======= =========================================== =========
+Pins                                      Layer   Place                                       Pitch (um)
+========================================= ======= =========================================== =========
+``clk``                                   M5      middle of the north edge
+``lookup_*`` inputs, ``rst_n``            M5      north edge, west of ``clk``                 0.192
+``lookup_ready``, ``lookup_resp_*``       M5      north edge, east of ``clk``                 0.192
+``uop_data`` byte m                       M5      south edge under slice m                    0.227
+``uop_valid``, ``uop_count``,             M5      south edge, east of slice 7                 0.192
+``uop_credit``
+``fill_*``                                M4      west edge, from its south end               0.096
+``inval_*``, ``reg_*``                    M4      east edge, from its north end               0.096
+``scan_*``                                M4      west edge, from its north end               0.096
+========================================= ======= =========================================== =========
+
+The grid has M1 and M2 rails, M5 straps in the channels and the north
+strip, M6 straps that cross the banks' M5 supply pins, M7 straps that cross
+the delivery's M6 supply pins, and an M8 and M9 mesh of 1.6 um straps every
+21.6 um. The M9 straps are the top's supply pins. Vias from M6 to M7 and
+from M8 to M9 use a wider cut pitch (0.078 and 0.114 um) than the default
+arrays, which break the via spacing rules.
+
+Signals route on M2 to M5 in a bank, M2 to M6 in the delivery and M2 to M7
+at the top.

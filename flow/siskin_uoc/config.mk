@@ -1,0 +1,69 @@
+# ==============================================================================
+# config.mk : layout settings of the top level
+# ==============================================================================
+
+LEVEL_DIR   := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(LEVEL_DIR)/../..)
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = siskin_uoc
+export DESIGN_NICKNAME = siskin_uoc
+export VERILOG_FILES   = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE        = $(PROJECT_DIR)/constraints/siskin_uoc.sdc
+
+# The partitions come in as the abstracts of their own layouts
+ABSTRACTS              := $(PROJECT_DIR)/build/uoc_bank/abstract $(PROJECT_DIR)/build/uoc_delivery/abstract
+export ADDITIONAL_LEFS = $(PROJECT_DIR)/build/uoc_bank/abstract/uoc_bank.lef \
+                         $(PROJECT_DIR)/build/uoc_delivery/abstract/uoc_delivery.lef
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+
+# RVT first, so that flops, clock buffers, taps and fill are RVT
+export ASAP7_USE_VT    = RVT LVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LIBS = $(foreach dir,$(ABSTRACTS),$(wildcard $(dir)/*_slow.lib))
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(foreach dir,$(ABSTRACTS),$(wildcard $(dir)/*_slow.lib))
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(foreach dir,$(ABSTRACTS),$(wildcard $(dir)/*_fast.lib))
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# A 2:1 outline round four bank strips, the delivery strip, the channels
+# between them and the north strip
+export DIE_AREA        = 0 0 490.104 245.052
+export CORE_AREA       = 0.432 0.270 489.672 244.782
+
+export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/dont_use.tcl
+export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+
+# Rows reach to within one row of each partition, so that the channels
+# keep their cells
+export MACRO_ROWS_HALO_X   = 0.54
+export MACRO_ROWS_HALO_Y   = 0.27
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

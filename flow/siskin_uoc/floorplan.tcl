@@ -1,0 +1,99 @@
+# ==============================================================================
+# floorplan.tcl : partition strips, channels and top-level regions
+# ==============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+set die_width  [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+
+# ------------------------------------------------------------------------------
+# Strips
+# ------------------------------------------------------------------------------
+
+# From the south: the delivery, then bank 3 up to bank 0, each a full-width
+# strip with a channel above it. The north strip takes what is left above
+# bank 0. x is a multiple of 0.432 um, so that each partition's M5 pins and
+# sites meet the top's tracks and sites; y is a whole number of rows.
+set row_height    0.27
+set x_grid        0.432
+set south_margin  5.13
+set channel       7.02
+set max_channel   12.0
+
+if {$channel > $max_channel} {
+  utl::error FLW 910 "channel of $channel um is wider than $max_channel um"
+}
+
+set strips {u_delivery u_bank3 u_bank2 u_bank1 u_bank0}
+set y $south_margin
+foreach name $strips {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 911 "partition $name is missing from the netlist"
+  }
+  set master [$inst getMaster]
+  set width  [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  set x      [expr {round(($die_width - $width) / 2.0 / $x_grid) * $x_grid}]
+
+  place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+
+  set strip_x1($name) $x
+  set strip_x2($name) [expr {$x + $width}]
+  set strip_y1($name) $y
+  set strip_y2($name) [expr {$y + $height}]
+  set y [expr {round(($y + $height + $channel) / $row_height) * $row_height}]
+}
+
+set north_y [expr {$strip_y2(u_bank0)}]
+set north_height [expr {[$core yMax] / double($dbu) - $north_y}]
+if {$north_height < 8.0} {
+  utl::error FLW 912 "north strip of $north_height um is too low for the sequencers"
+}
+utl::info FLW 913 "channels $channel um, north strip [format %.2f $north_height] um"
+
+# ------------------------------------------------------------------------------
+# Regions
+# ------------------------------------------------------------------------------
+
+# The hit queues, grant and credit counters sit in the channel between
+# bank 1 and bank 2, level with the middle of every bank's control pins.
+# The pseudo-LRU is left free: with the buffers of its wide selects it is
+# larger than a channel, and it is off the grant's path. The sequencers sit
+# in the north strip under the fetch pins, and the invalidation control and
+# register port at its east end, beside their pins.
+proc top_region {block name patterns x1 y1 x2 y2} {
+  set dbu    [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  utl::info FLW 914 "region $name holds $count cells"
+}
+
+set middle    [expr {$die_width / 2.0}]
+set core_x2   [expr {[$core xMax] / double($dbu)}]
+set north_y2  [expr {[$core yMax] / double($dbu)}]
+
+top_region $block grant {g_thread*u_hit_queue.* g_thread*u_credit.* u_grant.*} \
+  [expr {$middle - 150.0}] $strip_y2(u_bank2) [expr {$middle + 150.0}] $strip_y1(u_bank1)
+top_region $block fetch {g_thread*u_sequencer.*} \
+  [expr {$middle - 120.0}] $north_y [expr {$middle + 120.0}] $north_y2
+top_region $block register_port {u_inval_ctrl.* u_reg_port.* u_regs.*} \
+  [expr {$core_x2 - 100.0}] $north_y $core_x2 $north_y2

@@ -1,0 +1,72 @@
+# ==============================================================================
+# config.mk : layout settings of the bank partition
+# ==============================================================================
+
+LEVEL_DIR   := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(LEVEL_DIR)/../..)
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = uoc_bank
+export DESIGN_NICKNAME = uoc_bank
+export VERILOG_FILES   = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE       ?= $(PROJECT_DIR)/constraints/uoc_bank.sdc
+
+# The line macro follows the way setting of the package
+WAYS_PER_BANK := $(shell sed -n 's/^ *localparam int WAYS_PER_BANK *= *\([0-9]\);.*/\1/p' $(PROJECT_DIR)/rtl/uoc_pkg.sv)
+ifneq ($(WAYS_PER_BANK),3)
+  $(error the bank floorplan is sized for three ways, the package sets $(WAYS_PER_BANK))
+endif
+LINE_MACRO            := fakeram_256x64
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(LINE_MACRO).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(LINE_MACRO).lib
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+
+# RVT first, so that flops, clock buffers, taps and fill are RVT
+export ASAP7_USE_VT    = RVT LVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Strip of 480 um, as wide as the top's strips. The core is as tall as the
+# macro row allows, and the margin around it holds the supply ring.
+export DIE_AREA        = 0 0 480.000 45.630
+export CORE_AREA       = 1.296 1.350 478.704 44.280
+
+export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/dont_use.tcl
+export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+
+# Rows stop 1 um from each macro
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY       = 0.65
+export GPL_TIMING_DRIVEN   = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M5

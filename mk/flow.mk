@@ -1,0 +1,174 @@
+# ==============================================================================
+# flow.mk : synthesis, floorplan and placement of every level
+# ==============================================================================
+
+include tools/flow.mk
+
+PARTITIONS   := uoc_bank uoc_delivery
+FLOW_LEVELS  := $(PARTITIONS) siskin_uoc
+FLOW_THREADS ?= 3
+RTL_DIR      ?= rtl
+ORFS_MAKE    := $(FLOW_HOME)/Makefile
+
+# Constraints of a level; SDC_<level> on the command line replaces them
+sdc_of = $(abspath $(or $(SDC_$(1)),constraints/$(1).sdc))
+
+# DFFHQx4 and the negative-edge flops have no scan twin; the platform sets
+# this list with '=', so it only holds from the command line.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
+
+# Modules that keep their borders, so that the floorplan finds their cells
+uoc_bank_UNITS     := uoc_tag_half uoc_bank_match
+uoc_delivery_UNITS :=
+siskin_uoc_UNITS   := uoc_sequencer uoc_hit_queue uoc_credit uoc_grant uoc_plru uoc_inval_ctrl uoc_reg_port uoc_regs
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stamp holds the SHA-256 of a stage's inputs and is rewritten only when
+# that sum changes, so a stage is redone on new content and never on a date.
+# $(call write_stamp,STAMP,FILES,TEXT)
+define write_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(sort $(2)); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp $(1) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------------------
+# One level
+# ------------------------------------------------------------------------------
+
+# $(1) level
+define level_rules
+
+$(1)_DIR     := build/$(1)
+$(1)_NET     := build/$(1)/synth/$(1).v
+$(1)_RESULTS := build/$(1)/orfs/results/asap7/$(1)/base
+$(1)_ORFS     = $$(MAKE) --no-print-directory -f $(ORFS_MAKE) \
+                DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+                WORK_HOME=$(CURDIR)/build/$(1)/orfs \
+                NUM_CORES=$$(FLOW_THREADS) \
+                SDC_FILE=$$(call sdc_of,$(1)) \
+                DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+                $$(call pnr_vars,$$($(1)_NET))
+
+# Synthesis
+$$($(1)_DIR)/stamp/synth: FORCE
+	$$(call write_stamp,$$@,$$(wildcard $$(RTL_DIR)/*.sv) $$(call sdc_of,$(1)) $$(SYNTH_INPUTS),$(1) $$($(1)_UNITS))
+
+$$($(1)_NET): $$($(1)_DIR)/stamp/synth
+	@mkdir -p $$(@D)
+	$$(call synth_cmd,$(1),$$(RTL_DIR),$$(@D),$$(call sdc_of,$(1)),$$(FLOW_THREADS),$$($(1)_UNITS)) > $$(@D)/synth.log 2>&1
+	@grep -E '^(cells|registers|area) ' $$(@D)/results.txt
+
+.PHONY: synth-$(1)
+synth-$(1): $$($(1)_NET)
+
+# Floorplan: die, macros, pins, taps and grid
+$$($(1)_DIR)/stamp/floorplan: $$($(1)_NET) FORCE
+	$$(call write_stamp,$$@,$$($(1)_NET) $$(call sdc_of,$(1)) $$(wildcard flow/$(1)/*) flow/dont_use.tcl $$($(1)_FLOORPLAN_INPUTS) tools/flow.mk,$$(FLOW_DONT_USE))
+
+$$($(1)_DIR)/floorplan.def: $$($(1)_DIR)/stamp/floorplan
+	rm -rf $$($(1)_DIR)/orfs
+	$$($(1)_ORFS) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
+	ODB_FILE=$(CURDIR)/$$($(1)_RESULTS)/2_floorplan.odb DEF_FILE=$(CURDIR)/$$@ \
+	  $$(call pnr_batch,$(FLOW_HOME)/scripts/write_def.tcl,1) > $$($(1)_DIR)/write_floorplan_def.log
+
+.PHONY: floorplan-$(1)
+floorplan-$(1): $$($(1)_DIR)/floorplan.def
+
+# Placement
+$$($(1)_DIR)/stamp/place: $$($(1)_DIR)/floorplan.def FORCE
+	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/floorplan flow/$(1)/config.mk,place)
+
+$$($(1)_DIR)/placed.def: $$($(1)_DIR)/stamp/place
+	$$($(1)_ORFS) do-place
+	ODB_FILE=$(CURDIR)/$$($(1)_RESULTS)/3_place.odb DEF_FILE=$(CURDIR)/$$@ \
+	  $$(call pnr_batch,$(FLOW_HOME)/scripts/write_def.tcl,1) > $$($(1)_DIR)/write_placed_def.log
+
+.PHONY: place-$(1)
+place-$(1): $$($(1)_DIR)/placed.def
+
+# Timing repair on the placed design, ahead of the clock tree. The stock
+# flow repairs only after the tree, so this is a look ahead at its slack.
+$$($(1)_DIR)/stamp/place-repair: $$($(1)_DIR)/placed.def FORCE
+	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/place flow/dont_use.tcl,place-repair)
+
+$$($(1)_DIR)/repaired.def: $$($(1)_DIR)/stamp/place-repair
+	$$($(1)_ORFS) do-3_6_place_repair_timing
+	ODB_FILE=$(CURDIR)/$$($(1)_RESULTS)/3_6_place_repair_timing.odb DEF_FILE=$(CURDIR)/$$@ \
+	  $$(call pnr_batch,$(FLOW_HOME)/scripts/write_def.tcl,1) > $$($(1)_DIR)/write_repaired_def.log
+
+.PHONY: place-repair-$(1)
+place-repair-$(1): $$($(1)_DIR)/repaired.def
+
+# Placement against the floorplan targets
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1): $$($(1)_DIR)/placed.def
+	python3 scripts/check_floorplan.py --level $(1) --config flow/$(1)/config.mk \
+	  --floorplan $$($(1)_DIR)/floorplan.def --placed $$($(1)_DIR)/placed.def
+
+endef
+
+# ------------------------------------------------------------------------------
+# Abstracts of a partition for the top
+# ------------------------------------------------------------------------------
+
+# The top starts from views of the placed partitions. Each corner's Liberty
+# is written in a session of its own, since a session with both corners
+# gives the fast view the slow clock-to-output.
+define abstract_rules
+
+$(1)_ABSTRACT := build/$(1)/abstract
+
+$$($(1)_DIR)/stamp/abstract: $$($(1)_DIR)/placed.def FORCE
+	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/place flow/abstract.tcl,abstract)
+
+$$($(1)_ABSTRACT)/$(1).lef: $$($(1)_DIR)/stamp/abstract
+	for corner in slow fast; do \
+	  WRITE_TIMING_VIEW=1 $$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$$$corner ABSTRACT_SOURCE=3_place CORNERS=$$$$corner || exit 1; \
+	done
+	@mkdir -p $$(@D)
+	cp $$($(1)_RESULTS)/$(1).lef $$($(1)_RESULTS)/$(1)_slow.lib $$($(1)_RESULTS)/$(1)_fast.lib $$(@D)/
+
+.PHONY: abstract-$(1)
+abstract-$(1): $$($(1)_ABSTRACT)/$(1).lef
+
+endef
+
+siskin_uoc_FLOORPLAN_INPUTS := $(foreach p,$(PARTITIONS),$(addprefix build/$(p)/abstract/$(p),.lef _slow.lib _fast.lib))
+
+$(foreach l,$(FLOW_LEVELS),$(eval $(call level_rules,$(l))))
+$(foreach p,$(PARTITIONS),$(eval $(call abstract_rules,$(p))))
+
+build/siskin_uoc/stamp/floorplan: $(foreach p,$(PARTITIONS),build/$(p)/abstract/$(p).lef)
+
+# ------------------------------------------------------------------------------
+# Bank sizing
+# ------------------------------------------------------------------------------
+
+# The bank is synthesized from a copy of the RTL at each way setting
+build/sizing/stamp/ways%: FORCE
+	$(call write_stamp,$@,$(wildcard $(RTL_DIR)/*.sv) $(call sdc_of,uoc_bank) $(SYNTH_INPUTS),$* $(uoc_bank_UNITS))
+
+build/sizing/ways%/uoc_bank.v: build/sizing/stamp/ways%
+	rm -rf $(@D) && mkdir -p $(@D)/rtl
+	cp $(RTL_DIR)/*.sv $(@D)/rtl/
+	sed -i 's/\(WAYS_PER_BANK *= *\)[0-9]/\1$*/' $(@D)/rtl/uoc_pkg.sv
+	grep -q 'WAYS_PER_BANK = $*;' $(@D)/rtl/uoc_pkg.sv
+	$(call synth_cmd,uoc_bank,$(@D)/rtl,$(@D),$(call sdc_of,uoc_bank),$(FLOW_THREADS),$(uoc_bank_UNITS)) > $(@D)/synth.log 2>&1
+
+.PRECIOUS: build/sizing/stamp/ways% build/sizing/ways%/uoc_bank.v
+
+.PHONY: sizing
+sizing: $(foreach w,1 2 3,build/sizing/ways$(w)/uoc_bank.v)
+	@for w in 1 2 3; do echo "ways $$w: $$(grep -E '^(cells|registers|area) ' build/sizing/ways$$w/results.txt | tr '\n' ' ')"; done
+
+.PHONY: synth-all place-all
+synth-all: $(foreach l,$(FLOW_LEVELS),synth-$(l))
+place-all: $(foreach l,$(FLOW_LEVELS),place-$(l))
