@@ -1,0 +1,334 @@
+.. =============================================================================
+.. checks.rst : the project's own checks beside sign-off
+.. =============================================================================
+
+=================================
+Siskin-UOC checks beside sign-off
+=================================
+
+Siskin-UOC is built as four copies of the hardened bank partition
+``uoc_bank`` (``u_bank0`` to ``u_bank3``), one delivery partition
+``uoc_delivery`` (``u_delivery``) and the top ``siskin_uoc``. The sign-off
+command judges each level on its own and times the top against the
+partitions' Liberty views. The checks below cover what it does not measure:
+unknown control outputs after reset, the SLVT share, placed utilization by
+floorplan region, the clock tree measured flat across the partitions, and
+setup and hold across the partition boundaries. Each check is a make target
+that writes under ``build/checks/`` and exits non-zero on a miss, and a check
+whose inputs are missing fails.
+
+1 Checks and limits
+===================
+
+The checks, their targets and their limits are listed below. The limits are
+those of the Siskin-UOC Micro-op Cache Specification (sections 7, 8, 9.3 and
+11.4).
+
+=====================  ======================  ==================================  ==================================
+Check                  Make target             Limit                               Fails when
+=====================  ======================  ==================================  ==================================
+Four-state reset       ``xcheck-rtl``,         no control output X or Z after      a control output is unknown, or a
+                       ``xcheck-netlist``      reset                               data output is unknown while its
+                                                                                   valid is high
+SLVT share             ``vt-share``            SLVT at most 25% of cells, at each  the share is over at any level or
+                                               level and overall                   overall, or a master has no known
+                                                                                   flavour
+Utilization by region  ``util-check``,         reported against the 60% start      a cell lies in no region, a region
+                       ``util-check-LEVEL``                                        holds more cell area than rows, or
+                                                                                   the DEF can't be measured
+Clock tree             ``clock-tree``          insertion delay at most 650 ps,     any figure is over at any corner
+                                               skew at most 120 ps, clock-path     and mode
+                                               slew at most the SDC's limit
+Flat timing            ``flat-timing``         no negative setup or hold slack     any slack is negative at any
+                                                                                   corner and mode
+=====================  ======================  ==================================  ==================================
+
+``make checks`` runs all of them. The channel width between the partition
+strips (at most 12 um) is held by the floorplan check
+(``make check-floorplan-siskin_uoc``), so the utilization check does not
+measure it again.
+
+The make variables below point the checks at other inputs, such as a scratch
+copy or an earlier stage.
+
+==============================  ===============================================  ===================================
+Variable                        Default                                          Use
+==============================  ===============================================  ===================================
+``XCHECK_RTL_DIR``              ``rtl``                                          RTL of the four-state check
+``XCHECK_NETLIST_<level>``      ``build/<level>/synth/<level>.v``                netlists of the four-state check
+``VT_STAGE``                    ``placed``                                       the stage whose DEFs are read
+                                                                                 (``final`` reads the routed
+                                                                                 netlists)
+``VT_FILE_<level>``             ``build/<level>/<stage>.def``                    any netlist or DEF of a level
+``UTIL_STAGE``                  ``placed``                                       the stage whose DEFs are read
+``UTIL_PLACED_<level>``         ``build/<level>/<stage>.def``                    placed DEF of a level
+``UTIL_FLOORPLAN_<level>``      ``build/<level>/floorplan.def``                  floorplan DEF of a level
+``FLAT_NETLIST_FILE``           ``build/{level}/final/{level}.v``                netlist of every level
+``FLAT_SPEF_FILE``              ``build/{level}/final/{level}_{corner}.spef``    SPEF of every level and corner
+``CHECKS_SPEF_NEEDED``          1                                                0 times a level without SPEF on
+                                                                                 pin loads alone, and says so
+``CHECKS_CLOCK_TREE``           1                                                0 keeps the clocks ideal, for a
+                                                                                 netlist without a tree
+``CHECKS_THREADS``              2                                                threads of the simulator and timer
+==============================  ===============================================  ===================================
+
+2 Four-state reset check
+========================
+
+The testbench ``tests/xcheck/xcheck_tb.sv`` instantiates ``siskin_uoc`` and
+starts from an all-X state, with every register and memory unknown. Every
+input is driven to 0 from time 0. ``rst_n`` is held low for 16 ``clk`` cycles
+(833 ps) and ``reg_rst_n`` for 4 ``reg_clk`` cycles (10 ns), the minimum
+lengths of the specification (section 9.3). After both are released the
+inputs stay idle for 64 more ``clk`` cycles. The outputs are sampled at every
+falling edge of their clock, ``clk`` outputs from the release of ``rst_n`` and
+``reg_ack`` from the release of ``reg_rst_n``.
+
+The outputs are judged by the following rule.
+
+==============================  ========  ==================================================
+Output                          Class     Rule
+==============================  ========  ==================================================
+``lookup_ready``                control   never X or Z
+``lookup_resp_valid``           control   never X or Z
+``lookup_resp_hit``             control   never X or Z
+``fill_ready``                  control   never X or Z
+``uop_valid``                   control   never X or Z
+``uop_count``                   control   never X or Z
+``inval_ready``                 control   never X or Z
+``reg_ack``                     control   never X or Z
+``scan_out``                    control   never X or Z
+``lookup_resp_next_addr``,      data      may be X while the thread's ``lookup_resp_valid``
+``lookup_resp_count``,                    is 0
+``lookup_resp_fused``
+``uop_data``                    data      may be X while the thread's ``uop_valid`` is 0
+``reg_rdata``                   data      may be X while ``reg_ack`` is 0
+==============================  ========  ==================================================
+
+A valid that is itself unknown counts as high. The testbench reports how often
+each data output was unknown and how many of its bits are unknown at the end.
+
+The RTL run compiles every file of ``rtl/``, the macro models of
+``rtl/macro_models/`` and ``sim/ICGx4_ASAP7_75t_R.sv`` as the clock gate. The
+netlist run takes the synthesized netlists of the three levels, with each
+partition's netlist under its instances and the macro models for the SRAMs.
+The cell models are written at run time from the ASAP7 typical Liberty by
+``tests/xcheck/netlist_cells.py``, which imports the Liberty reader and model
+writer of the scan shift check. The simulator command stands in
+``tools/checks.mk``.
+
+The runs below were made with ``make xcheck-rtl`` on the working RTL and with
+``make xcheck-netlist`` on the synthesized netlists of the three levels
+(bank 35,742 cells, delivery 30,759, top 18,106).
+
+==========  ===================  =============================  ==================================  ======
+Run         Samples after reset  Control outputs unknown        Data outputs unknown (valid low)    Result
+==========  ===================  =============================  ==================================  ======
+RTL         105 ``clk``,         none                           ``lookup_resp_next_addr`` (96 bits  PASS
+            7 ``reg_clk``                                       in every sample)
+Netlist     105 ``clk``,         none                           ``lookup_resp_next_addr`` (96 bits  PASS
+            7 ``reg_clk``                                       in every sample)
+==========  ===================  =============================  ==================================  ======
+
+Each run takes under 10 s on two threads.
+
+3 SLVT share
+============
+
+``scripts/vt_share.py`` reads a netlist or DEF of each level and counts the
+cells by the suffix of their master (``_R``, ``_L``, ``_SL`` and ``_SRAM`` of
+``..._ASAP7_75t_*``). Fill, tap and decap cells (``FILLER*``, ``TAPCELL*``,
+``DECAP*``) are counted apart and named, and macros are listed apart, so the
+share is SLVT cells over all other standard cells. The overall figure expands
+every instance of another level at the top, four banks and one delivery
+partition.
+
+The run below was made with ``make vt-share`` on the placed DEFs of the three
+levels.
+
+=======================================  =======  =======  ======  ====  ======  ======  ======
+Level                                    Cells    RVT      LVT     SLVT  SLVT %  Tap     Macros
+=======================================  =======  =======  ======  ====  ======  ======  ======
+``uoc_bank``                             42,250   25,937   16,313  0     0.00    3,586   8
+``uoc_delivery``                         40,390   28,144   12,246  0     0.00    732     0
+``siskin_uoc`` own                       50,190   32,635   17,555  0     0.00    4,896   0
+Overall (4 banks, 1 delivery partition)  259,580  164,527  95,053  0     0.00    19,972  32
+=======================================  =======  =======  ======  ====  ======  ======  ======
+
+No SLVT is used yet, because the flow reads only the RVT and LVT libraries.
+After timing repair (``VT_STAGE=repaired``) the counts were 44,085, 40,560 and
+50,247 cells, still without SLVT.
+
+4 Utilization by region
+=======================
+
+``scripts/util_check.py`` reads a level's floorplan and placed DEFs with the
+kit's cell LEFs, the macro LEFs and the partitions' abstracts. The core is the
+extent of the placement rows. Two figures are given for the whole level:
+the area of every instance, macros included, over the core (the measure of
+the 60% start), and the standard-cell area over the row area. Within each
+region a cell counts where its centre lies, and its utilization is cell area
+over the row area in the region.
+
+The partitions are split into the west end, the middle 240 um under the macro
+columns and the east end. The top is split into the north strip, the four
+channels between the strips, the south margin and the margins west and east
+of the strips, with the partitions' own area taken off the core.
+
+The run below was made with ``make util-check`` on the floorplan and placed
+DEFs of the three levels.
+
+==================  ==============  ===========  ========================  ================
+Level               All / core at   All / core   Cells / rows at           Cells / rows
+                    floorplan       placed       floorplan                 placed
+==================  ==============  ===========  ========================  ================
+``uoc_bank``        60.3%           63.0%        48.0%                     51.9%
+``uoc_delivery``    60.4%           70.6%        60.4%                     70.6%
+``siskin_uoc``      10.5%           22.0%        11.2%                     23.5%
+==================  ==============  ===========  ========================  ================
+
+The regions of the placed levels are listed below.
+
+================  ==================================  ======  ========  =======  =====
+Level             Region                              Cells   Cell um2  Row um2  Util
+================  ==================================  ======  ========  =======  =====
+``uoc_bank``      west end                            18,316  3,311.5   5,094.9  65.0%
+``uoc_bank``      middle 240 um                       9,042   664.7     3,883.5  17.1%
+``uoc_bank``      east end                            18,478  3,316.0   5,060.7  65.5%
+``uoc_delivery``  west end                            11,031  1,516.6   2,001.2  75.8%
+``uoc_delivery``  middle 240 um                       19,589  2,683.8   4,017.6  66.8%
+``uoc_delivery``  east end                            10,502  1,460.8   2,001.2  73.0%
+``siskin_uoc``    north strip                         4,381   488.5     5,550.2  8.8%
+``siskin_uoc``    channel ``u_bank0``-``u_bank1``     7,024   591.8     3,110.4  19.0%
+``siskin_uoc``    channel ``u_bank1``-``u_bank2``     13,484  1,512.1   3,110.4  48.6%
+``siskin_uoc``    channel ``u_bank2``-``u_bank3``     12,824  1,204.5   3,110.4  38.7%
+``siskin_uoc``    channel ``u_bank3``-``u_delivery``  7,626   682.7     3,110.4  21.9%
+``siskin_uoc``    south margin                        3,503   335.1     2,247.8  14.9%
+``siskin_uoc``    west margin                         3,800   278.2     973.8    28.6%
+``siskin_uoc``    east margin                         2,444   115.4     912.5    12.6%
+================  ==================================  ======  ========  =======  =====
+
+The channels measured 7.02 um in the floorplan check of the same layout.
+
+5 Clock tree
+============
+
+``scripts/clock_tree.tcl`` reads the flat design as the flat timing check does
+(section 6), with the clocks propagated, and walks the ``clk`` network from
+its port through every cell whose output carries the clock (buffers,
+inverters, clock gates, muxes). A load pin whose cell passes no clock on is a
+sink: a register, a latch or a macro clock pin, in any partition. The figures
+are defined as follows, at each corner (slow at SS, fast at FF) and mode
+(func, shift).
+
+* Insertion delay is the latest rising clock arrival at a sink, from the
+  ``clk`` port, with the SDC's late derate.
+* Skew is the latest minus the earliest of those arrivals over all sinks.
+* Slew is read at every pin of the tree (the port, buffer and gate pins and
+  the sinks) and compared with the SDC's ``set_max_transition -clock_path``
+  value. The SDC sets none today, so the limit is reported as ``none``.
+
+Every sink's arrival and every tree pin's slew are written to
+``build/checks/clock_tree/<corner>_<mode>_sinks.rpt`` and ``_slews.rpt``. The
+timer command stands in ``tools/checks.mk``.
+
+No level has a clock tree yet (no ``4_cts.odb`` exists), and no routed
+netlists exist, so the check could not be run on a tree. It was run with
+``make clock-tree CHECKS_CLOCK_TREE=0`` on netlists and placement-estimated
+SPEF written from the repaired placed DEFs of the three levels in a scratch
+folder. There ``clk`` drives every sink through one unbuffered net, and the
+check fails as it must.
+
+==========  ======  =======  ==============  =============  ==========  ==========  =======
+Corner      Mode    Sinks    Insertion (ps)  Earliest (ps)  Skew (ps)   Slew (ps)   Result
+==========  ======  =======  ==============  =============  ==========  ==========  =======
+slow        func    54,608   53,258.4        5,474.9        47,783.6    143,385.3   FAIL
+slow        shift   54,608   53,258.4        5,474.9        47,783.6    143,385.3   FAIL
+fast        func    54,608   50,880.3        2,967.4        47,912.9    147,222.8   FAIL
+fast        shift   54,608   50,880.3        2,967.4        47,912.9    147,222.8   FAIL
+==========  ======  =======  ==============  =============  ==========  ==========  =======
+
+The 54,608 sinks are 54,576 register clock pins and the 32 macro clock pins,
+and the walk passed 768 clock gates. These figures only show that the walk
+reaches every sink across the partitions. On a small scratch hierarchy with a
+buffered clock (a top with a clock gate and two instances of one block, five
+sinks), the check passed at every corner and mode with 73.1 ps insertion,
+8.6 ps skew and 21.7 ps worst slew against a 60 ps clock-path limit.
+
+6 Flat timing
+=============
+
+``scripts/flat_timing.tcl`` reads every level's final netlist
+(``build/<level>/final/<level>.v``) and links ``siskin_uoc``, with the
+partitions' own netlists under their instances. It reads the top's SPEF and
+each block's SPEF with ``-path`` for every instance
+(``build/<level>/final/<level>_<corner>.spef``), then
+``constraints/siskin_uoc.sdc`` in the mode given by ``SIGNOFF_MODE``. The
+ASAP7 Liberty of every threshold flavour is read at SS for the slow corner and
+at FF for the fast one, and the data macros keep their typical view with the
+SDC's 10% derate. Each corner and mode runs in a session of its own and
+reports setup and hold WNS and TNS. The worst paths of each group and the
+slew and capacitance violators are written to
+``build/checks/flat_timing/<corner>_<mode>_*.rpt``. A missing netlist or SPEF
+fails the check, unless ``CHECKS_SPEF_NEEDED=0`` is given.
+
+No routed netlist or SPEF exists yet, so the check could not be run on final
+files. It was run with ``make flat-timing CHECKS_CLOCK_TREE=0`` on the
+scratch netlists and placement-estimated SPEF of section 5, with ideal
+clocks. These figures are estimates: the parasitics come from placement and
+the macros have a typical view only.
+
+======  ======  ===============  ==================  ==============  =============  =======
+Corner  Mode    Setup WNS (ps)   Setup TNS (ps)      Hold WNS (ps)   Hold TNS (ps)  Result
+======  ======  ===============  ==================  ==============  =============  =======
+slow    func    -714.5           -1,703,886.9        25.1            0.0            FAIL
+slow    shift   5,782.5          0.0                 25.1            0.0            PASS
+fast    func    -283.0           -2,984.8            2.5             0.0            FAIL
+fast    shift   6,214.0          0.0                 2.5             0.0            PASS
+======  ======  ===============  ==================  ==============  =============  =======
+
+The worst setup path at both corners runs from ``uop_credit[0]`` to
+``g_thread[0].u_sequencer.ready``. The worst path across a boundary runs from
+``u_delivery/u_line_builder`` to a data macro of ``u_bank0`` (-572.7 ps at
+slow). The slow run also lists the input buffers of ``scan_en`` in every bank
+at 3.4 to 3.9 ns of slew, because the top drives the five partitions'
+``scan_en`` pins from the port through one unbuffered net. The partitions
+timed alone do not show this (58 ps at the same pin in the bank). On the
+synthesized netlists without SPEF, setup WNS was -836.6 ps at slow and hold
+WNS -22.3 ps, before any hold repair.
+
+7 Bad-input tests
+=================
+
+Each check was shown once to fail on a bad input, a scratch copy under
+``build/scratch/checks/`` that is not part of the repository. In every case
+the script printed the FAIL line below and make stopped with exit status 2.
+
+=====================  ==============================================  ==========================================
+Check                  Bad input                                       Result
+=====================  ==============================================  ==========================================
+Four-state, RTL        copy of ``rtl/`` without the reset of the       FAIL, ``lookup_ready`` 2 bits unknown in
+                       sequencer's ``ready`` register                  cycles 1 to 5 after release
+Four-state, netlist    top netlist with ``rst_n`` cut from the         FAIL, every control output unknown from
+                       ``RESETN`` pins of ``u_core_reset_sync``        cycle 2, 1,470 unknown samples
+SLVT share             delivery DEF with every LVT master renamed to   FAIL, delivery 30.32% SLVT, overall 4.72%
+                       SLVT                                            passes
+Utilization            top DEF with ``u_bank1`` moved 5 um down        FAIL, 10,313 cells in no region, inside
+                                                                       the strip
+Clock tree             scratch hierarchy with the clock-path limit     FAIL, slew over at 14 pins at slow and 12
+                       set to 5 ps                                     at fast, in both modes
+Clock tree             placed design without a tree (section 5)        FAIL, insertion delay and skew over
+Flat timing            scratch hierarchy with a 30 ps clock            FAIL, setup WNS -207.8 ps at slow
+Flat timing            no final netlists (the default inputs)          FAIL, no netlist
+                                                                       ``build/uoc_bank/final/uoc_bank.v``
+=====================  ==============================================  ==========================================
+
+8 Not run
+=========
+
+The clock tree check has not been run on a clock tree, and flat timing has
+not been run on routed netlists with extracted SPEF, because neither exists
+yet. Both must be run on the final databases of every level before sign-off.
+The four-state netlist run covers the synthesized netlists, before scan
+stitching and layout. The clock tree check measures ``clk`` only, which is
+the clock that the insertion and skew limits name.

@@ -1,0 +1,147 @@
+# ==============================================================================
+# checks.mk : the project's own checks beside sign-off
+# ==============================================================================
+
+include tools/checks.mk
+
+CHECKS_THREADS ?= 2
+CHECKS_DIR     := build/checks
+CHECKS_LEVELS  := uoc_bank uoc_delivery siskin_uoc
+CHECKS_CORNERS := slow fast
+CHECKS_MODES   := func shift
+CHECKS_LIB_DIR  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# ------------------------------------------------------------------------------
+# Four-state reset check
+# ------------------------------------------------------------------------------
+
+XCHECK_BENCH     := tests/xcheck/xcheck_tb.sv
+XCHECK_RTL_DIR   ?= $(or $(RTL_DIR),rtl)
+XCHECK_CELLS     := tests/xcheck/netlist_cells.py
+xcheck_netlist    = $(or $(XCHECK_NETLIST_$(1)),build/$(1)/synth/$(1).v)
+XCHECK_NETLISTS   = $(foreach l,uoc_bank uoc_delivery siskin_uoc,$(call xcheck_netlist,$(l)))
+
+# Cell functions are the same at every corner, so the typical views serve
+XCHECK_LIBERTY    = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+                      $(firstword $(wildcard $(CHECKS_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*))))
+
+# The package comes first, since every unit imports it
+xcheck_rtl_files  = $(XCHECK_RTL_DIR)/uoc_pkg.sv \
+                    $(filter-out %/uoc_pkg.sv,$(sort $(wildcard $(XCHECK_RTL_DIR)/*.sv))) \
+                    $(sort $(wildcard $(XCHECK_RTL_DIR)/macro_models/*.sv)) \
+                    sim/ICGx4_ASAP7_75t_R.sv $(XCHECK_BENCH)
+
+# $(call xcheck_run,FOLDER)
+define xcheck_run
+	$(call xcheck_sim,$(1)/files.f,$(CHECKS_THREADS)) > $(1)/sim.log 2>&1 \
+	  || { grep -E '^(cycle|xcheck|FATAL|ERROR|error)|: error' $(1)/sim.log | head -40; exit 1; }
+	grep -E '^xcheck' $(1)/sim.log
+	grep -q '^xcheck: PASS' $(1)/sim.log
+endef
+
+.PHONY: xcheck-rtl
+xcheck-rtl:
+	@mkdir -p $(CHECKS_DIR)/xcheck/rtl
+	realpath $(xcheck_rtl_files) > $(CHECKS_DIR)/xcheck/rtl/files.f
+	$(call xcheck_run,$(CHECKS_DIR)/xcheck/rtl)
+
+# The partitions' own netlists stand in their instances, and the macros
+# keep their behavioural models
+.PHONY: xcheck-netlist
+xcheck-netlist: $(XCHECK_NETLISTS) $(XCHECK_CELLS)
+	@mkdir -p $(CHECKS_DIR)/xcheck/netlist
+	python3 $(XCHECK_CELLS) --netlist $(XCHECK_NETLISTS) --liberty $(XCHECK_LIBERTY) \
+	  --model $(wildcard $(XCHECK_RTL_DIR)/macro_models/*.sv) --out $(CHECKS_DIR)/xcheck/netlist/cells.v
+	realpath $(XCHECK_RTL_DIR)/uoc_pkg.sv $(CHECKS_DIR)/xcheck/netlist/cells.v \
+	  $(wildcard $(XCHECK_RTL_DIR)/macro_models/*.sv) $(XCHECK_NETLISTS) $(XCHECK_BENCH) \
+	  > $(CHECKS_DIR)/xcheck/netlist/files.f
+	$(call xcheck_run,$(CHECKS_DIR)/xcheck/netlist)
+
+.PHONY: xcheck
+xcheck: xcheck-rtl xcheck-netlist
+
+# ------------------------------------------------------------------------------
+# SLVT share
+# ------------------------------------------------------------------------------
+
+# A level's placed DEF by default; VT_STAGE=final reads the routed netlists,
+# and VT_FILE_<level> names any netlist or DEF
+VT_STAGE ?= placed
+vt_file   = $(or $(VT_FILE_$(1)),$(if $(filter final,$(VT_STAGE)),build/$(1)/final/$(1).v,build/$(1)/$(VT_STAGE).def))
+
+.PHONY: vt-share
+vt-share:
+	@mkdir -p $(CHECKS_DIR)/vt_share
+	python3 scripts/vt_share.py $(foreach l,$(CHECKS_LEVELS),--level $(l)=$(call vt_file,$(l))) \
+	  | tee $(CHECKS_DIR)/vt_share/$(VT_STAGE).rpt
+
+# ------------------------------------------------------------------------------
+# Utilization by region
+# ------------------------------------------------------------------------------
+
+# Channel widths are held by the floorplan check; this reports utilization
+UTIL_STAGE  ?= placed
+util_placed  = $(or $(UTIL_PLACED_$(1)),build/$(1)/$(UTIL_STAGE).def)
+util_floorplan = $(or $(UTIL_FLOORPLAN_$(1)),build/$(1)/floorplan.def)
+UTIL_LEFS    = $(foreach p,uoc_bank uoc_delivery,--lef $(or $(UTIL_LEF_$(p)),build/$(p)/abstract/$(p).lef))
+
+define util_rules
+
+.PHONY: util-check-$(1)
+util-check-$(1):
+	@mkdir -p $(CHECKS_DIR)/util
+	python3 scripts/util_check.py --level $(1) --floorplan $$(call util_floorplan,$(1)) \
+	  --placed $$(call util_placed,$(1)) $$(UTIL_LEFS) | tee $(CHECKS_DIR)/util/$(1)_$$(UTIL_STAGE).rpt
+
+endef
+
+$(foreach l,$(CHECKS_LEVELS),$(eval $(call util_rules,$(l))))
+
+.PHONY: util-check
+util-check: $(foreach l,$(CHECKS_LEVELS),util-check-$(l))
+
+# ------------------------------------------------------------------------------
+# Flat timing and clock tree
+# ------------------------------------------------------------------------------
+
+# Both read every level's netlist and each corner's SPEF; FLAT_NETLIST_FILE
+# and FLAT_SPEF_FILE, with {level} and {corner} in them, point elsewhere.
+# CHECKS_SPEF_NEEDED=0 lets a level without SPEF be timed on pin loads alone,
+# and CHECKS_CLOCK_TREE=0 keeps the clocks ideal for a netlist without a tree.
+FLAT_NETLIST_FILE  ?=
+FLAT_SPEF_FILE     ?=
+CHECKS_SPEF_NEEDED ?= 1
+CHECKS_CLOCK_TREE  ?= 1
+
+# Each corner and mode runs in a session of its own, and every one runs
+# before the verdict.
+# $(call timing_runs,SCRIPT,OUT_DIR)
+define timing_runs
+	@mkdir -p $(2)
+	status=0; \
+	for corner in $(CHECKS_CORNERS); do \
+	  for mode in $(CHECKS_MODES); do \
+	    CHECKS_CORNER=$$corner SIGNOFF_MODE=$$mode CHECKS_OUT=$(2) \
+	    FLAT_NETLIST_FILE='$(FLAT_NETLIST_FILE)' FLAT_SPEF_FILE='$(FLAT_SPEF_FILE)' \
+	    CHECKS_SPEF_NEEDED=$(CHECKS_SPEF_NEEDED) CHECKS_CLOCK_TREE=$(CHECKS_CLOCK_TREE) \
+	    $(call checks_timer,$(1),$(CHECKS_THREADS)) > $(2)/$${corner}_$$mode.log 2>&1 || status=1; \
+	    grep -E '^(flat timing|clock tree|  [a-z])' $(2)/$${corner}_$$mode.log || tail -5 $(2)/$${corner}_$$mode.log; \
+	  done; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: flat-timing
+flat-timing:
+	$(call timing_runs,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat_timing)
+
+.PHONY: clock-tree
+clock-tree:
+	$(call timing_runs,scripts/clock_tree.tcl,$(CHECKS_DIR)/clock_tree)
+
+# ------------------------------------------------------------------------------
+# All
+# ------------------------------------------------------------------------------
+
+.PHONY: checks
+checks: xcheck vt-share util-check clock-tree flat-timing

@@ -1,0 +1,50 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# netlist_cells.py : cell models from Liberty for netlist simulation
+# ==============================================================================
+
+import argparse
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
+import scan_shift  # noqa: E402
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes behavioural models of the library cells "
+                                     "that a set of netlists instantiates.")
+    parser.add_argument("--netlist", nargs="+", required=True, help="structural netlists")
+    parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of the cells")
+    parser.add_argument("--model", nargs="*", default=[], help="sources of modules modelled elsewhere")
+    parser.add_argument("--out", required=True, help="Verilog file of the models")
+    arguments = parser.parse_args()
+
+    # Cells that the netlists use and define nowhere
+    modules = {}
+    for netlist in arguments.netlist:
+        modules.update(scan_shift.read_netlist(netlist))
+    used = set()
+    for module in modules.values():
+        used.update(module["cells"])
+    used -= set(modules)
+    for source in arguments.model:
+        used -= {Path(source).stem}
+
+    # Macros have no Liberty function, so their models come from the sources given
+    liberty = scan_shift.read_liberty(arguments.liberty, used)
+    missing = sorted(used - set(liberty))
+    if missing:
+        scan_shift.fail(f"no Liberty model for {', '.join(missing)}")
+
+    models = ["`timescale 1ns/1ps", ""]
+    for name in sorted(liberty):
+        group, types = liberty[name]
+        models.append(scan_shift.cell_model(name, group, types))
+    Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(arguments.out).write_text("\n".join(models))
+    print(f"{len(liberty)} cell models in {arguments.out}")
+
+
+if __name__ == "__main__":
+    main()
