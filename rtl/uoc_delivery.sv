@@ -57,4 +57,75 @@ module uoc_delivery
   input  logic [PAGE_W-1:0]            inval_page
 );
 
+  // Scan chains are stitched in the layout, so the RTL leaves them open.
+  assign scan_out = '0;
+
+  // ---------------------------------------------------------------------------
+  // Crossbar, one lane per thread
+  // ---------------------------------------------------------------------------
+
+  for (genvar t = 0; t < THREADS; t++) begin : g_thread
+
+    logic [LINE_W-1:0] first_line;
+    logic [LINE_W-1:0] second_line;
+
+    // Line registers (L4)
+    uoc_line_select u_line_select (
+      .clk          (clk),
+      .rd_data0     (rd_data0),
+      .rd_data1     (rd_data1),
+      .rd_data2     (rd_data2),
+      .rd_data3     (rd_data3),
+      .first_bank   (rdd_first_bank[BANK_W*t +: BANK_W]),
+      .second_bank  (rdd_second_bank[BANK_W*t +: BANK_W]),
+      .first_line   (first_line),
+      .second_line  (second_line)
+    );
+
+    // Packer and output register (L5)
+    uoc_packer u_packer (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .first_valid  (rdd_first_valid[t]),
+      .first_count  (rdd_first_count[COUNT_W*t +: COUNT_W]),
+      .second_valid (rdd_second_valid[t]),
+      .second_count (rdd_second_count[COUNT_W*t +: COUNT_W]),
+      .first_line   (first_line),
+      .second_line  (second_line),
+      .uop_valid    (uop_valid[t]),
+      .uop_count    (uop_count[COUNT_W*t +: COUNT_W]),
+      .uop_data     (uop_data[LINE_W*t +: LINE_W])
+    );
+
+  end
+
+  // ---------------------------------------------------------------------------
+  // Line builder
+  // ---------------------------------------------------------------------------
+
+  uoc_line_builder u_line_builder (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .fill_valid      (fill_valid),
+    .fill_thread     (fill_thread),
+    .fill_first      (fill_first),
+    .fill_last       (fill_last),
+    .fill_addr       (fill_addr),
+    .fill_isa_mode   (fill_isa_mode),
+    .fill_fused      (fill_fused),
+    .fill_count      (fill_count),
+    .fill_uop        (fill_uop),
+    .fill_end_offset (fill_end_offset),
+    .fill_ready      (fill_ready),
+    .fill_disable    (fill_disable),
+    .wr_req          (wr_req),
+    .wr_set          (wr_set),
+    .wr_tag          (wr_tag),
+    .wr_data         (wr_data),
+    .wr_grant        (wr_grant),
+    .inval_valid     (inval_valid),
+    .inval_all       (inval_all),
+    .inval_page      (inval_page)
+  );
+
 endmodule
