@@ -60,4 +60,535 @@ module siskin_uoc
   output logic [CHAINS-1:0]           scan_out
 );
 
+  localparam int TOP_CHAINS_LSB = BANKS * BANK_CHAINS + DELIVERY_CHAINS;
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  logic             core_rst_n;
+  logic             reg_rst_sync_n;
+  logic             reset_stage_n;
+  logic [BANKS-1:0] bank_rst_n;
+  logic             delivery_rst_n;
+  logic             top_rst_n;
+
+  uoc_reset_sync u_core_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (core_rst_n)
+  );
+
+  uoc_reset_sync u_reg_reset_sync (
+    .clk       (reg_clk),
+    .rst_in_n  (reg_rst_n),
+    .rst_out_n (reg_rst_sync_n)
+  );
+
+  // Registered tree, one leaf per partition and one for the top's own logic
+  always_ff @(posedge clk) begin
+    reset_stage_n  <= core_rst_n;
+    bank_rst_n     <= {BANKS{reset_stage_n}};
+    delivery_rst_n <= reset_stage_n;
+    top_rst_n      <= reset_stage_n;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Signals between the units
+  // ---------------------------------------------------------------------------
+
+  // Compare address
+  logic [THREADS-1:0]                  cmp_valid;
+  logic [THREADS*ADDR_W-1:0]           cmp_addr;
+  logic [THREADS*MODE_W-1:0]           cmp_isa_mode;
+  logic [THREADS-1:0]                  cmp_fused;
+
+  // Bank reports and macro access
+  logic [BANKS-1:0][THREADS*REPORT_W-1:0] bank_hit_main;
+  logic [BANKS-1:0][THREADS*REPORT_W-1:0] bank_hit_probe;
+  logic [BANKS-1:0][LINE_W-1:0]        bank_rd_data;
+  logic [BANKS-1:0]                    mem_ce;
+  logic [BANKS-1:0]                    mem_we;
+  logic [BANKS*LINE_ADDR_W-1:0]        mem_addr;
+  logic [BANKS-1:0]                    tagw_valid;
+  logic [SET_W-1:0]                    tagw_set;
+  logic [WAY_W-1:0]                    tagw_way;
+  logic [TAG_W-1:0]                    tagw_tag;
+
+  // Hit queue heads
+  logic [THREADS-1:0][2:0]             queue_valid;
+  logic [THREADS-1:0]                  head_valid;
+  logic [THREADS-1:0]                  head_absorbed;
+  logic [THREADS*ADDR_W-1:0]           head_addr;
+  logic [THREADS*WINDOW_W-1:0]         head_window_next;
+  logic [THREADS-1:0]                  head_saved_variant;
+  logic [THREADS*COUNT_W-1:0]          head_saved_count;
+  logic [THREADS*END_W-1:0]            head_saved_end;
+  logic [THREADS*BANKS*REPORT_W-1:0]   head_main;
+  logic [THREADS*BANKS*REPORT_W-1:0]   head_probe;
+  logic [THREADS-1:0]                  head_chain;
+
+  // Grant outcome
+  logic [THREADS-1:0]                  pop;
+  logic [THREADS-1:0]                  absorb;
+  logic [THREADS-1:0]                  absorb_variant;
+  logic [THREADS*COUNT_W-1:0]          absorb_count;
+  logic [THREADS*END_W-1:0]            absorb_end;
+  logic [THREADS-1:0]                  granted_first;
+  logic [THREADS-1:0]                  granted_cross;
+  logic [THREADS*COUNT_W-1:0]          first_count;
+  logic [THREADS*(COUNT_W+1)-1:0]      cross_count;
+  logic [THREADS-1:0]                  grant_ok;
+  logic [THREADS-1:0]                  credit_flag_next;
+
+  // Writes and replacement
+  logic                                wr_req;
+  logic [SET_W-1:0]                    wr_set;
+  logic [TAG_W-1:0]                    wr_tag;
+  logic [LINE_W-1:0]                   wr_data;
+  logic                                wr_grant;
+  logic                                written_valid;
+  logic [BANKS-1:0]                    written_bank;
+  logic [SET_W-1:0]                    written_set;
+  logic [WAY_W-1:0]                    written_way;
+  logic [2*THREADS-1:0]                read_valid;
+  logic [2*THREADS*SET_W-1:0]          read_set;
+  logic [2*THREADS*BANK_W-1:0]         read_bank;
+  logic [2*THREADS*WAY_W-1:0]          read_way;
+  logic [BANKS-1:0]                    victim_bank_next;
+  logic [WAY_W-1:0]                    victim_way;
+  logic [SET_W-1:0]                    victim_set;
+
+  // Read descriptors
+  logic [THREADS-1:0]                  rdd_first_valid;
+  logic [THREADS*BANK_W-1:0]           rdd_first_bank;
+  logic [THREADS*COUNT_W-1:0]          rdd_first_count;
+  logic [THREADS-1:0]                  rdd_second_valid;
+  logic [THREADS*BANK_W-1:0]           rdd_second_bank;
+  logic [THREADS*COUNT_W-1:0]          rdd_second_count;
+
+  // Invalidation and registers
+  logic                                inval_accept;
+  logic                                part_inval_valid;
+  logic                                part_inval_all;
+  logic [PAGE_W-1:0]                   part_inval_page;
+  logic                                write_block_next;
+  logic                                access;
+  logic                                access_next;
+  logic                                access_write;
+  logic [5:0]                          access_addr;
+  logic                                access_data;
+  logic [31:0]                         read_data;
+  logic                                fill_disable;
+  logic                                flush;
+  logic                                flush_next;
+
+  // ---------------------------------------------------------------------------
+  // Lookup sequencers and hit queues
+  // ---------------------------------------------------------------------------
+
+  for (genvar t = 0; t < THREADS; t++) begin : g_thread
+
+    logic                       l1_valid;
+    logic [ADDR_W-1:0]          l1_addr;
+    logic [WINDOW_W-1:0]        l1_window_next;
+    logic                       l1_follows;
+    logic                       l1_absorbed;
+    logic                       l1_saved_variant;
+    logic [COUNT_W-1:0]         l1_saved_count;
+    logic [END_W-1:0]           l1_saved_end;
+    logic                       l0_pending;
+    logic                       l0_follows;
+    logic                       accept;
+    logic                       accepted_follows;
+    logic [BANKS*REPORT_W-1:0]  in_main;
+    logic [BANKS*REPORT_W-1:0]  in_probe;
+
+    uoc_sequencer u_sequencer (
+      .clk              (clk),
+      .rst_n            (top_rst_n),
+      .lookup_valid     (lookup_valid[t]),
+      .lookup_addr      (lookup_addr[ADDR_W*t +: ADDR_W]),
+      .lookup_isa_mode  (lookup_isa_mode[MODE_W*t +: MODE_W]),
+      .lookup_fused     (lookup_fused[t]),
+      .lookup_ready     (lookup_ready[t]),
+      .cmp_valid        (cmp_valid[t]),
+      .cmp_addr         (cmp_addr[ADDR_W*t +: ADDR_W]),
+      .cmp_isa_mode     (cmp_isa_mode[MODE_W*t +: MODE_W]),
+      .cmp_fused        (cmp_fused[t]),
+      .queue_valid      (queue_valid[t]),
+      .pop              (pop[t]),
+      .absorb           (absorb[t]),
+      .absorb_variant   (absorb_variant[t]),
+      .absorb_count     (absorb_count[COUNT_W*t +: COUNT_W]),
+      .absorb_end       (absorb_end[END_W*t +: END_W]),
+      .credit_flag_next (credit_flag_next[t]),
+      .inval_accept     (inval_accept),
+      .l1_valid         (l1_valid),
+      .l1_addr          (l1_addr),
+      .l1_window_next   (l1_window_next),
+      .l1_follows       (l1_follows),
+      .l1_absorbed      (l1_absorbed),
+      .l1_saved_variant (l1_saved_variant),
+      .l1_saved_count   (l1_saved_count),
+      .l1_saved_end     (l1_saved_end),
+      .l0_pending       (l0_pending),
+      .l0_follows       (l0_follows),
+      .accept           (accept),
+      .accepted_follows (accepted_follows)
+    );
+
+    // Reports of this thread, bank 0 lowest
+    for (genvar b = 0; b < BANKS; b++) begin : g_report
+      assign in_main[REPORT_W*b +: REPORT_W]  = bank_hit_main[b][REPORT_W*t +: REPORT_W];
+      assign in_probe[REPORT_W*b +: REPORT_W] = bank_hit_probe[b][REPORT_W*t +: REPORT_W];
+    end
+
+    uoc_hit_queue u_hit_queue (
+      .clk                (clk),
+      .rst_n              (top_rst_n),
+      .in_valid           (l1_valid),
+      .in_addr            (l1_addr),
+      .in_window_next     (l1_window_next),
+      .in_follows         (l1_follows),
+      .in_absorbed        (l1_absorbed),
+      .in_saved_variant   (l1_saved_variant),
+      .in_saved_count     (l1_saved_count),
+      .in_saved_end       (l1_saved_end),
+      .in_main            (in_main),
+      .in_probe           (in_probe),
+      .l0_pending         (l0_pending),
+      .l0_follows         (l0_follows),
+      .accept             (accept),
+      .accepted_follows   (accepted_follows),
+      .written_valid      (written_valid),
+      .written_bank       (written_bank),
+      .written_set        (written_set),
+      .written_way        (written_way),
+      .pop                (pop[t]),
+      .absorb             (absorb[t]),
+      .absorb_variant     (absorb_variant[t]),
+      .absorb_count       (absorb_count[COUNT_W*t +: COUNT_W]),
+      .absorb_end         (absorb_end[END_W*t +: END_W]),
+      .queue_valid        (queue_valid[t]),
+      .head_addr          (head_addr[ADDR_W*t +: ADDR_W]),
+      .head_window_next   (head_window_next[WINDOW_W*t +: WINDOW_W]),
+      .head_absorbed      (head_absorbed[t]),
+      .head_saved_variant (head_saved_variant[t]),
+      .head_saved_count   (head_saved_count[COUNT_W*t +: COUNT_W]),
+      .head_saved_end     (head_saved_end[END_W*t +: END_W]),
+      .head_main          (head_main[BANKS*REPORT_W*t +: BANKS*REPORT_W]),
+      .head_probe         (head_probe[BANKS*REPORT_W*t +: BANKS*REPORT_W]),
+      .head_chain         (head_chain[t])
+    );
+
+    assign head_valid[t] = queue_valid[t][0];
+
+    uoc_credit u_credit (
+      .clk              (clk),
+      .rst_n            (top_rst_n),
+      .returned         (uop_credit[COUNT_W*t +: COUNT_W]),
+      .first_count      (first_count[COUNT_W*t +: COUNT_W]),
+      .cross_count      (cross_count[(COUNT_W+1)*t +: COUNT_W+1]),
+      .granted_first    (granted_first[t]),
+      .granted_cross    (granted_cross[t]),
+      .credit_flag_next (credit_flag_next[t]),
+      .grant_ok         (grant_ok[t])
+    );
+
+  end
+
+  // ---------------------------------------------------------------------------
+  // Hit select and bank grant
+  // ---------------------------------------------------------------------------
+
+  uoc_grant u_grant (
+    .clk                (clk),
+    .rst_n              (top_rst_n),
+    .head_valid         (head_valid),
+    .head_absorbed      (head_absorbed),
+    .head_addr          (head_addr),
+    .head_window_next   (head_window_next),
+    .head_saved_variant (head_saved_variant),
+    .head_saved_count   (head_saved_count),
+    .head_saved_end     (head_saved_end),
+    .head_main          (head_main),
+    .head_probe         (head_probe),
+    .head_chain         (head_chain),
+    .grant_ok           (grant_ok),
+    .wr_req             (wr_req),
+    .wr_tag             (wr_tag),
+    .victim_bank_next   (victim_bank_next),
+    .victim_way         (victim_way),
+    .victim_set         (victim_set),
+    .write_block_next   (write_block_next),
+    .mem_ce             (mem_ce),
+    .mem_we             (mem_we),
+    .mem_addr           (mem_addr),
+    .tagw_valid         (tagw_valid),
+    .tagw_set           (tagw_set),
+    .tagw_way           (tagw_way),
+    .tagw_tag           (tagw_tag),
+    .wr_grant           (wr_grant),
+    .pop                (pop),
+    .absorb             (absorb),
+    .absorb_variant     (absorb_variant),
+    .absorb_count       (absorb_count),
+    .absorb_end         (absorb_end),
+    .granted_first      (granted_first),
+    .granted_cross      (granted_cross),
+    .first_count        (first_count),
+    .cross_count        (cross_count),
+    .written_valid      (written_valid),
+    .written_bank       (written_bank),
+    .written_set        (written_set),
+    .written_way        (written_way),
+    .read_valid         (read_valid),
+    .read_set           (read_set),
+    .read_bank          (read_bank),
+    .read_way           (read_way),
+    .resp_valid         (lookup_resp_valid),
+    .resp_hit           (lookup_resp_hit),
+    .resp_fused         (lookup_resp_fused),
+    .resp_count         (lookup_resp_count),
+    .resp_next_addr     (lookup_resp_next_addr),
+    .rdd_first_valid    (rdd_first_valid),
+    .rdd_first_bank     (rdd_first_bank),
+    .rdd_first_count    (rdd_first_count),
+    .rdd_second_valid   (rdd_second_valid),
+    .rdd_second_bank    (rdd_second_bank),
+    .rdd_second_count   (rdd_second_count)
+  );
+
+  uoc_plru u_plru (
+    .clk              (clk),
+    .rst_n            (top_rst_n),
+    .read_valid       (read_valid),
+    .read_set         (read_set),
+    .read_bank        (read_bank),
+    .read_way         (read_way),
+    .written_valid    (written_valid),
+    .written_bank     (written_bank),
+    .written_set      (written_set),
+    .written_way      (written_way),
+    .wr_set           (wr_set),
+    .victim_bank_next (victim_bank_next),
+    .victim_way       (victim_way),
+    .victim_set       (victim_set)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Invalidation and register port
+  // ---------------------------------------------------------------------------
+
+  uoc_inval_ctrl u_inval_ctrl (
+    .clk              (clk),
+    .rst_n            (top_rst_n),
+    .inval_valid      (inval_valid),
+    .inval_page       (inval_page),
+    .inval_ready      (inval_ready),
+    .flush            (flush),
+    .flush_next       (flush_next),
+    .inval_accept     (inval_accept),
+    .part_inval_valid (part_inval_valid),
+    .part_inval_all   (part_inval_all),
+    .part_inval_page  (part_inval_page),
+    .write_block_next (write_block_next)
+  );
+
+  uoc_reg_port u_reg_port (
+    .clk          (clk),
+    .rst_n        (top_rst_n),
+    .reg_clk      (reg_clk),
+    .reg_rst_n    (reg_rst_sync_n),
+    .reg_req      (reg_req),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .access       (access),
+    .access_next  (access_next),
+    .access_write (access_write),
+    .access_addr  (access_addr),
+    .access_data  (access_data),
+    .read_data    (read_data)
+  );
+
+  uoc_regs u_regs (
+    .clk          (clk),
+    .rst_n        (top_rst_n),
+    .access       (access),
+    .access_next  (access_next),
+    .access_write (access_write),
+    .access_addr  (access_addr),
+    .access_data  (access_data),
+    .read_data    (read_data),
+    .resp_valid   (lookup_resp_valid),
+    .resp_hit     (lookup_resp_hit),
+    .fill_disable (fill_disable),
+    .flush        (flush),
+    .flush_next   (flush_next)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Banks
+  // ---------------------------------------------------------------------------
+
+  uoc_bank u_bank0 (
+    .clk          (clk),
+    .rst_n        (bank_rst_n[0]),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[BANK_CHAINS*0 +: BANK_CHAINS]),
+    .scan_out     (scan_out[BANK_CHAINS*0 +: BANK_CHAINS]),
+    .cmp_valid    (cmp_valid),
+    .cmp_addr     (cmp_addr),
+    .cmp_isa_mode (cmp_isa_mode),
+    .cmp_fused    (cmp_fused),
+    .hit_main     (bank_hit_main[0]),
+    .hit_probe    (bank_hit_probe[0]),
+    .mem_ce       (mem_ce[0]),
+    .mem_we       (mem_we[0]),
+    .mem_addr     (mem_addr[LINE_ADDR_W*0 +: LINE_ADDR_W]),
+    .wr_data      (wr_data),
+    .rd_data      (bank_rd_data[0]),
+    .tagw_valid   (tagw_valid[0]),
+    .tagw_set     (tagw_set),
+    .tagw_way     (tagw_way),
+    .tagw_tag     (tagw_tag),
+    .inval_valid  (part_inval_valid),
+    .inval_all    (part_inval_all),
+    .inval_page   (part_inval_page)
+  );
+
+  uoc_bank u_bank1 (
+    .clk          (clk),
+    .rst_n        (bank_rst_n[1]),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[BANK_CHAINS*1 +: BANK_CHAINS]),
+    .scan_out     (scan_out[BANK_CHAINS*1 +: BANK_CHAINS]),
+    .cmp_valid    (cmp_valid),
+    .cmp_addr     (cmp_addr),
+    .cmp_isa_mode (cmp_isa_mode),
+    .cmp_fused    (cmp_fused),
+    .hit_main     (bank_hit_main[1]),
+    .hit_probe    (bank_hit_probe[1]),
+    .mem_ce       (mem_ce[1]),
+    .mem_we       (mem_we[1]),
+    .mem_addr     (mem_addr[LINE_ADDR_W*1 +: LINE_ADDR_W]),
+    .wr_data      (wr_data),
+    .rd_data      (bank_rd_data[1]),
+    .tagw_valid   (tagw_valid[1]),
+    .tagw_set     (tagw_set),
+    .tagw_way     (tagw_way),
+    .tagw_tag     (tagw_tag),
+    .inval_valid  (part_inval_valid),
+    .inval_all    (part_inval_all),
+    .inval_page   (part_inval_page)
+  );
+
+  uoc_bank u_bank2 (
+    .clk          (clk),
+    .rst_n        (bank_rst_n[2]),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[BANK_CHAINS*2 +: BANK_CHAINS]),
+    .scan_out     (scan_out[BANK_CHAINS*2 +: BANK_CHAINS]),
+    .cmp_valid    (cmp_valid),
+    .cmp_addr     (cmp_addr),
+    .cmp_isa_mode (cmp_isa_mode),
+    .cmp_fused    (cmp_fused),
+    .hit_main     (bank_hit_main[2]),
+    .hit_probe    (bank_hit_probe[2]),
+    .mem_ce       (mem_ce[2]),
+    .mem_we       (mem_we[2]),
+    .mem_addr     (mem_addr[LINE_ADDR_W*2 +: LINE_ADDR_W]),
+    .wr_data      (wr_data),
+    .rd_data      (bank_rd_data[2]),
+    .tagw_valid   (tagw_valid[2]),
+    .tagw_set     (tagw_set),
+    .tagw_way     (tagw_way),
+    .tagw_tag     (tagw_tag),
+    .inval_valid  (part_inval_valid),
+    .inval_all    (part_inval_all),
+    .inval_page   (part_inval_page)
+  );
+
+  uoc_bank u_bank3 (
+    .clk          (clk),
+    .rst_n        (bank_rst_n[3]),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[BANK_CHAINS*3 +: BANK_CHAINS]),
+    .scan_out     (scan_out[BANK_CHAINS*3 +: BANK_CHAINS]),
+    .cmp_valid    (cmp_valid),
+    .cmp_addr     (cmp_addr),
+    .cmp_isa_mode (cmp_isa_mode),
+    .cmp_fused    (cmp_fused),
+    .hit_main     (bank_hit_main[3]),
+    .hit_probe    (bank_hit_probe[3]),
+    .mem_ce       (mem_ce[3]),
+    .mem_we       (mem_we[3]),
+    .mem_addr     (mem_addr[LINE_ADDR_W*3 +: LINE_ADDR_W]),
+    .wr_data      (wr_data),
+    .rd_data      (bank_rd_data[3]),
+    .tagw_valid   (tagw_valid[3]),
+    .tagw_set     (tagw_set),
+    .tagw_way     (tagw_way),
+    .tagw_tag     (tagw_tag),
+    .inval_valid  (part_inval_valid),
+    .inval_all    (part_inval_all),
+    .inval_page   (part_inval_page)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Delivery
+  // ---------------------------------------------------------------------------
+
+  uoc_delivery u_delivery (
+    .clk              (clk),
+    .rst_n            (delivery_rst_n),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[BANKS*BANK_CHAINS +: DELIVERY_CHAINS]),
+    .scan_out         (scan_out[BANKS*BANK_CHAINS +: DELIVERY_CHAINS]),
+    .rd_data0         (bank_rd_data[0]),
+    .rd_data1         (bank_rd_data[1]),
+    .rd_data2         (bank_rd_data[2]),
+    .rd_data3         (bank_rd_data[3]),
+    .rdd_first_valid  (rdd_first_valid),
+    .rdd_first_bank   (rdd_first_bank),
+    .rdd_first_count  (rdd_first_count),
+    .rdd_second_valid (rdd_second_valid),
+    .rdd_second_bank  (rdd_second_bank),
+    .rdd_second_count (rdd_second_count),
+    .uop_valid        (uop_valid),
+    .uop_count        (uop_count),
+    .uop_data         (uop_data),
+    .fill_valid       (fill_valid),
+    .fill_thread      (fill_thread),
+    .fill_first       (fill_first),
+    .fill_last        (fill_last),
+    .fill_addr        (fill_addr),
+    .fill_isa_mode    (fill_isa_mode),
+    .fill_fused       (fill_fused),
+    .fill_count       (fill_count),
+    .fill_uop         (fill_uop),
+    .fill_end_offset  (fill_end_offset),
+    .fill_ready       (fill_ready),
+    .fill_disable     (fill_disable),
+    .wr_req           (wr_req),
+    .wr_set           (wr_set),
+    .wr_tag           (wr_tag),
+    .wr_data          (wr_data),
+    .wr_grant         (wr_grant),
+    .inval_valid      (part_inval_valid),
+    .inval_all        (part_inval_all),
+    .inval_page       (part_inval_page)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Scan
+  // ---------------------------------------------------------------------------
+
+  // The top's own chains (clk and reg_clk) are stitched in the layout
+  assign scan_out[TOP_CHAINS_LSB +: CHAINS-TOP_CHAINS_LSB] = '0;
+
 endmodule

@@ -1,0 +1,52 @@
+// =============================================================================
+// uoc_inval_ctrl.sv : page invalidation and flush control
+// =============================================================================
+
+module uoc_inval_ctrl
+  import uoc_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // Instruction cache
+  input  logic              inval_valid,
+  input  logic [PAGE_W-1:0] inval_page,
+  output logic              inval_ready,
+
+  // Flush from the register block, and a flush due in the next cycle
+  input  logic              flush,
+  input  logic              flush_next,
+
+  // Invalidation accepted at this edge
+  output logic              inval_accept,
+
+  // To the banks and the line builder
+  output logic              part_inval_valid,
+  output logic              part_inval_all,
+  output logic [PAGE_W-1:0] part_inval_page,
+
+  // Writes wait for the two cycles after an invalidation
+  output logic              write_block_next
+);
+
+  // The pin is not ready in the cycle of a flush, so the two never meet.
+  assign inval_accept     = (inval_valid & inval_ready) | flush;
+  assign write_block_next = inval_accept | part_inval_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inval_ready      <= 1'b0;
+      part_inval_valid <= 1'b0;
+      part_inval_all   <= 1'b0;
+    end else begin
+      inval_ready      <= ~flush_next;
+      part_inval_valid <= inval_accept;
+      part_inval_all   <= flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    part_inval_page <= inval_page;
+  end
+
+endmodule
