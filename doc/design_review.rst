@@ -47,10 +47,11 @@ below.
 |      | are counted.                                   |          | read. The bound is derived in the              |                                    |        |
 |      |                                                |          | specification, section 3.4.                    |                                    |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
-| R5   | Back-to-back crossings took nine cycles        | medium   | A lookup issues only while its queue and L1    | ``+test=workload``,                | open   |
-|      | without a bank conflict, because the hit queue |          | hold at most two lookups, counted from         | ``+test=crossing`` (latency check  |        |
-|      | did not count the lookup register or the       |          | registered state, and ``lookup_ready`` follows | of rule L7)                        |        |
-|      | second grant of a crossing.                    |          | that. See the specification, section 4.2, and  |                                    |        |
+| R5   | Back-to-back crossings took nine cycles        | medium   | A lookup issues only while its queue, L1 and   | ``+test=workload``,                | open   |
+|      | without a bank conflict, because the hit queue |          | L2a hold at most three lookups (queue and L1   | ``+test=crossing`` (latency check  |        |
+|      | did not count the lookup register or the       |          | at most two before R16), counted from          | of rule L7)                        |        |
+|      | second grant of a crossing.                    |          | registered state, and ``lookup_ready`` follows |                                    |        |
+|      |                                                |          | that. See the specification, section 4.2, and  |                                    |        |
 |      |                                                |          | the interface specification, rule L7.          |                                    |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
 | R6   | Two crossings in a row from 24 credits also    | high     | As R2.                                         | ``+test=credits``                  | open   |
@@ -154,3 +155,28 @@ section 1, and it was fixed again for each. They are listed below.
 |      | micro-ops, 15 remain after eight leave.        |          | be at most 7 when the grant's lines reach L5.  |                                    |        |
 |      |                                                |          | See the specification, section 4.5.            |                                    |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
+
+-----------------------------------
+3 Findings from the first placement
+-----------------------------------
+
+Finding R16 came from the first placement of the bank, and the pipeline was
+changed for it. It is listed below.
+
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
+| ID   | Failing case                                   | Severity | Fix                                            | Covered by                         | Status |
++======+================================================+==========+================================================+====================================+========+
+| R16  | After the first placement the one-cycle L2     | high     | L2 takes two cycles in the bank, a read into   | Placed timing of the bank at SS    | open   |
+|      | needed about 1,100 ps against 658 ps at SS, on |          | registers (L2a) and the compare (L2b), and the |                                    |        |
+|      | the path from the row-select registers through |          | hit queue holds four entries. See the          |                                    |        |
+|      | a 32 x 174-bit read to the report pins.        |          | specification, sections 4.1, 4.2 and 4.4.      |                                    |        |
++------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
+
+The change is held to the same review as the plan. A hit now reaches the
+micro-op queue in seven of the eight cycles allowed, which leaves one cycle
+for a wait. The hit queue grows to four entries, and the issue rule counts
+the lookup in L2a. A write now marks hits stale at two edges after its grant
+instead of one, because a report registered at the second edge read its tags
+before the new tag was written. The bench runs ``+test=workload``,
+``+test=crossing`` and ``+test=races`` and the pipeline model
+(``make model``) cover these effects.

@@ -150,9 +150,14 @@ Pins                                      Layer   Place                         
 ``uop_valid``, ``uop_count``,             M5      south edge, east of slice 7                 0.192
 ``uop_credit``
 ``fill_*``                                M4      west edge, from its south end               0.096
-``inval_*``, ``reg_*``                    M4      east edge, from its north end               0.096
-``scan_*``                                M4      west edge, from its north end               0.096
+``inval_*``, ``reg_*``,                   M4      east edge, from its north end               0.096
+``scan_in[15]``, ``scan_out[15]``
+other ``scan_*``                          M4      west edge, from its north end               0.096
 ========================================= ======= =========================================== =========
+
+Chain 15 holds only the 45 flops of the register port, which sit in the east
+end of the north strip, so its pins stand beside the register pins rather
+than 480 um away at the west edge.
 
 The grid has M1 and M2 rails, M5 straps in the channels and the north
 strip, M6 straps that cross the banks' M5 supply pins, M7 straps that cross
@@ -163,3 +168,33 @@ arrays, which break the via spacing rules.
 
 Signals route on M2 to M5 in a bank, M2 to M6 in the delivery and M2 to M7
 at the top.
+
+6 Clock tree
+------------
+
+Each level builds its own tree after placement, from BUFx12 cells in RVT
+(BUFx12f and BUFx12), with clock wires estimated on M5, sink clusters of up
+to 64 pins, a skew limit of 50 ps and a slew aim of 60 ps at the register
+clock pins at the slow corner. Each tag entry's gated net is buffered behind
+its ICGx4. The placement regions of the tag halves are removed before the
+tree is built, since they keep the tree's buffers out.
+
+The line macros are taken off the clock net before the tree is built. Each
+then gets a BUFx12 of its own, driven from the input net of the nearest
+register leaf buffer, so that it is clocked with the registers around it.
+A macro clock pin (25 fF) would slow a leaf that it shared.
+
+The top's tree reaches each partition's clock pin early by the latency that
+the partition's view gives, and the partitions' views are written from their
+own trees without derates, since the top applies its own. The budget is
+held across the hierarchy as follows.
+
+================================================ ============
+Target                                           Limit (ps)
+================================================ ============
+Insertion delay of any register, from ``clk``    650
+Skew between any two registers                   120
+Top L3 registers against the macro clock pins    60
+================================================ ============
+
+The measured latencies are recorded with the runs.

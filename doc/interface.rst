@@ -122,8 +122,8 @@ packed back to back, so that one cycle can carry the end of one line and the
 start of the next. A miss carries no micro-ops. A response and its micro-ops
 may appear in either order in time.
 
-**L7** A lookup accepted at edge 0 is answered after edge 3 at the earliest,
-and on a hit its first micro-op is on the ``uop_`` pins after edge 5 at the
+**L7** A lookup accepted at edge 0 is answered after edge 4 at the earliest,
+and on a hit its first micro-op is on the ``uop_`` pins after edge 6 at the
 earliest. When neither it nor an earlier lookup of its thread waits for a
 bank, and its thread keeps at least 16 credits, its first micro-op is on the
 pins after edge 7 at the latest, so that the queue takes it within eight
@@ -133,11 +133,11 @@ cycles.
 3 Micro-op output and credits
 ------------------------------
 
-**U1** In each cycle ``uop_count[t]`` (0 to 8) gives the number of
-micro-ops of thread t in slots 0 to count-1 of ``uop_data[t]``, and
-``uop_valid[t]`` is 1 exactly when the count is not 0. Slot k of thread t
-occupies bits 512t+64k+63 to 512t+64k. Slots at and above the count are
-undefined.
+**U1** In each cycle ``uop_count[t]`` (0 to 8) gives the number of micro-ops
+of thread t in slots 0 to count-1 of ``uop_data[t]``. Except at the start of a
+core reset (rule RS1), ``uop_valid[t]`` is 1 exactly when the count is not 0.
+Slot k of thread t occupies bits 512t+64k+63 to 512t+64k. Slots at and above
+the count are undefined.
 
 **U2** There is no ready. The queue must take all micro-ops presented, and
 the credits guarantee it room.
@@ -151,8 +151,9 @@ of thread t presented since the reset, less the credits returned, are at most
 
 **U4** A thread gets no new grant while fewer than 16 of its credits remain
 after the grants in flight, so delivery pauses while the queue is full and
-resumes once credits return. A credit returned and a grant made in the same
-cycle are both counted.
+resumes once credits return. ``uop_credit`` is registered at the pins, so a
+credit returned in one cycle is counted in the next cycle, together with that
+cycle's grants.
 
 -------------
 4 Fill frames
@@ -162,7 +163,8 @@ cycle are both counted.
 and ``fill_ready`` are both 1. ``fill_ready`` is driven from a register. It is
 0 in reset (rule RS1) and in every cycle in which a complete line of either
 thread waits for its write, starting with the cycle after the edge that
-accepted the line's last beat.
+accepted the line's last beat. It rises again one edge after the edge at which
+the line's write is granted.
 
 **F2** A beat belongs to thread ``fill_thread``. Each thread has at most one
 open frame, and rules F3 to F7 apply to the beats of each thread separately.
@@ -268,11 +270,15 @@ Revision B0 adds bit 1 of CTRL, ``FUSED_HITS_CRACKED``, which resets to 0
 7 Resets
 --------
 
-**RS1** From the third ``clk`` edge after ``rst_n`` falls until the core
-leaves reset, ``lookup_ready``, ``fill_ready`` and ``inval_ready`` are 0,
-``lookup_resp_valid`` and ``uop_valid`` are 0, ``uop_count`` is 0,
-``uop_credit`` is ignored, and no register access is performed. A transfer
-accepted before the third edge is lost with the rest of the core state.
+**RS1** While ``rst_n`` is 0, ``lookup_ready``, ``fill_ready``,
+``inval_ready``, ``lookup_resp_valid`` and ``uop_valid`` are 0 from the cycle
+in which ``rst_n`` falls, because the top gates them with the synchronized
+reset. The partitions see the reset two cycles later through the registered
+tree. From the third ``clk`` edge after ``rst_n`` falls until the core leaves
+reset, ``uop_count`` is 0, ``uop_credit`` is ignored, and no register access
+is performed. The queue takes no micro-ops while ``uop_valid`` is 0, whatever
+``uop_count`` shows before the third edge. A transfer accepted before
+``rst_n`` falls is lost with the rest of the core state.
 
 **RS2** The core leaves reset at the fourth ``clk`` edge after ``rst_n``
 rises, two edges in the synchronizer and two in the reset tree, or one edge
@@ -329,11 +335,12 @@ invalidation comes between (rules C2 and C6). In revision B0 a crossing joins
 X2 only when it has the variant of X1. The probe is not made from set 63.
 
 **C2** Write against a waiting lookup. A write that replaces the entry at
-(bank, set, way) marks stale every accepted lookup not yet granted whose
-main or probe hit is on that entry, including lookups compared in the cycle
-of the write. A stale main hit is answered as a miss, or as a hit on another
-line that matched at the lookup's compare (possible only when a set holds the
-same line twice). A stale probe hit cancels the crossing.
+(bank, set, way) marks stale every accepted lookup not yet granted whose main
+or probe hit is on that entry, including lookups whose tags are read at the
+edge at which the write is granted or at the next edge. A stale main hit is
+answered as a miss, or as a hit on another line that matched at the lookup's
+compare (possible only when a set holds the same line twice). A stale probe
+hit cancels the crossing.
 
 **C3** Granted lookups are delivered whole. Staleness is decided once, at the
 grant of H, for both lines of a crossing. Once granted, a lookup's lines are
@@ -403,12 +410,15 @@ whose set has received a write since the line was written.
 thread cover it, counting the grants in flight (rule U4), so nothing after
 the grant stalls and the queue never overflows.
 
-**C14** Fill disable against frames. A frame whose last beat is accepted
-after ``reg_ack`` rises for a write that sets ``CTRL.FILL_DISABLE`` is
-dropped. A frame whose last beat was accepted earlier may be written or
-dropped. After a write that clears the bit, a frame whose first beat is
-accepted after ``reg_ack`` rises is built normally, and an earlier frame may
-be written or dropped.
+**C14** Fill disable against frames. The builder registers
+``CTRL.FILL_DISABLE`` and acts on it one edge after the bit changes. While it
+acts, every beat is dropped, an open frame is dropped with it, and a line that
+already waits for its write is still written. A frame whose last beat is
+accepted after ``reg_ack`` rises for a write that sets ``CTRL.FILL_DISABLE``
+is therefore dropped. A frame whose last beat was accepted earlier may be
+written or dropped. After a write that clears the bit, a frame whose first
+beat is accepted after ``reg_ack`` rises is built normally, and an earlier
+frame may be written or dropped.
 
 **C15** Register access during a reset. While the core is in reset, the
 register side waits. The access is performed after the core leaves reset if

@@ -39,7 +39,7 @@ WAYS_PER_BANK     Ways   Micro-ops  Macros per bank  Macro
 Delivery peaks at 16 micro-ops per cycle, eight for each thread. The
 dual-thread hit workload must sustain at least 10 micro-ops per cycle, and a
 lookup must reach the micro-op queue within eight cycles when no bank
-conflict delays it. The pipeline of section 4 takes six.
+conflict delays it. The pipeline of section 4 takes seven.
 
 The logic is placed in three hardened levels. The bank partition is placed
 four times, the delivery partition once, and the top holds the lookup
@@ -179,30 +179,46 @@ Stage  Edge  Where                 Registered at the edge
 =====  ====  ====================  =============================================
 L0     0     top, north strip      lookup register, held until the lookup issues
 L1     1     each bank             compare registers of both threads
-L2     2     top, middle channel   hit reports of the four banks, into the hit
-                                   queue (tag read, compare and way select in
-                                   the bank in the cycle before)
-L3     3     top to bank macros    grant, with ce, we and address taken by the
+L2a    2     each bank             read registers at each tag half, with copies
+                                   of the lookup key (row-select fan-out and
+                                   32:1 tag read in the cycle before)
+L2b    3     top, middle channel   hit reports of the four banks, into the hit
+                                   queue (compare, way select and swap of main
+                                   and probe in the bank in the cycle before)
+L3     4     top to bank macros    grant, with ce, we and address taken by the
                                    granted macros, response register, read
                                    descriptors and pLRU update records
-L4     4     delivery              first and second line registers per thread
-L5     5     delivery              8-slot output register per thread, which
+L4     5     delivery              first and second line registers per thread
+L5     6     delivery              8-slot output register per thread, which
                                    drives the queue pins
 =====  ====  ====================  =============================================
 
-A hit accepted at edge 0 has its micro-ops on the queue pins after edge 5,
-and the queue takes them at edge 6. The two remaining cycles of the
-eight-cycle limit cover one wait for a busy bank or a reserved second line.
-Nothing after L3 stalls.
+A hit accepted at edge 0 has its micro-ops on the queue pins after edge 6,
+and the queue takes them at edge 7. The remaining cycle of the eight-cycle
+limit covers one wait for a busy bank or a reserved second line. Nothing
+after L3 stalls.
+
+The tag lookup takes two cycles in the bank. After the first placement the
+one-cycle L2 path, from the row-select registers through the 32:1 tag read to
+the report pins, needed about 1,100 ps against the 658 ps of section 11.1.
+The eight-cycle limit had left two cycles for added register stages, and one
+of them is spent here. In L2a each read port selects its set into read
+registers at its tag half, and the row selects may be replicated per way or
+field group to cut their fan-out. The page, offset, mode and fused bit of the
+lookup and its odd-set and last-set bits are registered beside them. In L2b
+the bank compares the read entries, selects the lowest matching way, swaps
+main and probe by the set's half, and drives ``hit_main`` and ``hit_probe``
+to the top through logic alone.
 
 4.2 Lookup register and hit queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The L0 register of each thread holds a lookup until it issues to the banks,
-which it does when the thread's hit queue occupancy plus its lookup in L1 is
-at most 2, counted from registered state. The queue has three entries. It
-cannot overflow whatever the grant does, and a thread whose head is granted
-in each cycle still issues one lookup per cycle. The banks never stall, and
+which it does when the thread's hit queue occupancy plus its lookups in L1
+and L2a is at most 3, counted from registered state. The queue has four
+entries. It cannot overflow whatever the grant does, and a thread whose head
+is granted in each cycle still issues one lookup per cycle. The top keeps its
+own copy of each thread's lookup in L1 and in L2a. The banks never stall, and
 no stall signal crosses a partition edge.
 
 ``lookup_ready`` comes from registers only. It is 1 when the core is out of
@@ -263,25 +279,36 @@ next cycle is described then as that cycle's first line, with its count.
 4.4 Stale hits
 ~~~~~~~~~~~~~~
 
-A write granted at edge e writes the macros at edge e and the tag at e+1.
-The top registers the write, and at e+1 it clears the hit bit of that bank in
-every queue entry, and in every report being registered at e+1, whose main or
-probe hit in that bank lies on the written set and way. To avoid a read that
-returns new data against an old tag, the bank is blocked for reads in the
-cycle after the write. A crossing decides staleness once, at the grant of H, for both of
-its lines, and a crossing once granted is delivered whole.
+A write granted at edge w writes the macros at edge w and the tag entry at
+w+1. The top registers the write and clears the hit bit of that bank wherever
+the main or probe hit lies on the written set and way, as listed below.
+
+=====  ===========================================================
+Edge   Hit bits cleared
+=====  ===========================================================
+w+1    every queue entry, and every report registered at w+1
+w+2    every report registered at w+2
+=====  ===========================================================
+
+The reports registered at w+2 were read into L2a at w+1, before the new tag
+could be seen. To avoid a read that returns new data against an old tag, the
+bank is blocked for reads in the cycle after the write. A crossing decides
+staleness once, at the grant of H, for both of its lines, and a crossing once
+granted is delivered whole.
 
 4.5 Credits and packing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The top counts the queue credits of each thread in 7 bits. The count starts
-at ``QUEUE_ENTRIES`` = 64, never exceeds it, and in each cycle adds
-``uop_credit`` and subtracts the micro-ops granted. The registered credit flag
-is set when the count after this cycle's update is at least 16, the most that
-one cycle can grant to a thread (two lines of eight). A cheaper flag that
-assumes a granted cycle took the full 16 is allowed, since it only stops the
-thread earlier. A reserved second line is covered by the flag checked for its
-first line, because the two lines hold at most 16 micro-ops.
+The top counts the queue credits of each thread in 7 bits. The count starts at
+``QUEUE_ENTRIES`` = 64, never exceeds it, and in each cycle adds the returned
+credits and subtracts the micro-ops granted. ``uop_credit`` is registered at
+the south edge before it is counted, so credits returned in one cycle are
+added in the next. The registered credit flag is set when the count after this
+cycle's update is at least 16, the most that one cycle can grant to a thread
+(two lines of eight). A cheaper flag that assumes a granted cycle took the
+full 16 is allowed, since it only stops the thread earlier. A reserved second
+line is covered by the flag checked for its first line, because the two lines
+hold at most 16 micro-ops.
 
 Each thread's packer joins its leftover micro-ops, the first line and the
 second line at L5, at most 7 + 8 + 8 = 23. It loads the first eight into the
@@ -303,8 +330,14 @@ interleave. A good frame, once closed, becomes a write request with the set
 start[11:6], the tag {start[47:12], start[5:0], isa_mode, variant,
 end_offset, count} and the line. Requests are served oldest first between
 the threads. ``fill_ready`` is 0 while either buffer holds a complete line
-waiting for its write. Each byte slice of the delivery partition holds its
-byte of both line buffers. The frame and drop rules are given in the
+waiting for its write, and it rises one edge after the edge at which the
+write is granted. ``wr_data`` is driven from a register of its own, loaded
+with the line when ``wr_req`` rises. Each byte slice of the delivery
+partition holds its byte of both line buffers.
+
+The builder registers ``fill_disable`` and acts on it one edge after the
+pin, so that the late control bit stays off the frame checks (the interface
+specification, rule C14). The frame and drop rules are given in the
 interface specification, section 4.
 
 4.7 Invalidation
@@ -317,12 +350,13 @@ entry, and the builder drops every frame of the page that is open or waits
 for its write. A FLUSH register write is issued the same way as an
 invalidation of every page (``inval_all``).
 
-A lookup accepted after c reaches L1 at c+2 at the earliest and so compares
-against cleared tags. Writes are not granted at c+1 or c+2. A tag written at
-the edge at which the entries clear is compared with the invalidation and
-written invalid when its page matches. The instruction cache raises
-``inval_valid`` for a page only when the decoders hold no older instructions
-of it, so that a frame beginning after the invalidation carries new code.
+A lookup accepted after c reaches L1 at c+2 at the earliest and reads its tags
+into L2a at c+3, after they were cleared. Writes are not granted at c+1 or
+c+2. A tag written at the edge at which the entries clear is compared with the
+invalidation and written invalid when its page matches. The instruction cache
+raises ``inval_valid`` for a page only when the decoders hold no older
+instructions of it, so that a frame beginning after the invalidation carries
+new code.
 
 4.8 Replacement
 ~~~~~~~~~~~~~~~
@@ -350,26 +384,30 @@ rises.
 
 The units are placed in three hardened levels. ``WAYS_PER_BANK`` is set in
 ``uoc_pkg`` and never overridden at an instance, and modules below the
-partition level take no parameters. The planned sizes are listed below. They
-add up to about 292,000 cells.
+partition level take no parameters. The planned sizes and the counts of the
+first synthesis at three ways are listed below. The planned sizes add up to
+about 204,000 cells.
 
-+------------------------------------------------+----------------------+----------+
-| Unit                                           | Level and instance   | Planned  |
-|                                                |                      | cells    |
-+================================================+======================+==========+
-| Tag file in even and odd halves with two read  | ``uoc_bank``,        | 58,000   |
-| ports each, lookup and invalidation compares,  | ``u_bank0`` to       | each     |
-| line store                                     | ``u_bank3``          |          |
-+------------------------------------------------+----------------------+----------+
-| Delivery crossbar (bank select, packers,       | ``uoc_delivery``,    | 40,000   |
-| output registers) and line builder (line       | ``u_delivery``       |          |
-| buffers, write port)                           |                      |          |
-+------------------------------------------------+----------------------+----------+
-| Lookup sequencers, hit queues, hit select and  | ``siskin_uoc``       | 20,000   |
-| bank grant, pseudo-LRU, credit counters,       |                      |          |
-| invalidation control, register port, reset     |                      |          |
-| synchronizers                                  |                      |          |
-+------------------------------------------------+----------------------+----------+
++------------------------------------------------+----------------------+----------+--------------+
+| Unit                                           | Level and instance   | Planned  | Synthesis    |
+|                                                |                      | cells    | count        |
++================================================+======================+==========+==============+
+| Tag file in even and odd halves with two read  | ``uoc_bank``,        | 36,000   | 35,750 each  |
+| ports each, lookup and invalidation compares,  | ``u_bank0`` to       | each     |              |
+| line store                                     | ``u_bank3``          |          |              |
++------------------------------------------------+----------------------+----------+--------------+
+| Delivery crossbar (bank select, packers,       | ``uoc_delivery``,    | 40,000   | about 31,000 |
+| output registers) and line builder (line       | ``u_delivery``       |          |              |
+| buffers, write port)                           |                      |          |              |
++------------------------------------------------+----------------------+----------+--------------+
+| Lookup sequencers, hit queues, hit select and  | ``siskin_uoc``       | 20,000   | about 18,000 |
+| bank grant, pseudo-LRU, credit counters,       |                      |          |              |
+| invalidation control, register port, reset     |                      |          |              |
+| synchronizers                                  |                      |          |              |
++------------------------------------------------+----------------------+----------+--------------+
+
+The bank's planned size was corrected from 58,000 cells after the first
+synthesis (section 5.3).
 
 5.1 Partition edges
 ~~~~~~~~~~~~~~~~~~~
@@ -382,7 +420,7 @@ ways. Their budgets follow from the stage table of section 4.1.
 +============================+========================+===========+==============================+
 | ``cmp_``                   | top to each bank       | 104       | L1, registered in the bank   |
 +----------------------------+------------------------+-----------+------------------------------+
-| ``hit_main``,              | each bank to top       | 56 or 60  | L2, registered at the top's  |
+| ``hit_main``,              | each bank to top       | 56 or 60  | L2b, registered at the top's |
 | ``hit_probe``              |                        |           | inputs                       |
 +----------------------------+------------------------+-----------+------------------------------+
 | ``mem_ce``, ``mem_we``,    | top to each bank       | 9 or 10   | L3, one cycle                |
@@ -395,7 +433,8 @@ ways. Their budgets follow from the stage table of section 4.1.
 +----------------------------+------------------------+-----------+------------------------------+
 | ``rd_data``                | each bank to delivery  | 4 x 512   | L4                           |
 +----------------------------+------------------------+-----------+------------------------------+
-| ``wr_data``                | delivery to all banks  | 512       | L3, stable while requested   |
+| ``wr_data``                | delivery to all banks  | 512       | L3, from a register loaded   |
+|                            |                        |           | when ``wr_req`` rises        |
 +----------------------------+------------------------+-----------+------------------------------+
 | ``rdd_``                   | top to delivery        | 28        | L3 to L4                     |
 +----------------------------+------------------------+-----------+------------------------------+
@@ -434,8 +473,21 @@ macro count at 32.
 ``WAYS_PER_BANK`` is chosen within 1 to 3 as the setting whose synthesized
 bank comes nearest to 58,000 cells. If the bank is still off, the planned
 size is corrected, and the bank is neither padded nor cut in function. The
-first synthesis count at each level decides the setting, and this section
-will give it with the counts.
+first synthesis counted the bank as follows (Sizing run: cell counts and ways
+per bank, section 2).
+
+=============  ===============  ===============
+WAYS_PER_BANK  Estimate (5.2)   Synthesis count
+=============  ===============  ===============
+1              14,000           12,702
+2              28,000           23,972
+3              42,000           35,750
+=============  ===============  ===============
+
+Three ways comes nearest to 58,000 and is kept. The bank's planned size is
+corrected to about 36,000 cells, and the floorplan is sized from the
+synthesis count (Siskin-UOC floorplan, section 2). The RTL was still changing
+when the counts were taken, and the sizing is run again at RTL freeze.
 
 ----------
 6 Memories
@@ -595,8 +647,11 @@ driven by ``reg_clk`` flops.
 ``uoc_reset_sync``, a two-stage synchronizer in their own domain. These are
 the only flops with an asynchronous reset, and they stay off the scan chains.
 Every other flop has a synchronous reset or none, because the ASAP7 scan flop
-has no asynchronous reset. The synchronized core reset reaches the
-partitions and the top's logic through a registered tree of two stages.
+has no asynchronous reset. The synchronized core reset reaches the partitions
+and the top's logic through a registered tree of two stages. The top also
+gates ``lookup_ready``, ``fill_ready``, ``inval_ready``, ``uop_valid`` and
+``lookup_resp_valid`` with the synchronized reset, so these pins are 0 from
+the first cycle of a reset, two cycles before the partitions see it.
 
 9.1 Core reset alone
 ~~~~~~~~~~~~~~~~~~~~
@@ -698,8 +753,10 @@ budgeted as follows, out of the 833 ps period.
 | Path                 | Fixed costs (ps)               | Left   | Planned use (ps)       | Margin  |
 |                      |                                | (ps)   |                        | (ps)    |
 +======================+================================+========+========================+=========+
-| L2, bank register to | 100 clock-to-output, 20 setup, | 658    | 17 stages (425), 250   | 90      |
-| top register         | 25 uncertainty, 30 OCV         |        | um of wire (143)       |         |
+| L2 in one cycle as   | 100 clock-to-output, 20 setup, | 658    | 17 stages (425), 250   | 90      |
+| planned, bank        | 25 uncertainty, 30 OCV         |        | um of wire (143)       |         |
+| register to top      |                                |        |                        |         |
+| register             |                                |        |                        |         |
 +----------------------+--------------------------------+--------+------------------------+---------+
 | L3, top register to  | 100 clock-to-output, 55 macro  | 523    | 12 stages (300), 210   | 103     |
 | macro pins           | setup, 25 uncertainty, 60      |        | um of wire (120)       |         |
@@ -712,8 +769,12 @@ budgeted as follows, out of the 833 ps period.
 
 The L3 margin of about 100 ps rests on the 60 ps skew between the top's L3
 registers and the macro clock pins and on SLVT cells in that cone where
-repair needs them. L2 holds its 40 ps ECO reserve inside its margin, which
-leaves about 50 ps.
+repair needs them.
+
+The planned L2 did not close after the first placement, and L2 now takes two
+cycles (section 4.1). L2a and L2b carry the same fixed costs as the planned
+L2, so each is left 658 ps. L2b holds the 40 ps ECO reserve, because the tag
+compare lies in it.
 
 11.2 Ports
 ~~~~~~~~~~
@@ -774,13 +835,19 @@ The top's region is the north strip and the five channels, which it shares
 with the routing between the partitions. Its low utilization leaves room for
 that routing.
 
+These areas follow the estimate of section 5.2. The regions of the layout
+are sized from the synthesis counts of section 5 instead (Siskin-UOC
+floorplan, section 2).
+
 11.4 IR drop and cell types
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Static IR drop is limited to 2% per rail. Because the drops of the levels
 add, the limit is divided into 1.0% at the top and 1.0% in each partition.
-Each data macro counts 2.0 mW. A bank carries 16 mW of macro power at two or
-three ways, and the 32 macros carry 64 mW.
+The locked bank limits give 2.0 mW for each two-way macro
+(``fakeram7_128x64``), and the bank configuration adds the same 2.0 mW for
+``fakeram_256x64``, a figure that stays open. A bank carries 16 mW of macro
+power at two or three ways, and the 32 macros carry 64 mW.
 
 SLVT is held to at most 25% of the cells of each level by using RVT for the
 flops and the clock tree, LVT for logic, and SLVT only where repair needs it.
@@ -808,7 +875,7 @@ The change touches the tag compare beside the bank macros and the top's hit
 select on the L3 path. Macros, the clock tree and the top-level pins stay
 frozen. At most 150 cells may be added, counted flat (about 20 in each bank
 copy and 50 at the top, 130 in all), and 400 moved. The 40 ps reserve of
-section 11.1 is held on L2 and L3 in A0 for it.
+section 11.1 is held on L2b and L3 in A0 for it.
 
 ----------------
 13 Verification
