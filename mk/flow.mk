@@ -1,5 +1,5 @@
 # ==============================================================================
-# flow.mk : synthesis, floorplan and placement of every level
+# flow.mk : synthesis to clock tree of every level, and CI
 # ==============================================================================
 
 include tools/flow.mk
@@ -14,8 +14,9 @@ ORFS_MAKE    := $(FLOW_HOME)/Makefile
 sdc_of = $(abspath $(or $(SDC_$(1)),constraints/$(1).sdc))
 
 # DFFHQx4 and the negative-edge flops have no scan twin; the platform sets
-# this list with '=', so it only holds from the command line.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
+# this list with '=', so it only holds from the command line. The scan flops
+# are left free, so that repair can size those that the swap put in.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ*
 
 # Modules that keep their borders, so that the floorplan finds their cells
 uoc_bank_UNITS     := uoc_tag_half uoc_bank_match
@@ -37,6 +38,20 @@ endef
 
 .PHONY: FORCE
 FORCE:
+
+# ------------------------------------------------------------------------------
+# Stage reports
+# ------------------------------------------------------------------------------
+
+# Slack at both corners, area and, after the tree, its latency and skew
+# $(call stage_report,LEVEL,NAME,ODB,SDC)
+define stage_report
+	@mkdir -p build/$(1)/reports
+	$($(1)_ORFS) PARTITION_VIEWS=$(if $(filter cts,$(2)),cts,place) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl \
+	  RUN_LOG_NAME_STEM=report_$(2) REPORT_ODB=$(3) REPORT_SDC=$(4) \
+	  REPORT_FILE=$(CURDIR)/build/$(1)/reports/$(2).rpt > build/$(1)/reports/$(2).log 2>&1
+	@grep -E '^(slack|area|latency|skew|macro|launch|block)' build/$(1)/reports/$(2).rpt
+endef
 
 # ------------------------------------------------------------------------------
 # One level
@@ -70,7 +85,7 @@ synth-$(1): $$($(1)_NET)
 
 # Floorplan: die, macros, pins, taps and grid
 $$($(1)_DIR)/stamp/floorplan: $$($(1)_NET) FORCE
-	$$(call write_stamp,$$@,$$($(1)_NET) $$(call sdc_of,$(1)) $$(wildcard flow/$(1)/*) flow/dont_use.tcl $$($(1)_FLOORPLAN_INPUTS) tools/flow.mk,$$(FLOW_DONT_USE))
+	$$(call write_stamp,$$@,$$($(1)_NET) $$(call sdc_of,$(1)) $$(wildcard flow/$(1)/*) flow/dont_use.tcl flow/common/scan_swap.tcl $$($(1)_FLOORPLAN_INPUTS) tools/flow.mk,$$(FLOW_DONT_USE))
 
 $$($(1)_DIR)/floorplan.def: $$($(1)_DIR)/stamp/floorplan
 	rm -rf $$($(1)_DIR)/orfs
@@ -83,12 +98,17 @@ floorplan-$(1): $$($(1)_DIR)/floorplan.def
 
 # Placement
 $$($(1)_DIR)/stamp/place: $$($(1)_DIR)/floorplan.def FORCE
-	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/floorplan flow/$(1)/config.mk,place)
+	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/floorplan flow/$(1)/config.mk flow/common/scan_stitch.tcl flow/common/place_pre.tcl flow/common/place_post.tcl,place)
 
+# Global placement also stitches the scan chains and writes their netlist
 $$($(1)_DIR)/placed.def: $$($(1)_DIR)/stamp/place
+	rm -rf $$($(1)_DIR)/scan
 	$$($(1)_ORFS) do-place
 	ODB_FILE=$(CURDIR)/$$($(1)_RESULTS)/3_place.odb DEF_FILE=$(CURDIR)/$$@ \
 	  $$(call pnr_batch,$(FLOW_HOME)/scripts/write_def.tcl,1) > $$($(1)_DIR)/write_placed_def.log
+
+$$($(1)_DIR)/scan/$(1)_scan.v $$($(1)_DIR)/scan/scan_chains.rpt: $$($(1)_DIR)/placed.def
+	test -f $$@
 
 .PHONY: place-$(1)
 place-$(1): $$($(1)_DIR)/placed.def
@@ -102,9 +122,31 @@ $$($(1)_DIR)/repaired.def: $$($(1)_DIR)/stamp/place-repair
 	$$($(1)_ORFS) do-3_6_place_repair_timing
 	ODB_FILE=$(CURDIR)/$$($(1)_RESULTS)/3_6_place_repair_timing.odb DEF_FILE=$(CURDIR)/$$@ \
 	  $$(call pnr_batch,$(FLOW_HOME)/scripts/write_def.tcl,1) > $$($(1)_DIR)/write_repaired_def.log
+	$$(call stage_report,$(1),place,3_6_place_repair_timing,3_place)
 
 .PHONY: place-repair-$(1)
 place-repair-$(1): $$($(1)_DIR)/repaired.def
+
+# Clock tree, with timing repaired against it in the hook
+$$($(1)_DIR)/stamp/cts: $$($(1)_DIR)/placed.def FORCE
+	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/place $$(wildcard flow/common/cts_*.tcl) $$($(1)_CTS_INPUTS),cts)
+
+$$($(1)_DIR)/cts.def: $$($(1)_DIR)/stamp/cts
+	$$($(1)_ORFS) PARTITION_VIEWS=cts do-cts
+	ODB_FILE=$(CURDIR)/$$($(1)_RESULTS)/4_cts.odb DEF_FILE=$(CURDIR)/$$@ \
+	  $$(call pnr_batch,$(FLOW_HOME)/scripts/write_def.tcl,1) > $$($(1)_DIR)/write_cts_def.log
+	$$(call stage_report,$(1),cts,4_cts,4_cts)
+
+.PHONY: cts-$(1)
+cts-$(1): $$($(1)_DIR)/cts.def
+
+# Legal cells and macros, whole supplies and no unconstrained endpoint
+.PHONY: check-layout-$(1)
+check-layout-$(1): $$($(1)_DIR)/cts.def
+	$$($(1)_ORFS) PARTITION_VIEWS=cts run RUN_SCRIPT=$(CURDIR)/flow/check_layout.tcl \
+	  RUN_LOG_NAME_STEM=check_layout CHECK_SOURCE=4_cts > $$($(1)_DIR)/check_layout.log 2>&1 \
+	  || { grep -E '^(FAIL|Warning|\[ERROR)' $$($(1)_DIR)/check_layout.log | head -40; exit 1; }
+	grep -E '^(FAIL|layout checks)' $$($(1)_DIR)/check_layout.log
 
 # Placement against the floorplan targets
 .PHONY: check-floorplan-$(1)
@@ -118,35 +160,49 @@ endef
 # Abstracts of a partition for the top
 # ------------------------------------------------------------------------------
 
-# The top starts from views of the placed partitions. Each corner's Liberty
-# is written in a session of its own, since a session with both corners
-# gives the fast view the slow clock-to-output.
+# The top's floorplan and placement read views of the partitions' repaired
+# placements (build/<level>/abstract/place), its clock tree views of their
+# trees (abstract/cts). Both are written after the chains are stitched, each
+# corner's Liberty in a session of its own, since a session with both
+# corners gives the fast view the slow clock-to-output.
+ABSTRACT_SOURCE_place := 3_6_place_repair_timing
+ABSTRACT_SOURCE_cts   := 4_cts
+ABSTRACT_INPUT_place  := repaired.def
+ABSTRACT_INPUT_cts    := cts.def
+
+# $(1) partition, $(2) place or cts
 define abstract_rules
 
-$(1)_ABSTRACT := build/$(1)/abstract
+$$($(1)_DIR)/stamp/abstract-$(2): build/$(1)/$(ABSTRACT_INPUT_$(2)) FORCE
+	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/$(if $(filter cts,$(2)),cts,place-repair) flow/abstract.tcl,abstract $(2))
 
-$$($(1)_DIR)/stamp/abstract: $$($(1)_DIR)/placed.def FORCE
-	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/place flow/abstract.tcl,abstract)
-
-$$($(1)_ABSTRACT)/$(1).lef: $$($(1)_DIR)/stamp/abstract
+build/$(1)/abstract/$(2)/$(1).lef: $$($(1)_DIR)/stamp/abstract-$(2)
 	for corner in slow fast; do \
 	  WRITE_TIMING_VIEW=1 $$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
-	    RUN_LOG_NAME_STEM=abstract_$$$$corner ABSTRACT_SOURCE=3_place CORNERS=$$$$corner || exit 1; \
+	    RUN_LOG_NAME_STEM=abstract_$(2)_$$$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE_$(2)) \
+	    CORNERS=$$$$corner || exit 1; \
 	done
 	@mkdir -p $$(@D)
 	cp $$($(1)_RESULTS)/$(1).lef $$($(1)_RESULTS)/$(1)_slow.lib $$($(1)_RESULTS)/$(1)_fast.lib $$(@D)/
 
-.PHONY: abstract-$(1)
-abstract-$(1): $$($(1)_ABSTRACT)/$(1).lef
+build/$(1)/abstract/$(2)/$(1)_slow.lib build/$(1)/abstract/$(2)/$(1)_fast.lib: build/$(1)/abstract/$(2)/$(1).lef
+
+.PHONY: abstract-$(2)-$(1)
+abstract-$(2)-$(1): build/$(1)/abstract/$(2)/$(1).lef
 
 endef
 
-siskin_uoc_FLOORPLAN_INPUTS := $(foreach p,$(PARTITIONS),$(addprefix build/$(p)/abstract/$(p),.lef _slow.lib _fast.lib))
+siskin_uoc_FLOORPLAN_INPUTS := $(foreach p,$(PARTITIONS),$(addprefix build/$(p)/abstract/place/$(p),.lef _slow.lib _fast.lib))
+siskin_uoc_CTS_INPUTS       := $(foreach p,$(PARTITIONS),$(addprefix build/$(p)/abstract/cts/$(p),.lef _slow.lib _fast.lib))
 
 $(foreach l,$(FLOW_LEVELS),$(eval $(call level_rules,$(l))))
-$(foreach p,$(PARTITIONS),$(eval $(call abstract_rules,$(p))))
+$(foreach p,$(PARTITIONS),$(foreach s,place cts,$(eval $(call abstract_rules,$(p),$(s)))))
 
-build/siskin_uoc/stamp/floorplan: $(foreach p,$(PARTITIONS),build/$(p)/abstract/$(p).lef)
+.PHONY: $(foreach p,$(PARTITIONS),abstract-$(p))
+$(foreach p,$(PARTITIONS),abstract-$(p)): abstract-%: abstract-place-% abstract-cts-%
+
+build/siskin_uoc/stamp/floorplan: $(foreach p,$(PARTITIONS),build/$(p)/abstract/place/$(p).lef)
+build/siskin_uoc/stamp/cts: $(foreach p,$(PARTITIONS),build/$(p)/abstract/cts/$(p).lef)
 
 # ------------------------------------------------------------------------------
 # Bank sizing
@@ -169,6 +225,24 @@ build/sizing/ways%/uoc_bank.v: build/sizing/stamp/ways%
 sizing: $(foreach w,1 2 3,build/sizing/ways$(w)/uoc_bank.v)
 	@for w in 1 2 3; do echo "ways $$w: $$(grep -E '^(cells|registers|area) ' build/sizing/ways$$w/results.txt | tr '\n' ' ')"; done
 
-.PHONY: synth-all place-all
+.PHONY: synth-all place-all cts-all
 synth-all: $(foreach l,$(FLOW_LEVELS),synth-$(l))
 place-all: $(foreach l,$(FLOW_LEVELS),place-$(l))
+cts-all: $(foreach l,$(FLOW_LEVELS),cts-$(l))
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# Every level at full size from synthesis through the clock tree, with its
+# placed DEF, then the floorplan targets, the scan chains and the layout
+# checks. The partitions come first, since the top reads their views. Make
+# keeps going past a failed check, so that one run shows every failure.
+FLOW_CI_CHECKS := $(foreach l,$(FLOW_LEVELS),cts-$(l) check-floorplan-$(l) check-layout-$(l) scan-check-$(l))
+
+.PHONY: flow-ci
+flow-ci:
+ifneq ($(origin FLOW_THREADS),command line)
+	$(error flow-ci takes FLOW_THREADS from the make command line)
+endif
+	$(MAKE) --no-print-directory --keep-going $(FLOW_CI_CHECKS) FLOW_THREADS=$(FLOW_THREADS)

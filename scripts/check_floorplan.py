@@ -288,12 +288,17 @@ def check_top(report, layout, sizes):
     def east_north(name, pin, edge):
         return edge == "east" and pin["y"] > y1 + height / 2
 
+    def west_north(name, pin, edge):
+        return edge == "west" and pin["y"] > y1 + height / 2
+
     check_pins(report, layout, [
         ("fetch pins mid north", r"(clk$|lookup_)", fetch),
         ("queue data south by slice", r"uop_data\[", queue_data),
         ("queue control south", r"uop_(valid|count|credit)", queue),
         ("fill pins west, south end", r"fill_", fill),
         ("inval and register pins east", r"(inval_|reg_)", east_north),
+        ("scan chain 15 pins east", r"scan_(in|out)\[15\]", east_north),
+        ("other scan pins west", r"scan_(en$|in\[(\d|1[0-4])\]|out\[(\d|1[0-4])\])", west_north),
     ])
 
 
@@ -314,7 +319,7 @@ def main():
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     lefs += glob.glob(os.path.join(platform, "asap7sc7p5t_28_[RL]_1x_*.lef"))
     lefs += glob.glob(os.path.join(platform, "fakeram*.lef"))
-    lefs += glob.glob(os.path.join("build", "*", "abstract", "*.lef"))
+    lefs += glob.glob(os.path.join("build", "*", "abstract", "place", "*.lef"))
     sizes = read_lef_sizes(lefs)
     settings = read_config(args.config)
     report = Report()

@@ -15,10 +15,14 @@ export DESIGN_NICKNAME = siskin_uoc
 export VERILOG_FILES   = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SDC_FILE        = $(PROJECT_DIR)/constraints/siskin_uoc.sdc
 
-# The partitions come in as the abstracts of their own layouts
-ABSTRACTS              := $(PROJECT_DIR)/build/uoc_bank/abstract $(PROJECT_DIR)/build/uoc_delivery/abstract
-export ADDITIONAL_LEFS = $(PROJECT_DIR)/build/uoc_bank/abstract/uoc_bank.lef \
-                         $(PROJECT_DIR)/build/uoc_delivery/abstract/uoc_delivery.lef
+# The partitions come in as the abstracts of their own layouts. Floorplan
+# and placement take the views of the repaired placements, the clock tree
+# those of the partitions' own trees (PARTITION_VIEWS = cts), whose clock
+# latency it balances against.
+PARTITION_VIEWS       ?= place
+ABSTRACTS             := $(foreach level,uoc_bank uoc_delivery,$(PROJECT_DIR)/build/$(level)/abstract/$(PARTITION_VIEWS))
+export ADDITIONAL_LEFS = $(PROJECT_DIR)/build/uoc_bank/abstract/place/uoc_bank.lef \
+                         $(PROJECT_DIR)/build/uoc_delivery/abstract/place/uoc_delivery.lef
 
 # ------------------------------------------------------------------------------
 # Libraries and corners
@@ -52,6 +56,19 @@ export MACRO_ROWS_HALO_X   = 0.54
 export MACRO_ROWS_HALO_Y   = 0.27
 
 # ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# Flops become scan flops after the floorplan, so that placement and its
+# repair time them, and are stitched by location after global placement.
+# The scan port nets are held unbuffered until then.
+export POST_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/common/place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/place_post.tcl
+export SCAN_CHAINS           = 14:clk 15:reg_clk
+export SCAN_DIR              = $(PROJECT_DIR)/build/siskin_uoc/scan
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
@@ -60,6 +77,24 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The tree is built from BUFx12 cells in RVT, estimated on M5. Timing is
+# repaired in the hook, after the constraints are read again against the
+# built tree, since the port budgets count from its mean arrival.
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/common/cts_pre.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/common/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -buf_list {BUFx12f_ASAP7_75t_R BUFx12_ASAP7_75t_R} -sink_clustering_size 64 \
+                                -max_skew 50 -max_slew 60
+export LEVEL_SDC_FILE         = $(SDC_FILE)
+
+# The partitions' fast views come from their own estimates, so repair keeps
+# a few picoseconds of hold in hand at their pins.
+export HOLD_SLACK_MARGIN      = 6
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -110,12 +110,20 @@ place_row M4 $names 1.0 $side_pitch 0.0
 # Invalidation and register port, north end of the east edge
 # ------------------------------------------------------------------------------
 
+# Chain 15 runs through the register port's flops alone, so its pins follow
+# the register pins rather than cross the die to the other scan pins.
 set names [ports_of $block {inval_* reg_clk reg_rst_n reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*}]
+lappend names {scan_in[15]} {scan_out[15]}
 place_row M4 $names [expr {$die_height - 1.0}] -$side_pitch $die_width
 
 # ------------------------------------------------------------------------------
 # Scan, north end of the west edge
 # ------------------------------------------------------------------------------
 
-set names [ports_of $block {scan_en scan_in* scan_out*}]
+set names {}
+foreach name [ports_of $block {scan_en scan_in* scan_out*}] {
+  if {$name ni {scan_in[15] scan_out[15]}} {
+    lappend names $name
+  }
+}
 place_row M4 $names [expr {$die_height - 1.0}] -$side_pitch 0.0

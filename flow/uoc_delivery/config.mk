@@ -39,6 +39,19 @@ export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
 export PDN_TCL         = $(LEVEL_DIR)/pdn.tcl
 
 # ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# Flops become scan flops after the floorplan, so that placement and its
+# repair time them, and are stitched by location after global placement.
+# The scan port nets are held unbuffered until then.
+export POST_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/common/place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/place_post.tcl
+export SCAN_CHAINS           = 0:clk 1:clk
+export SCAN_DIR              = $(PROJECT_DIR)/build/uoc_delivery/scan
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
@@ -47,6 +60,24 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The tree is built from BUFx12 cells in RVT, estimated on M5. Timing is
+# repaired in the hook, after the constraints are read again against the
+# built tree, since the port budgets count from its mean arrival.
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/common/cts_pre.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/common/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -buf_list {BUFx12f_ASAP7_75t_R BUFx12_ASAP7_75t_R} -sink_clustering_size 64 \
+                                -max_skew 50 -max_slew 60
+export LEVEL_SDC_FILE         = $(SDC_FILE)
+
+# Flat timing reads hold inside a partition a few picoseconds worse than the
+# partition alone, so repair keeps that much in hand.
+export HOLD_SLACK_MARGIN      = 6
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -1,0 +1,105 @@
+# ==============================================================================
+# cts_post.tcl : macro clock pins, constraints and repair on the tree
+# ==============================================================================
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Macros onto the register tree
+# ------------------------------------------------------------------------------
+
+# Each macro clock pin gets a buffer of its own beside the nearest leaf
+# buffer of the register tree, driven from the same net. A macro clock pin
+# loads a leaf as much as 50 flops, so it is not hung on the leaf itself.
+# Leaves behind the tag entries' clock gates are passed over, since they
+# carry the gate's delay.
+proc behind_clock_gate {net} {
+  set driver [$net getFirstOutput]
+  while {$driver ne "NULL"} {
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  return 0
+}
+
+if {[llength $::leaf_macro_pins] > 0} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set input  [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL" || ![string match clknet_leaf_* [$output getName]]} {
+      continue
+    }
+    if {[behind_clock_gate $output]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend leaves [list $x $y $inst $input]
+  }
+
+  set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+  set index 0
+  foreach entry $::leaf_macro_pins {
+    lassign $entry inst_name pin_name net_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf x y leaf_inst input
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 931 "no register leaf of the clock tree for $inst_name/$pin_name"
+    }
+    lassign $best x y leaf_inst input
+
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {$pin_x - 2 * [$buffer_master getWidth]}] [expr {$pin_y - $pin_y % [$buffer_master getHeight]}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 932 [format "%s/%s driven from %s, beside %s" $inst_name $pin_name [$input getName] [$leaf_inst getName]]
+    incr index
+  }
+  global_connect
+  detailed_placement
+}
+
+# ------------------------------------------------------------------------------
+# Constraints on the built tree
+# ------------------------------------------------------------------------------
+
+# The port budgets count from the tree's mean arrival once it is built
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
