@@ -93,11 +93,11 @@ if {$mode eq "func"} {
     port_budget output  $core_reference     150    0  $hit
 
     # Grant to the macros, one cycle from the top's registers
-    port_budget input   $core_reference     550   30  $macro_access
+    port_budget input   $core_reference     550  100  $macro_access
     port_budget input   $core_reference     600    0  $tag_write
 
     # Line data, to and from the delivery partition
-    port_budget input   $core_reference     500    0  $write_data
+    port_budget input   $core_reference     500   60  $write_data
     port_budget output  $core_reference     400    0  $read_data
 
     # Invalidation and reset tree from the top's registers
@@ -111,7 +111,8 @@ if {$mode eq "func"} {
     set shift [expr {0.3 * $clk_period}]
 
     # Every port at 30% of the period
-    port_budget input   $core_reference  $shift    0  [concat $compare $tag_write $write_data $invalidate $reset $scan_in]
-    port_budget input   $core_reference  $shift   30  $macro_access
+    port_budget input   $core_reference  $shift    0  [concat $compare $tag_write $invalidate $reset $scan_in]
+    port_budget input   $core_reference  $shift   60  $write_data
+    port_budget input   $core_reference  $shift  100  $macro_access
     port_budget output  $core_reference  $shift    0  [concat $hit $read_data $scan_out]
 }

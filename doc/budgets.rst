@@ -84,9 +84,9 @@ Group                               Level         Outside  Inside  Budget  Min  
 ==================================  ============  =======  ======  ======  ===  =========
 ``cmp_`` (L1)                       bank in           280     220     420    0        388
 ``hit_`` (L2)                       bank out          133     618     150    0        658
-``mem_`` (L3)                       bank in           480     192     550   30        258
+``mem_`` (L3)                       bank in           480     192     550  100        258
 ``tagw_`` (L3)                      bank in           480      77     600    0        208
-``wr_data``                         bank in           257      95     500    0        308
+``wr_data``                         bank in           257      95     500   60        308
 ``rd_data`` (L4)                    bank out          207     280     400    0        408
 ``inval_``                          bank in           436      64     600    0        208
 ``rst_n``                           bank in           136     383     250    0        558
@@ -155,12 +155,16 @@ a control register bit, which takes the budget of ``inval_``.
 =========================
 
 Minimum delays are 0, so a partition holds its inputs against a change right
-at the clock edge, with two exceptions. ``mem_`` is credited 30 ps, the
-clock-to-output of the launching flop at FF with the early derate, because
-hold buffers inside the bank would sit on the one-cycle L3 path. ``rd_data``
-into the delivery is credited 150 ps, the macro's 196 ps clock-to-output with
-the early derate less 46 ps of clock skew. Macro inputs need 55 ps of hold, so
-``wr_data`` is padded inside the bank, where its setup margin is large.
+at the clock edge, with three exceptions. ``mem_`` is credited 100 ps, the
+clock-to-output of the top's grant registers and at least four gates of the
+grant logic at FF, because hold buffers inside the bank would sit on the
+one-cycle L3 path; the top's own hold repair then meets the rest against the
+bank's view. ``wr_data`` is credited 60 ps, the delivery's output register
+and the wire across the top. ``rd_data`` into the delivery is credited
+150 ps, the macro's 196 ps clock-to-output with the early derate less 46 ps
+of clock skew. Macro inputs need 55 ps of hold. The first clock tree of the
+bank showed hold misses of 68 ps at the macro inputs with credits of 30 and
+0 ps, which led to these figures. Flat timing across the levels checks them.
 Outputs have a minimum delay of 0. Whatever a partition assumes is carried
 into its Liberty view, where the top's hold check sees it.
 
@@ -168,7 +172,7 @@ into its Liberty view, where the top's hold check sees it.
 ============
 
 In ``shift`` both clocks run at 10 ns and every port of every level takes 30%
-of the period, 3,000 ps. The minimum delays of ``mem_`` and ``rd_data`` stay
+of the period, 3,000 ps. The minimum delays of ``mem_``, ``wr_data`` and ``rd_data`` stay
 as in ``func``, since they follow from the launching cells.
 
 7 Constraint files

@@ -51,7 +51,7 @@ output_ns = [0.0, 0.150]
 [[timing.port]]
 name = "mem_*"
 modes = ["func"]
-input_ns = [0.030, 0.550]
+input_ns = [0.100, 0.550]
 
 [[timing.port]]
 name = "tagw_*"
@@ -61,7 +61,7 @@ input_ns = [0.0, 0.600]
 [[timing.port]]
 name = "wr_data*"
 modes = ["func"]
-input_ns = [0.0, 0.500]
+input_ns = [0.060, 0.500]
 
 [[timing.port]]
 name = "rd_data*"
@@ -87,7 +87,12 @@ output_pct = [0.0, 30.0]
 [[timing.port]]
 name = "mem_*"
 modes = ["shift"]
-input_ns = [0.030, 3.0]
+input_ns = [0.100, 3.0]
+
+[[timing.port]]
+name = "wr_data*"
+modes = ["shift"]
+input_ns = [0.060, 3.0]
 
 [[timing.port]]
 name = "*"
