@@ -71,7 +71,8 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",
-      "+test=regs"
+      "+test=regs",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",

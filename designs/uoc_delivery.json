@@ -59,7 +59,8 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",
-      "+test=regs"
+      "+test=regs",
+      "+test=random"
     ],
     "instance": "dut.u_delivery"
   },

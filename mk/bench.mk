@@ -1,0 +1,55 @@
+# ==============================================================================
+# bench.mk : top-level testbench runs
+# ==============================================================================
+
+BENCH_DIR        := $(BUILD)/bench
+BENCH_TOP        := siskin_uoc_tb
+BENCH_PERIOD_NS  := 0.833
+BENCH_JOBS       ?= 4
+BENCH_BUILD_JOBS ?= 2
+
+# The same runs as the sign-off configuration of the top
+BENCH_RUNS := workload crossing fills races frames credits reset_core reset_reg reset_both regs random
+
+# The package comes first, since every unit imports it
+BENCH_RTL   = rtl/uoc_pkg.sv \
+              $(filter-out rtl/uoc_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+              $(sort $(wildcard rtl/macro_models/*.sv)) \
+              sim/ICGx4_ASAP7_75t_R.sv
+BENCH_FILES = $(BENCH_RTL) model/uoc_model.sv tb/uoc_bench_pkg.sv tb/siskin_uoc_tb.sv
+
+# A run passes when it exits cleanly, prints no BENCH FAIL and its last line
+# of its own is BENCH PASS. Lines starting with '- ' are the simulator's.
+# $(call bench_verdict,LOG)
+bench_verdict = ! grep -q 'BENCH FAIL' $(1) && [ "$$(grep -v '^- ' $(1) | tail -n 1)" = "BENCH PASS" ]
+
+include tools/sim.mk
+
+# ------------------------------------------------------------------------------
+# Two-state runs
+# ------------------------------------------------------------------------------
+
+BENCH_EXE := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
+
+$(BENCH_EXE): $(BENCH_FILES)
+	@mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module $(BENCH_TOP) -Mdir $(@D) -j $(BENCH_BUILD_JOBS) $(BENCH_FILES) \
+	  > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+
+.PHONY: test bench-runs
+test: $(BENCH_EXE)
+	@rm -f $(BENCH_DIR)/verilator/*.log
+	$(MAKE) --no-print-directory -k -j $(BENCH_JOBS) bench-runs
+
+bench-runs: $(addprefix bench-run-,$(BENCH_RUNS))
+
+bench-run-%: $(BENCH_EXE)
+	@$(BENCH_EXE) +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/verilator/$*.log 2>&1 && status=0 || status=$$?; \
+	  grep -E '^(FIGURE|MEASURE|note|summary)' $(BENCH_DIR)/verilator/$*.log | sed 's/^/$*: /' || true; \
+	  if [ $$status -eq 0 ] && $(call bench_verdict,$(BENCH_DIR)/verilator/$*.log); then \
+	    echo "$*: BENCH PASS"; \
+	  else \
+	    grep -A 12 'BENCH FAIL' $(BENCH_DIR)/verilator/$*.log | head -n 20 | sed 's/^/$*: /' || true; \
+	    echo "$*: FAILED, see $(BENCH_DIR)/verilator/$*.log"; exit 1; \
+	  fi

@@ -1,0 +1,1552 @@
+// =============================================================================
+// siskin_uoc_tb.sv : self-checking testbench of the micro-op cache
+// =============================================================================
+
+`timescale 1ns / 1ps
+
+module siskin_uoc_tb;
+
+  import uoc_pkg::*;
+  import uoc_model_pkg::*;
+  import uoc_bench_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Clocks and resets
+  // ---------------------------------------------------------------------------
+
+  localparam real REG_PERIOD_NS = 10.0;
+  localparam int  CORE_RESET_CYCLES = 16;
+  localparam int  REG_RESET_CYCLES  = 4;
+  localparam int  WATCHDOG_CYCLES   = 60000;
+
+  real  period_ns = 0.833;
+  real  high_ns   = 0.417;
+  real  low_ns    = 0.416;
+  logic clk       = 1'b0;
+  logic reg_clk   = 1'b0;
+  logic rst_n;
+  logic reg_rst_n;
+
+  // Every run starts in reset except the one that starts from the state that
+  // random inputs leave behind.
+  initial begin
+    rst_n     = !$test$plusargs("test=reset_both");
+    reg_rst_n = rst_n;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+      low_ns  = period_ns - high_ns;
+    end
+  end
+
+  always begin
+    #(low_ns);
+    clk = 1'b1;
+    #(high_ns);
+    clk = 1'b0;
+  end
+
+  // The register clock is offset so that its edges rarely meet the core's.
+  initial begin
+    #(3.1);
+    forever begin
+      reg_clk = 1'b1;
+      #(REG_PERIOD_NS / 2.0);
+      reg_clk = 1'b0;
+      #(REG_PERIOD_NS / 2.0);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Device under test
+  // ---------------------------------------------------------------------------
+
+  logic [THREADS-1:0]         lookup_valid    = '0;
+  logic [THREADS*ADDR_W-1:0]  lookup_addr     = '0;
+  logic [THREADS*MODE_W-1:0]  lookup_isa_mode = '0;
+  logic [THREADS-1:0]         lookup_fused    = '0;
+  logic [THREADS-1:0]         lookup_ready;
+  logic [THREADS-1:0]         lookup_resp_valid;
+  logic [THREADS-1:0]         lookup_resp_hit;
+  logic [THREADS-1:0]         lookup_resp_fused;
+  logic [THREADS*5-1:0]       lookup_resp_count;
+  logic [THREADS*ADDR_W-1:0]  lookup_resp_next_addr;
+
+  logic                       fill_valid      = 1'b0;
+  logic                       fill_thread     = 1'b0;
+  logic                       fill_first      = 1'b0;
+  logic                       fill_last       = 1'b0;
+  logic [ADDR_W-1:0]          fill_addr       = '0;
+  logic [MODE_W-1:0]          fill_isa_mode   = '0;
+  logic                       fill_fused      = 1'b0;
+  logic [2:0]                 fill_count      = '0;
+  logic [4*UOP_W-1:0]         fill_uop        = '0;
+  logic [END_W-1:0]           fill_end_offset = '0;
+  logic                       fill_ready;
+
+  logic [THREADS-1:0]         uop_valid;
+  logic [THREADS*COUNT_W-1:0] uop_count;
+  logic [THREADS*LINE_W-1:0]  uop_data;
+  logic [THREADS*COUNT_W-1:0] uop_credit      = '0;
+
+  logic                       inval_valid     = 1'b0;
+  logic [PAGE_W-1:0]          inval_page      = '0;
+  logic                       inval_ready;
+
+  logic                       reg_req         = 1'b0;
+  logic                       reg_write       = 1'b0;
+  logic [5:0]                 reg_addr        = '0;
+  logic [31:0]                reg_wdata       = '0;
+  logic                       reg_ack;
+  logic [31:0]                reg_rdata;
+
+  logic                       scan_en         = 1'b0;
+  logic [CHAINS-1:0]          scan_in         = '0;
+  logic [CHAINS-1:0]          scan_out;
+
+  siskin_uoc dut (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .reg_clk               (reg_clk),
+    .reg_rst_n             (reg_rst_n),
+    .lookup_valid          (lookup_valid),
+    .lookup_addr           (lookup_addr),
+    .lookup_isa_mode       (lookup_isa_mode),
+    .lookup_fused          (lookup_fused),
+    .lookup_ready          (lookup_ready),
+    .lookup_resp_valid     (lookup_resp_valid),
+    .lookup_resp_hit       (lookup_resp_hit),
+    .lookup_resp_fused     (lookup_resp_fused),
+    .lookup_resp_count     (lookup_resp_count),
+    .lookup_resp_next_addr (lookup_resp_next_addr),
+    .fill_valid            (fill_valid),
+    .fill_thread           (fill_thread),
+    .fill_first            (fill_first),
+    .fill_last             (fill_last),
+    .fill_addr             (fill_addr),
+    .fill_isa_mode         (fill_isa_mode),
+    .fill_fused            (fill_fused),
+    .fill_count            (fill_count),
+    .fill_uop              (fill_uop),
+    .fill_end_offset       (fill_end_offset),
+    .fill_ready            (fill_ready),
+    .uop_valid             (uop_valid),
+    .uop_count             (uop_count),
+    .uop_data              (uop_data),
+    .uop_credit            (uop_credit),
+    .inval_valid           (inval_valid),
+    .inval_page            (inval_page),
+    .inval_ready           (inval_ready),
+    .reg_req               (reg_req),
+    .reg_write             (reg_write),
+    .reg_addr              (reg_addr),
+    .reg_wdata             (reg_wdata),
+    .reg_ack               (reg_ack),
+    .reg_rdata             (reg_rdata),
+    .scan_en               (scan_en),
+    .scan_in               (scan_in),
+    .scan_out              (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Bench state
+  // ---------------------------------------------------------------------------
+
+  string           test_name   = "workload";
+  int              seed        = 1;
+  int              cycle       = 0;
+  bit              judging     = 1'b0;
+  bit              scramble    = 1'b0;
+  bit              core_in_reset = 1'b1;
+  int              reset_at    = 0;
+  int              reg_reset_epoch = 0;
+  int              reg_reset_edges = 0;
+  int              serial      = 0;
+  int              stall_limit = 600;
+  int              trace_from  = 0;
+  int              trace_to    = -1;
+
+  uoc_model        model;
+  uoc_random       rng;
+  uoc_fetch_driver fetch[THREADS];
+  uoc_fill_driver  filler;
+  uoc_inval_driver invalidator;
+  uoc_uop_queue    queue[THREADS];
+
+  initial begin
+    $timeformat(-9, 3, " ns", 0);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    rng         = new(seed);
+    model       = new();
+    model.verbose = $test$plusargs("verbose");
+    filler      = new(rng);
+    invalidator = new();
+    foreach (fetch[t]) begin
+      fetch[t] = new(t, rng);
+      queue[t] = new(t, rng);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Failure and end of run
+  // ---------------------------------------------------------------------------
+
+  task automatic bench_fail(string text);
+    model.fail(text);
+    $fatal(1, "testbench stopped on a mismatch");
+  endtask
+
+  task automatic bench_pass();
+    settle();
+    foreach (queue[t]) begin
+      if (queue[t].overflow) bench_fail($sformatf("micro-op queue %0d overflowed", t));
+    end
+    $display("summary: %s", model.summary());
+    $display("summary: queue peaks %0d and %0d entries, latency checked on %0d lookups (worst %0d cycles)",
+             queue[0].peak, queue[1].peak, model.latency_checked, model.latency_worst);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core clock edge: monitors, model and drivers
+  // ---------------------------------------------------------------------------
+
+  always @(posedge clk) clock_edge();
+
+  task automatic clock_edge();
+    bit [THREADS-1:0] accepted;
+    bit               fill_accepted;
+    bit               inval_accepted;
+
+    cycle++;
+    model.cycle = cycle;
+    if (cycle > WATCHDOG_CYCLES) begin
+      bench_fail($sformatf("watchdog: test '%s' still running after %0d cycles", test_name, WATCHDOG_CYCLES));
+    end
+    accepted       = lookup_valid & lookup_ready;
+    fill_accepted  = fill_valid && fill_ready;
+    inval_accepted = inval_valid && inval_ready;
+
+    if (!rst_n) begin
+      if (!core_in_reset) begin
+        core_in_reset = 1'b1;
+        reset_at      = cycle;
+        model.reset_core();
+        foreach (fetch[t]) fetch[t].clear();
+        filler.clear();
+        invalidator.clear();
+        foreach (queue[t]) queue[t].clear();
+      end
+      if (judging) check_quiet_in_reset();
+      step_drivers('0, 1'b0, 1'b0);
+      return;
+    end
+
+    if (core_in_reset) core_in_reset = 1'b0;
+
+    if (!judging) begin
+      step_drivers(accepted, fill_accepted, inval_accepted);
+      return;
+    end
+
+    check_known();
+    model.begin_edge(cycle);
+    if (cycle >= trace_from && cycle <= trace_to) trace_pins();
+
+    // Responses
+    for (int t = 0; t < THREADS; t++) begin
+      if (lookup_resp_valid[t]) begin
+        model.response(t, lookup_resp_hit[t], lookup_resp_fused[t], int'(lookup_resp_count[5*t +: 5]),
+                       lookup_resp_next_addr[ADDR_W*t +: ADDR_W]);
+      end
+    end
+
+    // Micro-ops and the queue
+    for (int t = 0; t < THREADS; t++) begin
+      int count;
+      count = int'(uop_count[COUNT_W*t +: COUNT_W]);
+      if (uop_valid[t] != (count != 0)) begin
+        bench_fail($sformatf("thread %0d: uop_valid %0d with uop_count %0d", t, uop_valid[t], count));
+      end
+      if (count > SLOTS) bench_fail($sformatf("thread %0d: uop_count %0d", t, count));
+      if (count != 0) model.uops(t, count, uop_data[LINE_W*t +: LINE_W]);
+      queue[t].step(count);
+      if (queue[t].overflow) begin
+        bench_fail($sformatf("thread %0d: micro-op queue overflow, %0d entries held in a queue of %0d",
+                             t, queue[t].occupancy, QUEUE_ENTRIES));
+      end
+      if (queue[t].free_entries() < 40) model.disturb();
+    end
+
+    // Fills, lookups and invalidations accepted at this edge
+    if (fill_accepted) begin
+      model.fill_beat(fill_thread, fill_first, fill_last, fill_addr, fill_isa_mode, fill_fused,
+                      fill_count, fill_uop, fill_end_offset);
+    end
+    if (fill_ready) model.fill_ready_seen();
+    for (int t = 0; t < THREADS; t++) begin
+      if (accepted[t]) begin
+        void'(model.lookup(t, lookup_addr[ADDR_W*t +: ADDR_W], lookup_isa_mode[MODE_W*t +: MODE_W],
+                           lookup_fused[t]));
+      end
+    end
+    if (inval_accepted) model.invalidate(inval_page);
+    model.end_edge();
+
+    // Progress
+    if (model.oldest_wait() > stall_limit) begin
+      bench_fail($sformatf("no progress: oldest lookup or micro-op waiting %0d cycles", model.oldest_wait()));
+    end
+    if (filler.held > stall_limit) bench_fail("fill beat not accepted for too long");
+    if (invalidator.held > stall_limit) bench_fail("invalidation not accepted for too long");
+    if (model.failed) $fatal(1, "testbench stopped on a mismatch");
+
+    step_drivers(accepted, fill_accepted, inval_accepted);
+  endtask
+
+  task automatic step_drivers(bit [THREADS-1:0] accepted, bit fill_accepted, bit inval_accepted);
+    foreach (fetch[t]) fetch[t].step(accepted[t]);
+    filler.step(fill_accepted);
+    invalidator.step(inval_accepted);
+    if (!rst_n) begin
+      foreach (queue[t]) queue[t].credit = 0;
+    end
+  endtask
+
+  // One line a cycle of pin activity, for +trace_from and +trace_to
+  task automatic trace_pins();
+    $display("trace %0d: lookup v%b r%b a0 %h a1 %h | resp v%b h%b n0 %0d n1 %0d | uop %0d %0d | credit %0d %0d | fill v%b r%b | inval v%b r%b",
+             cycle, lookup_valid, lookup_ready, lookup_addr[ADDR_W-1:0], lookup_addr[2*ADDR_W-1:ADDR_W],
+             lookup_resp_valid, lookup_resp_hit, lookup_resp_count[4:0], lookup_resp_count[9:5],
+             uop_count[3:0], uop_count[7:4], uop_credit[3:0], uop_credit[7:4], fill_valid, fill_ready,
+             inval_valid, inval_ready);
+  endtask
+
+  // Ready and valid outputs are gated from the cycle in which rst_n falls;
+  // the count follows once the partitions see the reset, two edges later.
+  task automatic check_quiet_in_reset();
+    if (cycle >= reset_at + 3 && uop_count !== '0) bench_fail($sformatf("uop_count %h during core reset", uop_count));
+    if (lookup_ready !== '0 || fill_ready !== 1'b0 || inval_ready !== 1'b0) begin
+      bench_fail($sformatf("ready during core reset: lookup %b, fill %b, inval %b", lookup_ready,
+                           fill_ready, inval_ready));
+    end
+    if (lookup_resp_valid !== '0 || uop_valid !== '0) begin
+      bench_fail($sformatf("output during core reset: response %b, micro-ops %b", lookup_resp_valid,
+                           uop_valid));
+    end
+  endtask
+
+  task automatic check_known();
+    if ($isunknown({lookup_ready, lookup_resp_valid, uop_valid, uop_count, fill_ready, inval_ready})) begin
+      bench_fail($sformatf("unknown control output: lookup_ready %b, resp_valid %b, uop_valid %b, uop_count %h, fill_ready %b, inval_ready %b",
+                           lookup_ready, lookup_resp_valid, uop_valid, uop_count, fill_ready, inval_ready));
+    end
+    for (int t = 0; t < THREADS; t++) begin
+      if (lookup_resp_valid[t] && $isunknown({lookup_resp_hit[t], lookup_resp_fused[t],
+                                              lookup_resp_count[5*t +: 5],
+                                              lookup_resp_next_addr[ADDR_W*t +: ADDR_W]})) begin
+        bench_fail($sformatf("thread %0d: unknown response field", t));
+      end
+      for (int k = 0; k < SLOTS; k++) begin
+        if (k < int'(uop_count[COUNT_W*t +: COUNT_W]) && $isunknown(uop_data[LINE_W*t + 64*k +: 64])) begin
+          bench_fail($sformatf("thread %0d: unknown micro-op in slot %0d", t, k));
+        end
+      end
+    end
+  endtask
+
+  // Inputs change on the falling edge, away from the sampling edge.
+  always @(negedge clk) drive_pins();
+
+  task automatic drive_pins();
+    if (scramble) begin
+      lookup_valid    = 2'(rng.next());
+      lookup_addr     = {rng.next(), rng.next()};
+      lookup_isa_mode = 4'(rng.next());
+      lookup_fused    = 2'(rng.next());
+      fill_valid      = rng.chance(30);
+      fill_thread     = rng.chance(50);
+      fill_first      = rng.chance(50);
+      fill_last       = rng.chance(50);
+      fill_addr       = 48'(rng.next());
+      fill_isa_mode   = 2'(rng.next());
+      fill_fused      = rng.chance(50);
+      fill_count      = 3'(rng.next());
+      fill_uop        = {rng.next(), rng.next(), rng.next(), rng.next()};
+      fill_end_offset = 7'(rng.next());
+      uop_credit      = 8'(rng.next()) & 8'h33;
+      inval_valid     = rng.chance(10);
+      inval_page      = 36'(rng.next());
+      return;
+    end
+    for (int t = 0; t < THREADS; t++) begin
+      lookup_valid[t]                        = fetch[t].valid && rst_n;
+      lookup_addr[ADDR_W*t +: ADDR_W]        = fetch[t].current.addr;
+      lookup_isa_mode[MODE_W*t +: MODE_W]    = fetch[t].current.mode;
+      lookup_fused[t]                        = fetch[t].current.fused;
+      uop_credit[COUNT_W*t +: COUNT_W]       = rst_n ? COUNT_W'(queue[t].credit) : '0;
+    end
+    fill_valid      = filler.valid && rst_n;
+    fill_thread     = filler.current.thread;
+    fill_first      = filler.current.first;
+    fill_last       = filler.current.last;
+    fill_addr       = filler.current.addr;
+    fill_isa_mode   = filler.current.mode;
+    fill_fused      = filler.current.fused;
+    fill_count      = filler.current.count;
+    fill_uop        = filler.current.uop;
+    fill_end_offset = filler.current.end_offset;
+    inval_valid     = invalidator.valid && rst_n;
+    inval_page      = invalidator.current;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register clock edge: acknowledge in reset
+  // ---------------------------------------------------------------------------
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n) reg_reset_edges++;
+    else            reg_reset_edges = 0;
+    if (judging && reg_reset_edges >= 3 && reg_ack !== 1'b0) begin
+      bench_fail($sformatf("reg_ack %b while the register port is in reset", reg_ack));
+    end
+    if (judging && reg_rst_n && reg_reset_edges == 0 && !core_in_reset && $isunknown(reg_ack)) begin
+      bench_fail("reg_ack unknown");
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register port master
+  // ---------------------------------------------------------------------------
+
+  // Four-phase transfer: request with stable address and data, wait for the
+  // acknowledge, drop the request, wait for the acknowledge to fall. A reset
+  // of the register port ends the transfer.
+  task automatic reg_access(input bit write, input int address, input bit [31:0] data,
+                            output bit [31:0] rdata, output bit completed);
+    int epoch;
+    int waited;
+    completed = 1'b0;
+    rdata     = '0;
+    @(negedge reg_clk);
+    if (!reg_rst_n) return;
+    epoch     = reg_reset_epoch;
+    reg_write = write;
+    reg_addr  = 6'(address);
+    reg_wdata = data;
+    reg_req   = 1'b1;
+    model.reg_begin(write, address, data);
+
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (reg_reset_epoch != epoch) begin
+        model.reg_abort();
+        reg_req = 1'b0;
+        return;
+      end
+      if (reg_ack === 1'b1) break;
+      waited++;
+      if (waited > 400) bench_fail($sformatf("register %0d: no acknowledge", address));
+    end
+    rdata = reg_rdata;
+    if (!write && $isunknown(rdata)) bench_fail($sformatf("register %0d read unknown data", address));
+    model.reg_end(rdata);
+
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (reg_reset_epoch != epoch) return;
+      if (reg_ack === 1'b0) break;
+      waited++;
+      if (waited > 400) bench_fail($sformatf("register %0d: acknowledge does not fall", address));
+    end
+    completed = 1'b1;
+  endtask
+
+  task automatic reg_write_word(int address, bit [31:0] data);
+    bit [31:0] rdata;
+    bit        completed;
+    reg_access(1'b1, address, data, rdata, completed);
+  endtask
+
+  task automatic reg_read_word(int address, output bit [31:0] rdata);
+    bit completed;
+    reg_access(1'b0, address, '0, rdata, completed);
+  endtask
+
+  task automatic reg_check(int address, bit [31:0] expected);
+    bit [31:0] rdata;
+    reg_read_word(address, rdata);
+    if (rdata !== expected) bench_fail($sformatf("register %0d read %h, expected %h", address, rdata, expected));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  task automatic pulse_core_reset(int length = CORE_RESET_CYCLES);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (length) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_reg_reset(int length = REG_RESET_CYCLES);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    reg_reset_epoch++;
+    repeat (length) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+  endtask
+
+  // Both resets asserted at one instant; each is released after its own
+  // minimum, or both after the longer one.
+  task automatic pulse_both_resets(bit release_together);
+    @(negedge clk);
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    reg_reset_epoch++;
+    fork
+      begin
+        if (release_together) #(REG_RESET_CYCLES * REG_PERIOD_NS);
+        else                  repeat (CORE_RESET_CYCLES) @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        #(REG_RESET_CYCLES * REG_PERIOD_NS);
+        reg_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic start_run();
+    rst_n     = 1'b0;
+    reg_rst_n = 1'b0;
+    judging   = 1'b1;
+    #(REG_RESET_CYCLES * REG_PERIOD_NS + 1.0);
+    @(negedge clk);
+    rst_n     = 1'b1;
+    reg_rst_n = 1'b1;
+    cycles(4);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Stimulus helpers
+  // ---------------------------------------------------------------------------
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit drivers_idle();
+    return fetch[0].idle() && fetch[1].idle() && filler.idle() && invalidator.idle();
+  endfunction
+
+  // Wait until every transfer has been answered and every line written.
+  task automatic settle(int limit = 4000);
+    int waited;
+    waited = 0;
+    while (!(drivers_idle() && model.quiet())) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) bench_fail("the design does not drain");
+    end
+    cycles(8);
+  endtask
+
+  function automatic bit [ADDR_W-1:0] address(bit [PAGE_W-1:0] page, int set, int offset);
+    return {page, 6'(set), 6'(offset)};
+  endfunction
+
+  // One decoder frame; beats other than the first carry random start fields,
+  // and beats other than the last a random end offset, which the cache ignores.
+  function automatic void build(bit thread, bit [ADDR_W-1:0] addr, bit [MODE_W-1:0] mode, bit fused,
+                                int count, int end_offset, int split = 4, int idle = 0);
+    int done;
+    serial++;
+    done = 0;
+    while (done < count) begin
+      beat_t beat;
+      int    size;
+      size = (count - done) < split ? (count - done) : split;
+      beat.thread     = thread;
+      beat.first      = (done == 0);
+      beat.last       = (done + size == count);
+      beat.addr       = beat.first ? addr : 48'(rng.next());
+      beat.mode       = beat.first ? mode : 2'(rng.next());
+      beat.fused      = beat.first ? fused : rng.chance(50);
+      beat.count      = 3'(size);
+      beat.end_offset = beat.last ? 7'(end_offset) : 7'(rng.next());
+      beat.uop        = {rng.next(), rng.next(), rng.next(), rng.next()};
+      for (int k = 0; k < size; k++) beat.uop[64*k +: 64] = uop_value(serial, done + k);
+      filler.push(beat, done == 0 ? idle : 0);
+      done += size;
+    end
+  endfunction
+
+  function automatic beat_t raw_beat(bit thread, bit first, bit last, bit [ADDR_W-1:0] addr,
+                                     bit [MODE_W-1:0] mode, bit fused, int count, int end_offset);
+    beat_t beat;
+    serial++;
+    beat.thread     = thread;
+    beat.first      = first;
+    beat.last       = last;
+    beat.addr       = addr;
+    beat.mode       = mode;
+    beat.fused      = fused;
+    beat.count      = 3'(count);
+    beat.end_offset = 7'(end_offset);
+    for (int k = 0; k < 4; k++) beat.uop[64*k +: 64] = uop_value(serial, k);
+    return beat;
+  endfunction
+
+  function automatic fetch_t fetch_item(bit [ADDR_W-1:0] addr, bit [MODE_W-1:0] mode, bit fused);
+    fetch_t item;
+    item.addr  = addr;
+    item.mode  = mode;
+    item.fused = fused;
+    return item;
+  endfunction
+
+  function automatic void look(int thread, bit [ADDR_W-1:0] addr, bit [MODE_W-1:0] mode, bit fused);
+    fetch[thread].push(addr, mode, fused);
+  endfunction
+
+  function automatic longint uops_total();
+    return model.uops_delivered[0] + model.uops_delivered[1];
+  endfunction
+
+  function automatic void set_credit_hold(int free_entries, bit random_rate);
+    foreach (queue[t]) begin
+      queue[t].hold_free   = free_entries;
+      queue[t].random_rate = random_rate;
+    end
+  endfunction
+
+  task automatic loop_programs(int length);
+    foreach (fetch[t]) begin
+      fetch[t].code_pc = 0;
+      fetch[t].looping    = fetch[t].code.size() != 0;
+    end
+    cycles(length);
+    foreach (fetch[t]) fetch[t].looping = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Dual-thread hit workload
+  // ---------------------------------------------------------------------------
+
+  // Each thread runs its own code of 16 windows, each window three lines of
+  // 8, 5 and 3 micro-ops, the last running to the window end.
+  task automatic build_workload_code(int thread, bit [PAGE_W-1:0] page, int first_set, bit [MODE_W-1:0] mode,
+                                     bit fused);
+    fetch[thread].code = {};
+    for (int w = 0; w < 16; w++) begin
+      bit [ADDR_W-1:0] base;
+      int              first_end;
+      int              second_end;
+      base       = address(page, first_set + w, 0);
+      first_end  = 16 + 4 * (w % 4);
+      second_end = 36 + 4 * (w % 5);
+      build(thread, base, mode, fused, 8, first_end);
+      build(thread, base + first_end, mode, fused, 5, second_end);
+      build(thread, base + second_end, mode, fused, 3, 64);
+      fetch[thread].code.push_back(fetch_item(base, mode, fused));
+      fetch[thread].code.push_back(fetch_item(base + first_end, mode, fused));
+      fetch[thread].code.push_back(fetch_item(base + second_end, mode, fused));
+    end
+  endtask
+
+  task automatic test_workload();
+    longint start_uops;
+    int     start_cycle;
+    real    rate;
+
+    model.context_text = "building the workload's code";
+    build_workload_code(0, 36'h00100, 0, 2'd1, 1'b0);
+    build_workload_code(1, 36'h00200, 32, 2'd2, 1'b1);
+    settle();
+
+    model.context_text = "dual-thread hit workload";
+    foreach (fetch[t]) begin
+      fetch[t].code_pc = 0;
+      fetch[t].looping    = 1;
+    end
+    cycles(100);
+    start_uops  = uops_total();
+    start_cycle = cycle;
+    cycles(2000);
+    rate = real'(uops_total() - start_uops) / real'(cycle - start_cycle);
+    foreach (fetch[t]) fetch[t].looping = 0;
+    $display("FIGURE uops_per_cycle %0.2f", rate);
+    settle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Crossings and packing
+  // ---------------------------------------------------------------------------
+
+  task automatic test_crossing();
+    int counts[3] = '{3, 5, 8};
+
+    // A crossing takes the next lookup with it, which is never delivered twice.
+    model.context_text = "lookups of 0x1000 then 0x1040";
+    build(0, 48'h1000, 2'd0, 1'b0, 3, 64);
+    build(0, 48'h1040, 2'd0, 1'b0, 8, 40);
+    settle();
+    for (int t = 0; t < THREADS; t++) begin
+      look(t, 48'h1000, 2'd0, 1'b0);
+      look(t, 48'h1040, 2'd0, 1'b0);
+      look(t, 48'h1040, 2'd0, 1'b0);
+      look(t, 48'h1000, 2'd0, 1'b0);
+      look(t, 48'h1040, 2'd0, 1'b0);
+      look(t, 48'h1068, 2'd0, 1'b0);
+    end
+    settle();
+
+    // Every pairing of lines of 3, 5 and 8
+    model.context_text = "crossings of lines of 3, 5 and 8";
+    for (int i = 0; i < 9; i++) begin
+      int first_count;
+      int second_count;
+      first_count  = counts[i / 3];
+      second_count = counts[i % 3];
+      build(i % 2, address(36'h00002, 2 * i, 64 - 4 * first_count), 2'd1, 1'b0, first_count, 64);
+      build(i % 2, address(36'h00002, 2 * i + 1, 0), 2'd1, 1'b0, second_count, 20 + 4 * second_count);
+    end
+    settle();
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int i = 0; i < 9; i++) begin
+        int j;
+        j = pass == 0 ? i : 8 - i;
+        look(0, address(36'h00002, 2 * j, 64 - 4 * counts[j / 3]), 2'd1, 1'b0);
+        look(0, address(36'h00002, 2 * j + 1, 0), 2'd1, 1'b0);
+        if (pass != 0) begin
+          look(1, address(36'h00002, 2 * i, 64 - 4 * counts[i / 3]), 2'd1, 1'b0);
+          look(1, address(36'h00002, 2 * i + 1, 0), 2'd1, 1'b0);
+        end
+      end
+      settle();
+    end
+
+    // A crossing of 7 + 8 leaves 7 behind, and a 16 micro-op crossing follows.
+    model.context_text = "leftover of 7 then a crossing of 16";
+    build(0, address(36'h00003, 20, 0), 2'd0, 1'b1, 7, 64);
+    build(0, address(36'h00003, 21, 0), 2'd0, 1'b1, 8, 64);
+    build(1, address(36'h00003, 22, 0), 2'd0, 1'b1, 8, 64);
+    build(1, address(36'h00003, 23, 0), 2'd0, 1'b1, 8, 30);
+    settle();
+    for (int pass = 0; pass < 4; pass++) begin
+      for (int s = 20; s < 24; s++) begin
+        look(0, address(36'h00003, s, 0), 2'd0, 1'b1);
+        if (pass >= 2) look(1, address(36'h00003, s, 0), 2'd0, 1'b1);
+      end
+    end
+    settle();
+
+    // Neighbours of the other variant never chain.
+    model.context_text = "crossings beside lines of the other variant";
+    build(0, address(36'h00004, 40, 10), 2'd0, 1'b0, 5, 64);
+    build(0, address(36'h00004, 41, 0), 2'd0, 1'b1, 4, 30);
+    build(0, address(36'h00004, 42, 8), 2'd0, 1'b1, 6, 64);
+    build(0, address(36'h00004, 43, 0), 2'd0, 1'b0, 7, 40);
+    settle();
+    look(0, address(36'h00004, 40, 10), 2'd0, 1'b0);
+    look(0, address(36'h00004, 41, 0), 2'd0, 1'b0);
+    look(0, address(36'h00004, 41, 0), 2'd0, 1'b1);
+    look(1, address(36'h00004, 42, 8), 2'd0, 1'b1);
+    look(1, address(36'h00004, 43, 0), 2'd0, 1'b1);
+    look(1, address(36'h00004, 43, 0), 2'd0, 1'b0);
+    settle();
+    build(1, address(36'h00004, 41, 0), 2'd0, 1'b0, 6, 50);
+    settle();
+    look(0, address(36'h00004, 40, 10), 2'd0, 1'b0);
+    look(0, address(36'h00004, 41, 0), 2'd0, 1'b0);
+    look(0, address(36'h00004, 40, 10), 2'd0, 1'b1);
+    look(0, address(36'h00004, 41, 0), 2'd0, 1'b1);
+    look(1, address(36'h00004, 40, 10), 2'd0, 1'b0);
+    look(1, address(36'h00004, 41, 0), 2'd0, 1'b0);
+    settle();
+
+    // No probe from set 63, so no lookup chains into the next page.
+    model.context_text = "set 63 at a page end";
+    build(0, address(36'h00005, 63, 0), 2'd3, 1'b0, 4, 64);
+    build(0, address(36'h00006, 0, 0), 2'd3, 1'b0, 5, 16);
+    settle();
+    for (int t = 0; t < THREADS; t++) begin
+      look(t, address(36'h00005, 63, 0), 2'd3, 1'b0);
+      look(t, address(36'h00006, 0, 0), 2'd3, 1'b0);
+    end
+    settle();
+
+    test_latency();
+    random_lookups(36'h00002, 600);
+  endtask
+
+  // A single thread with prompt credits: one line in each of the unused sets
+  // 24 to 39, each running to its window end, so that every crossing joins
+  // the first lines of two sets, which the reset state of the tree puts in
+  // different banks; and lines of sets 44 to 51 that do not cross.
+  task automatic test_latency();
+    int counts[3] = '{3, 5, 8};
+    model.context_text = "latency of lookups without bank conflicts";
+    foreach (fetch[t]) fetch[t].code = {};
+    for (int s = 24; s < 40; s++) build(s % 2, address(36'h00007, s, 0), 2'd2, 1'b0, counts[s % 3], 64);
+    for (int s = 44; s < 52; s++) build(s % 2, address(36'h00007, s, 0), 2'd2, 1'b0, 8, 40);
+    settle();
+    for (int s = 24; s < 52; s++) begin
+      if (s < 40 || s >= 44) fetch[0].code.push_back(fetch_item(address(36'h00007, s, 0), 2'd2, 1'b0));
+    end
+    model.latency_check = 1;
+    for (int t = 0; t < THREADS; t++) begin
+      fetch[t].code    = fetch[0].code;
+      fetch[t].code_pc = 0;
+      fetch[t].looping    = 1;
+      cycles(400);
+      fetch[t].looping    = 0;
+      settle();
+      fetch[t].code    = {};
+    end
+    model.latency_check = 0;
+    if (model.latency_checked < 200) begin
+      bench_fail($sformatf("latency assertion applied to only %0d lookups", model.latency_checked));
+    end
+  endtask
+
+  // Lookups of every line of a page in random order, with neighbours and misses.
+  task automatic random_lookups(bit [PAGE_W-1:0] page, int length);
+    model.context_text = "random lookups";
+    repeat (length) begin
+      for (int t = 0; t < THREADS; t++) begin
+        if (fetch[t].queue.size() < 4) begin
+          int offset;
+          offset = rng.chance(50) ? 0 : 4 * rng.below(16);
+          look(t, address(page, rng.below(20), offset), 2'd1, rng.chance(10));
+        end
+      end
+      @(posedge clk);
+    end
+    settle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Fills and replacement
+  // ---------------------------------------------------------------------------
+
+  task automatic test_fills();
+    bit [ADDR_W-1:0] known[$];
+    longint          start_uops;
+    int              start_cycle;
+
+    // First line of every set; the reset state of the tree spreads them over banks.
+    model.context_text = "first line of every set";
+    for (int s = 0; s < SETS; s++) build(s % 2, address(36'h00040, s, 0), 2'd0, 1'b0, 8, 32);
+    settle();
+
+    for (int aligned = 0; aligned < 2; aligned++) begin
+      model.context_text = aligned ? "threads in sets 0-31 and 32-63, same banks"
+                                   : "threads in sets 0-31 and 32-63, staggered";
+      foreach (fetch[t]) fetch[t].code = {};
+      for (int s = 0; s < 32; s++) begin
+        fetch[0].code.push_back(fetch_item(address(36'h00040, s, 0), 2'd0, 1'b0));
+        fetch[1].code.push_back(fetch_item(address(36'h00040, 32 + (s + (aligned ? 0 : 1)) % 32, 0),
+                                              2'd0, 1'b0));
+      end
+      foreach (fetch[t]) begin
+        fetch[t].code_pc = 0;
+        fetch[t].looping    = 1;
+      end
+      cycles(50);
+      start_uops  = uops_total();
+      start_cycle = cycle;
+      cycles(400);
+      foreach (fetch[t]) fetch[t].looping = 0;
+      $display("MEASURE %s_uops_per_cycle %0.2f", aligned ? "aligned" : "staggered",
+               real'(uops_total() - start_uops) / real'(cycle - start_cycle));
+      settle();
+    end
+
+    // Interleaved frames of the two threads
+    model.context_text = "interleaved frames";
+    filler.push(raw_beat(0, 1, 0, address(36'h00041, 50, 4), 2'd1, 1'b0, 4, 0));
+    filler.push(raw_beat(1, 1, 0, address(36'h00041, 51, 8), 2'd1, 1'b1, 3, 0));
+    filler.push(raw_beat(1, 0, 1, '0, 2'd0, 1'b0, 2, 40));
+    filler.push(raw_beat(0, 0, 1, '0, 2'd0, 1'b0, 4, 52));
+    filler.push(raw_beat(1, 1, 0, address(36'h00041, 52, 0), 2'd2, 1'b0, 2, 0));
+    filler.push(raw_beat(0, 1, 0, address(36'h00041, 53, 0), 2'd2, 1'b1, 4, 0));
+    filler.push(raw_beat(0, 0, 1, '0, 2'd0, 1'b0, 1, 20));
+    filler.push(raw_beat(1, 0, 1, '0, 2'd0, 1'b0, 3, 64));
+    settle();
+    for (int t = 0; t < THREADS; t++) begin
+      look(t, address(36'h00041, 50, 4), 2'd1, 1'b0);
+      look(t, address(36'h00041, 51, 8), 2'd1, 1'b1);
+      look(t, address(36'h00041, 52, 0), 2'd2, 1'b0);
+      look(t, address(36'h00041, 53, 0), 2'd2, 1'b1);
+    end
+    settle();
+
+    // Replacement: more lines than ways in a few sets, with lookups between
+    model.context_text = "replacement in full sets";
+    known = {};
+    for (int i = 0; i < 3 * WAYS + 6; i++) begin
+      int              set;
+      int              offset;
+      bit [ADDR_W-1:0] addr;
+      set    = 10 + (i % 3);
+      offset = 1 + i / 3;
+      addr   = address(36'h00042, set, offset);
+      build(rng.below(2), addr, 2'd0, 1'b0, rng.range(1, 8), offset + rng.range(1, 63 - offset));
+      known.push_back(addr);
+      if (i % 4 == 3) begin
+        settle();
+        for (int k = 0; k < 6; k++) look(rng.below(2), known[rng.below(known.size())], 2'd0, 1'b0);
+        settle();
+      end
+    end
+    settle();
+    foreach (known[i]) look(i % 2, known[i], 2'd0, 1'b0);
+    settle();
+    foreach (known[i]) look(1 - i % 2, known[i], 2'd0, 1'b0);
+    settle();
+
+    // Fills and lookups together
+    model.context_text = "fills among lookups";
+    random_traffic(1200, 36'h00043, 8, 0);
+  endtask
+
+  // Random fills, lookups of what was built (and of neighbours), and, when
+  // asked, invalidations of the pages in use.
+  task automatic random_traffic(int length, bit [PAGE_W-1:0] first_page, int sets, int inval_percent);
+    bit [ADDR_W-1:0] known[$];
+    bit [MODE_W-1:0] modes[$];
+    known = {};
+    modes = {};
+    repeat (length) begin
+      if (filler.queue.size() < 2 && rng.chance(25)) begin
+        bit [ADDR_W-1:0] addr;
+        bit [MODE_W-1:0] mode;
+        int              offset;
+        int              count;
+        offset = rng.chance(40) ? 0 : rng.below(60);
+        count  = rng.range(1, 8);
+        mode   = 2'(rng.below(2));
+        addr   = address(first_page + 36'(rng.below(3)), rng.below(sets), offset);
+        build(rng.below(2), addr, mode, 1'b0, count, rng.chance(40) ? 64 : offset + rng.range(1, 64 - offset),
+              rng.range(1, 4));
+        known.push_back(addr);
+        modes.push_back(mode);
+        if (known.size() > 48) begin
+          void'(known.pop_front());
+          void'(modes.pop_front());
+        end
+      end
+      for (int t = 0; t < THREADS; t++) begin
+        if (fetch[t].queue.size() < 3 && known.size() != 0 && rng.chance(70)) begin
+          int i;
+          i = rng.below(known.size());
+          look(t, known[i], modes[i], 1'b0);
+          if (rng.chance(50)) look(t, {known[i][47:6] + 42'd1, 6'b0}, modes[i], 1'b0);
+        end
+      end
+      if (inval_percent != 0 && invalidator.idle() && rng.chance(inval_percent)) begin
+        invalidator.push(first_page + 36'(rng.below(3)));
+      end
+      @(posedge clk);
+    end
+    settle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Races
+  // ---------------------------------------------------------------------------
+
+  // The second line of a crossing is made the victim of its set (every other
+  // way touched after it), then a fill of that set closes around the
+  // crossing's lookups. Even rounds put the two lines in different banks, odd
+  // rounds in one bank (two lines fill the next set first).
+  task automatic race_fill_against_crossing(int round);
+    bit [PAGE_W-1:0] page;
+    int              set;
+    int              offset;
+    int              lead;
+    bit [ADDR_W-1:0] first_line;
+    bit [ADDR_W-1:0] second_line;
+    bit [ADDR_W-1:0] newcomer;
+
+    page        = 36'h00050 + 36'(round);
+    set         = 2 * round;
+    first_line  = address(page, set, 16);
+    second_line = address(page, set + 1, 0);
+    model.context_text = $sformatf("fill against a crossing, round %0d", round);
+
+    build(0, first_line, 2'd0, 1'b0, 3 + round % 6, 64);
+    if (round % 2) begin
+      build(1, address(page, set + 1, 1), 2'd0, 1'b0, 2, 9);
+      build(1, address(page, set + 1, 2), 2'd0, 1'b0, 2, 9);
+    end
+    build(0, second_line, 2'd0, 1'b0, 8 - round % 4, 48);
+    for (int k = round % 2 ? 3 : 1; k < WAYS; k++) build(1, address(page, set + 1, k), 2'd0, 1'b0, 2, 9);
+    settle();
+    for (int k = 1; k < WAYS; k++) look(1, address(page, set + 1, k), 2'd0, 1'b0);
+    settle();
+
+    // Half the rounds refill the second line's own address with new contents.
+    newcomer = (round % 4 >= 2) ? second_line : address(page, set + 1, 12);
+    lead     = round - 5;
+    offset   = newcomer == second_line ? 0 : 12;
+    if (lead < 0) begin
+      build(0, newcomer, 2'd0, 1'b0, 4, offset + 20);
+      repeat (-lead) @(posedge clk);
+      look(0, first_line, 2'd0, 1'b0);
+      look(0, second_line, 2'd0, 1'b0);
+    end else begin
+      look(0, first_line, 2'd0, 1'b0);
+      look(0, second_line, 2'd0, 1'b0);
+      repeat (lead) @(posedge clk);
+      build(0, newcomer, 2'd0, 1'b0, 4, offset + 20);
+    end
+    look(0, first_line, 2'd0, 1'b0);
+    look(0, second_line, 2'd0, 1'b0);
+    settle();
+    for (int t = 0; t < THREADS; t++) begin
+      look(t, first_line, 2'd0, 1'b0);
+      look(t, second_line, 2'd0, 1'b0);
+      look(t, newcomer, 2'd0, 1'b0);
+    end
+    settle();
+  endtask
+
+  // A crossing whose lines share a bank, with the page invalidated around its
+  // two reads.
+  task automatic race_inval_between_reads(int round);
+    bit [PAGE_W-1:0] page;
+    int              set;
+    bit [ADDR_W-1:0] first_line;
+    bit [ADDR_W-1:0] second_line;
+
+    page        = 36'h00070 + 36'(round);
+    set         = 24 + 2 * round;
+    first_line  = address(page, set, 40);
+    second_line = address(page, set + 1, 0);
+    model.context_text = $sformatf("invalidation between the reads of a crossing, round %0d", round);
+
+    build(0, first_line, 2'd1, 1'b1, 5, 64);
+    build(1, address(36'h00090, set + 1, 1), 2'd1, 1'b1, 2, 9);
+    build(1, address(36'h00090, set + 1, 2), 2'd1, 1'b1, 2, 9);
+    build(0, second_line, 2'd1, 1'b1, 8, 36);
+    settle();
+    for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+      look(repeat_index, first_line, 2'd1, 1'b1);
+      look(repeat_index, second_line, 2'd1, 1'b1);
+    end
+    invalidator.push(page, round % 6);
+    look(0, first_line, 2'd1, 1'b1);
+    look(0, second_line, 2'd1, 1'b1);
+    settle();
+    look(0, first_line, 2'd1, 1'b1);
+    look(1, second_line, 2'd1, 1'b1);
+    settle();
+  endtask
+
+  // Frames of a page open while the page is invalidated, with lookups before,
+  // at and after the invalidation.
+  task automatic race_inval_against_fills(int round);
+    bit [PAGE_W-1:0] page;
+    page = 36'h000A0;
+    model.context_text = $sformatf("invalidation against fills and lookups, round %0d", round);
+    for (int s = 48; s < 52; s++) build(s % 2, address(page, s, 0), 2'd0, 1'b0, 6, 64);
+    settle();
+    for (int s = 48; s < 52; s++) build(s % 2, address(page, s, 20), 2'd0, 1'b0, 8, 44, 2);
+    for (int t = 0; t < THREADS; t++) begin
+      for (int s = 48; s < 52; s++) look(t, address(page, s, 0), 2'd0, 1'b0);
+    end
+    repeat (round) @(posedge clk);
+    invalidator.push(page);
+    for (int s = 48; s < 52; s++) look(s % 2, address(page, s, 20), 2'd0, 1'b0);
+    cycles(10);
+    build(0, address(page, 52, 0), 2'd0, 1'b0, 3, 30);
+    settle();
+    for (int t = 0; t < THREADS; t++) begin
+      for (int s = 48; s < 53; s++) begin
+        look(t, address(page, s, 0), 2'd0, 1'b0);
+        look(t, address(page, s, 20), 2'd0, 1'b0);
+      end
+    end
+    settle();
+  endtask
+
+  task automatic test_races();
+    for (int round = 0; round < 12; round++) race_fill_against_crossing(round);
+    for (int round = 0; round < 12; round++) race_inval_between_reads(round);
+    for (int round = 0; round < 10; round++) race_inval_against_fills(round);
+    model.context_text = "random fills, lookups and invalidations";
+    random_traffic(1500, 36'h000B0, 6, 3);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Malformed frames
+  // ---------------------------------------------------------------------------
+
+  task automatic test_frames();
+    bit [PAGE_W-1:0] page;
+    bit [ADDR_W-1:0] dropped[$];
+    bit [ADDR_W-1:0] kept[$];
+    page    = 36'h000C0;
+    dropped = {};
+    kept    = {};
+    model.context_text = "malformed frames";
+
+    // Beat counts of 0 and above 4
+    for (int count = 0; count < 8; count++) begin
+      if (count >= 1 && count <= 4) continue;
+      filler.push(raw_beat(count % 2, 1, 1, address(page, count, 0), 2'd0, 1'b0, count, 40));
+      dropped.push_back(address(page, count, 0));
+    end
+
+    // More than eight micro-ops
+    filler.push(raw_beat(0, 1, 0, address(page, 8, 0), 2'd0, 1'b0, 4, 0));
+    filler.push(raw_beat(0, 0, 0, '0, 2'd0, 1'b0, 4, 0));
+    filler.push(raw_beat(0, 0, 1, '0, 2'd0, 1'b0, 1, 60));
+    dropped.push_back(address(page, 8, 0));
+
+    // End offsets not above the start, or above 64
+    filler.push(raw_beat(1, 1, 1, address(page, 9, 20), 2'd0, 1'b0, 3, 20));
+    dropped.push_back(address(page, 9, 20));
+    filler.push(raw_beat(1, 1, 1, address(page, 10, 20), 2'd0, 1'b0, 3, 10));
+    dropped.push_back(address(page, 10, 20));
+    filler.push(raw_beat(0, 1, 1, address(page, 11, 0), 2'd0, 1'b0, 3, 0));
+    dropped.push_back(address(page, 11, 0));
+    filler.push(raw_beat(0, 1, 1, address(page, 12, 8), 2'd0, 1'b0, 3, 65));
+    dropped.push_back(address(page, 12, 8));
+    filler.push(raw_beat(1, 1, 1, address(page, 13, 8), 2'd0, 1'b0, 3, 127));
+    dropped.push_back(address(page, 13, 8));
+    filler.push(raw_beat(1, 1, 1, address(page, 14, 63), 2'd0, 1'b0, 1, 63));
+    dropped.push_back(address(page, 14, 63));
+
+    // A first beat inside an open frame drops the open frame; the tail of the
+    // dropped frame then finds no open frame and is ignored.
+    filler.push(raw_beat(0, 1, 0, address(page, 15, 0), 2'd0, 1'b0, 4, 0));
+    filler.push(raw_beat(0, 1, 1, address(page, 16, 0), 2'd0, 1'b0, 2, 24));
+    filler.push(raw_beat(0, 0, 1, '0, 2'd0, 1'b0, 2, 50));
+    dropped.push_back(address(page, 15, 0));
+    kept.push_back(address(page, 16, 0));
+
+    // A beat of the other thread between the beats of a frame
+    filler.push(raw_beat(1, 1, 0, address(page, 17, 4), 2'd2, 1'b1, 4, 0));
+    filler.push(raw_beat(0, 1, 1, address(page, 18, 0), 2'd0, 1'b0, 0, 30));
+    filler.push(raw_beat(1, 0, 1, '0, 2'd0, 1'b0, 3, 36));
+    kept.push_back(address(page, 17, 4));
+    dropped.push_back(address(page, 18, 0));
+
+    // Boundaries that are kept
+    filler.push(raw_beat(0, 1, 0, address(page, 19, 0), 2'd0, 1'b0, 4, 0));
+    filler.push(raw_beat(0, 0, 1, '0, 2'd0, 1'b0, 4, 64));
+    kept.push_back(address(page, 19, 0));
+    filler.push(raw_beat(1, 1, 1, address(page, 20, 63), 2'd0, 1'b0, 1, 64));
+    kept.push_back(address(page, 20, 63));
+    filler.push(raw_beat(0, 1, 1, address(page, 21, 7), 2'd0, 1'b0, 4, 8));
+    kept.push_back(address(page, 21, 7));
+
+    // An open frame left behind by one thread does not hold up the other.
+    filler.push(raw_beat(0, 1, 0, address(page, 22, 0), 2'd0, 1'b0, 3, 0));
+    filler.push(raw_beat(1, 1, 1, address(page, 23, 0), 2'd0, 1'b0, 2, 16));
+    kept.push_back(address(page, 23, 0));
+    dropped.push_back(address(page, 22, 0));
+    settle();
+
+    for (int t = 0; t < THREADS; t++) begin
+      foreach (dropped[i]) look(t, dropped[i], 2'd0, 1'b0);
+      foreach (kept[i]) look(t, kept[i], i == 1 ? 2'd2 : 2'd0, i == 1);
+    end
+    settle();
+    if (model.misses[0] < dropped.size() || model.hits[0] < kept.size()) begin
+      bench_fail($sformatf("thread 0 saw %0d misses and %0d hits, expected %0d and %0d", model.misses[0],
+                           model.hits[0], dropped.size(), kept.size()));
+    end
+
+    // The open frame of thread 0 is closed by a new first beat; its lines work.
+    filler.push(raw_beat(0, 1, 1, address(page, 22, 0), 2'd0, 1'b0, 3, 12));
+    settle();
+    look(0, address(page, 22, 0), 2'd0, 1'b0);
+    look(1, address(page, 22, 0), 2'd0, 1'b0);
+    settle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Credits
+  // ---------------------------------------------------------------------------
+
+  task automatic test_credits();
+    int holds[10] = '{0, 4, 8, 12, 15, 16, 17, 20, 24, 64};
+    model.context_text = "lines for the credit runs";
+    foreach (fetch[t]) fetch[t].code = {};
+    for (int s = 0; s < 8; s++) build(s % 2, address(36'h000D0, s, 0), 2'd0, 1'b0, 8, 64);
+    for (int s = 8; s < 16; s++) build(s % 2, address(36'h000D0, s, 0), 2'd0, 1'b0, 8, 40);
+    settle();
+    for (int s = 0; s < 16; s++) begin
+      fetch[0].code.push_back(fetch_item(address(36'h000D0, s, 0), 2'd0, 1'b0));
+      fetch[1].code.push_back(fetch_item(address(36'h000D0, (s + 8) % 16, 0), 2'd0, 1'b0));
+    end
+
+    foreach (holds[i]) begin
+      model.context_text = $sformatf("credits held at %0d", holds[i]);
+      set_credit_hold(holds[i], 1'b1);
+      stall_limit = 2000;
+      loop_programs(150);
+      set_credit_hold(QUEUE_ENTRIES, 1'b0);
+      settle();
+      stall_limit = 600;
+    end
+
+    model.context_text = "credits returned at random";
+    foreach (fetch[t]) begin
+      fetch[t].code_pc = 0;
+      fetch[t].looping    = 1;
+    end
+    stall_limit = 2000;
+    for (int step = 0; step < 30; step++) begin
+      set_credit_hold(rng.range(0, 64), 1'b1);
+      cycles(20);
+    end
+    foreach (fetch[t]) fetch[t].looping = 0;
+    set_credit_hold(QUEUE_ENTRIES, 1'b0);
+    settle();
+    stall_limit = 600;
+    $display("MEASURE queue_peak_entries %0d %0d", queue[0].peak, queue[1].peak);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  task automatic background_lines(bit [PAGE_W-1:0] page);
+    for (int s = 0; s < 8; s++) build(s % 2, address(page, s, 0), 2'd1, 1'b0, 4 + s % 5, s % 2 ? 64 : 40);
+  endtask
+
+  task automatic background_lookups(bit [PAGE_W-1:0] page, int length);
+    repeat (length) begin
+      for (int t = 0; t < THREADS; t++) begin
+        if (fetch[t].queue.size() < 3) look(t, address(page, rng.below(9), 0), 2'd1, 1'b0);
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic test_reset_core();
+    for (int round = 0; round < 6; round++) begin
+      bit [PAGE_W-1:0] page;
+      page = 36'h000E0 + 36'(round);
+      model.context_text = $sformatf("core reset in mid-traffic, round %0d", round);
+      background_lines(page);
+      settle();
+      fork
+        background_lookups(page, 40 + 17 * round);
+        begin
+          cycles(10);
+          background_lines(page + 36'h100);
+          invalidator.push(page + 36'h100, 20);
+        end
+      join
+
+      // Traffic is still in flight when the reset starts; a register access
+      // started during the reset completes only after it. Transfers are
+      // presented from the first cycle after the reset ends.
+      fork
+        pulse_core_reset();
+        begin
+          bit [31:0] rdata;
+          cycles(3);
+          if (round % 2) begin
+            reg_write_word(REG_CTRL, 32'h1);
+            reg_write_word(REG_CTRL, 32'h0);
+          end
+          reg_read_word(REG_ID, rdata);
+          if (core_in_reset) bench_fail("register access completed while the core was in reset");
+        end
+        begin
+          wait (rst_n === 1'b0);
+          cycles(2);
+          for (int s = 0; s < 8; s++) look(s % 2, address(page, s, 0), 2'd1, 1'b0);
+          build(0, address(page, 9, 0), 2'd1, 1'b0, 5, 64);
+          invalidator.push(page + 36'h200);
+        end
+      join
+      settle();
+      background_lines(page);
+      settle();
+      background_lookups(page, 60);
+      settle();
+    end
+  endtask
+
+  task automatic test_reset_reg();
+    bit [31:0] rdata;
+    model.context_text = "register port reset with the request held";
+    background_lines(36'h000F0);
+    settle();
+    reg_check(REG_CTRL, 32'h0);
+
+    fork
+      background_lookups(36'h000F0, 400);
+      begin
+        // The master holds the request through the reset with changing
+        // address and data; nothing may be written, and the request held
+        // at release is a new access.
+        @(negedge reg_clk);
+        reg_rst_n = 1'b0;
+        reg_reset_epoch++;
+        for (int k = 0; k < REG_RESET_CYCLES; k++) begin
+          reg_req   = 1'b1;
+          reg_write = 1'b1;
+          reg_addr  = k % 2 ? 6'(REG_FLUSH) : 6'(REG_CTRL);
+          reg_wdata = 32'(rng.next()) | 32'h1;
+          @(negedge reg_clk);
+        end
+        reg_rst_n = 1'b1;
+        reg_write = 1'b0;
+        reg_addr  = 6'(REG_CTRL);
+        reg_wdata = '0;
+        model.reg_begin(1'b0, REG_CTRL, '0);
+        begin
+          int waited;
+          waited = 0;
+          while (reg_ack !== 1'b1) begin
+            @(posedge reg_clk);
+            waited++;
+            if (waited > 400) bench_fail("no acknowledge after the register port reset");
+          end
+        end
+        model.reg_end(reg_rdata);
+        @(negedge reg_clk);
+        reg_req = 1'b0;
+        while (reg_ack !== 1'b0) @(posedge reg_clk);
+        reg_check(REG_ID, ID_VALUE);
+      end
+    join
+    settle();
+    background_lookups(36'h000F0, 40);
+    settle();
+
+    // A reset in every cycle of a transfer; a write may take place or not.
+    for (int k = 0; k < 12; k++) begin
+      model.context_text = $sformatf("register port reset %0d cycles into a CTRL write", k);
+      fork
+        background_lookups(36'h000F0, 200);
+        begin
+          bit completed;
+          fork
+            reg_access(1'b1, REG_CTRL, 32'(k % 2), rdata, completed);
+            begin
+              repeat (k) @(posedge reg_clk);
+              pulse_reg_reset();
+            end
+          join
+          reg_read_word(REG_CTRL, rdata);
+          reg_write_word(REG_CTRL, 32'h0);
+          reg_check(REG_ID, ID_VALUE);
+          reg_check(REG_CTRL, 32'h0);
+        end
+        begin
+          cycles(30);
+          build(k % 2, address(36'h000F1, k, 0), 2'd1, 1'b0, 3, 20);
+        end
+      join
+      settle();
+    end
+    look(0, address(36'h000F0, 1, 0), 2'd1, 1'b0);
+    settle();
+  endtask
+
+  task automatic test_reset_both();
+    // Random activity on every input before the first reset: the state it
+    // leaves behind must not survive the reset.
+    model.context_text = "resets from a random start";
+    judging   = 1'b0;
+    rst_n     = 1'b1;
+    reg_rst_n = 1'b1;
+    scramble  = 1'b1;
+    cycles(60);
+    scramble  = 1'b0;
+    foreach (fetch[t]) fetch[t].clear();
+    background_lines(36'h00110);
+    cycles(80);
+    judging = 1'b1;
+    pulse_both_resets(1'b0);
+    cycles(4);
+    reg_check(REG_ID, ID_VALUE);
+    reg_check(REG_CTRL, 32'h0);
+    reg_check(REG_HITS0, 32'h0);
+    reg_check(REG_MISSES1, 32'h0);
+    for (int s = 0; s < 8; s++) look(s % 2, address(36'h00110, s, 0), 2'd1, 1'b0);
+    settle();
+
+    for (int k = 0; k < 11; k++) begin
+      model.context_text = $sformatf("both resets %0d cycles into a register transfer", k);
+      background_lines(36'h00120 + 36'(k));
+      settle();
+      fork
+        background_lookups(36'h00120 + 36'(k), 30);
+        begin
+          bit [31:0] rdata;
+          bit        completed;
+          fork
+            reg_access(1'b1, REG_CTRL, 32'h1, rdata, completed);
+            begin
+              repeat (k) @(posedge reg_clk);
+              pulse_both_resets(k % 2);
+            end
+          join
+        end
+      join
+      reg_check(REG_CTRL, 32'h0);
+      reg_check(REG_ID, ID_VALUE);
+      reg_check(REG_HITS0, 32'h0);
+      for (int s = 0; s < 8; s++) look(s % 2, address(36'h00120 + 36'(k), s, 0), 2'd1, 1'b0);
+      background_lines(36'h00120 + 36'(k));
+      settle();
+      background_lookups(36'h00120 + 36'(k), 30);
+      settle();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Registers
+  // ---------------------------------------------------------------------------
+
+  task automatic test_regs();
+    bit [31:0] rdata;
+    int        hit_count[THREADS];
+    int        miss_count[THREADS];
+
+    model.context_text = "register map";
+    reg_check(REG_ID, ID_VALUE);
+    reg_check(REG_CTRL, 32'h0);
+    reg_write_word(REG_CTRL, 32'hFFFF_FFFF);
+    reg_check(REG_CTRL, 32'h1);
+    reg_write_word(REG_CTRL, 32'h0);
+    reg_check(REG_CTRL, 32'h0);
+    reg_write_word(REG_ID, 32'h1234_5678);
+    reg_check(REG_ID, ID_VALUE);
+    reg_write_word(REG_HITS0, 32'h5);
+    reg_write_word(REG_MISSES1, 32'h7);
+    reg_write_word(6'h03, 32'hFFFF_FFFF);
+    reg_write_word(6'h3F, 32'hFFFF_FFFF);
+    reg_check(REG_FLUSH, 32'h0);
+    for (int a = 0; a < 64; a++) begin
+      if (a == REG_ID || a == REG_CTRL) continue;
+      reg_read_word(a, rdata);
+    end
+    reg_check(REG_CTRL, 32'h0);
+
+    // Counters
+    model.context_text = "hit and miss counters";
+    for (int s = 0; s < 8; s++) build(s % 2, address(36'h00130, s, 0), 2'd0, 1'b0, 3 + s % 6, 40);
+    settle();
+    hit_count  = '{10, 7};
+    miss_count = '{5, 9};
+    for (int t = 0; t < THREADS; t++) begin
+      for (int i = 0; i < hit_count[t]; i++) look(t, address(36'h00130, i % 8, 0), 2'd0, 1'b0);
+      for (int i = 0; i < miss_count[t]; i++) look(t, address(36'h00130, i % 8, 4), 2'd0, 1'b0);
+    end
+    settle();
+    reg_check(REG_HITS0, 32'd10);
+    reg_check(REG_HITS1, 32'd7);
+    reg_check(REG_MISSES0, 32'd5);
+    reg_check(REG_MISSES1, 32'd9);
+
+    // Fill disable
+    model.context_text = "CTRL.FILL_DISABLE";
+    reg_write_word(REG_CTRL, 32'h1);
+    for (int s = 10; s < 13; s++) build(s % 2, address(36'h00131, s, 0), 2'd0, 1'b0, 4, 64);
+    settle();
+    for (int s = 10; s < 13; s++) look(s % 2, address(36'h00131, s, 0), 2'd0, 1'b0);
+    settle();
+    reg_write_word(REG_CTRL, 32'h0);
+    for (int s = 10; s < 13; s++) build(s % 2, address(36'h00131, s, 0), 2'd0, 1'b0, 4, 64);
+    settle();
+    for (int s = 10; s < 13; s++) look(s % 2, address(36'h00131, s, 0), 2'd0, 1'b0);
+    settle();
+
+    // Flush
+    model.context_text = "FLUSH";
+    reg_write_word(REG_FLUSH, 32'h0);
+    for (int s = 0; s < 8; s++) look(s % 2, address(36'h00130, s, 0), 2'd0, 1'b0);
+    settle();
+    reg_write_word(REG_FLUSH, 32'h1);
+    for (int s = 0; s < 8; s++) look(s % 2, address(36'h00130, s, 0), 2'd0, 1'b0);
+    for (int s = 10; s < 13; s++) look(s % 2, address(36'h00131, s, 0), 2'd0, 1'b0);
+    settle();
+
+    // Flush and counter reads among traffic
+    model.context_text = "FLUSH and counter reads during traffic";
+    for (int round = 0; round < 3; round++) begin
+      background_lines(36'h00132);
+      settle();
+      fork
+        background_lookups(36'h00132, 300);
+        begin
+          cycles(20 + 30 * round);
+          reg_read_word(REG_HITS0, rdata);
+          reg_read_word(REG_MISSES1, rdata);
+          reg_write_word(REG_FLUSH, 32'h1);
+          reg_read_word(REG_HITS1, rdata);
+          background_lines(36'h00132);
+        end
+      join
+      settle();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Random mix
+  // ---------------------------------------------------------------------------
+
+  task automatic test_random();
+    model.context_text = "random mix";
+    fork
+      random_traffic(3000, 36'h00140, 12, 2);
+      begin
+        bit [31:0] rdata;
+        for (int k = 0; k < 4; k++) begin
+          cycles(500);
+          set_credit_hold(rng.range(8, 64), 1'b1);
+          reg_read_word(REG_HITS0, rdata);
+          if (k == 2) reg_write_word(REG_FLUSH, 32'h1);
+          cycles(100);
+          set_credit_hold(QUEUE_ENTRIES, 1'b0);
+        end
+      end
+    join
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    #1;
+    if (test_name != "reset_both") start_run();
+    case (test_name)
+      "workload":   test_workload();
+      "crossing":   test_crossing();
+      "fills":      test_fills();
+      "races":      test_races();
+      "frames":     test_frames();
+      "credits":    test_credits();
+      "reset_core": test_reset_core();
+      "reset_reg":  test_reset_reg();
+      "reset_both": test_reset_both();
+      "regs":       test_regs();
+      "random":     test_random();
+      default:      bench_fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    bench_pass();
+  end
+
+endmodule
