@@ -67,16 +67,26 @@ module siskin_uoc
   // ---------------------------------------------------------------------------
 
   logic             core_rst_n;
+  logic             south_core_rst_n;
   logic             reg_rst_sync_n;
   logic             reset_stage_n;
   logic [BANKS-1:0] bank_rst_n;
   logic             delivery_rst_n;
   logic             top_rst_n;
+  logic             south_rst_n;
 
   uoc_reset_sync u_core_reset_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),
     .rst_out_n (core_rst_n)
+  );
+
+  // A second synchronizer at the south edge gates the queue and fill pins,
+  // so that no gate signal runs from the north strip to the south edge.
+  uoc_reset_sync u_south_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (south_core_rst_n)
   );
 
   uoc_reset_sync u_reg_reset_sync (
@@ -85,12 +95,14 @@ module siskin_uoc
     .rst_out_n (reg_rst_sync_n)
   );
 
-  // Registered tree, one leaf per partition and one for the top's own logic
+  // Registered tree, one leaf per partition, one for the top's own logic
+  // and one for its registers at the south edge
   always_ff @(posedge clk) begin
     reset_stage_n  <= core_rst_n;
     bank_rst_n     <= {BANKS{reset_stage_n}};
     delivery_rst_n <= reset_stage_n;
     top_rst_n      <= reset_stage_n;
+    south_rst_n    <= reset_stage_n;
   end
 
   // ---------------------------------------------------------------------------
@@ -116,7 +128,7 @@ module siskin_uoc
   logic [TAG_W-1:0]                    tagw_tag;
 
   // Hit queue heads
-  logic [THREADS-1:0][2:0]             queue_valid;
+  logic [THREADS-1:0][3:0]             queue_valid;
   logic [THREADS-1:0]                  head_valid;
   logic [THREADS-1:0]                  head_absorbed;
   logic [THREADS*ADDR_W-1:0]           head_addr;
@@ -151,6 +163,10 @@ module siskin_uoc
   logic [BANKS-1:0]                    written_bank;
   logic [SET_W-1:0]                    written_set;
   logic [WAY_W-1:0]                    written_way;
+  logic                                recent_valid;
+  logic [BANKS-1:0]                    recent_bank;
+  logic [SET_W-1:0]                    recent_set;
+  logic [WAY_W-1:0]                    recent_way;
   logic [2*THREADS-1:0]                read_valid;
   logic [2*THREADS*SET_W-1:0]          read_set;
   logic [2*THREADS*BANK_W-1:0]         read_bank;
@@ -158,6 +174,15 @@ module siskin_uoc
   logic [BANKS-1:0]                    victim_bank_next;
   logic [WAY_W-1:0]                    victim_way;
   logic [SET_W-1:0]                    victim_set;
+
+  // Pins behind their reset gates
+  logic [THREADS-1:0]                  sequencer_ready;
+  logic [THREADS-1:0]                  resp_valid;
+  logic                                inval_port_ready;
+  logic                                delivery_fill_ready;
+  logic [THREADS-1:0]                  delivery_uop_valid;
+  logic [THREADS*COUNT_W-1:0]          delivery_uop_count;
+  logic [THREADS*COUNT_W-1:0]          credit_returned;
 
   // Read descriptors
   logic [THREADS-1:0]                  rdd_first_valid;
@@ -172,6 +197,10 @@ module siskin_uoc
   logic                                part_inval_valid;
   logic                                part_inval_all;
   logic [PAGE_W-1:0]                   part_inval_page;
+  logic                                delivery_inval_valid;
+  logic                                delivery_inval_all;
+  logic [PAGE_W-1:0]                   delivery_inval_page;
+  logic                                inval_block_next;
   logic                                write_block_next;
   logic                                access;
   logic                                access_next;
@@ -180,6 +209,7 @@ module siskin_uoc
   logic                                access_data;
   logic [31:0]                         read_data;
   logic                                fill_disable;
+  logic                                delivery_fill_disable;
   logic                                flush;
   logic                                flush_next;
 
@@ -189,14 +219,16 @@ module siskin_uoc
 
   for (genvar t = 0; t < THREADS; t++) begin : g_thread
 
+    logic                       l2_valid;
+    logic [ADDR_W-1:0]          l2_addr;
+    logic [WINDOW_W-1:0]        l2_window_next;
+    logic                       l2_follows;
+    logic                       l2_absorbed;
+    logic                       l2_saved_variant;
+    logic [COUNT_W-1:0]         l2_saved_count;
+    logic [END_W-1:0]           l2_saved_end;
     logic                       l1_valid;
-    logic [ADDR_W-1:0]          l1_addr;
-    logic [WINDOW_W-1:0]        l1_window_next;
     logic                       l1_follows;
-    logic                       l1_absorbed;
-    logic                       l1_saved_variant;
-    logic [COUNT_W-1:0]         l1_saved_count;
-    logic [END_W-1:0]           l1_saved_end;
     logic                       l0_pending;
     logic                       l0_follows;
     logic                       accept;
@@ -211,7 +243,7 @@ module siskin_uoc
       .lookup_addr      (lookup_addr[ADDR_W*t +: ADDR_W]),
       .lookup_isa_mode  (lookup_isa_mode[MODE_W*t +: MODE_W]),
       .lookup_fused     (lookup_fused[t]),
-      .lookup_ready     (lookup_ready[t]),
+      .lookup_ready     (sequencer_ready[t]),
       .cmp_valid        (cmp_valid[t]),
       .cmp_addr         (cmp_addr[ADDR_W*t +: ADDR_W]),
       .cmp_isa_mode     (cmp_isa_mode[MODE_W*t +: MODE_W]),
@@ -224,14 +256,16 @@ module siskin_uoc
       .absorb_end       (absorb_end[END_W*t +: END_W]),
       .credit_flag_next (credit_flag_next[t]),
       .inval_accept     (inval_accept),
+      .l2_valid         (l2_valid),
+      .l2_addr          (l2_addr),
+      .l2_window_next   (l2_window_next),
+      .l2_follows       (l2_follows),
+      .l2_absorbed      (l2_absorbed),
+      .l2_saved_variant (l2_saved_variant),
+      .l2_saved_count   (l2_saved_count),
+      .l2_saved_end     (l2_saved_end),
       .l1_valid         (l1_valid),
-      .l1_addr          (l1_addr),
-      .l1_window_next   (l1_window_next),
       .l1_follows       (l1_follows),
-      .l1_absorbed      (l1_absorbed),
-      .l1_saved_variant (l1_saved_variant),
-      .l1_saved_count   (l1_saved_count),
-      .l1_saved_end     (l1_saved_end),
       .l0_pending       (l0_pending),
       .l0_follows       (l0_follows),
       .accept           (accept),
@@ -247,16 +281,18 @@ module siskin_uoc
     uoc_hit_queue u_hit_queue (
       .clk                (clk),
       .rst_n              (top_rst_n),
-      .in_valid           (l1_valid),
-      .in_addr            (l1_addr),
-      .in_window_next     (l1_window_next),
-      .in_follows         (l1_follows),
-      .in_absorbed        (l1_absorbed),
-      .in_saved_variant   (l1_saved_variant),
-      .in_saved_count     (l1_saved_count),
-      .in_saved_end       (l1_saved_end),
+      .in_valid           (l2_valid),
+      .in_addr            (l2_addr),
+      .in_window_next     (l2_window_next),
+      .in_follows         (l2_follows),
+      .in_absorbed        (l2_absorbed),
+      .in_saved_variant   (l2_saved_variant),
+      .in_saved_count     (l2_saved_count),
+      .in_saved_end       (l2_saved_end),
       .in_main            (in_main),
       .in_probe           (in_probe),
+      .l1_valid           (l1_valid),
+      .l1_follows         (l1_follows),
       .l0_pending         (l0_pending),
       .l0_follows         (l0_follows),
       .accept             (accept),
@@ -265,6 +301,10 @@ module siskin_uoc
       .written_bank       (written_bank),
       .written_set        (written_set),
       .written_way        (written_way),
+      .recent_valid       (recent_valid),
+      .recent_bank        (recent_bank),
+      .recent_set         (recent_set),
+      .recent_way         (recent_way),
       .pop                (pop[t]),
       .absorb             (absorb[t]),
       .absorb_variant     (absorb_variant[t]),
@@ -287,7 +327,7 @@ module siskin_uoc
     uoc_credit u_credit (
       .clk              (clk),
       .rst_n            (top_rst_n),
-      .returned         (uop_credit[COUNT_W*t +: COUNT_W]),
+      .returned         (credit_returned[COUNT_W*t +: COUNT_W]),
       .first_count      (first_count[COUNT_W*t +: COUNT_W]),
       .cross_count      (cross_count[(COUNT_W+1)*t +: COUNT_W+1]),
       .granted_first    (granted_first[t]),
@@ -343,11 +383,15 @@ module siskin_uoc
     .written_bank       (written_bank),
     .written_set        (written_set),
     .written_way        (written_way),
+    .recent_valid       (recent_valid),
+    .recent_bank        (recent_bank),
+    .recent_set         (recent_set),
+    .recent_way         (recent_way),
     .read_valid         (read_valid),
     .read_set           (read_set),
     .read_bank          (read_bank),
     .read_way           (read_way),
-    .resp_valid         (lookup_resp_valid),
+    .resp_valid         (resp_valid),
     .resp_hit           (lookup_resp_hit),
     .resp_fused         (lookup_resp_fused),
     .resp_count         (lookup_resp_count),
@@ -386,14 +430,14 @@ module siskin_uoc
     .rst_n            (top_rst_n),
     .inval_valid      (inval_valid),
     .inval_page       (inval_page),
-    .inval_ready      (inval_ready),
+    .inval_ready      (inval_port_ready),
     .flush            (flush),
     .flush_next       (flush_next),
     .inval_accept     (inval_accept),
     .part_inval_valid (part_inval_valid),
     .part_inval_all   (part_inval_all),
     .part_inval_page  (part_inval_page),
-    .write_block_next (write_block_next)
+    .write_block_next (inval_block_next)
   );
 
   uoc_reg_port u_reg_port (
@@ -424,7 +468,7 @@ module siskin_uoc
     .access_addr  (access_addr),
     .access_data  (access_data),
     .read_data    (read_data),
-    .resp_valid   (lookup_resp_valid),
+    .resp_valid   (resp_valid),
     .resp_hit     (lookup_resp_hit),
     .fill_disable (fill_disable),
     .flush        (flush),
@@ -559,8 +603,8 @@ module siskin_uoc
     .rdd_second_valid (rdd_second_valid),
     .rdd_second_bank  (rdd_second_bank),
     .rdd_second_count (rdd_second_count),
-    .uop_valid        (uop_valid),
-    .uop_count        (uop_count),
+    .uop_valid        (delivery_uop_valid),
+    .uop_count        (delivery_uop_count),
     .uop_data         (uop_data),
     .fill_valid       (fill_valid),
     .fill_thread      (fill_thread),
@@ -572,17 +616,60 @@ module siskin_uoc
     .fill_count       (fill_count),
     .fill_uop         (fill_uop),
     .fill_end_offset  (fill_end_offset),
-    .fill_ready       (fill_ready),
-    .fill_disable     (fill_disable),
+    .fill_ready       (delivery_fill_ready),
+    .fill_disable     (delivery_fill_disable),
     .wr_req           (wr_req),
     .wr_set           (wr_set),
     .wr_tag           (wr_tag),
     .wr_data          (wr_data),
     .wr_grant         (wr_grant),
-    .inval_valid      (part_inval_valid),
-    .inval_all        (part_inval_all),
-    .inval_page       (part_inval_page)
+    .inval_valid      (delivery_inval_valid),
+    .inval_all        (delivery_inval_all),
+    .inval_page       (delivery_inval_page)
   );
+
+  // ---------------------------------------------------------------------------
+  // South edge registers
+  // ---------------------------------------------------------------------------
+
+  // Returned credits are registered at their pins and counted one cycle
+  // late, which only holds the credit flag low for longer. The delivery's
+  // invalidation and fill disable take one more stage on their way from the
+  // north strip. Writes are held off for one more cycle after an
+  // invalidation to match, so the delivery still drops every waiting line of
+  // the page before it could be written.
+  always_ff @(posedge clk) begin
+    if (!south_rst_n) begin
+      credit_returned       <= '0;
+      delivery_inval_valid  <= 1'b0;
+      delivery_fill_disable <= 1'b0;
+    end else begin
+      credit_returned       <= uop_credit;
+      delivery_inval_valid  <= part_inval_valid;
+      delivery_fill_disable <= fill_disable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delivery_inval_all  <= part_inval_all;
+    delivery_inval_page <= part_inval_page;
+  end
+
+  assign write_block_next = inval_block_next | delivery_inval_valid;
+
+  // ---------------------------------------------------------------------------
+  // Reset gates
+  // ---------------------------------------------------------------------------
+
+  // The partitions leave their state for two edges after rst_n falls, so the
+  // handshake and valid pins are gated by the synchronizers, whose outputs
+  // fall with rst_n.
+  assign lookup_ready      = sequencer_ready & {THREADS{core_rst_n}};
+  assign lookup_resp_valid = resp_valid & {THREADS{core_rst_n}};
+  assign inval_ready       = inval_port_ready & core_rst_n;
+  assign fill_ready        = delivery_fill_ready & south_core_rst_n;
+  assign uop_valid         = delivery_uop_valid & {THREADS{south_core_rst_n}};
+  assign uop_count         = delivery_uop_count & {THREADS*COUNT_W{south_core_rst_n}};
 
   // ---------------------------------------------------------------------------
   // Scan

@@ -56,6 +56,12 @@ module uoc_grant
   output logic [SET_W-1:0]                   written_set,
   output logic [WAY_W-1:0]                   written_way,
 
+  // Line written in one of the two previous cycles
+  output logic                               recent_valid,
+  output logic [BANKS-1:0]                   recent_bank,
+  output logic [SET_W-1:0]                   recent_set,
+  output logic [WAY_W-1:0]                   recent_way,
+
   // Lines read in the previous cycle, thread 0 first line first
   output logic [2*THREADS-1:0]               read_valid,
   output logic [2*THREADS*SET_W-1:0]         read_set,
@@ -304,6 +310,8 @@ module uoc_grant
       priority_thread <= 1'b0;
       written_valid   <= 1'b0;
       written_bank    <= '0;
+      recent_valid    <= 1'b0;
+      recent_bank     <= '0;
       write_open      <= '0;
     end else begin
       busy            <= reserve_next | write_win;
@@ -312,6 +320,8 @@ module uoc_grant
       priority_thread <= priority_thread ^ conflict;
       written_valid   <= |write_win;
       written_bank    <= write_win;
+      recent_valid    <= |write_win | written_valid;
+      recent_bank     <= |write_win ? write_win : written_bank;
       write_open      <= {BANKS{wr_req & ~write_block_next}} & victim_bank_next & ~(reserve_next | write_win);
     end
   end
@@ -326,6 +336,8 @@ module uoc_grant
     end
     written_set  <= victim_set;
     written_way  <= victim_way;
+    recent_set   <= |write_win ? victim_set : written_set;
+    recent_way   <= |write_win ? victim_way : written_way;
   end
 
   // ---------------------------------------------------------------------------

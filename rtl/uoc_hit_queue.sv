@@ -1,5 +1,5 @@
 // =============================================================================
-// uoc_hit_queue.sv : three-entry hit queue of one thread
+// uoc_hit_queue.sv : four-entry hit queue of one thread
 // =============================================================================
 
 module uoc_hit_queue
@@ -8,7 +8,7 @@ module uoc_hit_queue
   input  logic                       clk,
   input  logic                       rst_n,
 
-  // L1 copy and the bank reports of the same lookup
+  // L2a copy and the bank reports of the same lookup
   input  logic                       in_valid,
   input  logic [ADDR_W-1:0]          in_addr,
   input  logic [WINDOW_W-1:0]        in_window_next,
@@ -20,17 +20,26 @@ module uoc_hit_queue
   input  logic [BANKS*REPORT_W-1:0]  in_main,
   input  logic [BANKS*REPORT_W-1:0]  in_probe,
 
-  // Lookups behind the L1 copy, in order
+  // Lookups behind the L2a copy, in order
+  input  logic                       l1_valid,
+  input  logic                       l1_follows,
   input  logic                       l0_pending,
   input  logic                       l0_follows,
   input  logic                       accept,
   input  logic                       accepted_follows,
 
-  // Line written in the previous cycle
+  // Line written in the previous cycle, checked against the queue
   input  logic                       written_valid,
   input  logic [BANKS-1:0]           written_bank,
   input  logic [SET_W-1:0]           written_set,
   input  logic [WAY_W-1:0]           written_way,
+
+  // Line written in one of the two previous cycles, checked against the
+  // incoming reports
+  input  logic                       recent_valid,
+  input  logic [BANKS-1:0]           recent_bank,
+  input  logic [SET_W-1:0]           recent_set,
+  input  logic [WAY_W-1:0]           recent_way,
 
   // This cycle's grant
   input  logic                       pop,
@@ -40,7 +49,7 @@ module uoc_hit_queue
   input  logic [END_W-1:0]           absorb_end,
 
   // Queue state and head
-  output logic [2:0]                 queue_valid,
+  output logic [3:0]                 queue_valid,
   output logic [ADDR_W-1:0]          head_addr,
   output logic [WINDOW_W-1:0]        head_window_next,
   output logic                       head_absorbed,
@@ -52,7 +61,7 @@ module uoc_hit_queue
   output logic                       head_chain
 );
 
-  localparam int ENTRIES = 3;
+  localparam int ENTRIES = 4;
   localparam int INFO_W  = REPORT_W - 1;
   localparam int WAY_LSB = INFO_W - WAY_W;
   localparam int SET_LSB = OFFSET_W;
@@ -85,9 +94,11 @@ module uoc_hit_queue
   // Stale marking
   // ---------------------------------------------------------------------------
 
-  // A hit on the entry written in the previous cycle is dropped, both in the
-  // queue and in the reports being registered now. The bank is blocked for
-  // that cycle, so no read of the new line can pair with the old tag.
+  // A hit on the entry written in the previous cycle is dropped in the queue.
+  // The reports being registered now were read from the tags at the last
+  // edge or the one before, so they are checked against a write of either of
+  // the two previous cycles. The bank is blocked for the cycle after a write,
+  // so no read of the new line can pair with the old tag.
   control_t [ENTRIES-1:0] control_marked;
   control_t               incoming_control;
   payload_t               incoming_payload;
@@ -118,13 +129,13 @@ module uoc_hit_queue
   // Incoming lookup
   // Only the way compare waits for the bank reports, so the set compare is
   // kept apart from it.
-  assign incoming_main_set  = written_valid & (in_addr[SET_LSB +: SET_W] == written_set);
-  assign incoming_probe_set = written_valid & (in_window_next[SET_W-1:0] == written_set);
+  assign incoming_main_set  = recent_valid & (in_addr[SET_LSB +: SET_W] == recent_set);
+  assign incoming_probe_set = recent_valid & (in_window_next[SET_W-1:0] == recent_set);
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      incoming_main_stale[b]  = incoming_main_set & written_bank[b] & (in_main[REPORT_W*b+WAY_LSB +: WAY_W] == written_way);
-      incoming_probe_stale[b] = incoming_probe_set & written_bank[b] & (in_probe[REPORT_W*b+WAY_LSB +: WAY_W] == written_way);
+      incoming_main_stale[b]  = incoming_main_set & recent_bank[b] & (in_main[REPORT_W*b+WAY_LSB +: WAY_W] == recent_way);
+      incoming_probe_stale[b] = incoming_probe_set & recent_bank[b] & (in_probe[REPORT_W*b+WAY_LSB +: WAY_W] == recent_way);
     end
   end
 
@@ -172,11 +183,16 @@ module uoc_hit_queue
 
   // Slot taking the incoming lookup
   assign take_kept[0]   = ~valid[0];
-  assign take_kept[1]   = valid[0] & ~valid[1];
-  assign take_kept[2]   = valid[1] & ~valid[2];
   assign take_popped[0] = ~valid[1];
-  assign take_popped[1] = valid[1] & ~valid[2];
-  assign take_popped[2] = valid[2];
+
+  for (genvar k = 1; k < ENTRIES; k++) begin : g_take
+    assign take_kept[k] = valid[k-1] & ~valid[k];
+    if (k < ENTRIES - 1) begin : g_inner
+      assign take_popped[k] = valid[k] & ~valid[k+1];
+    end else begin : g_last
+      assign take_popped[k] = valid[k];
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < ENTRIES; k++) begin
@@ -208,26 +224,34 @@ module uoc_hit_queue
   // Follower of the next head
   // ---------------------------------------------------------------------------
 
-  // The lookups behind the queue are the L1 copy, L0 and the one accepted now.
-  // The head's chain bit is the follows bit of the lookup right behind it.
-  // The follows check of the lookup accepted now is only registered at this
-  // edge, so where that lookup comes right behind the next head, its bit is
-  // joined to the chain bit one gate after the registers.
+  // The lookups behind the queue are the L2a copy, the L1 copy, L0 and the
+  // one accepted now. The head's chain bit is the follows bit of the lookup
+  // right behind it. The follows check of the lookup accepted now is only
+  // registered at this edge, so where that lookup comes right behind the
+  // next head, its bit is joined to the chain bit one gate after the
+  // registers.
   logic       chain_queued;
   logic       accepted_behind;
-  logic [2:0] ahead;
-  logic       behind_first;
-  logic       behind_second;
+  logic [2:0] behind_valid;
+  logic [2:0] behind_follows;
+  logic [1:0] behind_nth;
+  logic [3:0] ahead;
   logic       chain_kept;
   logic       chain_popped;
   logic       accept_behind;
 
-  assign ahead         = 3'(valid[0]) + 3'(valid[1]) + 3'(valid[2]) + 3'(in_valid) + 3'(l0_pending);
-  assign behind_first  = in_valid ? in_follows : l0_pending & l0_follows;
-  assign behind_second = in_valid & l0_pending & l0_follows;
-  assign chain_kept    = valid[1] ? control[1].follows : (valid[0] ? behind_first : behind_second);
-  assign chain_popped  = valid[2] ? control[2].follows : (valid[1] ? behind_first : behind_second);
-  assign accept_behind = pop ? ahead == 3'd2 : ahead == 3'd1;
+  // Follows bits of the first and second lookup behind the queue
+  assign behind_valid   = {l0_pending, l1_valid, in_valid};
+  assign behind_follows = {l0_follows, l1_follows, in_follows};
+
+  assign behind_nth[0] = behind_valid[0] ? behind_follows[0] : behind_valid[1] ? behind_follows[1] : behind_valid[2] & behind_follows[2];
+  assign behind_nth[1] = behind_valid[0] ? (behind_valid[1] ? behind_follows[1] : behind_valid[2] & behind_follows[2])
+                                         : behind_valid[1] & behind_valid[2] & behind_follows[2];
+
+  assign ahead         = 4'(valid[0]) + 4'(valid[1]) + 4'(valid[2]) + 4'(valid[3]) + 4'(in_valid) + 4'(l1_valid) + 4'(l0_pending);
+  assign chain_kept    = valid[1] ? control[1].follows : valid[0] ? behind_nth[0] : behind_nth[1];
+  assign chain_popped  = valid[2] ? control[2].follows : valid[1] ? behind_nth[0] : behind_nth[1];
+  assign accept_behind = pop ? ahead == 4'd2 : ahead == 4'd1;
 
   // ---------------------------------------------------------------------------
   // Registers

@@ -1,5 +1,5 @@
 // =============================================================================
-// uoc_sequencer.sv : lookup register, issue and L1 copy of one thread
+// uoc_sequencer.sv : lookup register, issue and stage copies of one thread
 // =============================================================================
 
 module uoc_sequencer
@@ -22,7 +22,7 @@ module uoc_sequencer
   output logic                cmp_fused,
 
   // Hit queue state and this cycle's grant
-  input  logic [2:0]          queue_valid,
+  input  logic [3:0]          queue_valid,
   input  logic                pop,
   input  logic                absorb,
   input  logic                absorb_variant,
@@ -31,17 +31,19 @@ module uoc_sequencer
   input  logic                credit_flag_next,
   input  logic                inval_accept,
 
-  // L1 copy, written into the hit queue with the bank reports
-  output logic                l1_valid,
-  output logic [ADDR_W-1:0]   l1_addr,
-  output logic [WINDOW_W-1:0] l1_window_next,
-  output logic                l1_follows,
-  output logic                l1_absorbed,
-  output logic                l1_saved_variant,
-  output logic [COUNT_W-1:0]  l1_saved_count,
-  output logic [END_W-1:0]    l1_saved_end,
+  // L2a copy, written into the hit queue with the bank reports
+  output logic                l2_valid,
+  output logic [ADDR_W-1:0]   l2_addr,
+  output logic [WINDOW_W-1:0] l2_window_next,
+  output logic                l2_follows,
+  output logic                l2_absorbed,
+  output logic                l2_saved_variant,
+  output logic [COUNT_W-1:0]  l2_saved_count,
+  output logic [END_W-1:0]    l2_saved_end,
 
-  // Lookups behind the L1 copy, in order
+  // Lookups behind the L2a copy, in order
+  output logic                l1_valid,
+  output logic                l1_follows,
   output logic                l0_pending,
   output logic                l0_follows,
   output logic                accept,
@@ -69,7 +71,7 @@ module uoc_sequencer
   logic [WINDOW_W-1:0] window_next;
   logic                pending_next;
   logic                issue_ok_next;
-  logic [1:0]          queue_count;
+  logic [2:0]          queue_count;
   logic                queue_full_next;
 
   assign accept = lookup_valid & ready;
@@ -107,10 +109,11 @@ module uoc_sequencer
   // Issue accounting
   // ---------------------------------------------------------------------------
 
-  // Queue entries, the L1 lookup and an issuing lookup may not exceed three
-  // once this cycle's pop is taken off, so the hit queue never overflows.
-  assign queue_count     = queue_valid[2] ? 2'd3 : queue_valid[1] ? 2'd2 : queue_valid[0] ? 2'd1 : 2'd0;
-  assign queue_full_next = ({1'b0, queue_count} + {2'b00, l1_valid} + {2'b00, issue}) >= 3'd3;
+  // Queue entries, the L2a and L1 lookups and an issuing lookup may not
+  // exceed four once this cycle's pop is taken off, so the hit queue never
+  // overflows.
+  assign queue_count     = queue_valid[3] ? 3'd4 : queue_valid[2] ? 3'd3 : queue_valid[1] ? 3'd2 : queue_valid[0] ? 3'd1 : 3'd0;
+  assign queue_full_next = (queue_count + 3'(l2_valid) + 3'(l1_valid) + 3'(issue)) >= 3'd4;
   assign issue_ok_next   = pop | ~queue_full_next;
   assign pending_next    = accept | (l0_pending & ~issue);
 
@@ -144,15 +147,26 @@ module uoc_sequencer
   assign cmp_fused    = l0_fused;
 
   // ---------------------------------------------------------------------------
-  // L1 copy
+  // Stage copies
   // ---------------------------------------------------------------------------
 
-  // A crossing whose next lookup still sits in L0 marks it here, because
-  // that lookup is issuing in the same cycle.
+  // A crossing marks its absorbed lookup in the stage that holds it. The
+  // queue marks its own entries and the L2a copy entering it, so only a
+  // lookup in L1 or one issuing from L0 is marked here.
   logic absorb_issuing;
+  logic absorb_l1;
 
-  assign absorb_issuing = absorb & ~queue_valid[1] & ~l1_valid;
+  assign absorb_issuing = absorb & ~queue_valid[1] & ~l2_valid & ~l1_valid;
+  assign absorb_l1      = absorb & ~queue_valid[1] & ~l2_valid & l1_valid;
 
+  logic                l1_absorbed;
+  logic [ADDR_W-1:0]   l1_addr;
+  logic [WINDOW_W-1:0] l1_window_next;
+  logic                l1_saved_variant;
+  logic [COUNT_W-1:0]  l1_saved_count;
+  logic [END_W-1:0]    l1_saved_end;
+
+  // L1
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       l1_valid    <= 1'b0;
@@ -171,6 +185,27 @@ module uoc_sequencer
     l1_saved_variant <= absorb_variant;
     l1_saved_count   <= absorb_count;
     l1_saved_end     <= absorb_end;
+  end
+
+  // L2a
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l2_valid    <= 1'b0;
+      l2_follows  <= 1'b0;
+      l2_absorbed <= 1'b0;
+    end else begin
+      l2_valid    <= l1_valid;
+      l2_follows  <= l1_follows;
+      l2_absorbed <= l1_absorbed | absorb_l1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    l2_addr          <= l1_addr;
+    l2_window_next   <= l1_window_next;
+    l2_saved_variant <= l1_absorbed ? l1_saved_variant : absorb_variant;
+    l2_saved_count   <= l1_absorbed ? l1_saved_count : absorb_count;
+    l2_saved_end     <= l1_absorbed ? l1_saved_end : absorb_end;
   end
 
 endmodule
