@@ -402,7 +402,11 @@ pseudo-LRU victim of its set (the specification, section 4.8), whether or not
 another way is empty. Updates of one cycle to one set are applied in the order
 thread 0 first line, thread 0 second line, thread 1 first line, thread 1
 second line, fill, and take effect no later than one cycle after the grant.
-After a core reset the first victim of set s is way 0 of bank s mod 4. A
+After a core reset every tree of set s is in a fixed state. The bank tree
+points at the half that holds bank s mod 4 and, in both halves, at the bank
+whose number has the parity of s, so the first victim is bank s mod 4 and the
+second is bank (s + 2) mod 4. Each way tree points at way 0, and then at way 1
+before way 2. The first victim of set s is therefore way 0 of bank s mod 4. A
 testbench that does not model the trees must accept a miss for any line
 whose set has received a write since the line was written.
 

@@ -9,6 +9,11 @@ design  = "designs/uoc_delivery.json"
 synth = "build/uoc_delivery/synth/uoc_delivery.v"
 def   = "build/uoc_delivery/placed.def"
 
+# Data macros of the banks, which the top's bench simulates around this partition
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macro_models/fakeram_256x64.sv"]
+
 # Modes
 [[mode]]
 name = "func"
