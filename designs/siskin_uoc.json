@@ -72,7 +72,8 @@
       "+test=reset_reg",
       "+test=reset_both",
       "+test=regs",
-      "+test=random"
+      "+test=random",
+      "+test=sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -60,7 +60,8 @@
       "+test=reset_reg",
       "+test=reset_both",
       "+test=regs",
-      "+test=random"
+      "+test=random",
+      "+test=sweep"
     ],
     "instance": "dut.u_bank0"
   },

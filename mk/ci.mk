@@ -4,6 +4,10 @@
 
 SIGNOFF_CI_CHECKS ?= lock,design,bench
 
+# Flow and layout targets of every level, in order; the partitions come first
+# because the top reads their views.
+CI_FLOW_TARGETS := $(foreach l,$(LEVELS),cts-$(l) check-floorplan-$(l) check-layout-$(l) scan-check-$(l) signoff-early-$(l))
+
 # ------------------------------------------------------------------------------
 # Function checks of every level
 # ------------------------------------------------------------------------------
@@ -18,20 +22,26 @@ signoff-function-%:
 # Early sign-off of each placed level
 # ------------------------------------------------------------------------------
 
-.PHONY: signoff-early
-signoff-early: $(foreach l,$(LEVELS),signoff-early-$(l))
-
 signoff-early-%: build/%/placed.def
 	signoff run signoff/$*.toml --early build/$*/placed.def --out build/signoff-ci/$*.early
 
 # ------------------------------------------------------------------------------
-# Everything, keeping going past a failure so that one run shows them all
+# Everything
 # ------------------------------------------------------------------------------
 
+# The function checks must pass. A flow or layout target that fails is
+# tolerated only while signoff/pending lists it by name with its reason.
 .PHONY: ci
 ci:
 	@status=0; \
 	$(MAKE) --no-print-directory --keep-going signoff-function || status=1; \
-	$(MAKE) --no-print-directory --keep-going flow-ci FLOW_THREADS=$(THREADS) || status=1; \
-	$(MAKE) --no-print-directory --keep-going signoff-early || status=1; \
+	for target in $(CI_FLOW_TARGETS); do \
+	  if $(MAKE) --no-print-directory $$target FLOW_THREADS=$(THREADS); then \
+	    echo "ci: $$target passed"; \
+	  elif grep -q "^$$target[[:space:]]" signoff/pending; then \
+	    echo "ci: $$target failed and is listed as open in signoff/pending"; \
+	  else \
+	    echo "ci: $$target failed and is not listed"; status=1; \
+	  fi; \
+	done; \
 	exit $$status

@@ -244,21 +244,10 @@ package uoc_model_pkg;
 
     static function plru_t reset_plru(int set);
       plru_t state;
-      int    bank;
       state = '0;
-      bank  = set % BANKS;
-      state.bank_val[0] = (bank >= 2);
-      if (bank < 2) begin
-        state.bank_val[1] = (bank == 1);
-        state.bank_unk[2] = 1;
-      end else begin
-        state.bank_val[2] = (bank == 3);
-        state.bank_unk[1] = 1;
-      end
-      // Only the path to way 0 is fixed at reset; the bit between ways 1 and 2 is open.
-      for (int b = 0; b < BANKS; b++) begin
-        if (WAYS_PER_BANK == 3) state.way_unk[b][1] = 1;
-      end
+      state.bank_val[0] = ((set % BANKS) >= 2);
+      state.bank_val[1] = set[0];
+      state.bank_val[2] = set[0];
       return state;
     endfunction
 

@@ -487,6 +487,179 @@ module siskin_uoc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Sweep of every tag entry
+  // ---------------------------------------------------------------------------
+
+  localparam bit [PAGE_W-1:0] SWEEP_PAGE = 36'h00A00;
+
+  // The sweep follows the model's own tree of each set, which stays exact
+  // while every step is settled before the next.
+  function automatic void sweep_fail(string text);
+    model.fail(text);
+    $fatal(1, "testbench stopped on a mismatch");
+  endfunction
+
+  function automatic uoc_scenario sweep_state(int set);
+    if (model.sets[set].scenarios.size() != 1 || model.sets[set].scenarios[0].loose) begin
+      sweep_fail($sformatf("set %0d: the sweep lost its exact tree", set));
+    end
+    return model.sets[set].scenarios[0];
+  endfunction
+
+  function automatic int victim_of(plru_t state);
+    int result[$];
+    uoc_scenario::victims_of(state, result);
+    if (result.size() != 1) sweep_fail("the tree gives more than one victim");
+    return result[0];
+  endfunction
+
+  function automatic bit [ADDR_W-1:0] line_address(int set, key_t key);
+    return {key.page, 6'(set), key.offset};
+  endfunction
+
+  // Shortest run of hits on valid ways after which the victim is in the
+  // target mask; empty when no run of up to four hits reaches it.
+  function automatic void steer(uoc_scenario scenario, bit [WAYS-1:0] target, ref int path[$]);
+    int candidates[$];
+    path = {};
+    foreach (scenario.valid[g]) if (scenario.valid[g]) candidates.push_back(g);
+    for (int depth = 1; depth <= 4; depth++) begin
+      int total;
+      total = 1;
+      for (int d = 0; d < depth; d++) total *= candidates.size();
+      for (int code = 0; code < total; code++) begin
+        plru_t state;
+        int    rest;
+        state = scenario.plru;
+        rest  = code;
+        for (int d = 0; d < depth; d++) begin
+          state = uoc_scenario::touched(state, candidates[rest % candidates.size()]);
+          rest /= candidates.size();
+        end
+        if (target[victim_of(state)]) begin
+          rest = code;
+          for (int d = 0; d < depth; d++) begin
+            path.push_back(candidates[rest % candidates.size()]);
+            rest /= candidates.size();
+          end
+          return;
+        end
+      end
+    end
+  endfunction
+
+  // One round over every set: a line is written into the victim when it is a
+  // target, else hits steer the tree towards a target.
+  task automatic sweep_round(ref bit [WAYS-1:0] targets[SETS], input int pass, output bit finished);
+    finished = 1'b1;
+    for (int s = 0; s < SETS; s++) begin
+      uoc_scenario scenario;
+      int          victim;
+      int          path[$];
+      int          offset;
+      if (targets[s] == '0) continue;
+      finished = 1'b0;
+      scenario = sweep_state(s);
+      victim   = victim_of(scenario.plru);
+      if (targets[s][victim]) begin
+        offset = 1 + (pass * 7 + s) % 40;
+        build(s % 2, address(SWEEP_PAGE + 36'(victim), s, offset), 2'd1, 1'b0, 1 + (s + victim + pass) % 4,
+              offset + 12);
+        targets[s][victim] = 1'b0;
+      end else begin
+        steer(scenario, targets[s], path);
+        if (path.size() == 0) bench_fail($sformatf("set %0d: no run of hits reaches a target way", s));
+        foreach (path[i]) begin
+          key_t key;
+          key = scenario.key_at[path[i]];
+          look(s % 2, line_address(s, key), key.mode, key.variant);
+        end
+      end
+    end
+    settle();
+  endtask
+
+  task automatic sweep_fill(ref bit [WAYS-1:0] targets[SETS], input int pass);
+    bit finished;
+    for (int round = 0; round < 200; round++) begin
+      sweep_round(targets, pass, finished);
+      if (finished) return;
+    end
+    bench_fail("the sweep does not reach every way");
+  endtask
+
+  // Every line that the sweep wrote, present or not, is looked up again.
+  task automatic sweep_check(ref bit [ADDR_W-1:0] written[$]);
+    foreach (written[i]) look(i % 2, written[i], 2'd1, 1'b0);
+    settle();
+  endtask
+
+  task automatic sweep_record(ref bit [ADDR_W-1:0] written[$]);
+    for (int s = 0; s < SETS; s++) begin
+      uoc_scenario scenario;
+      scenario = sweep_state(s);
+      foreach (scenario.valid[g]) begin
+        if (scenario.valid[g]) written.push_back(line_address(s, scenario.key_at[g]));
+      end
+    end
+  endtask
+
+  task automatic test_sweep();
+    bit [WAYS-1:0]   targets[SETS];
+    bit [ADDR_W-1:0] written[$];
+    bit [ADDR_W-1:0] replaced[$];
+    int              order[WAYS];
+
+    // Every way of every set, from the reset state of the trees
+    model.context_text = "sweep: every way of every set";
+    foreach (targets[s]) targets[s] = '1;
+    sweep_fill(targets, 0);
+    sweep_record(written);
+    if (written.size() != SETS * WAYS) bench_fail($sformatf("sweep filled %0d entries", written.size()));
+    sweep_check(written);
+
+    // Each page holds one global way of every set.
+    for (int g = 0; g < WAYS; g++) begin
+      model.context_text = $sformatf("sweep: invalidation of the page of way %0d", g);
+      invalidator.push(SWEEP_PAGE + 36'(g));
+      settle();
+      sweep_check(written);
+    end
+
+    // The same pages again, after their invalidations
+    model.context_text = "sweep: refill after the invalidations";
+    foreach (targets[s]) targets[s] = '1;
+    sweep_fill(targets, 1);
+    written = {};
+    sweep_record(written);
+    sweep_check(written);
+
+    // Each entry overwritten in turn, the third way of a bank ahead of the others
+    model.context_text = "sweep: every entry overwritten";
+    for (int b = 0; b < BANKS; b++) begin
+      for (int w = 0; w < WAYS_PER_BANK; w++) begin
+        order[b * WAYS_PER_BANK + w] = b * WAYS_PER_BANK + (w + WAYS_PER_BANK - 1) % WAYS_PER_BANK;
+      end
+    end
+    replaced = written;
+    foreach (order[i]) begin
+      foreach (targets[s]) targets[s] = '0;
+      foreach (targets[s]) targets[s][order[i]] = 1'b1;
+      sweep_fill(targets, 2 + i);
+    end
+    written = {};
+    sweep_record(written);
+    sweep_check(replaced);
+    sweep_check(written);
+
+    // A flush leaves nothing to hit.
+    model.context_text = "sweep: flush";
+    reg_write_word(REG_FLUSH, 32'h1);
+    settle();
+    sweep_check(written);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
 
@@ -1361,6 +1534,32 @@ module siskin_uoc_tb;
     end
     look(0, address(36'h000F0, 1, 0), 2'd1, 1'b0);
     settle();
+
+    // The domain is still in reset at the second edge after the release, so
+    // a write held then and cut off by a new reset is never performed.
+    model.context_text = "register port reset again just after the second edge of its release";
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    reg_reset_epoch++;
+    reg_req   = 1'b1;
+    reg_write = 1'b1;
+    reg_addr  = 6'(REG_CTRL);
+    reg_wdata = 32'h1;
+    repeat (REG_RESET_CYCLES) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    repeat (2) @(posedge reg_clk);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    reg_reset_epoch++;
+    repeat (REG_RESET_CYCLES) @(negedge reg_clk);
+    reg_req   = 1'b0;
+    reg_write = 1'b0;
+    reg_wdata = '0;
+    reg_rst_n = 1'b1;
+    repeat (4) @(posedge reg_clk);
+    reg_check(REG_CTRL, 32'h0);
+    background_lookups(36'h000F0, 40);
+    settle();
   endtask
 
   task automatic test_reset_both();
@@ -1544,6 +1743,7 @@ module siskin_uoc_tb;
       "reset_both": test_reset_both();
       "regs":       test_regs();
       "random":     test_random();
+      "sweep":      test_sweep();
       default:      bench_fail($sformatf("unknown test '%s'", test_name));
     endcase
     bench_pass();
