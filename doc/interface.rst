@@ -161,10 +161,11 @@ cycle's grants.
 
 **F1** A beat is accepted at a rising edge of ``clk`` at which ``fill_valid``
 and ``fill_ready`` are both 1. ``fill_ready`` is driven from a register. It is
-0 in reset (rule RS1) and in every cycle in which a complete line of either
-thread waits for its write, starting with the cycle after the edge that
-accepted the line's last beat. It rises again one edge after the edge at which
-the line's write is granted.
+0 in reset (rule RS1), for one cycle after every accepted last beat, and in
+every cycle in which a complete line of either thread waits for its write. The
+fill inputs are registered before any check, so a line's write request rises
+two edges after its last beat. ``fill_ready`` rises again one edge after the
+edge at which the line's write is granted.
 
 **F2** A beat belongs to thread ``fill_thread``. Each thread has at most one
 open frame, and rules F3 to F7 apply to the beats of each thread separately.

@@ -9,16 +9,16 @@ module uoc_fill_frame
   input  logic                rst_n,
   input  logic                thread,
 
-  // Decoder beat, accepted when beat is set
+  // Beat from the fill input stage, valid when beat is set
   input  logic                beat,
-  input  logic                fill_thread,
-  input  logic                fill_first,
-  input  logic                fill_last,
-  input  logic [ADDR_W-1:0]   fill_addr,
-  input  logic [MODE_W-1:0]   fill_isa_mode,
-  input  logic                fill_fused,
-  input  logic [2:0]          fill_count,
-  input  logic [END_W-1:0]    fill_end_offset,
+  input  logic                beat_thread,
+  input  logic                beat_first,
+  input  logic                beat_last,
+  input  logic [ADDR_W-1:0]   beat_addr,
+  input  logic [MODE_W-1:0]   beat_isa_mode,
+  input  logic                beat_fused,
+  input  logic [2:0]          beat_count,
+  input  logic [END_W-1:0]    beat_end_offset,
   input  logic                fill_disable,
 
   // Registered invalidation and write grant
@@ -30,15 +30,15 @@ module uoc_fill_frame
   // Line state
   output logic                waiting_next,
   output logic                still_waiting,
-  output logic                closing,
 
   // Slot writes of the beat
   output logic [COUNT_W-1:0]  base_position,
   output logic [SLOTS-1:0]    slot_write,
 
-  // Tag of the closing line
+  // Start fields and count of the frame, held while its line waits
   output logic [SET_W-1:0]    line_set,
-  output logic [TAG_W-1:0]    line_tag
+  output logic [TAG_W-END_W-COUNT_W-1:0] line_start,
+  output logic [COUNT_W-1:0]  line_count
 );
 
   localparam int WINDOW_END = 1 << OFFSET_W;
@@ -60,11 +60,11 @@ module uoc_fill_frame
   logic first_beat;
   logic next_beat;
 
-  assign own_beat   = beat & (fill_thread == thread);
-  assign first_beat = own_beat & fill_first;
-  assign next_beat  = own_beat & ~fill_first & open;
+  assign own_beat   = beat & (beat_thread == thread);
+  assign first_beat = own_beat & beat_first;
+  assign next_beat  = own_beat & ~beat_first & open;
 
-  // Start fields come from the pins on a first beat
+  // Start fields come from the stage on a first beat
   logic [PAGE_W-1:0]   start_page;
   logic [SET_W-1:0]    start_set;
   logic [OFFSET_W-1:0] start_offset;
@@ -72,13 +72,13 @@ module uoc_fill_frame
   logic                start_fused;
   logic [COUNT_W-1:0]  end_position;
 
-  assign start_page    = fill_first ? fill_addr[ADDR_W-1 -: PAGE_W] : page;
-  assign start_set     = fill_first ? fill_addr[OFFSET_W +: SET_W] : set;
-  assign start_offset  = fill_first ? fill_addr[OFFSET_W-1:0] : offset;
-  assign start_mode    = fill_first ? fill_isa_mode : isa_mode;
-  assign start_fused   = fill_first ? fill_fused : fused;
-  assign base_position = fill_first ? '0 : position;
-  assign end_position  = base_position + COUNT_W'(fill_count);
+  assign start_page    = first_beat ? beat_addr[ADDR_W-1 -: PAGE_W] : page;
+  assign start_set     = first_beat ? beat_addr[OFFSET_W +: SET_W] : set;
+  assign start_offset  = first_beat ? beat_addr[OFFSET_W-1:0] : offset;
+  assign start_mode    = first_beat ? beat_isa_mode : isa_mode;
+  assign start_fused   = first_beat ? beat_fused : fused;
+  assign base_position = beat_first ? '0 : position;
+  assign end_position  = base_position + COUNT_W'(beat_count);
 
   // ---------------------------------------------------------------------------
   // Frame rules
@@ -90,32 +90,35 @@ module uoc_fill_frame
   logic beat_good;
   logic inval_hit;
 
-  assign count_bad = (fill_count == 3'd0) | (fill_count > 3'd4);
+  assign count_bad = (beat_count == 3'd0) | (beat_count > 3'd4);
   assign overflow  = end_position > COUNT_W'(SLOTS);
-  assign end_bad   = (fill_end_offset <= END_W'(start_offset)) | (fill_end_offset > END_W'(WINDOW_END));
-  assign beat_good = ~count_bad & ~overflow & ~(fill_last & end_bad) & ~fill_disable;
-  assign inval_hit = inval_valid & (inval_all | (inval_page == page));
+  assign end_bad   = (beat_end_offset <= END_W'(start_offset)) | (beat_end_offset > END_W'(WINDOW_END));
+  assign beat_good = ~count_bad & ~overflow & ~(beat_last & end_bad) & ~fill_disable;
 
-  // A first beat opens a new frame whatever the invalidation, which only
-  // applies to the frame and line held before it.
+  // The beat was accepted one edge before the invalidation's drop edge, so the
+  // frame it leaves behind is checked, the one it opens included. This drops
+  // the same frames as checking at the pins would.
+  assign inval_hit = inval_valid & (inval_all | (inval_page == start_page));
+
   logic open_next;
+  logic closing;
 
   always_comb begin
-    if (first_beat)
-      open_next = beat_good & ~fill_last;
-    else if (next_beat)
-      open_next = beat_good & ~fill_last & ~inval_hit;
+    if (first_beat | next_beat)
+      open_next = beat_good & ~beat_last & ~inval_hit;
     else
       open_next = open & ~inval_hit & ~fill_disable;
   end
 
-  assign closing       = fill_last & beat_good & (first_beat | (next_beat & ~inval_hit));
+  // No beat is taken while a line waits, so the start page is the waiting
+  // line's page whenever waiting is set.
+  assign closing       = beat_last & beat_good & (first_beat | next_beat) & ~inval_hit;
   assign still_waiting = waiting & ~granted & ~inval_hit;
   assign waiting_next  = closing | still_waiting;
 
   // Every slot from the beat's position on is written one cycle later from
-  // the fill stage. Slots past its count take don't-care values, which a
-  // later beat overwrites or which lie past the line's count.
+  // the beat data register. Slots past its count take don't-care values,
+  // which a later beat overwrites or which lie past the line's count.
   logic [SLOTS-1:0] slot_write_next;
 
   always_comb begin
@@ -152,8 +155,9 @@ module uoc_fill_frame
     end
   end
 
-  // Tag of the closing line
-  assign line_set = start_set;
-  assign line_tag = {start_page, start_offset, start_mode, start_fused, fill_end_offset, end_position};
+  // Line fields
+  assign line_set   = set;
+  assign line_start = {page, offset, isa_mode, fused};
+  assign line_count = position;
 
 endmodule
