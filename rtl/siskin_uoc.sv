@@ -661,9 +661,9 @@ module siskin_uoc
   // Reset gates
   // ---------------------------------------------------------------------------
 
-  // The partitions leave their state for two edges after rst_n falls, so the
-  // handshake and valid pins are gated by the synchronizers, whose outputs
-  // fall with rst_n.
+  // The partitions see the reset two edges after rst_n falls and run on
+  // until then, so the handshake and valid pins are gated by the
+  // synchronizers, whose outputs fall with rst_n.
   assign lookup_ready      = sequencer_ready & {THREADS{core_rst_n}};
   assign lookup_resp_valid = resp_valid & {THREADS{core_rst_n}};
   assign inval_ready       = inval_port_ready & core_rst_n;

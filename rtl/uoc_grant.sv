@@ -141,6 +141,9 @@ module uoc_grant
   logic [THREADS-1:0][BANKS-1:0]                  first_main;
   logic [THREADS-1:0][BANKS-1:0]                  first_probe;
   logic [THREADS-1:0][BANKS-1:0]                  claim;
+  logic [THREADS-1:0][BANKS-1:0]                  first_claim;
+  logic [THREADS-1:0][BANKS-1:0]                  probe_claim;
+  logic [THREADS-1:0][BANKS-1:0]                  second_claim;
   logic [THREADS-1:0][BANKS-1:0][LINE_ADDR_W-1:0] read_addr;
   logic [THREADS-1:0]                             main_any;
   logic [THREADS-1:0]                             same_bank;
@@ -190,9 +193,16 @@ module uoc_grant
     // Claims are taken from the raw hit bits, so that neither the lowest-bank
     // select nor the end offset is on the path to the macro pins. A bank is
     // then granted to a thread that may not use it, which costs an idle macro
-    // read and, at a conflict, one cycle of the other thread. The grant
-    // itself checks the selected lines below.
-    assign claim[t] = {BANKS{grant_ok[t]}} & (main_hit[t] | ({BANKS{head_chain[t]}} & probe_hit[t]));
+    // read. The grant itself checks the selected lines below.
+    //
+    // A second line gives way to a first line of the other thread, so the
+    // priority bit only decides between claims of the same kind. Losing a
+    // second line cancels the crossing, while losing a first line costs the
+    // thread a cycle. The chain bit comes last, since it arrives last.
+    assign first_claim[t]  = {BANKS{grant_ok[t]}} & main_hit[t];
+    assign probe_claim[t]  = {BANKS{grant_ok[t]}} & probe_hit[t] & ~first_claim[1-t];
+    assign second_claim[t] = {BANKS{head_chain[t]}} & probe_claim[t];
+    assign claim[t]        = first_claim[t] | second_claim[t];
 
     // Fields of the selected lines
     always_comb begin
