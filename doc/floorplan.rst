@@ -10,69 +10,68 @@ Siskin-UOC is laid out as four copies of the bank partition ``uoc_bank``
 (``u_delivery``) and the top ``siskin_uoc``. The partitions are full-width
 strips stacked from north to south, so that byte slice m of the line runs
 straight down from macro m of every bank into slice m of the delivery. The
-sizes below follow from the cell counts of the first synthesis at
-``WAYS_PER_BANK`` = 3 (the implementation plan, section 9). They are
+sizes below follow from the placed cell counts at ``WAYS_PER_BANK`` = 3,
+scan flops included (the implementation plan, section 9). They are
 estimates until the RTL is frozen, and are derived again from each new
 count.
 
 1 Outline
 ---------
 
-The top is a 2:1 rectangle of 490.104 x 245.052 um. Its regions, from the
+The top is a 2:1 rectangle of 525.420 x 262.710 um. Its regions, from the
 north, are as follows.
 
 ================ ================ ====================================================================
 Region           Size (um)        Contents
 ================ ================ ====================================================================
-North strip      480 x 11.61      sequencers and lookup registers under the fetch pins; invalidation
+North strip      480 x 12.15      sequencers and lookup registers under the fetch pins; invalidation
                                   control and register port at the east end
-``u_bank0``      480.000 x 45.630 bank strip
+``u_bank0``      480.000 x 49.140 bank strip
 Channel          480 x 7.02       top logic, wiring to bank 1's control pins
-``u_bank1``      480.000 x 45.630 bank strip
+``u_bank1``      480.000 x 49.140 bank strip
 Middle channel   480 x 7.02       hit queues, grant and credit counters, in its middle 300 um
-``u_bank2``      480.000 x 45.630 bank strip
+``u_bank2``      480.000 x 49.140 bank strip
 Channel          480 x 7.02       pseudo-LRU and buffers
-``u_bank3``      480.000 x 45.630 bank strip
+``u_bank3``      480.000 x 49.140 bank strip
 Channel          480 x 7.02       top logic, read descriptors and write request to the delivery
-``u_delivery``   480.000 x 17.280 delivery strip
+``u_delivery``   480.000 x 20.520 delivery strip
 South margin     480 x 5.13       queue pin wiring
 ================ ================ ====================================================================
 
-Every strip stands at x = 5.184 um, a multiple of 0.432 um, so that the
+Every strip stands at x = 22.896 um, a multiple of 0.432 um, so that the
 partitions' M5 pins and sites fall on the top's tracks and sites. Strip
 edges fall on whole rows of 0.27 um.
 
 2 Sizes from the cell counts
 ----------------------------
 
-Partitions start at 60% utilization, counting the macros, at the floorplan
-stage. The counts and the sizes that follow from them are given in the
-table below. Cell area is the synthesized standard-cell area; the macro
-area is that of the LEF outlines (8 x 16.72 x 42.0 um).
+Partitions start at 60% utilization at the floorplan stage, counting the
+macros, the tap cells and the scan flops (SDFH in place of DFFHQN). The
+counts and the sizes that follow from them are given in the table below.
+Cell area is the floorplan's cell area with the scan flops, without taps,
+and the macro area is that of the LEF outlines (8 x 16.72 x 42.0 um).
 
-================ ======== ========= ============ ============ ============= ================ ================
-Level            Cells    Registers Cells (um2)  Macros (um2) Core at 60%   Core (um)        Die (um)
-================ ======== ========= ============ ============ ============= ================ ================
-``uoc_bank``     35,750   11,271    6,683        5,618        20,502 um2    477.41 x 42.93   480.000 x 45.630
-``uoc_delivery`` 30,759   6,613     4,815        0            8,025 um2     479.14 x 16.74   480.000 x 17.280
-``siskin_uoc``   18,590   2,926     2,331        0            (own logic)   489.24 x 244.35  490.104 x 245.052
-================ ======== ========= ============ ============ ============= ================ ================
+================ ======== ========= ============ ============ ======== ============== ================
+Level            Cells    Registers Cells (um2)  Macros (um2) Rows     Core (um)      Die (um)
+================ ======== ========= ============ ============ ======== ============== ================
+``uoc_bank``     35,851   12,101    7,522        5,618        172      477.41 x 46.44 480.000 x 49.140
+``uoc_delivery`` 33,219   7,752     5,715        0            74       479.14 x 19.98 480.000 x 20.520
+================ ======== ========= ============ ============ ======== ============== ================
 
-The bank count includes its eight macros. Core heights are rounded to whole
-rows. The bank's core is 159 rows high, 0.93 um more than its 42.0 um
-macros, and the 1.35 um between core and die holds the supply ring. The
-delivery's core is 62 rows high with one row of margin.
+A row of 0.27 um holds 128.9 um2 of the bank's core and 129.4 um2 of the
+delivery's, and the tap cells add 0.66 and 0.34 um2 a row. The row counts
+were chosen for 60% at the counts before the delivery's fill registers,
+and give 59.8% in the bank and 60.1% in the delivery at the counts above.
+The bank's core is 4.44 um taller than its 42.0 um macros, which stand in
+its middle, and the 1.35 um between core and die holds the supply ring. The delivery's core has one row of
+margin.
 
 The strip width of 480 um holds the 240 um macro row in the middle and the
-two tag halves of about 3,300 um2 each at the ends. The outline is the
-strips plus about 5 um at the sides, so its height is 245.052 um. Of that
-height, the strips take 199.80 um and the south margin 5.13 um. Each of
-the four channels is 7.02 um (26 rows), and the north strip takes the
-remaining 12.04 um to the die edge. A channel must not exceed 12 um.
-
-Scan replacement will add 0.073 um2 for each register (SDFHx1 against
-DFFHQNx1), which is 822 um2 in a bank (4.0 points of utilization) and
-482 um2 in the delivery (5.9 points).
+two tag halves at the ends. The outline's height is the south margin of
+5.13 um, the strips (217.08 um), four channels of 7.02 um (26 rows each),
+a north strip of 12.15 um and one row to the die edge, which is 262.710 um.
+Its width is twice that, so each side holds about 22.7 um beside the
+strips. A channel must not exceed 12 um.
 
 3 Bank
 ------
@@ -184,9 +183,15 @@ then gets a BUFx12 of its own, driven from the input net of the nearest
 register leaf buffer, so that it is clocked with the registers around it.
 A macro clock pin (25 fF) would slow a leaf that it shared.
 
-The top's tree reaches each partition's clock pin early by the latency that
-the partition's view gives, and the partitions' views are written from their
-own trees without derates, since the top applies its own. The budget is
+The top's tree reaches each partition's clock pin early by the latest clock
+path that the partition's view gives (``max_clock_tree_path``), and the
+partitions' views are written from their own trees without derates, since
+the top applies its own. The tree reaches a bank's pin no earlier than about
+120 to 150 ps at the slow corner, and it leaves the top's registers about
+its skew allowance ahead of a bank's latest path. The bank's tree view
+therefore states that path 30 ps late, and caps the slew at its ``clk`` pin
+at 20 ps, so that every copy is driven with the same edge. Both are set in
+the bank's layout settings and applied when the view is written. The budget is
 held across the hierarchy as follows.
 
 ================================================ ============

@@ -31,5 +31,54 @@ set_clock_latency -source 0 [all_clocks]
 unset_timing_derate
 
 set corner [lindex $::env(CORNERS) 0]
-write_timing_model -corner $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set view   $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -corner $corner $view
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+
+# ------------------------------------------------------------------------------
+# Clock pin of the tree view
+# ------------------------------------------------------------------------------
+
+# The top's tree builder reads only the latest clock path of a view
+# (max_clock_tree_path), and leaves the top's registers about its skew
+# allowance earlier than that. A partition that sets VIEW_CLOCK_PATH_MARGIN
+# has its latest path raised by that much, so that the top's registers land
+# on the partition's own clock arrivals. VIEW_CLOCK_MAX_SLEW caps the slew
+# at its clock pin, so that every copy sees the same edge and latency.
+proc edit_clock_pin {view margin max_slew} {
+  set file [open $view]
+  set text [read $file]
+  close $file
+
+  set start [string first "pin(\"clk\")" $text]
+  if {$start < 0} {
+    utl::error FLW 950 "$view has no clk pin"
+  }
+  if {$max_slew ne ""} {
+    regexp -start $start -indices {max_transition : [0-9.]+;} $text range
+    set text [string replace $text {*}$range "max_transition : $max_slew;"]
+  }
+  if {$margin ne ""} {
+    set arc [string first "timing_type : max_clock_tree_path;" $text $start]
+    if {$arc < 0} {
+      utl::error FLW 951 "$view has no latest clock path on clk"
+    }
+    foreach edge {cell_rise cell_fall} {
+      regexp -start $arc -indices [string cat $edge {\(\w+\) \{\s*values\("([^"]*)"\)}] $text -> range
+      set values {}
+      foreach value [split [string range $text {*}$range] ,] {
+        lappend values [format %.2f [expr {$value + $margin}]]
+      }
+      set text [string replace $text {*}$range [join $values ,]]
+    }
+  }
+
+  set file [open $view w]
+  puts -nonewline $file $text
+  close $file
+  utl::info FLW 952 "clk of $view: latest path +[expr {$margin eq "" ? 0 : $margin}] ps, slew limit [expr {$max_slew eq "" ? "kept" : $max_slew}]"
+}
+
+if {$tree_built} {
+  edit_clock_pin $view [env_var_or_empty VIEW_CLOCK_PATH_MARGIN] [env_var_or_empty VIEW_CLOCK_MAX_SLEW]
+}

@@ -90,7 +90,8 @@ if {$tree_built} {
   }
 
   # Macros and partitions: their clock pins, and the registers that launch
-  # into their macro access pins (mem_*) and into all their inputs
+  # into their macro access pins (mem_*) and into all their inputs. Another
+  # partition's clock pin is no launch register of this level.
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -123,7 +124,7 @@ if {$tree_built} {
         }
         set launch {}
         foreach start [get_fanin -to $pins -startpoints_only -flat] {
-          if {[sta::is_clock $start]} {
+          if {[sta::is_clock $start] && ![get_property [$start instance] is_macro]} {
             lappend launch $start
           }
         }

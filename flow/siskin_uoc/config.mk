@@ -42,8 +42,8 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(foreach dir,$(ABSTRACTS),$(wildc
 
 # A 2:1 outline round four bank strips, the delivery strip, the channels
 # between them and the north strip
-export DIE_AREA        = 0 0 490.104 245.052
-export CORE_AREA       = 0.432 0.270 489.672 244.782
+export DIE_AREA        = 0 0 525.420 262.710
+export CORE_AREA       = 0.432 0.270 524.988 262.440
 
 export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl

@@ -40,10 +40,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Strip of 480 um, as wide as the top's strips. The core is as tall as the
-# macro row allows, and the margin around it holds the supply ring.
-export DIE_AREA        = 0 0 480.000 45.630
-export CORE_AREA       = 1.296 1.350 478.704 44.280
+# Strip of 480 um, as wide as the top's strips, with a core of 172 rows for
+# 60% utilization with the scan flops. The margin round the core holds the
+# supply ring.
+export DIE_AREA        = 0 0 480.000 49.140
+export CORE_AREA       = 1.296 1.350 478.704 47.790
 
 export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
@@ -98,6 +99,13 @@ export CTS_LEAF_MACROS        = fakeram*
 # Flat timing reads hold inside a partition a few picoseconds worse than the
 # partition alone, so repair keeps that much in hand.
 export HOLD_SLACK_MARGIN      = 6
+
+# The tree view caps the slew at clk, so that the top drives every copy with
+# the same edge, and states its latest clock path 30 ps late. The top's tree
+# builder leaves the top's registers about its skew allowance ahead of that
+# path, and the margin brings its L3 registers onto the macro clock pins.
+export VIEW_CLOCK_MAX_SLEW    = 20
+export VIEW_CLOCK_PATH_MARGIN = 30
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -30,9 +30,10 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES)
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Strip of 480 um, as wide as the top's strips; height from 60% utilization
-export DIE_AREA        = 0 0 480.000 17.280
-export CORE_AREA       = 0.432 0.270 479.568 17.010
+# Strip of 480 um, as wide as the top's strips, with a core of 74 rows for
+# 60% utilization with the scan flops
+export DIE_AREA        = 0 0 480.000 20.520
+export CORE_AREA       = 0.432 0.270 479.568 20.250
 
 export FOOTPRINT_TCL   = $(LEVEL_DIR)/pins.tcl
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
