@@ -71,9 +71,11 @@ $(1)_ORFS     = $$(MAKE) --no-print-directory -f $(ORFS_MAKE) \
                 DONT_USE_CELLS='$(FLOW_DONT_USE)' \
                 $$(call pnr_vars,$$($(1)_NET))
 
-# Synthesis
+# Synthesis, redone when the level's own sources change
+$(1)_SOURCES := $$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
 $$($(1)_DIR)/stamp/synth: FORCE
-	$$(call write_stamp,$$@,$$(wildcard $$(RTL_DIR)/*.sv) $$(call sdc_of,$(1)) $$(SYNTH_INPUTS),$(1) $$($(1)_UNITS))
+	$$(call write_stamp,$$@,$$(patsubst rtl/%,$$(RTL_DIR)/%,$$($(1)_SOURCES)) $$(call sdc_of,$(1)) $$(SYNTH_INPUTS),$(1) $$($(1)_UNITS))
 
 $$($(1)_NET): $$($(1)_DIR)/stamp/synth
 	@mkdir -p $$(@D)
