@@ -6,8 +6,8 @@
 Siskin-UOC scan chains
 ======================
 
-Every flop of Siskin-UOC except the four flops of the two reset synchronizers
-is a scan flop on one of 16 chains between ``scan_in[15:0]`` and
+Every flop of Siskin-UOC except the eight flops of the four reset
+synchronizers is a scan flop on one of 16 chains between ``scan_in[15:0]`` and
 ``scan_out[15:0]`` of ``siskin_uoc``. Each hardened level stitches its own
 chains in the layout, and the top carries the chains of the four banks and the
 delivery partition through its ports. Modes and the assignment of chains to
@@ -59,9 +59,9 @@ DFFASRHQNx1 (R)        kept                   0         0         4
 The LVT and larger flops are those that the floorplan's timing repair
 changed, and their counts in the delivery partition differ from run to run. SDFH has only a QN output, so
 every flop of a chain inverts, and a chain of odd length returns the
-complement of its input. The reset synchronizers (``u_core_reset_sync`` and
-``u_reg_reset_sync``) have an asynchronous reset, which no ASAP7 scan flop has,
-and stay off the chains.
+complement of its input. The reset synchronizers (``u_core_reset_sync``,
+``u_south_reset_sync``, ``u_fill_reset_sync`` and ``u_reg_reset_sync``) have an
+asynchronous reset, which no ASAP7 scan flop has, and stay off the chains.
 
 The SE pins join the net of the ``scan_en`` port. The design repair after
 placement builds its buffer tree (in the bank the largest SE net has 50 pins).

@@ -374,9 +374,11 @@ at way 0. The first fills of consecutive sets then spread over the four
 banks.
 Updates of one cycle are applied in the order thread 0 (first line, then
 second line), thread 1, fill. They may be applied one cycle after the grant,
-because the victim is only a hint. The top registers the victim of the
-requested set in each cycle and marks it ready one cycle after ``wr_req``
-rises.
+because the victim is only a hint. The top registers the requested set in
+each cycle, reads the victim from that register and registers it in the
+next cycle, and marks it ready two cycles after ``wr_req`` rises. The set
+arrives late from the delivery partition, and the extra cycle keeps the
+64-way victim select off that path.
 
 ----------------------
 5 Partitions and units

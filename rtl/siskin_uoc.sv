@@ -68,6 +68,7 @@ module siskin_uoc
 
   logic             core_rst_n;
   logic             south_core_rst_n;
+  logic             fill_core_rst_n;
   logic             reg_rst_sync_n;
   logic             reset_stage_n;
   logic [BANKS-1:0] bank_rst_n;
@@ -81,12 +82,18 @@ module siskin_uoc
     .rst_out_n (core_rst_n)
   );
 
-  // A second synchronizer at the south edge gates the queue and fill pins,
-  // so that no gate signal runs from the north strip to the south edge.
+  // Further synchronizers at the south edge and at the fill port gate the
+  // queue and fill pins, so that no gate signal crosses the die to them.
   uoc_reset_sync u_south_reset_sync (
     .clk       (clk),
     .rst_in_n  (rst_n),
     .rst_out_n (south_core_rst_n)
+  );
+
+  uoc_reset_sync u_fill_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (fill_core_rst_n)
   );
 
   uoc_reset_sync u_reg_reset_sync (
@@ -635,17 +642,22 @@ module siskin_uoc
   // Returned credits are registered at their pins and counted one cycle
   // late, which only holds the credit flag low for longer. The delivery's
   // invalidation and fill disable take one more stage on their way from the
-  // north strip. Writes are held off for one more cycle after an
-  // invalidation to match, so the delivery still drops every waiting line of
-  // the page before it could be written.
+  // north strip, and the delivery registers them once more at its pins.
+  // Writes are held off for two more cycles after an invalidation to match,
+  // so the delivery drops every waiting line of the page before it could be
+  // written, and no bank is open for a line that the delivery has dropped.
+  logic delivery_inval_seen;
+
   always_ff @(posedge clk) begin
     if (!south_rst_n) begin
       credit_returned       <= '0;
       delivery_inval_valid  <= 1'b0;
+      delivery_inval_seen   <= 1'b0;
       delivery_fill_disable <= 1'b0;
     end else begin
       credit_returned       <= uop_credit;
       delivery_inval_valid  <= part_inval_valid;
+      delivery_inval_seen   <= delivery_inval_valid;
       delivery_fill_disable <= fill_disable;
     end
   end
@@ -655,7 +667,7 @@ module siskin_uoc
     delivery_inval_page <= part_inval_page;
   end
 
-  assign write_block_next = inval_block_next | delivery_inval_valid;
+  assign write_block_next = inval_block_next | delivery_inval_valid | delivery_inval_seen;
 
   // ---------------------------------------------------------------------------
   // Reset gates
@@ -667,7 +679,7 @@ module siskin_uoc
   assign lookup_ready      = sequencer_ready & {THREADS{core_rst_n}};
   assign lookup_resp_valid = resp_valid & {THREADS{core_rst_n}};
   assign inval_ready       = inval_port_ready & core_rst_n;
-  assign fill_ready        = delivery_fill_ready & south_core_rst_n;
+  assign fill_ready        = delivery_fill_ready & fill_core_rst_n;
   assign uop_valid         = delivery_uop_valid & {THREADS{south_core_rst_n}};
   assign uop_count         = delivery_uop_count & {THREADS*COUNT_W{south_core_rst_n}};
 

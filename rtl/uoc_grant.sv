@@ -127,10 +127,14 @@ module uoc_grant
   logic                               priority_thread;
 
   // A bank is open for the waiting line's write when it is the victim's
-  // bank, the request has been up for a cycle, no invalidation is being
-  // applied and the bank will not be busy. The grant then only needs the
-  // request itself.
+  // bank, the request has been up for two cycles, no invalidation is being
+  // applied, no write was granted and the bank will not be busy. The request
+  // is held once it was up and not granted in the cycle before, and only
+  // then is the victim taken from its set. The builder lowers a held request
+  // only after a grant or an invalidation, and both close the bank first, so
+  // the grant needs no term of the late request pin.
   logic [BANKS-1:0]                   write_open;
+  logic                               write_held;
 
   // ---------------------------------------------------------------------------
   // Hit select across banks
@@ -241,7 +245,7 @@ module uoc_grant
   assign write_addr = line_address(victim_way, victim_set);
 
   // Reservation, then the write, then the threads
-  assign write_win           = {BANKS{wr_req}} & write_open;
+  assign write_win           = write_open;
   assign available           = ~busy & ~write_win;
   assign prefer_first_thread = claim[0] & (~claim[1] | {BANKS{~priority_thread}});
   assign win[0]              = available & prefer_first_thread;
@@ -323,6 +327,7 @@ module uoc_grant
       recent_valid    <= 1'b0;
       recent_bank     <= '0;
       write_open      <= '0;
+      write_held      <= 1'b0;
     end else begin
       busy            <= reserve_next | write_win;
       reserved        <= reserve_next;
@@ -332,7 +337,8 @@ module uoc_grant
       written_bank    <= write_win;
       recent_valid    <= |write_win | written_valid;
       recent_bank     <= |write_win ? write_win : written_bank;
-      write_open      <= {BANKS{wr_req & ~write_block_next}} & victim_bank_next & ~(reserve_next | write_win);
+      write_open      <= {BANKS{wr_req & write_held & ~write_block_next & ~|write_win}} & victim_bank_next & ~reserve_next;
+      write_held      <= wr_req & ~|write_win;
     end
   end
 

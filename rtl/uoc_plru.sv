@@ -58,6 +58,41 @@ module uoc_plru
   assign record_way[RECORDS-1]   = written_way;
 
   // ---------------------------------------------------------------------------
+  // Record decode
+  // ---------------------------------------------------------------------------
+
+  // Each record is decoded once into a one-hot set and, for each tree bit of
+  // a set, whether it writes that bit and with what value. A tree bit then
+  // takes the value of the last record that writes it, and only the one-hot
+  // set and these few enables run out to the tree flops.
+  logic [RECORDS-1:0][SETS-1:0]  record_hot;
+  logic [RECORDS-1:0][2:0]       bank_writes;
+  logic [RECORDS-1:0][2:0]       bank_value;
+  logic [RECORDS-1:0][BANKS-1:0] first_writes;
+  logic [RECORDS-1:0]            first_value;
+  logic [RECORDS-1:0][BANKS-1:0] second_writes;
+  logic [RECORDS-1:0]            second_value;
+
+  for (genvar r = 0; r < RECORDS; r++) begin : g_decode
+    logic [BANKS-1:0] bank_hot;
+
+    assign record_hot[r] = {SETS{record_valid[r]}} & (SETS'(1) << record_set[r]);
+    assign bank_hot      = BANKS'(1) << record_bank[r];
+
+    assign bank_writes[r][ROOT]       = 1'b1;
+    assign bank_writes[r][LOWER_PAIR] = ~record_bank[r][1];
+    assign bank_writes[r][UPPER_PAIR] = record_bank[r][1];
+    assign bank_value[r][ROOT]        = ~record_bank[r][1];
+    assign bank_value[r][LOWER_PAIR]  = ~record_bank[r][0];
+    assign bank_value[r][UPPER_PAIR]  = ~record_bank[r][0];
+
+    assign first_writes[r]  = bank_hot;
+    assign first_value[r]   = record_way[r] == WAY_W'(0);
+    assign second_writes[r] = bank_hot & {BANKS{record_way[r] != WAY_W'(0)}};
+    assign second_value[r]  = record_way[r] == WAY_W'(1);
+  end
+
+  // ---------------------------------------------------------------------------
   // Bank trees
   // ---------------------------------------------------------------------------
 
@@ -69,12 +104,11 @@ module uoc_plru
   always_comb begin
     bank_tree_next = bank_tree;
     for (int r = 0; r < RECORDS; r++) begin
-      if (record_valid[r]) begin
-        bank_tree_next[record_set[r]][ROOT] = ~record_bank[r][1];
-        if (record_bank[r][1]) begin
-          bank_tree_next[record_set[r]][UPPER_PAIR] = ~record_bank[r][0];
-        end else begin
-          bank_tree_next[record_set[r]][LOWER_PAIR] = ~record_bank[r][0];
+      for (int s = 0; s < SETS; s++) begin
+        for (int k = 0; k < 3; k++) begin
+          if (record_hot[r][s] && bank_writes[r][k]) begin
+            bank_tree_next[s][k] = bank_value[r][k];
+          end
         end
       end
     end
@@ -96,11 +130,27 @@ module uoc_plru
   // Victim
   // ---------------------------------------------------------------------------
 
+  // The waiting line's set is registered here, one-hot as well, since it
+  // arrives late from the delivery partition. The victim is read from the
+  // registered set, so the write grant waits one cycle for it.
+  logic [SET_W-1:0]  wr_set_q;
+  logic [SETS-1:0]   wr_set_hot;
   logic [2:0]        victim_tree;
   logic [BANK_W-1:0] victim_number;
   logic [WAY_W-1:0]  victim_way_next;
 
-  assign victim_tree   = bank_tree[wr_set];
+  always_ff @(posedge clk) begin
+    wr_set_q   <= wr_set;
+    wr_set_hot <= SETS'(1) << wr_set;
+  end
+
+  always_comb begin
+    victim_tree = '0;
+    for (int s = 0; s < SETS; s++) begin
+      victim_tree = victim_tree | (bank_tree[s] & {3{wr_set_hot[s]}});
+    end
+  end
+
   assign victim_number = victim_tree[ROOT] ? {1'b1, victim_tree[UPPER_PAIR]} : {1'b0, victim_tree[LOWER_PAIR]};
 
   // ---------------------------------------------------------------------------
@@ -114,15 +164,21 @@ module uoc_plru
     logic [SETS-1:0][BANKS-1:0] second;
     logic [SETS-1:0][BANKS-1:0] first_next;
     logic [SETS-1:0][BANKS-1:0] second_next;
+    logic [BANKS-1:0]           first_row;
+    logic [BANKS-1:0]           second_row;
 
     always_comb begin
       first_next  = first;
       second_next = second;
       for (int r = 0; r < RECORDS; r++) begin
-        if (record_valid[r]) begin
-          first_next[record_set[r]][record_bank[r]] = record_way[r] == WAY_W'(0);
-          if (record_way[r] != WAY_W'(0)) begin
-            second_next[record_set[r]][record_bank[r]] = record_way[r] == WAY_W'(1);
+        for (int s = 0; s < SETS; s++) begin
+          for (int b = 0; b < BANKS; b++) begin
+            if (record_hot[r][s] && first_writes[r][b]) begin
+              first_next[s][b] = first_value[r];
+            end
+            if (record_hot[r][s] && second_writes[r][b]) begin
+              second_next[s][b] = second_value[r];
+            end
           end
         end
       end
@@ -138,18 +194,32 @@ module uoc_plru
       end
     end
 
-    assign victim_way_next = ~first[wr_set][victim_number] ? WAY_W'(0) : second[wr_set][victim_number] ? WAY_W'(2) : WAY_W'(1);
+    always_comb begin
+      first_row  = '0;
+      second_row = '0;
+      for (int s = 0; s < SETS; s++) begin
+        first_row  = first_row | (first[s] & {BANKS{wr_set_hot[s]}});
+        second_row = second_row | (second[s] & {BANKS{wr_set_hot[s]}});
+      end
+    end
+
+    assign victim_way_next = ~first_row[victim_number] ? WAY_W'(0) : second_row[victim_number] ? WAY_W'(2) : WAY_W'(1);
 
   end else if (WAYS_PER_BANK == 2) begin : g_two_ways
 
     logic [SETS-1:0][BANKS-1:0] pick;
     logic [SETS-1:0][BANKS-1:0] pick_next;
+    logic [BANKS-1:0]           pick_row;
 
     always_comb begin
       pick_next = pick;
       for (int r = 0; r < RECORDS; r++) begin
-        if (record_valid[r]) begin
-          pick_next[record_set[r]][record_bank[r]] = ~record_way[r][0];
+        for (int s = 0; s < SETS; s++) begin
+          for (int b = 0; b < BANKS; b++) begin
+            if (record_hot[r][s] && first_writes[r][b]) begin
+              pick_next[s][b] = first_value[r];
+            end
+          end
         end
       end
     end
@@ -162,7 +232,14 @@ module uoc_plru
       end
     end
 
-    assign victim_way_next = pick[wr_set][victim_number];
+    always_comb begin
+      pick_row = '0;
+      for (int s = 0; s < SETS; s++) begin
+        pick_row = pick_row | (pick[s] & {BANKS{wr_set_hot[s]}});
+      end
+    end
+
+    assign victim_way_next = pick_row[victim_number];
 
   end else begin : g_one_way
 
@@ -174,14 +251,14 @@ module uoc_plru
   // Victim register
   // ---------------------------------------------------------------------------
 
-  // The victim is taken from the set of the waiting line one cycle before the
-  // write can be granted. Its bank is registered in the grant, together with
-  // the bank's other write conditions.
+  // The victim is taken one cycle before the write can be granted. Its bank
+  // is registered in the grant, together with the bank's other write
+  // conditions.
   assign victim_bank_next = BANKS'(1) << victim_number;
 
   always_ff @(posedge clk) begin
     victim_way <= victim_way_next;
-    victim_set <= wr_set;
+    victim_set <= wr_set_q;
   end
 
 endmodule

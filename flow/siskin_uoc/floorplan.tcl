@@ -63,8 +63,9 @@ utl::info FLW 913 "channels $channel um, north strip [format %.2f $north_height]
 
 # The hit queues, grant and credit counters sit in the channel between
 # bank 1 and bank 2, level with the middle of every bank's control pins.
-# The pseudo-LRU is left free: with the buffers of its wide selects it is
-# larger than a channel, and it is off the grant's path. The sequencers sit
+# The pseudo-LRU is larger than a channel. Spread along one, its update and
+# victim selects missed by 500 ps, so it is held in the east column from
+# bank 3 to bank 0, level with the grant. The sequencers sit
 # in the north strip under the fetch pins, and the invalidation control and
 # register port at its east end, beside their pins.
 proc top_region {block name patterns x1 y1 x2 y2} {
@@ -97,3 +98,5 @@ top_region $block fetch {g_thread*u_sequencer.*} \
   [expr {$middle - 120.0}] $north_y [expr {$middle + 120.0}] $north_y2
 top_region $block register_port {u_inval_ctrl.* u_reg_port.* u_regs.*} \
   [expr {$core_x2 - 100.0}] $north_y $core_x2 $north_y2
+top_region $block plru {u_plru.*} \
+  [expr {$strip_x2(u_bank1) + 0.864}] [expr {$strip_y1(u_bank2) - 30.0}] $core_x2 [expr {$strip_y2(u_bank1) + 30.0}]
