@@ -56,7 +56,6 @@
     "files": [
       "model/uoc_model.sv",
       "tb/uoc_bench_pkg.sv",
-      "tb/uoc_grant_checks.sv",
       "tb/siskin_uoc_tb.sv"
     ],
     "inc": [],

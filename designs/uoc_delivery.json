@@ -44,7 +44,6 @@
       "rtl/siskin_uoc.sv",
       "model/uoc_model.sv",
       "tb/uoc_bench_pkg.sv",
-      "tb/uoc_grant_checks.sv",
       "tb/siskin_uoc_tb.sv"
     ],
     "inc": [],

@@ -16,7 +16,7 @@ BENCH_RTL   = rtl/uoc_pkg.sv \
               $(filter-out rtl/uoc_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
               $(sort $(wildcard rtl/macro_models/*.sv)) \
               sim/ICGx4_ASAP7_75t_R.sv
-BENCH_FILES = $(BENCH_RTL) model/uoc_model.sv tb/uoc_bench_pkg.sv tb/uoc_grant_checks.sv tb/siskin_uoc_tb.sv
+BENCH_FILES = $(BENCH_RTL) model/uoc_model.sv tb/uoc_bench_pkg.sv tb/siskin_uoc_tb.sv
 
 # A run passes when it exits cleanly, prints no BENCH FAIL and its last line
 # of its own is BENCH PASS. Lines starting with '- ' are the simulator's.

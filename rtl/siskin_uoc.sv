@@ -66,15 +66,19 @@ module siskin_uoc
   // Resets
   // ---------------------------------------------------------------------------
 
-  logic             core_rst_n;
-  logic             south_core_rst_n;
-  logic             fill_core_rst_n;
-  logic             reg_rst_sync_n;
-  logic             reset_stage_n;
-  logic [BANKS-1:0] bank_rst_n;
-  logic             delivery_rst_n;
-  logic             top_rst_n;
-  logic             south_rst_n;
+  logic               core_rst_n;
+  logic               south_core_rst_n;
+  logic               fill_core_rst_n;
+  logic               reg_rst_sync_n;
+  logic               reset_stage_n;
+  logic [BANKS-1:0]   bank_rst_n;
+  logic               delivery_rst_n;
+  logic [THREADS-1:0] fetch_rst_n;
+  logic [THREADS-1:0] queue_rst_n;
+  logic               top_rst_n;
+  logic               plru_rst_n;
+  logic               port_rst_n;
+  logic               south_rst_n;
 
   uoc_reset_sync u_core_reset_sync (
     .clk       (clk),
@@ -102,13 +106,17 @@ module siskin_uoc
     .rst_out_n (reg_rst_sync_n)
   );
 
-  // Registered tree, one leaf per partition, one for the top's own logic
-  // and one for its registers at the south edge
+  // Registered tree, one leaf per partition and one per region of the top's
+  // own logic, so that no reset net spans the die
   always_ff @(posedge clk) begin
     reset_stage_n  <= core_rst_n;
     bank_rst_n     <= {BANKS{reset_stage_n}};
     delivery_rst_n <= reset_stage_n;
+    fetch_rst_n    <= {THREADS{reset_stage_n}};
+    queue_rst_n    <= {THREADS{reset_stage_n}};
     top_rst_n      <= reset_stage_n;
+    plru_rst_n     <= reset_stage_n;
+    port_rst_n     <= reset_stage_n;
     south_rst_n    <= reset_stage_n;
   end
 
@@ -245,7 +253,7 @@ module siskin_uoc
 
     uoc_sequencer u_sequencer (
       .clk              (clk),
-      .rst_n            (top_rst_n),
+      .rst_n            (fetch_rst_n[t]),
       .lookup_valid     (lookup_valid[t]),
       .lookup_addr      (lookup_addr[ADDR_W*t +: ADDR_W]),
       .lookup_isa_mode  (lookup_isa_mode[MODE_W*t +: MODE_W]),
@@ -287,7 +295,7 @@ module siskin_uoc
 
     uoc_hit_queue u_hit_queue (
       .clk                (clk),
-      .rst_n              (top_rst_n),
+      .rst_n              (queue_rst_n[t]),
       .in_valid           (l2_valid),
       .in_addr            (l2_addr),
       .in_window_next     (l2_window_next),
@@ -413,7 +421,7 @@ module siskin_uoc
 
   uoc_plru u_plru (
     .clk              (clk),
-    .rst_n            (top_rst_n),
+    .rst_n            (plru_rst_n),
     .read_valid       (read_valid),
     .read_set         (read_set),
     .read_bank        (read_bank),
@@ -434,7 +442,7 @@ module siskin_uoc
 
   uoc_inval_ctrl u_inval_ctrl (
     .clk              (clk),
-    .rst_n            (top_rst_n),
+    .rst_n            (port_rst_n),
     .inval_valid      (inval_valid),
     .inval_page       (inval_page),
     .inval_ready      (inval_port_ready),
@@ -449,7 +457,7 @@ module siskin_uoc
 
   uoc_reg_port u_reg_port (
     .clk          (clk),
-    .rst_n        (top_rst_n),
+    .rst_n        (port_rst_n),
     .reg_clk      (reg_clk),
     .reg_rst_n    (reg_rst_sync_n),
     .reg_req      (reg_req),
@@ -468,7 +476,7 @@ module siskin_uoc
 
   uoc_regs u_regs (
     .clk          (clk),
-    .rst_n        (top_rst_n),
+    .rst_n        (port_rst_n),
     .access       (access),
     .access_next  (access_next),
     .access_write (access_write),

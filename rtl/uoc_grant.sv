@@ -437,4 +437,18 @@ module uoc_grant
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  // The write grant does not look at wr_req, so the simulation stops if a
+  // bank is ever open while the request is low.
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (rst_n && |write_open && !wr_req) begin
+      $error("BENCH FAIL: a bank is open for a write while wr_req is low (write_open %b)", write_open);
+    end
+  end
+`endif
+
 endmodule
