@@ -14,101 +14,104 @@ Findings R1 to R15 were shown against the specification before any design
 work, each by a concrete failing case, and the specification was fixed for
 each. A high finding breaks function or a target in normal operation, and a
 medium finding does so only in a rarer case or costs margin. A finding stays
-open until the test or run that covers it passes. The findings are listed
-below.
+open until the test or run that covers it passes, and the statuses are
+those of the current RTL, on which all twelve runs of the bench pass. A
+finding that cites the model check (``make model``) stays open until that
+check is in the build and passes. The findings are listed below.
 
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
 | ID   | Failing case                                   | Severity | Fix                                            | Covered by                         | Status |
 +======+================================================+==========+================================================+====================================+========+
-| R1   | A crossing's second line could be replaced     | high     | Staleness is decided once, at the first grant, | ``+test=races``, ``make model``    | open   |
-|      | after the response went out. Thread 0 hits X1  |          | for both lines. The second line is read in the |                                    |        |
-|      | in bank 0 and X2 in bank 2, X1 is granted with |          | same cycle from another bank, or its bank is   |                                    |        |
-|      | the response, a fill writes the entry of X2 in |          | reserved for the next cycle against writes and |                                    |        |
-|      | that cycle, and X2 is read one cycle later     |          | the other thread. See the specification,       |                                    |        |
+| R1   | A crossing's second line could be replaced     | high     | Staleness is decided once, at the first grant, | ``+test=races``, a fill against a  | open   |
+|      | after the response went out. Thread 0 hits X1  |          | for both lines. The second line is read in the | crossing in 12 rounds, its lines   |        |
+|      | in bank 0 and X2 in bank 2, X1 is granted with |          | same cycle from another bank, or its bank is   | in two banks and in one.           |        |
+|      | the response, a fill writes the entry of X2 in |          | reserved for the next cycle against writes and | ``make model`` is not yet in the   |        |
+|      | that cycle, and X2 is read one cycle later     |          | the other thread. See the specification,       | build.                             |        |
 |      | with the new line's micro-ops.                 |          | sections 4.3 and 4.4, and the interface        |                                    |        |
 |      |                                                |          | specification, rules C2 and C3.                |                                    |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
-| R2   | The credit check did not cover a crossing. At  | high     | The credit flag counts the grants of its own   | ``+test=credits``                  | open   |
-|      | 16 credits a line of 8 is granted, the next    |          | cycle, and a thread is granted only while at   |                                    |        |
-|      | cycle's flag still shows 16, and a crossing of |          | least 16 credits remain. See the               |                                    |        |
-|      | 8 + 8 follows, 24 micro-ops for 16 free        |          | specification, section 4.5, and the interface  |                                    |        |
+| R2   | The credit check did not cover a crossing. At  | high     | The credit flag counts the grants of its own   | ``+test=credits``, credits held    | closed |
+|      | 16 credits a line of 8 is granted, the next    |          | cycle, and a thread is granted only while at   | from 0 to 64 under crossings of    |        |
+|      | cycle's flag still shows 16, and a crossing of |          | least 16 credits remain. See the               | 8 + 8, with the queue filled to    |        |
+|      | 8 + 8 follows, 24 micro-ops for 16 free        |          | specification, section 4.5, and the interface  | 64.                                |        |
 |      | entries.                                       |          | specification, rule U4.                        |                                    |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
-| R3   | The packer had nowhere to keep leftover        | high     | Each thread's packer has a leftover register,  | ``+test=crossing``,                | open   |
-|      | micro-ops. Lines of 3 and 8 leave 3 after the  |          | and the top tracks the leftover ahead of the   | ``+test=credits``                  |        |
-|      | first eight-wide output, every later full line |          | lines and holds grants that would overflow it  |                                    |        |
-|      | leaves 3 more, and nothing after the grant may |          | (sized by S5). See the specification, section  |                                    |        |
+| R3   | The packer had nowhere to keep leftover        | high     | Each thread's packer has a leftover register,  | ``+test=crossing``, every pairing  | closed |
+|      | micro-ops. Lines of 3 and 8 leave 3 after the  |          | and the top tracks the leftover ahead of the   | of lines of 3, 5 and 8 and a       |        |
+|      | first eight-wide output, every later full line |          | lines and holds grants that would overflow it  | leftover of 7, and                 |        |
+|      | leaves 3 more, and nothing after the grant may |          | (sized by S5). See the specification, section  | ``+test=credits``.                 |        |
 |      | stall.                                         |          | 4.5.                                           |                                    |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
-| R4   | The workload stayed below 10 micro-ops per     | high     | A crossing reads its two lines in one grant,   | ``+test=workload``                 | open   |
-|      | cycle. Windows of 16 micro-ops in lines of 8,  |          | in one cycle from two banks, so up to four     |                                    |        |
-|      | 5 and 3, with one bank read per line, give 9.3 |          | lines a cycle reach the crossbar. After S1 the |                                    |        |
-|      | per cycle for two threads once bank conflicts  |          | lookup answered from a crossing needs no bank  |                                    |        |
+| R4   | The workload stayed below 10 micro-ops per     | high     | A crossing reads its two lines in one grant,   | ``+test=workload``, 10.67          | closed |
+|      | cycle. Windows of 16 micro-ops in lines of 8,  |          | in one cycle from two banks, so up to four     | micro-ops per cycle, held to at    |        |
+|      | 5 and 3, with one bank read per line, give 9.3 |          | lines a cycle reach the crossbar. After S1 the | least 10 by the sign-off goal      |        |
+|      | per cycle for two threads once bank conflicts  |          | lookup answered from a crossing needs no bank  | check.                             |        |
 |      | are counted.                                   |          | read. The bound is derived in the              |                                    |        |
 |      |                                                |          | specification, section 3.4.                    |                                    |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
-| R5   | Back-to-back crossings took nine cycles        | medium   | A lookup issues only while its queue, L1 and   | ``+test=workload``,                | open   |
-|      | without a bank conflict, because the hit queue |          | L2a hold at most three lookups (queue and L1   | ``+test=crossing`` (latency check  |        |
-|      | did not count the lookup register or the       |          | at most two before R16), counted from          | of rule L7)                        |        |
-|      | second grant of a crossing.                    |          | registered state, and ``lookup_ready`` follows |                                    |        |
+| R5   | Back-to-back crossings took nine cycles        | medium   | A lookup issues only while its queue, L1 and   | ``+test=crossing``, latency check  | closed |
+|      | without a bank conflict, because the hit queue |          | L2a hold at most three lookups (queue and L1   | of rule L7 on back-to-back         |        |
+|      | did not count the lookup register or the       |          | at most two before R16), counted from          | crossings (400 lookups, worst 7    |        |
+|      | second grant of a crossing.                    |          | registered state, and ``lookup_ready`` follows | cycles).                           |        |
 |      |                                                |          | that. See the specification, section 4.2, and  |                                    |        |
 |      |                                                |          | the interface specification, rule L7.          |                                    |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
-| R6   | Two crossings in a row from 24 credits also    | high     | As R2.                                         | ``+test=credits``                  | open   |
-|      | overflow the queue, the case of R2 reached by  |          |                                                |                                    |        |
+| R6   | Two crossings in a row from 24 credits also    | high     | As R2.                                         | ``+test=credits``, with credits    | closed |
+|      | overflow the queue, the case of R2 reached by  |          |                                                | held at 24 among the other holds.  |        |
 |      | another path.                                  |          |                                                |                                    |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
-| R7   | A crossing could go stale between its two      | high     | As R1. A crossing once granted is delivered    | ``+test=races``, with an           | open   |
-|      | reads. Its first line is read from bank 0      |          | whole. See the interface specification, rule   | invalidation of the page between   |        |
-|      | while a write replaces its second line in idle |          | C3.                                            | the two reads, ``make model``      |        |
-|      | bank 2, and answering a miss after the first   |          |                                                |                                    |        |
-|      | line was delivered repeats that line.          |          |                                                |                                    |        |
+| R7   | A crossing could go stale between its two      | high     | As R1. A crossing once granted is delivered    | ``+test=races``, an invalidation   | open   |
+|      | reads. Its first line is read from bank 0      |          | whole. See the interface specification, rule   | of the page around the two reads   |        |
+|      | while a write replaces its second line in idle |          | C3.                                            | of a one-bank crossing in 12       |        |
+|      | bank 2, and answering a miss after the first   |          |                                                | rounds, and the fill rounds of R1. |        |
+|      | line was delivered repeats that line.          |          |                                                | ``make model`` is not yet in the   |        |
+|      |                                                |          |                                                | build.                             |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
-| R8   | In B0 a crossing could join a cracked first    | high     | In B0 a crossing joins a second line only of   | ``+test=crossing`` on revision B0, | open   |
-|      | line to a fused second line under one variant  |          | the first line's variant. See the              | with lines of both variants in     |        |
-|      | bit, and eight micro-ops would reach the queue |          | specification, section 12, and the interface   | neighbouring sets                  |        |
-|      | in the wrong format.                           |          | specification, rule C1.                        |                                    |        |
+| R8   | In B0 a crossing could join a cracked first    | high     | In B0 a crossing joins a second line only of   | ``+test=crossing`` on revision B0. | open   |
+|      | line to a fused second line under one variant  |          | the first line's variant. See the              | B0 is not built, and the run       |        |
+|      | bit, and eight micro-ops would reach the queue |          | specification, section 12, and the interface   | checks only that A0 never chains   |        |
+|      | in the wrong format.                           |          | specification, rule C1.                        | lines of the other variant.        |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
-| R9   | The register port accepted a write while its   | medium   | ``reg_req`` is registered on ``reg_clk`` by a  | ``+test=reset_reg``, with an       | open   |
-|      | own domain was in reset. With only             |          | flop that ``reg_rst_n`` clears, and that flop  | access in the first cycle after    |        |
-|      | ``reg_rst_n`` asserted and ``reg_req`` held at |          | is synchronized into ``clk``. See the          | the release                        |        |
-|      | 1, the ``clk`` side synchronized the pin and   |          | specification, section 8, and the interface    |                                    |        |
-|      | wrote a control register from changing address |          | specification, rules C15 and C17.              |                                    |        |
+| R9   | The register port accepted a write while its   | medium   | ``reg_req`` is registered on ``reg_clk`` by a  | ``+test=reset_reg``, a write       | closed |
+|      | own domain was in reset. With only             |          | flop that ``reg_rst_n`` clears, and that flop  | request held through the reset     |        |
+|      | ``reg_rst_n`` asserted and ``reg_req`` held at |          | is synchronized into ``clk``. See the          | with changing address and data,    |        |
+|      | 1, the ``clk`` side synchronized the pin and   |          | specification, section 8, and the interface    | taken as a new access at the       |        |
+|      | wrote a control register from changing address |          | specification, rules C15 and C17.              | release.                           |        |
 |      | and data.                                      |          |                                                |                                    |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
-| R10  | Malformed frames were kept. A beat with a      | medium   | A frame with a beat count of 0 or above 4,     | ``+test=frames``, each malformed   | open   |
-|      | count of 7 writes undefined slots, and a frame |          | more than eight micro-ops, an end offset not   | frame followed by a lookup that    |        |
-|      | whose end offset equals its start makes a line |          | above its start or above 64, or a first beat   | must miss                          |        |
+| R10  | Malformed frames were kept. A beat with a      | medium   | A frame with a beat count of 0 or above 4,     | ``+test=frames``, each malformed   | closed |
+|      | count of 7 writes undefined slots, and a frame |          | more than eight micro-ops, an end offset not   | frame followed by lookups of both  |        |
+|      | whose end offset equals its start makes a line |          | above its start or above 64, or a first beat   | threads that must miss.            |        |
 |      | whose next address is its own, which traps     |          | inside an open frame is dropped. See the       |                                    |        |
 |      | fetch.                                         |          | interface specification, rules F3 and F7.      |                                    |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
-| R11  | The bank strip fitted only the two-way macro,  | high     | The floorplan is given for two and three ways, | First synthesis count (sizing run  | open   |
-|      | while the cell count points to three ways      |          | and the first synthesis count decides the      | record), placed-utilization check  |        |
-|      | (about 28,000 cells at two ways against 58,000 |          | setting. See the specification, sections 5.3   | (``scripts/check_floorplan.py``)   |        |
-|      | planned). The 42 um tall ``fakeram_256x64``    |          | and 7.                                         |                                    |        |
+| R11  | The bank strip fitted only the two-way macro,  | high     | The floorplan is given for two and three ways, | Sizing run, section 2, and the     | closed |
+|      | while the cell count points to three ways      |          | and the first synthesis count decides the      | bank's floorplan check,            |        |
+|      | (about 28,000 cells at two ways against 58,000 |          | setting. See the specification, sections 5.3   | ``make check-floorplan-uoc_bank``, |        |
+|      | planned). The 42 um tall ``fakeram_256x64``    |          | and 7.                                         | with 0 checks failed.              |        |
 |      | does not fit the two-way strip.                |          |                                                |                                    |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
-| R12  | The tag file could not fit in the middle 150   | high     | The macros sit in the middle of the bank and   | Placed-utilization check of each   | open   |
-|      | um of the bank, with about 6,700 um2 of cells  |          | the tag halves at its ends and beside the      | bank region                        |        |
-|      | for 5,400 um2.                                 |          | macros, even sets west and odd sets east. See  | (``scripts/check_floorplan.py``)   |        |
-|      |                                                |          | the specification, section 7.1.                |                                    |        |
+| R12  | The tag file could not fit in the middle 150   | high     | The macros sit in the middle of the bank and   | The bank's utilization check,      | closed |
+|      | um of the bank, with about 6,700 um2 of cells  |          | the tag halves at its ends and beside the      | ``make util-check-uoc_bank``, with |        |
+|      | for 5,400 um2.                                 |          | macros, even sets west and odd sets east. See  | every cell placed and the tag ends |        |
+|      |                                                |          | the specification, section 7.1.                | at 68% and 69%.                    |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
 | R13  | The one-cycle L3 path did not close. 310 um of | high     | Per-bank request bits are registered in L2 so  | Placed and routed timing of the L3 | open   |
-|      | wire (177 ps), 16 loaded stages (400 ps) and   |          | that L3 has about 12 stages, the macro row in  | paths at SS, with flat timing      |        |
-|      | 100 ps of clock-to-output make 887 ps against  |          | the middle cuts the wire to about 210 um, the  | across the levels                  |        |
-|      | the 833 ps period.                             |          | skew between L3 registers and macro clock pins |                                    |        |
-|      |                                                |          | is held to 60 ps, and SLVT is used where       |                                    |        |
+|      | wire (177 ps), 16 loaded stages (400 ps) and   |          | that L3 has about 12 stages, the macro row in  | paths at SS, flat across the       |        |
+|      | 100 ps of clock-to-output make 887 ps against  |          | the middle cuts the wire to about 210 um, the  | levels. No level is routed, and    |        |
+|      | the 833 ps period.                             |          | skew between L3 registers and macro clock pins | the top misses setup after the     |        |
+|      |                                                |          | is held to 60 ps, and SLVT is used where       | clock tree (Layout runs, run 5).   |        |
 |      |                                                |          | repair needs it. See the specification,        |                                    |        |
 |      |                                                |          | sections 4.3, 7.1 and 11.1.                    |                                    |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
 | R14  | One ICGx1 per tag entry drives 57 flops (26    | medium   | The wrapper uses ICGx4, and the tree builder   | Placed and routed clock tree, slew | open   |
 |      | fF) with 364 ps of slew at SS, above the       |          | buffers each gated net for 60 ps of clock-pin  | and insertion delay at every clock |        |
-|      | library's 320 ps, and takes a third of the     |          | slew at typical. See the specification,        | pin                                |        |
-|      | insertion-delay limit.                         |          | section 8.                                     |                                    |        |
+|      | library's 320 ps, and takes a third of the     |          | slew at typical. See the specification,        | pin. No tree is routed, and the    |        |
+|      | insertion-delay limit.                         |          | section 8.                                     | slew at typical was not read.      |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
 | R15  | The delivery strip lacked horizontal tracks.   | medium   | Each byte slice holds its byte of both line    | Global-route congestion map of the | open   |
-|      | With the builder at the west end, 448 write    |          | buffers, so only ``fill_uop`` runs along the   | delivery                           |        |
-|      | bits and 40 controls ran east on about 90% of  |          | strip. See the specification, sections 4.6 and |                                    |        |
+|      | With the builder at the west end, 448 write    |          | buffers, so only ``fill_uop`` runs along the   | delivery. No level has been        |        |
+|      | bits and 40 controls ran east on about 90% of  |          | strip. See the specification, sections 4.6 and | routed.                            |        |
 |      | the free M4 and M6 tracks.                     |          | 7.1.                                           |                                    |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
 
@@ -122,37 +125,38 @@ section 1, and it was fixed again for each. They are listed below.
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
 | ID   | Failing case                                   | Severity | Fix                                            | Covered by                         | Status |
 +======+================================================+==========+================================================+====================================+========+
-| S1   | Thread 0 looks up 0x1000 and then 0x1040. The  | high     | The second line is delivered only when the     | ``+test=crossing``,                | open   |
-|      | line at 0x1000 runs to its window end and the  |          | thread's next lookup is already accepted and   | ``+test=workload``, ``make model`` |        |
-|      | probe finds the line at 0x1040. Delivering     |          | asks for that window, and that lookup is       |                                    |        |
-|      | both lines for the first lookup delivers the   |          | answered from the crossing. See the            |                                    |        |
-|      | second again when 0x1040 is looked up, and     |          | specification, section 3.3, and the interface  |                                    |        |
+| S1   | Thread 0 looks up 0x1000 and then 0x1040. The  | high     | The second line is delivered only when the     | ``+test=crossing``, 0x1000 then    | open   |
+|      | line at 0x1000 runs to its window end and the  |          | thread's next lookup is already accepted and   | 0x1040 with each line delivered    |        |
+|      | probe finds the line at 0x1040. Delivering     |          | asks for that window, and that lookup is       | once, and ``+test=workload``.      |        |
+|      | both lines for the first lookup delivers the   |          | answered from the crossing. See the            | ``make model`` is not yet in the   |        |
+|      | second again when 0x1040 is looked up, and     |          | specification, section 3.3, and the interface  | build.                             |        |
 |      | delivering it only then costs a second bank    |          | specification, rule C1.                        |                                    |        |
 |      | read and takes the workload below 10.          |          |                                                |                                    |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
-| S2   | Old code could enter the cache after its page  | high     | The instruction cache raises ``inval_valid``   | ``+test=races``, ``make model``    | open   |
-|      | was invalidated, by a frame of older           |          | only when the decoders hold no older           |                                    |        |
-|      | instructions whose first beat followed the     |          | instructions of the page. Writes wait two      |                                    |        |
-|      | invalidation, or by a write granted in the     |          | cycles after an invalidation, and a tag        |                                    |        |
-|      | cycle in which the entries compare.            |          | written at the clearing edge is compared with  |                                    |        |
+| S2   | Old code could enter the cache after its page  | high     | The instruction cache raises ``inval_valid``   | ``+test=races``, an invalidation   | open   |
+|      | was invalidated, by a frame of older           |          | only when the decoders hold no older           | against open frames and lookups in |        |
+|      | instructions whose first beat followed the     |          | instructions of the page. Writes are held off  | 10 rounds, and random traffic.     |        |
+|      | invalidation, or by a write granted in the     |          | after an invalidation until the builder has    | ``make model`` is not yet in the   |        |
+|      | cycle in which the entries compare.            |          | dropped the frames of the page, and a tag      | build.                             |        |
+|      |                                                |          | written at the clearing edge is compared with  |                                    |        |
 |      |                                                |          | the invalidation. See the specification,       |                                    |        |
 |      |                                                |          | section 4.7, and the interface specification,  |                                    |        |
 |      |                                                |          | rules V2, C7 and C8.                           |                                    |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
-| S3   | It was not defined whether the frames of the   | high     | Each thread has one open frame and one line    | ``+test=frames``, ``make model``   | open   |
-|      | two threads may interleave. For thread 0       |          | buffer, and every frame rule applies per       |                                    |        |
-|      | first, thread 1 first, thread 1 last, thread 0 |          | thread. See the specification, section 4.6,    |                                    |        |
-|      | last, a single frame for both threads would    |          | and the interface specification, rules F2 and  |                                    |        |
+| S3   | It was not defined whether the frames of the   | high     | Each thread has one open frame and one line    | ``+test=fills``, the interleaving  | open   |
+|      | two threads may interleave. For thread 0       |          | buffer, and every frame rule applies per       | of the failing case, and           |        |
+|      | first, thread 1 first, thread 1 last, thread 0 |          | thread. See the specification, section 4.6,    | ``+test=frames``. ``make model``   |        |
+|      | last, a single frame for both threads would    |          | and the interface specification, rules F2 and  | is not yet in the build.           |        |
 |      | drop or mix the two lines.                     |          | C11.                                           |                                    |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
-| S4   | After reset the first victim of every set was  | medium   | The pseudo-LRU resets so that the first victim | ``+test=fills``,                   | open   |
-|      | in bank 0, so the first line of every set went |          | of set s is in bank s mod 4. See the           | ``+test=reset_core``               |        |
-|      | to the same bank and the threads met there on  |          | specification, section 4.8, and the interface  |                                    |        |
-|      | their hits.                                    |          | specification, rule C12.                       |                                    |        |
+| S4   | After reset the first victim of every set was  | medium   | The pseudo-LRU resets so that the first victim | ``+test=fills``, the first line of | closed |
+|      | in bank 0, so the first line of every set went |          | of set s is in bank s mod 4. See the           | every set, and ``+test=sweep``,    |        |
+|      | to the same bank and the threads met there on  |          | specification, section 4.8, and the interface  | every way of every set from the    |        |
+|      | their hits.                                    |          | specification, rule C12.                       | reset state of the trees.          |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
-| S5   | The 8-slot leftover register could not hold a  | high     | The leftover register holds 15 slots, and a    | ``+test=crossing``,                | open   |
-|      | leftover of 7 and two lines of 8. Of those 23  |          | thread is granted only when its leftover will  | ``+test=credits``                  |        |
-|      | micro-ops, 15 remain after eight leave.        |          | be at most 7 when the grant's lines reach L5.  |                                    |        |
+| S5   | The 8-slot leftover register could not hold a  | high     | The leftover register holds 15 slots, and a    | ``+test=crossing``, a leftover of  | closed |
+|      | leftover of 7 and two lines of 8. Of those 23  |          | thread is granted only when its leftover will  | 7 followed by a crossing of 16,    |        |
+|      | micro-ops, 15 remain after eight leave.        |          | be at most 7 when the grant's lines reach L5.  | and ``+test=credits``.             |        |
 |      |                                                |          | See the specification, section 4.5.            |                                    |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
 
@@ -166,10 +170,10 @@ changed for it. It is listed below.
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
 | ID   | Failing case                                   | Severity | Fix                                            | Covered by                         | Status |
 +======+================================================+==========+================================================+====================================+========+
-| R16  | After the first placement the one-cycle L2     | high     | L2 takes two cycles in the bank, a read into   | Placed timing of the bank at SS    | open   |
-|      | needed about 1,100 ps against 658 ps at SS, on |          | registers (L2a) and the compare (L2b), and the |                                    |        |
-|      | the path from the row-select registers through |          | hit queue holds four entries. See the          |                                    |        |
-|      | a 32 x 174-bit read to the report pins.        |          | specification, sections 4.1, 4.2 and 4.4.      |                                    |        |
+| R16  | After the first placement the one-cycle L2     | high     | L2 takes two cycles in the bank, a read into   | Placed timing of the bank at SS,   | closed |
+|      | needed about 1,100 ps against 658 ps at SS, on |          | registers (L2a) and the compare (L2b), and the | met after placement repair and     |        |
+|      | the path from the row-select registers through |          | hit queue holds four entries. See the          | after the clock tree (Layout runs, |        |
+|      | a 32 x 174-bit read to the report pins.        |          | specification, sections 4.1, 4.2 and 4.4.      | run 1).                            |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
 
 The change is held to the same review as the plan. A hit now reaches the
@@ -178,5 +182,5 @@ for a wait. The hit queue grows to four entries, and the issue rule counts
 the lookup in L2a. A write now marks hits stale at two edges after its grant
 instead of one, because a report registered at the second edge read its tags
 before the new tag was written. The bench runs ``+test=workload``,
-``+test=crossing`` and ``+test=races`` and the pipeline model
-(``make model``) cover these effects.
+``+test=crossing`` and ``+test=races`` cover these effects, and the pipeline
+model (``make model``) is to check them as well.

@@ -134,10 +134,9 @@ cycles.
 ------------------------------
 
 **U1** In each cycle ``uop_count[t]`` (0 to 8) gives the number of micro-ops
-of thread t in slots 0 to count-1 of ``uop_data[t]``. Except at the start of a
-core reset (rule RS1), ``uop_valid[t]`` is 1 exactly when the count is not 0.
-Slot k of thread t occupies bits 512t+64k+63 to 512t+64k. Slots at and above
-the count are undefined.
+of thread t in slots 0 to count-1 of ``uop_data[t]``, and ``uop_valid[t]`` is
+1 exactly when the count is not 0. Slot k of thread t occupies bits
+512t+64k+63 to 512t+64k. Slots at and above the count are undefined.
 
 **U2** There is no ready. The queue must take all micro-ops presented, and
 the credits guarantee it room.
@@ -151,9 +150,9 @@ of thread t presented since the reset, less the credits returned, are at most
 
 **U4** A thread gets no new grant while fewer than 16 of its credits remain
 after the grants in flight, so delivery pauses while the queue is full and
-resumes once credits return. ``uop_credit`` is registered at the pins, so a
-credit returned in one cycle is counted in the next cycle, together with that
-cycle's grants.
+resumes once credits return. A credit returned in one cycle is counted in the
+next cycle, together with that cycle's grants (the specification, section
+4.5).
 
 -------------
 4 Fill frames
@@ -162,10 +161,10 @@ cycle's grants.
 **F1** A beat is accepted at a rising edge of ``clk`` at which ``fill_valid``
 and ``fill_ready`` are both 1. ``fill_ready`` is driven from a register. It is
 0 in reset (rule RS1), for one cycle after every accepted last beat, and in
-every cycle in which a complete line of either thread waits for its write. The
-fill inputs are registered before any check, so a line's write request rises
-two edges after its last beat. ``fill_ready`` rises again one edge after the
-edge at which the line's write is granted.
+every cycle in which a complete line of either thread waits for its write. It
+rises again one edge after the edge at which the line's write is granted,
+which is the sixth edge after the last beat at the earliest (the
+specification, section 4.6).
 
 **F2** A beat belongs to thread ``fill_thread``. Each thread has at most one
 open frame, and rules F3 to F7 apply to the beats of each thread separately.
@@ -271,15 +270,15 @@ Revision B0 adds bit 1 of CTRL, ``FUSED_HITS_CRACKED``, which resets to 0
 7 Resets
 --------
 
-**RS1** While ``rst_n`` is 0, ``lookup_ready``, ``fill_ready``,
-``inval_ready``, ``lookup_resp_valid`` and ``uop_valid`` are 0 from the cycle
-in which ``rst_n`` falls, because the top gates them with the synchronized
-reset. The partitions see the reset two cycles later through the registered
-tree. From the third ``clk`` edge after ``rst_n`` falls until the core leaves
-reset, ``uop_count`` is 0, ``uop_credit`` is ignored, and no register access
-is performed. The queue takes no micro-ops while ``uop_valid`` is 0, whatever
-``uop_count`` shows before the third edge. A transfer accepted before
-``rst_n`` falls is lost with the rest of the core state.
+**RS1** ``lookup_ready``, ``fill_ready``, ``inval_ready``,
+``lookup_resp_valid``, ``uop_valid`` and ``uop_count`` are 0 from the cycle in
+which ``rst_n`` falls until the core leaves reset, because the top gates them
+with the outputs of its reset synchronizers (the specification, section 9).
+``uop_credit`` is ignored over the same time. The partitions see the reset
+two cycles later through the registered tree, and from the third ``clk`` edge
+after ``rst_n`` falls until the core leaves reset no register access is
+performed. A transfer accepted before ``rst_n`` falls is lost with the rest
+of the core state.
 
 **RS2** The core leaves reset at the fourth ``clk`` edge after ``rst_n``
 rises, two edges in the synchronizer and two in the reset tree, or one edge
@@ -368,17 +367,18 @@ flush rises therefore never hit a line that was valid before it.
 
 **C7** Invalidation against a fill being built. For an invalidation accepted
 at edge c, a frame of the page whose first beat was accepted at or before c
-is dropped if it is open or waiting for its write at edge c+2, and a line of
+is dropped if it is open or waiting for its write at edge c+3, and a line of
 such a frame that was written earlier is cleared (C8). A frame of the page
 whose first beat is accepted at edge c+1 or c+2 may be dropped or kept. A
 frame whose first beat is accepted later is built normally. A flush applies
 this rule to the frames of all pages.
 
-**C8** Invalidation against a write in the same cycle. No write is granted at
-the two edges after an invalidation or a flush is accepted. A tag written at
-the edge at which the invalidation clears the entries (c+2) is written
-invalid when its page matches the invalidation, and any tag written then
-is written invalid for a flush.
+**C8** Invalidation against a write. After an invalidation or a flush is
+accepted, no line is written until the entries are cleared and the builder has
+dropped the frames of the page, or of every page for a flush (the
+specification, section 4.7). A line of the page that waits for its write is
+therefore either written at the acceptance edge or earlier, and cleared with
+the other lines, or dropped by rule C7.
 
 **C9** Invalidation against invalidation. Invalidations are accepted one per
 cycle, and each acts by rules C6 to C8 from the edge that accepted it. A FLUSH write and a
@@ -387,9 +387,12 @@ port invalidation are never accepted at the same edge, because
 
 **C10** Two threads on one bank. A bank reads or writes one line per cycle.
 A reservation for a crossing's second line goes first, the builder's write
-next, and the threads last. When both threads need the bank, the thread that
-lost the previous conflict is granted. Each thread's responses and micro-ops
-keep their order, and the order between the two threads is free.
+next, and the threads last. Between the threads, a first line goes before the
+second line of the other thread's crossing, and that crossing is then not
+taken (rule C1). When both threads need the bank for lines of the same kind,
+the thread that lost the previous conflict is granted. Each thread's
+responses and micro-ops keep their order, and the order between the two
+threads is free.
 
 **C11** Frames of two threads. Frames of the two threads may interleave beat
 by beat, and each is built and checked separately. For the beats thread 0
@@ -402,7 +405,9 @@ are served in the order in which their frames closed.
 pseudo-LRU victim of its set (the specification, section 4.8), whether or not
 another way is empty. Updates of one cycle to one set are applied in the order
 thread 0 first line, thread 0 second line, thread 1 first line, thread 1
-second line, fill, and take effect no later than one cycle after the grant.
+second line, fill, and take effect one cycle after the grant. The victim of a
+write granted at edge g is read from the trees as they stand after edge g-2,
+so the lines granted at edges g-2 and g-1 do not move it.
 After a core reset every tree of set s is in a fixed state. The bank tree
 points at the half that holds bank s mod 4 and, in both halves, at the bank
 whose number has the parity of s, so the first victim is bank s mod 4 and the
@@ -415,15 +420,15 @@ whose set has received a write since the line was written.
 thread cover it, counting the grants in flight (rule U4), so nothing after
 the grant stalls and the queue never overflows.
 
-**C14** Fill disable against frames. The builder registers
-``CTRL.FILL_DISABLE`` and acts on it one edge after the bit changes. While it
-acts, every beat is dropped, an open frame is dropped with it, and a line that
-already waits for its write is still written. A frame whose last beat is
-accepted after ``reg_ack`` rises for a write that sets ``CTRL.FILL_DISABLE``
-is therefore dropped. A frame whose last beat was accepted earlier may be
-written or dropped. After a write that clears the bit, a frame whose first
-beat is accepted after ``reg_ack`` rises is built normally, and an earlier
-frame may be written or dropped.
+**C14** Fill disable against frames. The builder acts on a new value of
+``CTRL.FILL_DISABLE`` for every beat accepted from the third edge after the
+access edge of the write (rule P2) on. While it acts, every beat is dropped, an
+open frame is dropped with it, and a line that already waits for its write is
+still written. A frame whose last beat is accepted after ``reg_ack`` rises for
+a write that sets ``CTRL.FILL_DISABLE`` is therefore dropped. A frame whose
+last beat was accepted earlier may be written or dropped. After a write that
+clears the bit, a frame whose first beat is accepted after ``reg_ack`` rises
+is built normally, and an earlier frame may be written or dropped.
 
 **C15** Register access during a reset. While the core is in reset, the
 register side waits. The access is performed after the core leaves reset if

@@ -237,10 +237,10 @@ select off the L3 path.
 The grant is the one-cycle L3 path, from the top's registers to the pins of
 the granted macros. Its inputs are the queue heads with their per-bank hit
 bits, the crossing flags, the credit and packer flags, the bank reservations,
-the banks written in the previous cycle and the registered write request. The
-path is a 4:1 priority select across banks, an arbitration among at most four
-requesters per bank, and an address select, about 12 gate stages and 210 um of
-wire (section 11).
+the banks written in the previous cycle and the registered write-open flag
+of each bank. The path is a 4:1 priority select across banks, an
+arbitration among at most four requesters per bank, and an address select,
+about 12 gate stages and 210 um of wire (section 11).
 
 In each cycle the head of each thread is handled as follows:
 
@@ -254,21 +254,32 @@ In each cycle the head of each thread is handled as follows:
 A bank is not granted when it is reserved for the cycle, or when it was
 written in the previous cycle, because its tag is written one edge after the
 macro. Otherwise a bank grants one access per cycle, to the reservation
-first, then the write, then the threads. Between the threads, the thread that
-lost the last conflict wins. This one-bit priority flips at each conflict
-it resolves.
+first, then the write, then the threads.
+
+A head claims every bank in which it has a main hit and, when the lookup
+behind it asks for the next window, every bank in which it has a probe hit.
+The claims are taken from the raw hit bits, which keeps the lowest-bank
+select and the end offset off the path to the macro pins, so a bank may be
+granted to a line that is not used and then performs an idle read. A claim
+for a second line is withdrawn from a bank that the other thread claims for
+a first line, so a first line never waits for the other thread's crossing.
+Between claims of the same kind, the thread that lost the last conflict
+wins, and this one-bit priority flips at each conflict it resolves.
 
 A crossing is granted with both lines in the same cycle when they are in
-different banks and the second bank is free for the thread. When both lines
+different banks and the thread wins both banks. When both lines
 are in one bank, the first is granted and the bank is reserved for the second
 in the next cycle against the write and the other thread, and the thread gets
 no other grant in that cycle. A crossing that cannot be granted in one of
 these two ways is not taken, and H is granted alone.
 
 The builder's write request is granted in the victim bank when the
-registered victim is ready, the bank is free, and no invalidation was
-accepted at either of the two previous edges. The top then drives ce, we and
-the address {victim way, set} to that bank, sends the tag write, and returns
+registered victim is ready (section 4.8), the bank is free, and writes are
+not held off by an invalidation (section 4.7). These conditions are
+registered as the bank's write-open flag, which alone grants the write, so
+``wr_req`` stays off the path to the macro pins. A bank is opened only for a
+request that was up in the cycle before and not granted then. The top then drives ce, we and the address
+{victim way, set} to that bank, sends the tag write, and returns
 ``wr_grant``. The builder holds ``wr_req`` low for at least one cycle after a
 grant or a drop.
 
@@ -326,37 +337,66 @@ sum off the L3 path. With no arrivals the leftover drains by eight per cycle.
 The line builder in the delivery partition keeps one open frame and one line
 buffer per thread, chosen on each beat by ``fill_thread``, and applies the
 frame rules to each thread separately. Beats of the two threads may
-interleave. A good frame, once closed, becomes a write request with the set
+interleave. Every fill pin ends in a register of the fill input stage, and
+the frame checks run on those registers in the cycle after the beat is
+accepted. A good frame, once closed, becomes a write request with the set
 start[11:6], the tag {start[47:12], start[5:0], isa_mode, variant,
-end_offset, count} and the line. Requests are served oldest first between
-the threads. ``fill_ready`` is 0 while either buffer holds a complete line
-waiting for its write, and it rises one edge after the edge at which the
-write is granted. ``wr_data`` is driven from a register of its own, loaded
-with the line when ``wr_req`` rises. Each byte slice of the delivery
-partition holds its byte of both line buffers.
+end_offset, count} and the line. No beat is taken while a line waits for its
+write (the interface specification, rule F1), so at most one line waits at a
+time and the requests of the two threads need no arbiter. Each byte slice of
+the delivery partition holds its byte of both line buffers.
 
-The builder registers ``fill_disable`` and acts on it one edge after the
-pin, so that the late control bit stays off the frame checks (the interface
-specification, rule C14). The frame and drop rules are given in the
-interface specification, section 4.
+``wr_req``, ``wr_set``, ``wr_tag`` and ``wr_data`` are driven straight from
+flops, which load in every cycle and hold the waiting line from the rise of
+``wr_req``. When the victim's bank is free, a line whose last beat is
+accepted at edge a passes the steps below.
+
+=====  =============================================================
+Edge   Step
+=====  =============================================================
+a      last beat registered in the fill input stage
+a+1    frame checked, line complete and waiting
+a+2    ``wr_req``, ``wr_set``, ``wr_tag`` and ``wr_data`` registered
+a+3    set registered at the pseudo-LRU (section 4.8)
+a+4    victim and the bank's write-open flag registered
+a+5    write granted and macros written, ``wr_req`` falls
+a+6    tag entry written, ``fill_ready`` registered at 1
+=====  =============================================================
+
+A beat can then be accepted at a+7, so frames of one beat are taken at most
+once in seven cycles. A busy victim bank or an invalidation (section 4.7)
+delays the grant.
+
+``fill_disable`` passes a register at the top's south edge and two in the
+builder, the second in step with the fill input stage, so that the late
+control bit stays off the frame checks. The interface specification, rule
+C14, gives the beats that it acts on. The frame and drop rules are given in
+the interface specification, section 4.
 
 4.7 Invalidation
 ~~~~~~~~~~~~~~~~
 
 An invalidation accepted at edge c is registered at the top at c and
-registered again in the banks and the delivery partition at c+1. At c+2
-every tag entry of the page has its valid bit cleared by a compare in the
-entry, and the builder drops every frame of the page that is open or waits
-for its write. A FLUSH register write is issued the same way as an
-invalidation of every page (``inval_all``).
+registered again in the banks at c+1. At c+2 every tag entry of the page has
+its valid bit cleared by a compare in the entry. The delivery partition's
+copy passes one more register at the top's south edge, so the builder
+registers it at c+2 and at c+3 drops every frame of the page that is open or
+waits for its write, including a frame whose first beat was accepted at c+1
+or c+2. A FLUSH register write is issued the same way as an invalidation of
+every page (``inval_all``).
+
+No write is granted at edges c+1 to c+4. The builder drops a waiting line
+of the page at c+3, and because the write-open flag is registered from the
+request of the cycle before, the block lasts one edge longer, so that no
+bank is opened for the dropped line. A write granted at c or earlier writes its tag by c+1,
+and the clear at c+2 removes it. The bank also compares a tag written at its
+clearing edge with the invalidation and writes it invalid when the page
+matches, a second guard that the write block leaves unused.
 
 A lookup accepted after c reaches L1 at c+2 at the earliest and reads its tags
-into L2a at c+3, after they were cleared. Writes are not granted at c+1 or
-c+2. A tag written at the edge at which the entries clear is compared with the
-invalidation and written invalid when its page matches. The instruction cache
-raises ``inval_valid`` for a page only when the decoders hold no older
-instructions of it, so that a frame beginning after the invalidation carries
-new code.
+into L2a at c+3, after they were cleared. The instruction cache raises
+``inval_valid`` for a page only when the decoders hold no older instructions
+of it, so that a frame beginning after the invalidation carries new code.
 
 4.8 Replacement
 ~~~~~~~~~~~~~~~
@@ -430,18 +470,21 @@ ways. Their budgets follow from the stage table of section 4.1.
 +----------------------------+------------------------+-----------+------------------------------+
 | ``tagw_``                  | top to each bank       | 64 or 65  | L3, registered in the bank   |
 +----------------------------+------------------------+-----------+------------------------------+
-| ``inval_``                 | top to banks and       | 38        | registered at the receiver   |
-|                            | delivery               |           |                              |
+| ``inval_``                 | top to banks and       | 38        | registered at the receiver,  |
+|                            | delivery               |           | the delivery's copy first at |
+|                            |                        |           | the top's south edge         |
 +----------------------------+------------------------+-----------+------------------------------+
 | ``rd_data``                | each bank to delivery  | 4 x 512   | L4                           |
 +----------------------------+------------------------+-----------+------------------------------+
-| ``wr_data``                | delivery to all banks  | 512       | L3, from a register loaded   |
-|                            |                        |           | when ``wr_req`` rises        |
+| ``wr_data``                | delivery to all banks  | 512       | L3, from the builder's flops |
 +----------------------------+------------------------+-----------+------------------------------+
 | ``rdd_``                   | top to delivery        | 28        | L3 to L4                     |
 +----------------------------+------------------------+-----------+------------------------------+
-| ``wr_req``, ``wr_set``,    | delivery and top       | 64        | L3                           |
-| ``wr_tag``, ``wr_grant``   |                        |           |                              |
+| ``wr_req``, ``wr_set``,    | delivery and top       | 64        | from the builder's flops,    |
+| ``wr_tag``, ``wr_grant``   |                        |           | ``wr_req`` and ``wr_set``    |
+|                            |                        |           | registered at the top,       |
+|                            |                        |           | ``wr_tag`` and ``wr_grant``  |
+|                            |                        |           | L3                           |
 +----------------------------+------------------------+-----------+------------------------------+
 
 A bank has about 1,270 signal pins, 1,024 of them the read and write data on
@@ -646,14 +689,32 @@ driven by ``reg_clk`` flops.
 --------
 
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through
-``uoc_reset_sync``, a two-stage synchronizer in their own domain. These are
-the only flops with an asynchronous reset, and they stay off the scan chains.
-Every other flop has a synchronous reset or none, because the ASAP7 scan flop
-has no asynchronous reset. The synchronized core reset reaches the partitions
-and the top's logic through a registered tree of two stages. The top also
-gates ``lookup_ready``, ``fill_ready``, ``inval_ready``, ``uop_valid`` and
-``lookup_resp_valid`` with the synchronized reset, so these pins are 0 from
-the first cycle of a reset, two cycles before the partitions see it.
+``uoc_reset_sync``, a two-stage synchronizer in their own domain. The core
+reset has three synchronizers, each placed beside the pins that it gates, so
+that no gate signal crosses the die. The synchronizers are listed below.
+
+======================  =============  ==============================================
+Instance                Input          Drives
+======================  =============  ==============================================
+``u_core_reset_sync``   ``rst_n``      reset tree, and the gates of
+                                       ``lookup_ready``, ``lookup_resp_valid`` and
+                                       ``inval_ready``
+``u_south_reset_sync``  ``rst_n``      gates of ``uop_valid`` and ``uop_count``
+``u_fill_reset_sync``   ``rst_n``      gate of ``fill_ready``
+``u_reg_reset_sync``    ``reg_rst_n``  register-port flops on ``reg_clk``
+======================  =============  ==============================================
+
+The synchronizer flops are the only flops with an asynchronous reset, and
+they stay off the scan chains. Every other flop has a synchronous reset or
+none, because the ASAP7 scan flop has no asynchronous reset. The
+synchronized core reset reaches the partitions and the top's logic through a
+registered tree of two stages. The tree has a leaf for each partition and
+for each region of the top's logic, among them the top's registers at the
+south edge, which hold the registered ``uop_credit`` and the delivery's
+copies of the invalidation and of ``CTRL.FILL_DISABLE``. The gated pins are 0 from the
+first cycle of a reset, two cycles before the partitions see it, and stay 0
+until the core leaves reset, because the logic behind them is then held in
+reset by the tree.
 
 9.1 Core reset alone
 ~~~~~~~~~~~~~~~~~~~~
@@ -888,6 +949,5 @@ each signed off in func and shift against the targets of this
 specification. The top's testbench tests the partitions where they stand. Its
 workload run is the dual-thread hit workload and reports the micro-ops per
 cycle, which must reach 10. The ordering rules of the interface
-specification, section 8, are model-checked before the hit queue, grant and
-line builder RTL is written. The run records hold the measured figures and
-the state at RTL freeze.
+specification, section 8, are also model-checked (``make model``). The run
+records hold the measured figures and the state at RTL freeze.
