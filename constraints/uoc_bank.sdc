@@ -101,7 +101,7 @@ if {$mode eq "func"} {
     port_budget output  $core_reference     400    0  $read_data
 
     # Invalidation and reset tree from the top's registers
-    port_budget input   $core_reference     600    0  $invalidate
+    port_budget input   $core_reference     600   60  $invalidate
     port_budget input   $core_reference     250    0  $reset
 
     # Scan
@@ -111,8 +111,8 @@ if {$mode eq "func"} {
     set shift [expr {0.3 * $clk_period}]
 
     # Every port at 30% of the period
-    port_budget input   $core_reference  $shift    0  [concat $compare $tag_write $invalidate $reset $scan_in]
-    port_budget input   $core_reference  $shift   60  $write_data
+    port_budget input   $core_reference  $shift    0  [concat $compare $tag_write $reset $scan_in]
+    port_budget input   $core_reference  $shift   60  [concat $write_data $invalidate]
     port_budget input   $core_reference  $shift  100  $macro_access
     port_budget output  $core_reference  $shift    0  [concat $hit $read_data $scan_out]
 }

@@ -88,7 +88,7 @@ Group                               Level         Outside  Inside  Budget  Min  
 ``tagw_`` (L3)                      bank in           480      77     600    0        208
 ``wr_data``                         bank in           257      95     500   60        308
 ``rd_data`` (L4)                    bank out          207     280     400    0        408
-``inval_``                          bank in           436      64     600    0        208
+``inval_``                          bank in           436      64     600   60        208
 ``rst_n``                           bank in           136     383     250    0        558
 ``rd_data0`` to ``rd_data3`` (L4)   delivery in       377     110     550  150        258
 ``rdd_`` (L4)                       delivery in       197     351     300    0        508
@@ -155,12 +155,20 @@ a control register bit, which takes the budget of ``inval_``.
 =========================
 
 Minimum delays are 0, so a partition holds its inputs against a change right
-at the clock edge, with three exceptions. ``mem_`` is credited 100 ps, the
+at the clock edge, with four exceptions. ``mem_`` is credited 100 ps, the
 clock-to-output of the top's grant registers and at least four gates of the
 grant logic at FF, because hold buffers inside the bank would sit on the
 one-cycle L3 path; the top's own hold repair then meets the rest against the
 bank's view. ``wr_data`` is credited 60 ps, the delivery's output register
-and the wire across the top. ``rd_data`` into the delivery is credited
+and the wire across the top. ``inval_`` into the bank is credited 60 ps,
+the clock-to-output of the top's invalidation registers at FF (44 ps) and
+the route of at least 250 um from the east end of the north strip to the
+nearest bank pin. The bank registers each bit in eight copies spread over
+both tag halves, and the copies share one port net, so a hold buffer in the
+bank delays the farthest copy too, whose setup margin is a few ps. At the
+top the same path uses 436 of its 600 ps. The first top layout with clock
+trees delivered the earliest ``inval_page`` change about 160 ps after the
+bank's mean register clock at FF. ``rd_data`` into the delivery is credited
 150 ps, the macro's 196 ps clock-to-output with the early derate less 46 ps
 of clock skew. Macro inputs need 55 ps of hold. The first clock tree of the
 bank showed hold misses of 68 ps at the macro inputs with credits of 30 and
@@ -172,8 +180,9 @@ into its Liberty view, where the top's hold check sees it.
 ============
 
 In ``shift`` both clocks run at 10 ns and every port of every level takes 30%
-of the period, 3,000 ps. The minimum delays of ``mem_``, ``wr_data`` and ``rd_data`` stay
-as in ``func``, since they follow from the launching cells.
+of the period, 3,000 ps. The minimum delays of ``mem_``, ``wr_data``,
+``inval_`` and ``rd_data`` stay as in ``func``, since they follow from the
+launching cells.
 
 7 Constraint files
 ==================
