@@ -7,7 +7,8 @@ design  = "designs/uoc_bank.json"
 
 [files]
 synth = "build/uoc_bank/synth/uoc_bank.v"
-def   = "build/uoc_bank/placed.def"
+def   = "build/uoc_bank/orfs/results/asap7/uoc_bank/base/6_final.def"
+gds   = "build/uoc_bank/orfs/results/asap7/uoc_bank/base/6_final.gds"
 
 # Data macros
 [[macro]]
@@ -71,7 +72,7 @@ output_ns = [0.0, 0.400]
 [[timing.port]]
 name = "inval_*"
 modes = ["func"]
-input_ns = [0.0, 0.600]
+input_ns = [0.060, 0.600]
 
 [[timing.port]]
 name = "rst_n"
@@ -91,6 +92,11 @@ input_ns = [0.100, 3.0]
 
 [[timing.port]]
 name = "wr_data*"
+modes = ["shift"]
+input_ns = [0.060, 3.0]
+
+[[timing.port]]
+name = "inval_*"
 modes = ["shift"]
 input_ns = [0.060, 3.0]
 

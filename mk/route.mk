@@ -1,0 +1,101 @@
+# ==============================================================================
+# route.mk : routing, fill and GDS of every level
+# ==============================================================================
+
+# Layout results repeat exactly only at a fixed thread count, so the routed
+# stages refuse any other count and carry it in their stamps.
+ROUTE_THREADS := 8
+
+route_threads = $(if $(filter $(ROUTE_THREADS),$(FLOW_THREADS)),,$(error routing runs at FLOW_THREADS=$(ROUTE_THREADS), not $(FLOW_THREADS)))
+
+ROUTE_REPORT := flow/common/route_report.tcl
+
+# ------------------------------------------------------------------------------
+# Stage reports
+# ------------------------------------------------------------------------------
+
+# Slack at both corners, overflow, router violations, antennas and area
+# $(call route_report_run,LEVEL,STAGE,ODB,SDC)
+route_report_run = mkdir -p build/$(1)/reports && \
+  $($(1)_ORFS) PARTITION_VIEWS=cts run RUN_SCRIPT=$(CURDIR)/$(ROUTE_REPORT) \
+  RUN_LOG_NAME_STEM=report_$(2) REPORT_STAGE=$(2) REPORT_ODB=$(3) REPORT_SDC=$(4) \
+  REPORT_FILE=$(CURDIR)/build/$(1)/reports/$(2).rpt > build/$(1)/reports/$(2).log 2>&1 && \
+  grep -E '^(slack|overflow|drc|antenna|unrouted|wire|area|fill)' build/$(1)/reports/$(2).rpt
+
+# $(call route_report,LEVEL,STAGE,ODB,SDC)
+define route_report
+	@$(call route_report_run,$(1),$(2),$(3),$(4))
+endef
+
+# ------------------------------------------------------------------------------
+# One level
+# ------------------------------------------------------------------------------
+
+# The top routes against the partitions' clock tree views, as its tree does.
+# $(1) level
+define route_rules
+
+# Global route, with repair on its parasitics; overflow stops the run
+$$($(1)_DIR)/stamp/grt: $$($(1)_DIR)/cts.def FORCE
+	$$(call route_threads)
+	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/cts $$(wildcard flow/common/grt_*.tcl),grt $$(FLOW_THREADS))
+
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_DIR)/stamp/grt
+	rm -f $$($(1)_RESULTS)/5_* $$($(1)_RESULTS)/6_*
+	$$($(1)_ORFS) PARTITION_VIEWS=cts do-5_1_grt \
+	  || { $$(call route_report_run,$(1),grt,5_1_grt-failed,4_cts); exit 1; }
+	$$(call route_report,$(1),grt,5_1_grt,5_1_grt)
+
+.PHONY: grt-$(1)
+grt-$(1): $$($(1)_RESULTS)/5_1_grt.odb
+
+# Detailed route with antenna repair, and the filler cells
+$$($(1)_DIR)/stamp/route: $$($(1)_RESULTS)/5_1_grt.odb FORCE
+	$$(call route_threads)
+	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/grt $$(wildcard flow/common/route_pre.tcl flow/common/route_post.tcl),route $$(FLOW_THREADS))
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_DIR)/stamp/route
+	$$($(1)_ORFS) PARTITION_VIEWS=cts do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(call route_report,$(1),route,5_route,5_route)
+
+.PHONY: route-$(1)
+route-$(1): $$($(1)_RESULTS)/5_route.odb
+
+# Final database, DEF and netlist, then the merged GDS
+$$($(1)_DIR)/stamp/final: $$($(1)_RESULTS)/5_route.odb FORCE
+	$$(call route_threads)
+	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/route $$(filter-out %/final_picture.tcl,$$(wildcard flow/common/final_*.tcl)),final $$(FLOW_THREADS))
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_DIR)/stamp/final
+	$$($(1)_ORFS) PARTITION_VIEWS=cts do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$$($(1)_ORFS) PARTITION_VIEWS=cts do-gds
+	$$(call route_report,$(1),final,6_final,6_final)
+
+$$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.v: $$($(1)_RESULTS)/6_final.gds
+
+.PHONY: final-$(1)
+final-$(1): $$($(1)_RESULTS)/6_final.gds
+
+# Picture of the routed level
+.PHONY: picture-$(1)
+picture-$(1): $$($(1)_RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$($(1)_RESULTS)/6_final.def PICTURE_LEFS='$$($(1)_PICTURE_LEFS)' \
+	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_FILE=$$($(1)_DIR)/reports/$(1)_routed.png \
+	  openroad -no_init -no_splash -exit flow/common/final_picture.tcl > $$($(1)_DIR)/reports/picture.log 2>&1
+
+endef
+
+# Um per pixel, so that a 480 um strip is 1,920 pixels wide
+PICTURE_RESOLUTION := 0.25
+
+uoc_bank_PICTURE_LEFS     := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+uoc_delivery_PICTURE_LEFS :=
+siskin_uoc_PICTURE_LEFS   := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+                             $(foreach p,$(PARTITIONS),build/$(p)/abstract/cts/$(p).lef)
+
+$(foreach l,$(FLOW_LEVELS),$(eval $(call route_rules,$(l))))
+
+.PHONY: grt-all route-all final-all
+grt-all: $(foreach l,$(FLOW_LEVELS),grt-$(l))
+route-all: $(foreach l,$(FLOW_LEVELS),route-$(l))
+final-all: $(foreach l,$(FLOW_LEVELS),final-$(l))
