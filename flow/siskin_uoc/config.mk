@@ -42,12 +42,13 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(foreach dir,$(ABSTRACTS),$(wildc
 
 # A 2:1 outline round four bank strips, the delivery strip, the channels
 # between them and the north strip
-export DIE_AREA        = 0 0 525.420 262.710
-export CORE_AREA       = 0.432 0.270 524.988 262.440
+export DIE_AREA        = 0 0 586.980 293.490
+export CORE_AREA       = 0.432 0.270 586.548 293.220
 
 export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
 export PRE_FLOORPLAN_TCL   = $(PROJECT_DIR)/flow/dont_use.tcl
+export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/parasitics.tcl
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
 
 # Rows reach to within one row of each partition, so that the channels

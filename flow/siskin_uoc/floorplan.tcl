@@ -22,10 +22,13 @@ set row_height    0.27
 set x_grid        0.432
 set south_margin  5.13
 set channel       7.02
+set grant_channel 11.88
 set max_channel   12.0
 
-if {$channel > $max_channel} {
-  utl::error FLW 910 "channel of $channel um is wider than $max_channel um"
+foreach width [list $channel $grant_channel] {
+  if {$width > $max_channel} {
+    utl::error FLW 910 "channel of $width um is wider than $max_channel um"
+  }
 }
 
 set strips {u_delivery u_bank3 u_bank2 u_bank1 u_bank0}
@@ -47,7 +50,8 @@ foreach name $strips {
   set strip_x2($name) [expr {$x + $width}]
   set strip_y1($name) $y
   set strip_y2($name) [expr {$y + $height}]
-  set y [expr {round(($y + $height + $channel) / $row_height) * $row_height}]
+  set above [expr {$name eq "u_bank2" ? $grant_channel : $channel}]
+  set y [expr {round(($y + $height + $above) / $row_height) * $row_height}]
 }
 
 set north_y [expr {$strip_y2(u_bank0)}]
@@ -61,8 +65,10 @@ utl::info FLW 913 "channels $channel um, north strip [format %.2f $north_height]
 # Regions
 # ------------------------------------------------------------------------------
 
-# The hit queues, grant and credit counters sit in the channel between
-# bank 1 and bank 2, level with the middle of every bank's control pins.
+# The hit queues, grant and credit counters sit in the middle 220 um of the
+# channel between bank 1 and bank 2, level with the middle of every bank's
+# control pins. That channel is the widest, since spread along 300 um of a
+# 7 um channel the queues' selects and resets missed by over 300 ps.
 # The pseudo-LRU is larger than a channel. Spread along one, its update and
 # victim selects missed by 500 ps, so it is held in the east column from
 # bank 3 to bank 0, level with the grant. The sequencers sit
@@ -93,7 +99,7 @@ set core_x2   [expr {[$core xMax] / double($dbu)}]
 set north_y2  [expr {[$core yMax] / double($dbu)}]
 
 top_region $block grant {g_thread*u_hit_queue.* g_thread*u_credit.* u_grant.*} \
-  [expr {$middle - 150.0}] $strip_y2(u_bank2) [expr {$middle + 150.0}] $strip_y1(u_bank1)
+  [expr {$middle - 110.0}] $strip_y2(u_bank2) [expr {$middle + 110.0}] $strip_y1(u_bank1)
 top_region $block fetch {g_thread*u_sequencer.*} \
   [expr {$middle - 120.0}] $north_y [expr {$middle + 120.0}] $north_y2
 top_region $block register_port {u_inval_ctrl.* u_reg_port.* u_regs.*} \

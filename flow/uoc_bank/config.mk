@@ -40,11 +40,13 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Strip of 480 um, as wide as the top's strips, with a core of 172 rows for
-# 60% utilization with the scan flops. The margin round the core holds the
+# Strip of 480 um, as wide as the top's strips, with a core of 196 rows. At
+# 172 rows (60% with the scan flops) global routing overflowed, because the
+# macro row leaves only its upper and lower rows for east-west wires, and 24
+# rows more is the least that routed. The margin round the core holds the
 # supply ring.
-export DIE_AREA        = 0 0 480.000 49.140
-export CORE_AREA       = 1.296 1.350 478.704 47.790
+export DIE_AREA        = 0 0 480.000 55.620
+export CORE_AREA       = 1.296 1.350 478.704 54.270
 
 export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
