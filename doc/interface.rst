@@ -257,6 +257,8 @@ Address  Name         Access  Reset        Meaning
 0x01     CTRL         RW      0x0000_0000  bit 0 FILL_DISABLE drops every fill frame
                                            while set, other bits read 0
 0x02     FLUSH        WO      none         writing 1 to bit 0 removes every line, reads 0
+0x03     SCRATCH      RW      0x0000_0000  32 bits that software writes and reads back to
+                                           test the register path
 0x04     HITS0        RO      0x0000_0000  hit responses of thread 0
 0x05     HITS1        RO      0x0000_0000  hit responses of thread 1
 0x06     MISSES0      RO      0x0000_0000  miss responses of thread 0

@@ -23,6 +23,7 @@ package uoc_model_pkg;
   localparam int REG_ID      = 6'h00;
   localparam int REG_CTRL    = 6'h01;
   localparam int REG_FLUSH   = 6'h02;
+  localparam int REG_SCRATCH = 6'h03;
   localparam int REG_HITS0   = 6'h04;
   localparam int REG_HITS1   = 6'h05;
   localparam int REG_MISSES0 = 6'h06;
@@ -792,6 +793,7 @@ package uoc_model_pkg;
     bit        flush_optional;
     int        risk_until;
     bit [31:0] ctrl_options[$];
+    bit [31:0] scratch_options[$];
     int        disable_uncertain_until;
     bit        disable_may0[$];
     bit        disable_may1[$];
@@ -806,6 +808,7 @@ package uoc_model_pkg;
     int        hits_at_start[THREADS];
     int        misses_at_start[THREADS];
     bit [31:0] ctrl_before[$];
+    bit [31:0] scratch_before[$];
 
     // Counters and figures
     int      hits[THREADS];
@@ -891,6 +894,7 @@ package uoc_model_pkg;
       flush_optional  = 0;
       risk_until      = -1000;
       ctrl_options    = {32'h0};
+      scratch_options = {32'h0};
       disable_uncertain_until = -1000;
       disable_may0    = {};
       disable_may1    = {};
@@ -1515,7 +1519,14 @@ package uoc_model_pkg;
       hits_at_start     = hits;
       misses_at_start   = misses;
       ctrl_before       = ctrl_options;
+      scratch_before    = scratch_options;
       if (!write) return;
+      if (address == REG_SCRATCH) begin
+        bit seen;
+        seen = 0;
+        foreach (scratch_options[i]) if (scratch_options[i] == data) seen = 1;
+        if (!seen) scratch_options.push_back(data);
+      end
       if (address == REG_CTRL) begin
         bit [31:0] value;
         bit        seen;
@@ -1542,6 +1553,9 @@ package uoc_model_pkg;
           ctrl_options = {reg_data & 32'h1};
           if (reg_crossed_reset && reg_data[0]) ctrl_options.push_back(32'h0);
           disable_uncertain_until = cycle + 3;
+        end else if (reg_address == REG_SCRATCH) begin
+          scratch_options = {reg_data};
+          if (reg_crossed_reset && reg_data != 0) scratch_options.push_back(32'h0);
         end else if (reg_address == REG_FLUSH && reg_data[0]) begin
           flush_until = cycle;
           risk_until  = cycle + 3;
@@ -1574,6 +1588,23 @@ package uoc_model_pkg;
           end else begin
             ctrl_options = {rdata};
             disable_uncertain_until = cycle + 3;
+          end
+        end
+        REG_SCRATCH: begin
+          bit ok;
+          ok = 0;
+          foreach (scratch_options[i]) if (scratch_options[i] == rdata) ok = 1;
+          if (reg_crossed_reset) begin
+            foreach (scratch_before[i]) if (scratch_before[i] == rdata) ok = 1;
+            if (rdata == 0) ok = 1;
+          end
+          if (!ok) begin
+            string text;
+            text = "";
+            foreach (scratch_options[i]) text = {text, $sformatf(" %h", scratch_options[i])};
+            fail($sformatf("SCRATCH read %h, expected one of%s", rdata, text));
+          end else begin
+            scratch_options = {rdata};
           end
         end
         REG_HITS0, REG_HITS1, REG_MISSES0, REG_MISSES1: begin

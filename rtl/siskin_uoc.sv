@@ -221,7 +221,7 @@ module siskin_uoc
   logic                                access_next;
   logic                                access_write;
   logic [5:0]                          access_addr;
-  logic                                access_data;
+  logic [31:0]                         access_data;
   logic [31:0]                         read_data;
   logic                                fill_disable;
   logic                                delivery_fill_disable;

@@ -21,7 +21,7 @@ module uoc_reg_port (
   output logic        access_next,
   output logic        access_write,
   output logic [5:0]  access_addr,
-  output logic        access_data,
+  output logic [31:0] access_data,
   input  logic [31:0] read_data
 );
 
@@ -45,7 +45,7 @@ module uoc_reg_port (
       request      <= 1'b0;
       access_write <= 1'b0;
       access_addr  <= '0;
-      access_data  <= 1'b0;
+      access_data  <= '0;
       done_seen    <= 1'b0;
       reg_rdata    <= '0;
       reg_ack      <= 1'b0;
@@ -54,7 +54,7 @@ module uoc_reg_port (
       if (reg_req & ~request) begin
         access_write <= reg_write;
         access_addr  <= reg_addr;
-        access_data  <= reg_wdata[0];
+        access_data  <= reg_wdata;
       end
       done_seen <= done_sync;
       if (done_sync & ~done_seen) begin

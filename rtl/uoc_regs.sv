@@ -1,5 +1,5 @@
 // =============================================================================
-// uoc_regs.sv : identifier, control, flush and response counters
+// uoc_regs.sv : identifier, control, scratch and response counters
 // =============================================================================
 
 module uoc_regs
@@ -13,7 +13,7 @@ module uoc_regs
   input  logic               access_next,
   input  logic               access_write,
   input  logic [5:0]         access_addr,
-  input  logic               access_data,
+  input  logic [31:0]        access_data,
   output logic [31:0]        read_data,
 
   // Responses to count
@@ -30,6 +30,7 @@ module uoc_regs
   localparam logic [5:0]  ADDR_ID      = 6'h00;
   localparam logic [5:0]  ADDR_CTRL    = 6'h01;
   localparam logic [5:0]  ADDR_FLUSH   = 6'h02;
+  localparam logic [5:0]  ADDR_SCRATCH = 6'h03;
   localparam logic [5:0]  ADDR_HITS0   = 6'h04;
   localparam logic [5:0]  ADDR_HITS1   = 6'h05;
   localparam logic [5:0]  ADDR_MISSES0 = 6'h06;
@@ -42,7 +43,7 @@ module uoc_regs
 
   logic flush_write;
 
-  assign flush_write = access_write & (access_addr == ADDR_FLUSH) & access_data;
+  assign flush_write = access_write & (access_addr == ADDR_FLUSH) & access_data[0];
   assign flush       = access & flush_write;
   assign flush_next  = access_next & flush_write;
 
@@ -50,7 +51,18 @@ module uoc_regs
     if (!rst_n) begin
       fill_disable <= 1'b0;
     end else if (access & access_write & (access_addr == ADDR_CTRL)) begin
-      fill_disable <= access_data;
+      fill_disable <= access_data[0];
+    end
+  end
+
+  // Scratch word for software's test of the register path
+  logic [31:0] scratch;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scratch <= '0;
+    end else if (access & access_write & (access_addr == ADDR_SCRATCH)) begin
+      scratch <= access_data;
     end
   end
 
@@ -89,6 +101,7 @@ module uoc_regs
     case (access_addr)
       ADDR_ID      : read_data = ID_VALUE;
       ADDR_CTRL    : read_data = {31'd0, fill_disable};
+      ADDR_SCRATCH : read_data = scratch;
       ADDR_HITS0   : read_data = hits[0];
       ADDR_HITS1   : read_data = hits[1];
       ADDR_MISSES0 : read_data = misses[0];

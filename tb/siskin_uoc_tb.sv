@@ -1632,9 +1632,14 @@ module siskin_uoc_tb;
     reg_check(REG_CTRL, 32'h0);
     reg_write_word(REG_ID, 32'h1234_5678);
     reg_check(REG_ID, ID_VALUE);
+    reg_check(REG_SCRATCH, 32'h0);
+    reg_write_word(REG_SCRATCH, 32'hA5C3_5A3C);
+    reg_check(REG_SCRATCH, 32'hA5C3_5A3C);
+    reg_write_word(REG_SCRATCH, 32'h5A3C_A5C3);
+    reg_check(REG_SCRATCH, 32'h5A3C_A5C3);
     reg_write_word(REG_HITS0, 32'h5);
     reg_write_word(REG_MISSES1, 32'h7);
-    reg_write_word(6'h03, 32'hFFFF_FFFF);
+    reg_write_word(REG_SCRATCH, 32'hFFFF_FFFF);
     reg_write_word(6'h3F, 32'hFFFF_FFFF);
     reg_check(REG_FLUSH, 32'h0);
     for (int a = 0; a < 64; a++) begin
