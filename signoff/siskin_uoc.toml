@@ -44,3 +44,18 @@ scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
 reason = "both resets are asserted asynchronously and released through a synchronizer in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.request", "u_reg_port.done"]
+reason = "four-phase request and acknowledge of the register port, each synchronized in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.access_write", "u_reg_port.access_addr", "u_reg_port.access_data"]
+reason = "held on reg_clk while the request is up, and read on clk only in the access cycle that the synchronized request starts"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.held_data"]
+reason = "written on clk only in the access cycle, and taken into reg_rdata on reg_clk when the synchronized acknowledge rises"
