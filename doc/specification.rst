@@ -951,3 +951,32 @@ workload run is the dual-thread hit workload and reports the micro-ops per
 cycle, which must reach 10. The ordering rules of the interface
 specification, section 8, are also model-checked (``make model``). The run
 records hold the measured figures and the state at RTL freeze.
+
+13.1 Points fixed by the protocol models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two protocol models (the Siskin-UOC Protocol Models, section 5)
+needed the following points, which this specification did not state
+before. The design follows each of them.
+
+1. A write is granted only after ``wr_req`` has been up for two cycles, and
+   never at two consecutive edges. The grant does not read ``wr_req`` in its
+   own cycle, so the block of section 4.7 must cover the edge after the
+   builder's drop.
+2. The chain bit of a hit queue's head is the follows bit of the lookup right
+   behind it, wherever that lookup stands (queue entry 1, L2a, L1 or L0).
+3. The lookup absorbed by a crossing is marked in the stage that holds it.
+   The issue rule guarantees that it never waits in L0 without issuing.
+4. The second line of a crossing is checked against the acceptance of the
+   absorbed lookup, not of the head, for rule C6.
+5. A report registered at w+1 or w+2 is marked stale against the one write
+   of the two previous edges, which is enough because writes never follow
+   each other at consecutive edges.
+6. A response and its micro-ops are paired in order, whichever comes first,
+   and a miss carries none.
+7. The instruction cache offers an invalidation only while no decoder is
+   inside a frame and no beat is on the port (rule V2). A frame whose first
+   beat the builder takes after the top accepted the invalidation is new
+   code.
+8. A write grant sent to the builder before an invalidation reaches it
+   before the drop.
