@@ -16,17 +16,17 @@ each. A high finding breaks function or a target in normal operation, and a
 medium finding does so only in a rarer case or costs margin. A finding stays
 open until the test or run that covers it passes, and the statuses are
 those of the current RTL, on which all twelve runs of the bench pass. A
-finding that cites the model check (``make model``) stays open until that
+finding that cites the model check (``make model``) is closed only while that
 check is in the build and passes. The findings are listed below.
 
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
 | ID   | Failing case                                   | Severity | Fix                                            | Covered by                         | Status |
 +======+================================================+==========+================================================+====================================+========+
-| R1   | A crossing's second line could be replaced     | high     | Staleness is decided once, at the first grant, | ``+test=races``, a fill against a  | open   |
+| R1   | A crossing's second line could be replaced     | high     | Staleness is decided once, at the first grant, | ``+test=races``, a fill against a  | closed |
 |      | after the response went out. Thread 0 hits X1  |          | for both lines. The second line is read in the | crossing in 12 rounds, its lines   |        |
 |      | in bank 0 and X2 in bank 2, X1 is granted with |          | same cycle from another bank, or its bank is   | in two banks and in one.           |        |
-|      | the response, a fill writes the entry of X2 in |          | reserved for the next cycle against writes and | ``make model`` is not yet in the   |        |
-|      | that cycle, and X2 is read one cycle later     |          | the other thread. See the specification,       | build.                             |        |
+|      | the response, a fill writes the entry of X2 in |          | reserved for the next cycle against writes and | ``make model``, both models pass.  |        |
+|      | that cycle, and X2 is read one cycle later     |          | the other thread. See the specification,       |                                    |        |
 |      | with the new line's micro-ops.                 |          | sections 4.3 and 4.4, and the interface        |                                    |        |
 |      |                                                |          | specification, rules C2 and C3.                |                                    |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
@@ -60,12 +60,12 @@ check is in the build and passes. The findings are listed below.
 |      | overflow the queue, the case of R2 reached by  |          |                                                | held at 24 among the other holds.  |        |
 |      | another path.                                  |          |                                                |                                    |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
-| R7   | A crossing could go stale between its two      | high     | As R1. A crossing once granted is delivered    | ``+test=races``, an invalidation   | open   |
+| R7   | A crossing could go stale between its two      | high     | As R1. A crossing once granted is delivered    | ``+test=races``, an invalidation   | closed |
 |      | reads. Its first line is read from bank 0      |          | whole. See the interface specification, rule   | of the page around the two reads   |        |
 |      | while a write replaces its second line in idle |          | C3.                                            | of a one-bank crossing in 12       |        |
 |      | bank 2, and answering a miss after the first   |          |                                                | rounds, and the fill rounds of R1. |        |
-|      | line was delivered repeats that line.          |          |                                                | ``make model`` is not yet in the   |        |
-|      |                                                |          |                                                | build.                             |        |
+|      | line was delivered repeats that line.          |          |                                                | ``make model``, both models pass.  |        |
+|      |                                                |          |                                                |                                    |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
 | R8   | In B0 a crossing could join a cracked first    | high     | In B0 a crossing joins a second line only of   | ``+test=crossing`` on revision B0. | open   |
 |      | line to a fused second line under one variant  |          | the first line's variant. See the              | B0 is not built, and the run       |        |
@@ -125,28 +125,28 @@ section 1, and it was fixed again for each. They are listed below.
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
 | ID   | Failing case                                   | Severity | Fix                                            | Covered by                         | Status |
 +======+================================================+==========+================================================+====================================+========+
-| S1   | Thread 0 looks up 0x1000 and then 0x1040. The  | high     | The second line is delivered only when the     | ``+test=crossing``, 0x1000 then    | open   |
+| S1   | Thread 0 looks up 0x1000 and then 0x1040. The  | high     | The second line is delivered only when the     | ``+test=crossing``, 0x1000 then    | closed |
 |      | line at 0x1000 runs to its window end and the  |          | thread's next lookup is already accepted and   | 0x1040 with each line delivered    |        |
 |      | probe finds the line at 0x1040. Delivering     |          | asks for that window, and that lookup is       | once, and ``+test=workload``.      |        |
-|      | both lines for the first lookup delivers the   |          | answered from the crossing. See the            | ``make model`` is not yet in the   |        |
-|      | second again when 0x1040 is looked up, and     |          | specification, section 3.3, and the interface  | build.                             |        |
+|      | both lines for the first lookup delivers the   |          | answered from the crossing. See the            | ``make model``, both models pass.  |        |
+|      | second again when 0x1040 is looked up, and     |          | specification, section 3.3, and the interface  |                                    |        |
 |      | delivering it only then costs a second bank    |          | specification, rule C1.                        |                                    |        |
 |      | read and takes the workload below 10.          |          |                                                |                                    |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
-| S2   | Old code could enter the cache after its page  | high     | The instruction cache raises ``inval_valid``   | ``+test=races``, an invalidation   | open   |
+| S2   | Old code could enter the cache after its page  | high     | The instruction cache raises ``inval_valid``   | ``+test=races``, an invalidation   | closed |
 |      | was invalidated, by a frame of older           |          | only when the decoders hold no older           | against open frames and lookups in |        |
 |      | instructions whose first beat followed the     |          | instructions of the page. Writes are held off  | 10 rounds, and random traffic.     |        |
-|      | invalidation, or by a write granted in the     |          | after an invalidation until the builder has    | ``make model`` is not yet in the   |        |
-|      | cycle in which the entries compare.            |          | dropped the frames of the page, and a tag      | build.                             |        |
+|      | invalidation, or by a write granted in the     |          | after an invalidation until the builder has    | ``make model``, both models pass.  |        |
+|      | cycle in which the entries compare.            |          | dropped the frames of the page, and a tag      |                                    |        |
 |      |                                                |          | written at the clearing edge is compared with  |                                    |        |
 |      |                                                |          | the invalidation. See the specification,       |                                    |        |
 |      |                                                |          | section 4.7, and the interface specification,  |                                    |        |
 |      |                                                |          | rules V2, C7 and C8.                           |                                    |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
-| S3   | It was not defined whether the frames of the   | high     | Each thread has one open frame and one line    | ``+test=fills``, the interleaving  | open   |
+| S3   | It was not defined whether the frames of the   | high     | Each thread has one open frame and one line    | ``+test=fills``, the interleaving  | closed |
 |      | two threads may interleave. For thread 0       |          | buffer, and every frame rule applies per       | of the failing case, and           |        |
-|      | first, thread 1 first, thread 1 last, thread 0 |          | thread. See the specification, section 4.6,    | ``+test=frames``. ``make model``   |        |
-|      | last, a single frame for both threads would    |          | and the interface specification, rules F2 and  | is not yet in the build.           |        |
+|      | first, thread 1 first, thread 1 last, thread 0 |          | thread. See the specification, section 4.6,    | ``+test=frames``, ``make model``   |        |
+|      | last, a single frame for both threads would    |          | and the interface specification, rules F2 and  | (both models pass).                |        |
 |      | drop or mix the two lines.                     |          | C11.                                           |                                    |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
 | S4   | After reset the first victim of every set was  | medium   | The pseudo-LRU resets so that the first victim | ``+test=fills``, the first line of | closed |
@@ -183,4 +183,4 @@ the lookup in L2a. A write now marks hits stale at two edges after its grant
 instead of one, because a report registered at the second edge read its tags
 before the new tag was written. The bench runs ``+test=workload``,
 ``+test=crossing`` and ``+test=races`` cover these effects, and the pipeline
-model (``make model``) is to check them as well.
+model (``make model``) checks them as well.
