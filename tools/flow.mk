@@ -18,9 +18,12 @@ SYNTH_INPUTS := tools/synth.tcl tools/flow.mk
 # Place and route
 # ------------------------------------------------------------------------------
 
-# The stock flow runs every stage in the router and takes the netlist as given
-# $(call pnr_vars,NETLIST)
-pnr_vars = OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(abspath $(1))
+# The stock flow runs every stage in the router and takes the netlist as given.
+# A level with settings of the router's own gets them from a script that the
+# floorplan stage sources; they are kept in the database from then on.
+# $(call pnr_vars,NETLIST,LEVEL)
+pnr_vars = OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(abspath $(1)) \
+           $(if $(wildcard tools/pnr_$(2).tcl),PNR_LEVEL_TCL=$(abspath tools/pnr_$(2).tcl))
 
 # A script in the router alone, without its start-up file
 # $(call pnr_batch,SCRIPT,THREADS)
