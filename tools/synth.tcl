@@ -107,7 +107,12 @@ if {[llength $gates] > 0} {
 # Build
 # ------------------------------------------------------------------------------
 
-synthesize -effort medium
+# Inner stages for the equivalence check, which leave the netlist unchanged
+set stages_args {}
+if {[info exists ::env(SYNTH_STAGES_DIR)]} {
+  set stages_args [list -stages $::env(SYNTH_STAGES_DIR)]
+}
+synthesize -effort medium {*}$stages_args
 
 report_results               > $out_dir/results.txt
 report_cell_usage            > $out_dir/cells.txt
