@@ -3,6 +3,7 @@
 # ==============================================================================
 
 include tools/checks.mk
+include tools/equiv.mk
 
 CHECKS_THREADS ?= 2
 CHECKS_DIR     := build/checks

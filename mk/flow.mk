@@ -69,7 +69,7 @@ $(1)_ORFS     = $$(MAKE) --no-print-directory -f $(ORFS_MAKE) \
                 NUM_CORES=$$(FLOW_THREADS) \
                 SDC_FILE=$$(call sdc_of,$(1)) \
                 DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-                $$(call pnr_vars,$$($(1)_NET))
+                $$(call pnr_vars,$$($(1)_NET),$(1))
 
 # Synthesis, redone when the level's own sources change
 $(1)_SOURCES := $$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -87,7 +87,7 @@ synth-$(1): $$($(1)_NET)
 
 # Floorplan: die, macros, pins, taps and grid
 $$($(1)_DIR)/stamp/floorplan: $$($(1)_NET) FORCE
-	$$(call write_stamp,$$@,$$($(1)_NET) $$(call sdc_of,$(1)) $$(wildcard flow/$(1)/*) flow/dont_use.tcl flow/common/scan_swap.tcl $$($(1)_FLOORPLAN_INPUTS) tools/flow.mk,$$(FLOW_DONT_USE))
+	$$(call write_stamp,$$@,$$($(1)_NET) $$(call sdc_of,$(1)) $$(wildcard flow/$(1)/*) flow/dont_use.tcl flow/common/scan_swap.tcl $$($(1)_FLOORPLAN_INPUTS) tools/flow.mk $$(wildcard tools/pnr_$(1).tcl),$$(FLOW_DONT_USE))
 
 $$($(1)_DIR)/floorplan.def: $$($(1)_DIR)/stamp/floorplan
 	rm -rf $$($(1)_DIR)/orfs

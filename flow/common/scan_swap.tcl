@@ -94,3 +94,13 @@ dict for {swap count} $swapped {
 foreach name $kept_flops {
   puts "  kept off the chains: $name"
 }
+
+# ------------------------------------------------------------------------------
+# Level settings of the router
+# ------------------------------------------------------------------------------
+
+# Settings that only this router has are kept with the tools and sourced
+# here, once, since the database keeps them for the later stages.
+if {[env_var_exists_and_non_empty PNR_LEVEL_TCL]} {
+  source $::env(PNR_LEVEL_TCL)
+}
