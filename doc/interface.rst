@@ -376,11 +376,11 @@ frame whose first beat is accepted later is built normally. A flush applies
 this rule to the frames of all pages.
 
 **C8** Invalidation against a write. After an invalidation or a flush is
-accepted, no line is written until the entries are cleared and the builder has
-dropped the frames of the page, or of every page for a flush (the
-specification, section 4.7). A line of the page that waits for its write is
-therefore either written at the acceptance edge or earlier, and cleared with
-the other lines, or dropped by rule C7.
+accepted, no line is written after the edge that follows the acceptance edge
+until the entries are cleared and the builder has dropped the frames of the
+page, or of every page for a flush (the specification, section 4.7). A line
+of the page that waits for its write is therefore either written at that
+edge or earlier, and cleared with the other lines, or dropped by rule C7.
 
 **C9** Invalidation against invalidation. Invalidations are accepted one per
 cycle, and each acts by rules C6 to C8 from the edge that accepted it. A FLUSH write and a

@@ -385,13 +385,16 @@ waits for its write, including a frame whose first beat was accepted at c+1
 or c+2. A FLUSH register write is issued the same way as an invalidation of
 every page (``inval_all``).
 
-No write is granted at edges c+1 to c+4. The builder drops a waiting line
-of the page at c+3, and because the write-open flag is registered from the
-request of the cycle before, the block lasts one edge longer, so that no
-bank is opened for the dropped line. A write granted at c or earlier writes its tag by c+1,
-and the clear at c+2 removes it. The bank also compares a tag written at its
+No write is granted at edges c+2 to c+4. The block starts from the top's
+register of the accept, not from the pin, so that the pin's late accept
+stays off the write grant. The builder drops a waiting line of the page at
+c+3, and because the write-open flag is registered from the request of the
+cycle before, the block lasts one edge longer, so that no bank is opened
+for the dropped line. A write granted at c or earlier writes its tag by
+c+1, and the clear at c+2 removes it. A write granted at c+1 writes its tag
+at c+2, the clearing edge, and the bank compares a tag written at its
 clearing edge with the invalidation and writes it invalid when the page
-matches, a second guard that the write block leaves unused.
+matches.
 
 A lookup accepted after c reaches L1 at c+2 at the earliest and reads its tags
 into L2a at c+3, after they were cleared. The instruction cache raises

@@ -54,10 +54,10 @@ model-run-%: $(MODEL_DIR)/%
 
 # Each seed is applied to a copy and must change it. The messages model lets
 # the top grant a write while the drop of an invalidation is still on its way
-# to the builder. The pipeline model blocks writes for three cycles after an
-# invalidation instead of four.
+# to the builder. The pipeline model blocks writes at edges c+2 and c+3 after
+# an invalidation at c, and not at c+4.
 SEED_uoc_messages := s/wr_req \& !drop \& !wr_grant \& bank_count < BANK_DEPTH/wr_req \& !wr_grant \& bank_count < BANK_DEPTH/
-SEED_uoc_pipeline := s/write_block := inval | old.inval_top | old.inval_bank | old.inval_fill;/write_block := inval | old.inval_top | old.inval_bank;/
+SEED_uoc_pipeline := s/write_block := old.inval_top | old.inval_bank | old.inval_fill;/write_block := old.inval_top | old.inval_bank;/
 
 .PHONY: model-selftest
 model-selftest: $(addprefix model-seed-,$(MODELS))

@@ -467,8 +467,9 @@ begin
   end;
 
   -- Invalidation stages: top at c, banks and south edge at c+1, builder at c+2.
-  -- Writes are blocked for the four edges after c.
-  write_block := inval | old.inval_top | old.inval_bank | old.inval_fill;
+  -- Writes are blocked at edges c+2 to c+4. A write at c+1 is cleared with
+  -- the page's tags at c+2.
+  write_block := old.inval_top | old.inval_bank | old.inval_fill;
   uoc.inval_top := inval;
   uoc.inval_bank := old.inval_top;
   uoc.inval_fill := old.inval_bank;

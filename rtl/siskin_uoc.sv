@@ -208,7 +208,6 @@ module siskin_uoc
   logic [THREADS*COUNT_W-1:0]          rdd_second_count;
 
   // Invalidation and registers
-  logic                                inval_accept;
   logic                                part_inval_valid;
   logic                                part_inval_all;
   logic [PAGE_W-1:0]                   part_inval_page;
@@ -270,7 +269,7 @@ module siskin_uoc
       .absorb_count     (absorb_count[COUNT_W*t +: COUNT_W]),
       .absorb_end       (absorb_end[END_W*t +: END_W]),
       .credit_flag_next (credit_flag_next[t]),
-      .inval_accept     (inval_accept),
+      .inval_accepted   (part_inval_valid),
       .l2_valid         (l2_valid),
       .l2_addr          (l2_addr),
       .l2_window_next   (l2_window_next),
@@ -448,7 +447,6 @@ module siskin_uoc
     .inval_ready      (inval_port_ready),
     .flush            (flush),
     .flush_next       (flush_next),
-    .inval_accept     (inval_accept),
     .part_inval_valid (part_inval_valid),
     .part_inval_all   (part_inval_all),
     .part_inval_page  (part_inval_page),

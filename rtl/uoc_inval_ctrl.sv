@@ -17,21 +17,23 @@ module uoc_inval_ctrl
   input  logic              flush,
   input  logic              flush_next,
 
-  // Invalidation accepted at this edge
-  output logic              inval_accept,
-
   // To the banks and the line builder
   output logic              part_inval_valid,
   output logic              part_inval_all,
   output logic [PAGE_W-1:0] part_inval_page,
 
-  // Writes wait for the two cycles after an invalidation
+  // No write in the cycle after an invalidation reaches the partitions
   output logic              write_block_next
 );
 
+  logic inval_accept;
+
   // The pin is not ready in the cycle of a flush, so the two never meet.
+  // A write granted at the accept edge's next edge is still cleared with
+  // the page at the edge after, so the block starts from the register and
+  // the pin's late accept stays off the write grant.
   assign inval_accept     = (inval_valid & inval_ready) | flush;
-  assign write_block_next = inval_accept | part_inval_valid;
+  assign write_block_next = part_inval_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

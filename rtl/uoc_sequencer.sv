@@ -29,7 +29,7 @@ module uoc_sequencer
   input  logic [COUNT_W-1:0]  absorb_count,
   input  logic [END_W-1:0]    absorb_end,
   input  logic                credit_flag_next,
-  input  logic                inval_accept,
+  input  logic                inval_accepted,
 
   // L2a copy, written into the hit queue with the bank reports
   output logic                l2_valid,
@@ -79,11 +79,16 @@ module uoc_sequencer
   assign window_next = l0_addr[ADDR_W-1:OFFSET_W] + WINDOW_W'(1);
 
   // Follows check against the previous lookup
+  // chain_allowed holds while no invalidation was accepted from the last
+  // accept on. It takes the invalidation a cycle late, from the register
+  // inval_accepted, so the port's late accept stays off this path, and the
+  // check takes that register's own cycle in as well.
   // A lookup in set 63 has no probe, so its successor is never absorbed and
   // the check needs no carry into the page. It is registered every cycle
   // without the accept, which keeps the wide fan-out of the accept off this
   // input path, and its result is kept only in the cycle after an accept.
   assign follows_match = chain_allowed
+                       & ~inval_accepted
                        & ~&l0_addr[SET_LSB +: SET_W]
                        & (lookup_addr[OFFSET_W-1:0] == '0)
                        & (lookup_addr[SET_LSB +: SET_W] == l0_addr[SET_LSB +: SET_W] + SET_W'(1))
@@ -129,7 +134,7 @@ module uoc_sequencer
       l0_pending    <= pending_next;
       accepted      <= accept;
       follows_held  <= l0_follows;
-      chain_allowed <= (accept | chain_allowed) & ~inval_accept;
+      chain_allowed <= accept | (chain_allowed & ~inval_accepted);
       issue         <= pending_next & issue_ok_next;
       ready         <= (~pending_next | issue_ok_next) & credit_flag_next;
     end
