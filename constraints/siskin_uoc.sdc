@@ -77,8 +77,12 @@ set inval_in   [get_ports {inval_valid inval_page*}]
 set inval_out  [get_ports inval_ready]
 set reg_in     [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set reg_out    [get_ports {reg_ack reg_rdata*}]
-set scan_in    [get_ports {scan_en scan_in*}]
-set scan_out   [get_ports scan_out*]
+# Chain 15 runs through the register port's flops on reg_clk, so its ports
+# take their budget from that clock.
+set scan_in    [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+                           scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set scan_out   [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+                           scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 
 if {$mode eq "func"} {
     set others [expr {0.3 * $clk_period}]
@@ -105,16 +109,19 @@ if {$mode eq "func"} {
     port_budget output  $port_reference    4000    0  $reg_out
 
     # Scan
-    port_budget input   $core_reference $others    0  $scan_in
-    port_budget output  $core_reference $others    0  $scan_out
+    set reg_others [expr {0.3 * $reg_clk_period}]
+    port_budget input   $core_reference $others     0  $scan_in
+    port_budget output  $core_reference $others     0  $scan_out
+    port_budget input   $port_reference $reg_others 0  [get_ports {scan_in[15]}]
+    port_budget output  $port_reference $reg_others 0  [get_ports {scan_out[15]}]
 } else {
     set shift [expr {0.3 * $clk_period}]
 
     # Every port at 30% of the period
     port_budget input   $core_reference  $shift    0  [concat $lookup_in $fill_in $uop_in $inval_in $scan_in]
     port_budget output  $core_reference  $shift    0  [concat $lookup_out $fill_out $uop_out $inval_out $scan_out]
-    port_budget input   $port_reference  $shift    0  $reg_in
-    port_budget output  $port_reference  $shift    0  $reg_out
+    port_budget input   $port_reference  $shift    0  [concat $reg_in [get_ports {scan_in[15]}]]
+    port_budget output  $port_reference  $shift    0  [concat $reg_out [get_ports {scan_out[15]}]]
 }
 
 ################################################################################

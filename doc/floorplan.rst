@@ -18,7 +18,7 @@ count.
 1 Outline
 ---------
 
-The top is a 2:1 rectangle of 525.420 x 262.710 um. Its regions, from the
+The top is a 2:1 rectangle of 586.980 x 293.490 um. Its regions, from the
 north, are as follows.
 
 ================ ================ ====================================================================
@@ -26,19 +26,19 @@ Region           Size (um)        Contents
 ================ ================ ====================================================================
 North strip      480 x 12.15      sequencers and lookup registers under the fetch pins; invalidation
                                   control and register port at the east end
-``u_bank0``      480.000 x 49.140 bank strip
+``u_bank0``      480.000 x 55.620 bank strip
 Channel          480 x 7.02       top logic, wiring to bank 1's control pins
-``u_bank1``      480.000 x 49.140 bank strip
-Middle channel   480 x 7.02       hit queues, grant and credit counters, in its middle 300 um
-``u_bank2``      480.000 x 49.140 bank strip
-Channel          480 x 7.02       pseudo-LRU and buffers
-``u_bank3``      480.000 x 49.140 bank strip
+``u_bank1``      480.000 x 55.620 bank strip
+Middle channel   480 x 11.88      hit queues, grant and credit counters, in its middle 220 um
+``u_bank2``      480.000 x 55.620 bank strip
+Channel          480 x 7.02       buffers
+``u_bank3``      480.000 x 55.620 bank strip
 Channel          480 x 7.02       top logic, read descriptors and write request to the delivery
 ``u_delivery``   480.000 x 20.520 delivery strip
 South margin     480 x 5.13       queue pin wiring
 ================ ================ ====================================================================
 
-Every strip stands at x = 22.896 um, a multiple of 0.432 um, so that the
+Every strip stands at x = 53.568 um, a multiple of 0.432 um, so that the
 partitions' M5 pins and sites fall on the top's tracks and sites. Strip
 edges fall on whole rows of 0.27 um.
 
@@ -54,24 +54,27 @@ and the macro area is that of the LEF outlines (8 x 16.72 x 42.0 um).
 ================ ======== ========= ============ ============ ======== ============== ================
 Level            Cells    Registers Cells (um2)  Macros (um2) Rows     Core (um)      Die (um)
 ================ ======== ========= ============ ============ ======== ============== ================
-``uoc_bank``     35,851   12,101    7,522        5,618        172      477.41 x 46.44 480.000 x 49.140
+``uoc_bank``     35,851   12,101    7,522        5,618        196      477.41 x 52.92 480.000 x 55.620
 ``uoc_delivery`` 33,219   7,752     5,715        0            74       479.14 x 19.98 480.000 x 20.520
 ================ ======== ========= ============ ============ ======== ============== ================
 
 A row of 0.27 um holds 128.9 um2 of the bank's core and 129.4 um2 of the
-delivery's, and the tap cells add 0.66 and 0.34 um2 a row. The row counts
-were chosen for 60% at the counts before the delivery's fill registers,
-and give 59.8% in the bank and 60.1% in the delivery at the counts above.
-The bank's core is 4.44 um taller than its 42.0 um macros, which stand in
-its middle, and the 1.35 um between core and die holds the supply ring. The delivery's core has one row of
-margin.
+delivery's, and the tap cells add 0.66 and 0.34 um2 a row. The delivery's 74
+rows give 60.1% at the counts above. The bank's 172 rows gave 59.8%, but
+global routing of that strip overflowed, because the macro row leaves only
+its upper and lower rows for east-west wires (the layout runs, routing of
+the bank). 196 rows was the least that routed, so the bank starts at 52.5%,
+below the 60% target. The bank's core is 10.92 um taller than its 42.0 um
+macros, which stand in its middle, and the 1.35 um between core and die
+holds the supply ring. The delivery's core has one row of margin.
 
 The strip width of 480 um holds the 240 um macro row in the middle and the
 two tag halves at the ends. The outline's height is the south margin of
-5.13 um, the strips (217.08 um), four channels of 7.02 um (26 rows each),
-a north strip of 12.15 um and one row to the die edge, which is 262.710 um.
-Its width is twice that, so each side holds about 22.7 um beside the
-strips. A channel must not exceed 12 um.
+5.13 um, the strips (243.00 um), three channels of 7.02 um (26 rows each),
+the middle channel of 11.88 um (44 rows), a north strip of 12.15 um and one
+row to the die edge, which is 293.490 um. Its width is twice that, so each
+side holds about 53.5 um beside the strips. A channel must not exceed
+12 um.
 
 3 Bank
 ------
@@ -131,11 +134,12 @@ The grid has M1 and M2 rails, M5 straps and M6 straps of 0.288 um every
 
 The partitions are placed from the abstracts of their own layouts. The top's
 hit queues, grant and credit counters are held by an inclusive region in
-the middle 300 um of the channel between ``u_bank1`` and ``u_bank2``, the
-sequencers in the middle 240 um of the north strip, and the invalidation
-control, register port and registers in the east 100 um of the north strip.
-The pseudo-LRU (about 1,070 um2 of cells, more with its buffers) is left
-free.
+the middle 220 um of the channel between ``u_bank1`` and ``u_bank2``, which
+is the widest channel, the sequencers in the middle 240 um of the north
+strip, and the invalidation control, register port and registers in the
+east 100 um of the north strip. The pseudo-LRU (about 1,400 um2 of cells)
+is held in a square of 50 um in the east column, level with the middle
+channel.
 
 The top's pins are placed as follows.
 
@@ -151,12 +155,13 @@ Pins                                      Layer   Place                         
 ``fill_*``                                M4      west edge, from its south end               0.096
 ``inval_*``, ``reg_*``,                   M4      east edge, from its north end               0.096
 ``scan_in[15]``, ``scan_out[15]``
-other ``scan_*``                          M4      west edge, from its north end               0.096
+other ``scan_*``                          M5      north edge, from 40 um east of ``clk``      0.192
 ========================================= ======= =========================================== =========
 
-Chain 15 holds only the 45 flops of the register port, which sit in the east
-end of the north strip, so its pins stand beside the register pins rather
-than 480 um away at the west edge.
+Chain 15 holds only the flops of the register port, which sit in the east
+end of the north strip, so its pins stand beside the register pins. The
+other scan pins stand above the partitions' scan pins, which are east of the
+middle of each strip's north edge.
 
 The grid has M1 and M2 rails, M5 straps in the channels and the north
 strip, M6 straps that cross the banks' M5 supply pins, M7 straps that cross

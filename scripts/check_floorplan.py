@@ -288,8 +288,8 @@ def check_top(report, layout, sizes):
     def east_north(name, pin, edge):
         return edge == "east" and pin["y"] > y1 + height / 2
 
-    def west_north(name, pin, edge):
-        return edge == "west" and pin["y"] > y1 + height / 2
+    def north_east_of_middle(name, pin, edge):
+        return edge == "north" and pin["x"] > x1 + width / 2
 
     check_pins(report, layout, [
         ("fetch pins mid north", r"(clk$|lookup_)", fetch),
@@ -298,7 +298,8 @@ def check_top(report, layout, sizes):
         ("fill pins west, south end", r"fill_", fill),
         ("inval and register pins east", r"(inval_|reg_)", east_north),
         ("scan chain 15 pins east", r"scan_(in|out)\[15\]", east_north),
-        ("other scan pins west", r"scan_(en$|in\[(\d|1[0-4])\]|out\[(\d|1[0-4])\])", west_north),
+        ("other scan pins north, east of the middle", r"scan_(en$|in\[(\d|1[0-4])\]|out\[(\d|1[0-4])\])",
+         north_east_of_middle),
     ])
 
 

@@ -65,13 +65,15 @@ utl::info FLW 913 "channels $channel um, north strip [format %.2f $north_height]
 # Regions
 # ------------------------------------------------------------------------------
 
+# A region takes only cells that no region before it took.
 # The hit queues, grant and credit counters sit in the middle 220 um of the
 # channel between bank 1 and bank 2, level with the middle of every bank's
 # control pins. That channel is the widest, since spread along 300 um of a
 # 7 um channel the queues' selects and resets missed by over 300 ps.
 # The pseudo-LRU is larger than a channel. Spread along one, its update and
-# victim selects missed by 500 ps, so it is held in the east column from
-# bank 3 to bank 0, level with the grant. The sequencers sit
+# victim selects missed by 500 ps, and in a strip of the east column 165 um
+# tall still by 350 ps at global route, so it is held in a 50 um square of
+# the east column, level with the grant. The sequencers sit
 # in the north strip under the fetch pins, and the invalidation control and
 # register port at its east end, beside their pins.
 proc top_region {block name patterns x1 y1 x2 y2} {
@@ -83,6 +85,9 @@ proc top_region {block name patterns x1 y1 x2 y2} {
   set group [odb::dbGroup_create $region $name]
   set count 0
   foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         $group addInst $inst
@@ -104,5 +109,6 @@ top_region $block fetch {g_thread*u_sequencer.*} \
   [expr {$middle - 120.0}] $north_y [expr {$middle + 120.0}] $north_y2
 top_region $block register_port {u_inval_ctrl.* u_reg_port.* u_regs.*} \
   [expr {$core_x2 - 100.0}] $north_y $core_x2 $north_y2
+set grant_y   [expr {($strip_y2(u_bank2) + $strip_y1(u_bank1)) / 2.0}]
 top_region $block plru {u_plru.*} \
-  [expr {$strip_x2(u_bank1) + 0.864}] [expr {$strip_y1(u_bank2) - 30.0}] $core_x2 [expr {$strip_y2(u_bank1) + 30.0}]
+  [expr {$strip_x2(u_bank1) + 1.0}] [expr {$grant_y - 25.0}] [expr {$core_x2 - 1.0}] [expr {$grant_y + 25.0}]

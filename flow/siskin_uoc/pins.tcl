@@ -117,13 +117,16 @@ lappend names {scan_in[15]} {scan_out[15]}
 place_row M4 $names [expr {$die_height - 1.0}] -$side_pitch $die_width
 
 # ------------------------------------------------------------------------------
-# Scan, north end of the west edge
+# Scan, north edge east of the fetch pins
 # ------------------------------------------------------------------------------
 
+# The partitions' scan pins stand east of the middle of their north edges,
+# so the top's scan pins sit above them. From the west edge the chains of
+# bank 3 missed their 30% budget by 280 ps.
 set names {}
 foreach name [ports_of $block {scan_en scan_in* scan_out*}] {
   if {$name ni {scan_in[15] scan_out[15]}} {
     lappend names $name
   }
 }
-place_row M4 $names [expr {$die_height - 1.0}] -$side_pitch 0.0
+place_row M5 $names [expr {$middle + 40.0}] $pin_pitch $die_height
