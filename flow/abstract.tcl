@@ -9,8 +9,9 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
 
 # Behind a built tree the port budgets count from its mean arrival, and the
-# view carries the tree's latency to the top.
-set tree_built [string match 4_* $::env(ABSTRACT_SOURCE)]
+# view carries the tree's latency to the top. A routed source is extracted.
+set routed     [string match 6_* $::env(ABSTRACT_SOURCE)]
+set tree_built [expr {$routed || [string match 4_* $::env(ABSTRACT_SOURCE)]}]
 if {$tree_built} {
   set ::clock_tree_built 1
 }
@@ -21,7 +22,12 @@ if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-estimate_parasitics -placement
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 
 # The top's tree reaches the clock pin, so the view holds no source latency
 set_clock_latency -source 0 [all_clocks]

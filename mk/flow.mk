@@ -169,14 +169,19 @@ endef
 # corners gives the fast view the slow clock-to-output.
 ABSTRACT_SOURCE_place := 3_6_place_repair_timing
 ABSTRACT_SOURCE_cts   := 4_cts
+ABSTRACT_SOURCE_final := 6_final
 ABSTRACT_INPUT_place  := repaired.def
 ABSTRACT_INPUT_cts    := cts.def
+ABSTRACT_INPUT_final   = orfs/results/asap7/$(1)/base/6_final.gds
+ABSTRACT_STAMP_place  := place-repair
+ABSTRACT_STAMP_cts    := cts
+ABSTRACT_STAMP_final  := final
 
 # $(1) partition, $(2) place or cts
 define abstract_rules
 
 $$($(1)_DIR)/stamp/abstract-$(2): build/$(1)/$(ABSTRACT_INPUT_$(2)) FORCE
-	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/$(if $(filter cts,$(2)),cts,place-repair) flow/abstract.tcl,abstract $(2))
+	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/$(ABSTRACT_STAMP_$(2)) flow/abstract.tcl,abstract $(2))
 
 build/$(1)/abstract/$(2)/$(1).lef: $$($(1)_DIR)/stamp/abstract-$(2)
 	for corner in slow fast; do \
@@ -198,7 +203,7 @@ siskin_uoc_FLOORPLAN_INPUTS := $(foreach p,$(PARTITIONS),$(addprefix build/$(p)/
 siskin_uoc_CTS_INPUTS       := $(foreach p,$(PARTITIONS),$(addprefix build/$(p)/abstract/cts/$(p),.lef _slow.lib _fast.lib))
 
 $(foreach l,$(FLOW_LEVELS),$(eval $(call level_rules,$(l))))
-$(foreach p,$(PARTITIONS),$(foreach s,place cts,$(eval $(call abstract_rules,$(p),$(s)))))
+$(foreach p,$(PARTITIONS),$(foreach s,place cts final,$(eval $(call abstract_rules,$(p),$(s)))))
 
 .PHONY: $(foreach p,$(PARTITIONS),abstract-$(p))
 $(foreach p,$(PARTITIONS),abstract-$(p)): abstract-%: abstract-place-% abstract-cts-%
