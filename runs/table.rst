@@ -66,3 +66,44 @@ were the same to the picosecond. Runs 3 and 5 read the delivery of run 2.
 Runs 6 and 11 stopped on overflow at global routing, and runs 7 to 10 and 12
 grew the bank strip from 172 rows for a trial only (Routing runs, section 5).
 Run 11 gave the same figures as run 6 at every stage.
+
+3 Top timing runs
+-----------------
+
+The runs below are those of the top-level timing runs record (runs T1 to
+T10), each with the RTL and floorplan named. Hold was met at both corners in
+every one. Overflow is the tracks over the adjusted capacity at global
+route.
+
+==== ================ ============ ===================== ============== ======== === ================ =================================
+Run  Level            Stage        Setup WNS / TNS       Hold WNS       Overflow DRC Area (um2)       RTL state
+==== ================ ============ ===================== ============== ======== === ================ =================================
+T1   ``siskin_uoc``   place-repair -502.0 / -528,196     0.0 / 0.0      n/a      n/a 110,490 (80%)    67672a8 + victim set register
+T2   ``siskin_uoc``   place-repair -440.1 / -382,965     0.0 / 0.0      n/a      n/a 110,269 (80%)    as T1, pLRU region
+T3   ``siskin_uoc``   place-repair -439.0 / -488,840     0.0 / 0.0      n/a      n/a 110,657 (80%)    74ecdce
+T3   ``siskin_uoc``   cts          -531.8 / -655,926     0.0 / 0.0      n/a      n/a n/a              74ecdce
+T4   ``siskin_uoc``   place-repair -531.9 / -426,018     0.0 / 0.0      n/a      n/a 111,226 (78%)    3c1176b, 11.88 um grant channel
+T5   ``siskin_uoc``   place-repair -140.6 / -51,386      0.0 / 0.0      n/a      n/a 110,220 (77%)    as T4, wires on M4 to M7
+T5   ``siskin_uoc``   cts          -130.8 / -14,106      0.0 / 0.0      n/a      n/a n/a              as T4
+T5   ``siskin_uoc``   grt          -349.4 / -185,266     0.0 / 0.0      5,870    n/a 110,892 (78%)    as T4
+T6   ``siskin_uoc``   place-repair -184.0 / -71,321      0.0 / 0.0      n/a      n/a 122,806 (72%)    8e69aee, outline 586.980 um
+T6   ``siskin_uoc``   cts          -141.6 / -11,234      0.0 / 0.0      n/a      n/a n/a              as above
+T6   ``siskin_uoc``   grt          -171.4 / -66,741      0.0 / 0.0      716      n/a n/a              as above
+T7   ``siskin_uoc``   grt          -171.4 / -66,741      0.0 / 0.0      716      n/a n/a              as T6, cures off from the
+                                                                                                      environment (no effect)
+T8   ``siskin_uoc``   place-repair -126.6 / -10,542      0.0 / 0.0      n/a      n/a n/a              62be4f7, cures off in the database
+T8   ``siskin_uoc``   cts          -116.3 / -10,213      0.0 / 0.0      n/a      n/a n/a              as above
+T8   ``siskin_uoc``   grt          -131.5 / -9,499       0.0 / 0.0      79       n/a 121,271 (71%)    as above
+T9   ``siskin_uoc``   place-repair -140.7 / -15,103      0.0 / 0.0      n/a      n/a n/a              dc7f9c3, ready and issue registers
+                                                                                                      in the grant region
+T9   ``siskin_uoc``   cts          -111.8 / -10,958      0.0 / 0.0      n/a      n/a n/a              as above
+T9   ``siskin_uoc``   grt          -90.0 / -8,562        0.0 / 0.0      67       n/a n/a              as above
+T10  ``siskin_uoc``   place-repair -48.6 / -3,900        0.0 / 0.0      n/a      n/a n/a              0b51d7e
+T10  ``siskin_uoc``   cts          -84.2 / -5,107        0.0 / 0.0      n/a      n/a n/a              0b51d7e
+T10  ``siskin_uoc``   grt          -120.9 / -11,993      0.0 / 0.0      60       n/a n/a              0b51d7e
+T10  ``siskin_uoc``   route        n/a                   n/a            n/a      174 n/a              trial detailed route of T10
+==== ================ ============ ===================== ============== ======== === ================ =================================
+
+T9's ready and issue registers in the grant region took the grant's pop off
+their path but put the lookup pins' accept on it, and were taken back in T10.
+The trial route of T10 left 174 router violations, which stop extraction.

@@ -10,7 +10,7 @@ through placement repair, the clock tree and, from run T5 on, global routing
 with repair. Each run below changed one or more causes that the run before
 it had shown in its failing paths. The figures are setup at the slow corner
 (WNS / TNS in ps); hold was met at both corners in every run. The runs are
-numbered T1 to T9 in the table of runs.
+numbered T1 to T10 in the table of runs.
 
 1 Causes and fixes
 ------------------
@@ -92,11 +92,25 @@ T6   new outline, pLRU square,          -184.0 / -71,321       -141.6 / -11,234 
      scan pins north
 T7   cures off from the environment     -184.0 / -71,321       -141.6 / -11,234       -171.4 / -66,741
 T8   cures off in the database          -126.6 / -10,542       -116.3 / -10,213       -131.5 / -9,499
+T9   registered invalidation, fill and  -140.7 / -15,103       -111.8 / -10,958       -90.0 / -8,562
+     chain 15 budgets, ready and issue
+     registers in the grant region
+T10  ready and issue back in the north  -48.6 / -3,900         -84.2 / -5,107         -120.9 / -11,993
 ===  =================================  =====================  =====================  =====================
 
 Global route of T5 and T6 ended with 5,594 and 703 gcell edges over the
 adjusted capacity, all with free tracks, and T8 with 79 tracks over it. The
 clock tree of T8 reached the registers in 582 to 619 ps at the slow corner.
+
+T9's ready and issue registers took the grant's pop off their path but put
+the lookup pins' accept on it (-74 ps at global route), and went back to the
+north strip in T10. T10's remaining misses at global route are the fill
+inputs into the delivery's view, which was written before the delivery's
+fill budget grew to 600 ps (-116 ps), the follows compare from the lookup
+pins (-78 ps) and the grant's pop into the ready registers (-72 ps). A trial
+detailed route of T10 left 174 router violations, on M4 above the delivery's
+north pins and as M6 shorts to VSS at bank 1's south edge, and extraction
+refuses a layout with shorts.
 
 3 Not checked
 -------------
