@@ -2,11 +2,11 @@
 # ci.mk : checks run on every landing
 # ==============================================================================
 
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Flow and layout targets of every level, in order; the partitions come first
 # because the top reads their views.
-CI_FLOW_TARGETS := $(foreach l,$(LEVELS),cts-$(l) check-floorplan-$(l) check-layout-$(l) scan-check-$(l) signoff-early-$(l))
+CI_FLOW_TARGETS := $(foreach l,$(LEVELS),cts-$(l) check-floorplan-$(l) check-layout-$(l) scan-check-$(l) signoff-early-$(l) equiv-$(l))
 
 # ------------------------------------------------------------------------------
 # Function checks of every level

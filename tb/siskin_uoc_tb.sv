@@ -490,7 +490,14 @@ module siskin_uoc_tb;
   // Sweep of every tag entry
   // ---------------------------------------------------------------------------
 
-  localparam bit [PAGE_W-1:0] SWEEP_PAGE = 36'h00A00;
+  // Each page holds one global way of every set. Fills take the pattern or
+  // its complement, so that every page bit is compared both as 1 and as 0 at
+  // every way, read port and invalidation compare.
+  localparam bit [PAGE_W-1:0] SWEEP_PATTERN = 36'hA_AAAA_AAAA;
+
+  function automatic bit [PAGE_W-1:0] sweep_page(bit [PAGE_W-1:0] pattern, int way);
+    return pattern ^ 36'(way);
+  endfunction
 
   // The sweep follows the model's own tree of each set, which stays exact
   // while every step is settled before the next.
@@ -549,22 +556,26 @@ module siskin_uoc_tb;
   endfunction
 
   // One round over every set: a line is written into the victim when it is a
-  // target, else hits steer the tree towards a target.
-  task automatic sweep_round(ref bit [WAYS-1:0] targets[SETS], input int pass, output bit finished);
+  // target, else hits steer the tree towards a target. Offset, mode, variant,
+  // count and end offset all vary with the set, the way and the pass.
+  task automatic sweep_round(ref bit [WAYS-1:0] targets[SETS], input int pass, input bit [PAGE_W-1:0] pattern,
+                             output bit finished);
     finished = 1'b1;
     for (int s = 0; s < SETS; s++) begin
       uoc_scenario scenario;
       int          victim;
       int          path[$];
       int          offset;
+      int          mix;
       if (targets[s] == '0) continue;
       finished = 1'b0;
       scenario = sweep_state(s);
       victim   = victim_of(scenario.plru);
       if (targets[s][victim]) begin
-        offset = 1 + (pass * 7 + s) % 40;
-        build(s % 2, address(SWEEP_PAGE + 36'(victim), s, offset), 2'd1, 1'b0, 1 + (s + victim + pass) % 4,
-              offset + 12);
+        mix    = s + victim + pass;
+        offset = 1 + (13 * s + 7 * victim + 5 * pass) % 51;
+        build(s % 2, address(sweep_page(pattern, victim), s, offset), 2'(mix), mix / 4 % 2 == 1, 1 + mix % 8,
+              offset + 1 + (5 * s + victim + 11 * pass) % (64 - offset));
         targets[s][victim] = 1'b0;
       end else begin
         steer(scenario, targets[s], path);
@@ -572,67 +583,94 @@ module siskin_uoc_tb;
         foreach (path[i]) begin
           key_t key;
           key = scenario.key_at[path[i]];
-          look(s % 2, line_address(s, key), key.mode, key.variant);
+          look((s + pass) % 2, line_address(s, key), key.mode, key.variant);
         end
       end
     end
     settle();
   endtask
 
-  task automatic sweep_fill(ref bit [WAYS-1:0] targets[SETS], input int pass);
+  task automatic sweep_fill(ref bit [WAYS-1:0] targets[SETS], input int pass, input bit [PAGE_W-1:0] pattern);
     bit finished;
     for (int round = 0; round < 200; round++) begin
-      sweep_round(targets, pass, finished);
+      sweep_round(targets, pass, pattern, finished);
       if (finished) return;
     end
     bench_fail("the sweep does not reach every way");
   endtask
 
-  // Every line that the sweep wrote, present or not, is looked up again.
-  task automatic sweep_check(ref bit [ADDR_W-1:0] written[$]);
-    foreach (written[i]) look(i % 2, written[i], 2'd1, 1'b0);
+  task automatic sweep_fill_all(int pass, bit [PAGE_W-1:0] pattern);
+    bit [WAYS-1:0] targets[SETS];
+    foreach (targets[s]) targets[s] = '1;
+    sweep_fill(targets, pass, pattern);
+  endtask
+
+  // Every line that the sweep wrote, present or not, is looked up again. The
+  // thread alternates with the way and with bit 1 of the set, so both read
+  // ports of each half see every way; both threads look up each line when
+  // asked.
+  task automatic sweep_check(ref fetch_t written[$], input bit both_threads = 1'b0,
+                             input bit [WAYS-1:0] ways = '1);
+    foreach (written[i]) begin
+      int thread;
+      if (!ways[i % WAYS]) continue;
+      thread = (i + int'(written[i].addr[7])) % 2;
+      look(thread, written[i].addr, written[i].mode, written[i].fused);
+      if (both_threads) look(1 - thread, written[i].addr, written[i].mode, written[i].fused);
+    end
     settle();
   endtask
 
-  task automatic sweep_record(ref bit [ADDR_W-1:0] written[$]);
+  task automatic sweep_record(ref fetch_t written[$]);
+    written = {};
     for (int s = 0; s < SETS; s++) begin
       uoc_scenario scenario;
       scenario = sweep_state(s);
       foreach (scenario.valid[g]) begin
-        if (scenario.valid[g]) written.push_back(line_address(s, scenario.key_at[g]));
+        if (scenario.valid[g]) begin
+          written.push_back(fetch_item(line_address(s, scenario.key_at[g]), scenario.key_at[g].mode,
+                                       scenario.key_at[g].variant));
+        end
       end
+    end
+    if (written.size() != SETS * WAYS) bench_fail($sformatf("sweep filled %0d entries", written.size()));
+  endtask
+
+  // Pages of the ways are invalidated one at a time, in the given order.
+  // After each, the lines of that way must miss and the lines of the ways
+  // still standing must hit.
+  task automatic sweep_invalidate(ref fetch_t written[$], input bit [PAGE_W-1:0] pattern, input bit descending);
+    bit [WAYS-1:0] standing;
+    standing = '1;
+    for (int i = 0; i < WAYS; i++) begin
+      int g;
+      g = descending ? WAYS - 1 - i : i;
+      model.context_text = $sformatf("sweep: invalidation of the page of way %0d", g);
+      invalidator.push(sweep_page(pattern, g));
+      settle();
+      sweep_check(written, 1'b0, standing);
+      standing[g] = 1'b0;
     end
   endtask
 
   task automatic test_sweep();
-    bit [WAYS-1:0]   targets[SETS];
-    bit [ADDR_W-1:0] written[$];
-    bit [ADDR_W-1:0] replaced[$];
-    int              order[WAYS];
+    bit [WAYS-1:0] targets[SETS];
+    fetch_t        written[$];
+    fetch_t        replaced[$];
+    int            order[WAYS];
 
     // Every way of every set, from the reset state of the trees
     model.context_text = "sweep: every way of every set";
-    foreach (targets[s]) targets[s] = '1;
-    sweep_fill(targets, 0);
+    sweep_fill_all(0, SWEEP_PATTERN);
     sweep_record(written);
-    if (written.size() != SETS * WAYS) bench_fail($sformatf("sweep filled %0d entries", written.size()));
-    sweep_check(written);
+    sweep_check(written, 1'b1);
+    sweep_invalidate(written, SWEEP_PATTERN, 1'b0);
 
-    // Each page holds one global way of every set.
-    for (int g = 0; g < WAYS; g++) begin
-      model.context_text = $sformatf("sweep: invalidation of the page of way %0d", g);
-      invalidator.push(SWEEP_PAGE + 36'(g));
-      settle();
-      sweep_check(written);
-    end
-
-    // The same pages again, after their invalidations
+    // New lines with the complementary pages, after the invalidations
     model.context_text = "sweep: refill after the invalidations";
-    foreach (targets[s]) targets[s] = '1;
-    sweep_fill(targets, 1);
-    written = {};
+    sweep_fill_all(1, ~SWEEP_PATTERN);
     sweep_record(written);
-    sweep_check(written);
+    sweep_check(written, 1'b1);
 
     // Each entry overwritten in turn, the third way of a bank ahead of the others
     model.context_text = "sweep: every entry overwritten";
@@ -645,9 +683,8 @@ module siskin_uoc_tb;
     foreach (order[i]) begin
       foreach (targets[s]) targets[s] = '0;
       foreach (targets[s]) targets[s][order[i]] = 1'b1;
-      sweep_fill(targets, 2 + i);
+      sweep_fill(targets, 2 + i, ~SWEEP_PATTERN);
     end
-    written = {};
     sweep_record(written);
     sweep_check(replaced);
     sweep_check(written);
@@ -656,6 +693,21 @@ module siskin_uoc_tb;
     model.context_text = "sweep: flush";
     reg_write_word(REG_FLUSH, 32'h1);
     settle();
+    sweep_check(written);
+
+    // Invalidations of the complementary pages, the last way first, so that
+    // the entries of way 0 also stand through the other pages' invalidations
+    model.context_text = "sweep: refill with the complementary pages";
+    sweep_fill_all(2 + WAYS, ~SWEEP_PATTERN);
+    sweep_record(written);
+    sweep_invalidate(written, ~SWEEP_PATTERN, 1'b1);
+
+    // A core reset clears every entry through its clock gate.
+    model.context_text = "sweep: core reset of a full cache";
+    sweep_fill_all(3 + WAYS, SWEEP_PATTERN);
+    sweep_record(written);
+    pulse_core_reset();
+    cycles(4);
     sweep_check(written);
   endtask
 
@@ -959,7 +1011,36 @@ module siskin_uoc_tb;
     settle();
 
     test_latency();
+    packing_steps();
     random_lookups(36'h00002, 600);
+  endtask
+
+  // Crossings from two banks with every first-line count against a second
+  // line of eight, and every second-line count, on each thread. Each set pair
+  // takes its lines in the same order from the reset state of its trees, so
+  // the i-th lines of the two sets always lie in different banks.
+  task automatic packing_steps();
+    int first_counts[30];
+    int second_counts[30];
+    model.context_text = "split crossings of every first and second count";
+    for (int n = 0; n < 30; n++) begin
+      int step;
+      step = n % 15;
+      first_counts[n]  = step < 8 ? step + 1 : 1 + (3 * (step - 7)) % 8;
+      second_counts[n] = step < 8 ? 8 : step - 7;
+      build(n % 2, address(36'h00008 + 36'(n), 52 + 2 * (n / 10), 60 - 4 * first_counts[n]), 2'd1, 1'b0,
+            first_counts[n], 64);
+      build(n % 2, address(36'h00008 + 36'(n), 53 + 2 * (n / 10), 0), 2'd1, 1'b0, second_counts[n],
+            20 + 4 * second_counts[n]);
+    end
+    settle();
+    for (int t = 0; t < THREADS; t++) begin
+      for (int n = 0; n < 30; n++) begin
+        look(t, address(36'h00008 + 36'(n), 52 + 2 * (n / 10), 60 - 4 * first_counts[n]), 2'd1, 1'b0);
+        look(t, address(36'h00008 + 36'(n), 53 + 2 * (n / 10), 0), 2'd1, 1'b0);
+      end
+      settle();
+    end
   endtask
 
   // A single thread with prompt credits: one line in each of the unused sets
@@ -1355,8 +1436,78 @@ module siskin_uoc_tb;
   // Credits
   // ---------------------------------------------------------------------------
 
+  // Hits steer the tree of a set until its victim is the given way.
+  task automatic steer_victim(int set, int way);
+    for (int round = 0; round < 8; round++) begin
+      uoc_scenario scenario;
+      int          path[$];
+      scenario = sweep_state(set);
+      if (victim_of(scenario.plru) == way) return;
+      steer(scenario, WAYS'(1) << way, path);
+      foreach (path[i]) begin
+        key_t key;
+        key = scenario.key_at[path[i]];
+        look(set % 2, line_address(set, key), key.mode, key.variant);
+      end
+      settle();
+    end
+    bench_fail($sformatf("set %0d: way %0d does not become the victim", set, way));
+  endtask
+
+  // A crossing waits at the head of its hit queue for credits while a fill
+  // replaces its second line. The second line is written into a different
+  // way of a full set in each round and then made the victim, so that the
+  // write meets a waiting probe hit at every bank and way. Seven lines of
+  // eight use up the credits, and up to three more wait in the queue ahead
+  // of the crossing, so that it waits at every queue position.
+  task automatic held_crossing(int round);
+    bit [PAGE_W-1:0] page;
+    bit [WAYS-1:0]   targets[SETS];
+    int              thread;
+    int              set;
+    bit [ADDR_W-1:0] first_line;
+    bit [ADDR_W-1:0] second_line;
+    bit [ADDR_W-1:0] newcomer;
+
+    page        = 36'h00300 + 36'(round);
+    thread      = round % 2;
+    set         = 16 + 2 * round;
+    first_line  = address(page, set, 16);
+    second_line = address(page, set + 1, 0);
+    newcomer    = round % 4 >= 2 ? second_line : address(page, set + 1, 12);
+    model.context_text = $sformatf("fill against a crossing held by credits, round %0d", round);
+
+    foreach (targets[s]) targets[s] = '0;
+    targets[set + 1] = '1;
+    sweep_fill(targets, 20 + round, SWEEP_PATTERN);
+    build(thread, first_line, 2'd0, 1'b0, 1 + round % 8, 64);
+    for (int k = 0; k < 7 + round / 2 % 4; k++) build(thread, address(page, 40 + k, 0), 2'd0, 1'b0, 8, 40);
+    settle();
+    steer_victim(set + 1, round);
+    build(thread, second_line, 2'd0, 1'b0, 8, 48);
+    settle();
+    steer_victim(set + 1, round);
+
+    set_credit_hold(0, 1'b0);
+    for (int k = 0; k < 7 + round / 2 % 4; k++) look(thread, address(page, 40 + k, 0), 2'd0, 1'b0);
+    look(thread, first_line, 2'd0, 1'b0);
+    look(thread, second_line, 2'd0, 1'b0);
+    cycles(30);
+    build(1 - thread, newcomer, 2'd0, 1'b0, 4, newcomer == second_line ? 20 : 32);
+    cycles(30);
+    set_credit_hold(QUEUE_ENTRIES, 1'b0);
+    settle();
+    for (int t = 0; t < THREADS; t++) begin
+      look(t, first_line, 2'd0, 1'b0);
+      look(t, second_line, 2'd0, 1'b0);
+      look(t, newcomer, 2'd0, 1'b0);
+    end
+    settle();
+  endtask
+
   task automatic test_credits();
     int holds[10] = '{0, 4, 8, 12, 15, 16, 17, 20, 24, 64};
+    for (int round = 0; round < WAYS; round++) held_crossing(round);
     model.context_text = "lines for the credit runs";
     foreach (fetch[t]) fetch[t].code = {};
     for (int s = 0; s < 8; s++) build(s % 2, address(36'h000D0, s, 0), 2'd0, 1'b0, 8, 64);

@@ -64,13 +64,16 @@ package uoc_bench_pkg;
     endfunction
   endclass
 
-  // Micro-op contents: line serial number, slot and a mix of both, so that a
-  // wrong line, slot or byte lane shows in the comparison.
+  // Micro-op contents: a mix of the line serial number and the slot over all
+  // 64 bits, so that a wrong line, slot, byte lane or bit shows in the
+  // comparison.
   function automatic bit [UOP_W-1:0] uop_value(int serial, int slot);
     bit [63:0] mix;
     mix = 64'(serial) * 64'h2545_F491_4F6C_DD1D + 64'(slot) * 64'h9E37_79B9_7F4A_7C15;
     mix ^= mix >> 29;
-    return {16'(serial), 4'(slot), mix[43:0]};
+    mix *= 64'hBF58_476D_1CE4_E5B9;
+    mix ^= mix >> 31;
+    return mix ^ {16'(serial), 4'(slot), 44'd0};
   endfunction
 
   // ---------------------------------------------------------------------------

@@ -1,0 +1,257 @@
+.. =============================================================================
+.. verification.rst : bench mutants and coverage at every level
+.. =============================================================================
+
+Bench mutants and coverage at every level
+=========================================
+
+The testbench of the top (``siskin_uoc_tb`` with ``uoc_bench_pkg`` and the
+reference model) was judged by the sign-off command's coverage and mutant
+checks at each level. The partitions are judged through the same twelve runs,
+``uoc_bank`` at instance ``dut.u_bank0`` and ``uoc_delivery`` at
+``dut.u_delivery``. The bars are 90% of lines and of branches, 26 of 30
+mutants drawn over all modules and 14 of 20 drawn in control logic.
+
+1 Commands
+----------
+
+Each check of each level ran alone, one after another, with its own output
+folder, which also names the run below.
+
+::
+
+    signoff run signoff/LEVEL.toml --only coverage --out build/verif/cov-LEVEL
+    signoff run signoff/LEVEL.toml --only mutants  --out build/verif/mut-LEVEL
+
+The RTL of the working tree changed while the runs were made. The final runs
+were therefore made in copies of commits 5facd3a and b820b6f holding the
+bench files of the working tree (``tb/siskin_uoc_tb.sv`` and
+``tb/uoc_bench_pkg.sv``). The model was not changed.
+
+2 Results
+---------
+
+The figures of each run are listed below. The first runs used the bench of
+commit ff0fe79 (the delivery's already with the page patterns of section
+3.1), while the top's pLRU and grant were being changed in the working tree.
+The interim runs used the bench of section 3 except the queue positions of
+section 3.4.
+
+=================  ===================  =============  ==========  ==========  ======  ========
+Level              Run                  RTL            Mutants     Control     Lines   Branches
+=================  ===================  =============  ==========  ==========  ======  ========
+``siskin_uoc``     signoff-mut          a98bfeb        24 of 30    11 of 20    --      --
+``uoc_bank``       first                ff0fe79, top   27 of 30    19 of 20    100%    100%
+                                        changing
+``uoc_delivery``   first                ff0fe79, top   23 of 30    20 of 20    100%    100%
+                                        changing
+``uoc_bank``       interim              74ecdce        29 of 30    20 of 20    100%    100%
+``uoc_delivery``   interim              74ecdce        24 of 30    20 of 20    100%    100%
+``siskin_uoc``     interim              74ecdce        27 of 30    18 of 20    100%    100%
+``uoc_bank``       final                5facd3a        29 of 30    20 of 20    100%    100%
+``uoc_delivery``   final                5facd3a        24 of 30    20 of 20    100%    100%
+``siskin_uoc``     final                5facd3a        27 of 30    17 of 20    100%    100%
+``siskin_uoc``     final                b820b6f        27 of 30    17 of 20    100%    100%
+=================  ===================  =============  ==========  ==========  ======  ========
+
+Line and branch coverage was complete at every level from the first run
+(bank 65 lines and 18 branches, delivery 125 and 42, top 592 and 235 at
+5facd3a), so no exclusion was needed. ``uoc_delivery`` misses the bar of 26
+and is listed in ``signoff/pending`` (section 4.2).
+
+3 New test phases
+-----------------
+
+Each phase below was run once against the mutant it targets and failed there,
+while passing without it. A drawn mutant was run through the mutant bench of
+its run, rebuilt with the new bench. Where the draw had moved on, a copy of
+the RTL file with the fault switched on by a plusarg stood in.
+
+3.1 Sweep of every tag entry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cause. The sweep wrote pages 0x00A00 to 0x00A0B, so the upper page bits of
+every tag were 0, and each line was looked up by the thread given by its
+way's parity. A tag bit stuck at 0 in the compare of read port 1 (bank
+survivors 20 and 29 of the first run, page bits 27 and 32) could not show.
+No entry held a line through a core reset, so an entry whose clock gate stays
+shut in reset (survivor 96) kept its line unseen.
+
+Fix. The sweep now fills with the page pattern 0xA_AAAA_AAAA or its
+complement, XORed with the global way, and varies offset, mode, variant,
+count and end offset with set, way and pass. After each full fill every line
+is looked up by both threads, and the single checks alternate the thread with
+the way and bit 1 of the set. With only the first pattern invalidated, a bank
+run on the working tree kept survivor 11 (an invalidation page bit stuck at 1
+in one entry's compare), so the pages of a complementary fill are now
+invalidated as well, one way at a time and last way first. The sweep ends
+with a full cache and a core reset, after which every line must miss. The
+steering hits alternate between the threads from pass to pass.
+
+::
+
+    mutant 20: BENCH FAIL at cycle 6316: thread 1: lookup 449 of thread 1 (addr aaaaaaaaa001, mode 0, cracked)
+      seen: miss, fused 0, count 0, next aaaaaaaaa001
+    mutant 96: BENCH FAIL at cycle 35682: thread 1: lookup 18345 of thread 1 (addr aaaaaaaaa782, mode 0, fused)
+      seen: hit, fused, 5 micro-ops, next aaaaaaaaa7bb
+
+3.2 Micro-op contents
+~~~~~~~~~~~~~~~~~~~~~
+
+Cause. A micro-op carried the line's serial number in bits 63 to 48, so bits
+61 to 63 were always 0 in a run of fewer than 8,192 lines. A fill stage bit
+stuck at 0 in byte 7 (delivery survivor 28) could not show. Fix. Every
+micro-op is now a 64-bit mix of serial number and slot. The crossing and
+frames runs catch survivor 28.
+
+3.3 Split crossings of every count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossing run adds 30 crossings in set pairs 52 to 57, each looked up by
+both threads: first lines of 1 to 8 micro-ops against a second line of 8, and
+second lines of 1 to 7. Both lines of a pair are the i-th fill of their sets
+from the reset state of the trees, so they always lie in different banks and
+are read in one cycle. It drives every joint count of 1 to 8 with every
+second-line count into each packer of both threads, where the earlier runs
+met most of these pairs only by chance. Counters on the packers saw every
+one of the 15 pairs on each thread in the crossing run. A copy of
+``uoc_packer`` whose first second-line slot needs two micro-ops failed in
+this phase (``micro-ops of lookup 559 of thread 0 ... match no line it may
+deliver``).
+
+3.4 Crossing held by credits while its second line is replaced
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cause. The stale marking of hits held in the hit queue (``uoc_hit_queue``,
+lines 116 to 122) was only reached when a write happened to meet a waiting
+crossing, which the race rounds leave to chance (survivors 92 and 108 of
+a98bfeb, and 92 of the interim run, queue entry 3 of thread 0).
+
+Fix. The credits run starts with twelve rounds, alternating the thread. The
+second line's set is filled by the sweep's exact steering, the second line is
+written into way r of round r and then made the pLRU victim. Seven lines of
+eight use up the thread's credits with the micro-op queue returning none, and
+up to three more wait ahead of the crossing, so that the crossing waits at
+every position of the queue. A fill of the second line's set is then written,
+on odd rounds with the second line's own address and new contents, and the
+credits are released. Both stale-marking paths for queue entries failed in
+round 0 as copies of ``uoc_hit_queue`` with the marking switched off, and the
+drawn survivor 92 failed in round 6.
+
+::
+
+    BENCH FAIL at cycle 552: thread 0: lookup 19 of thread 0 (addr 000000300440, mode 0, cracked)
+      seen: hit, cracked, 8 micro-ops, next 000000300470
+      allowed in the lookup's window: miss
+      test step: fill against a crossing held by credits, round 0
+
+The register-port synchronizer's first stage stuck at 1 (survivor 21 of
+a98bfeb) is caught by the existing step of the reset_reg run that resets the
+port again just after the second edge of its release (``CTRL read 00000001,
+expected one of 00000000``).
+
+4 Survivors left
+----------------
+
+4.1 Bank
+~~~~~~~~
+
+Survivor 3 takes the reset away from one copy of the registered invalidation
+valid. No input shows it. The bank's inputs come from top registers that are
+reset at the same edge, the tag-write register is reset with it, and an entry
+opened for a clear in the first cycle after reset is already invalid.
+
+4.2 Packer
+~~~~~~~~~~
+
+All six delivery survivors and survivor 4 of the top sit in the packer
+(``uoc_packer.sv`` lines 59, 103 to 104 and 150 to 151). They are selects of
+a first-line slot at a position above the slot, which only a leftover meeting
+a new line would use, selects and stream positions of a second line behind a
+joint count of 9 to 15 (second_select 149 is position 18, joint 13), and
+constant or AND-input faults that only add slots past the count. The top
+never produces these cases. A split crossing granted in cycle c is always
+followed in cycle c+1 by its absorbed lookup, which is popped without a
+grant, so the leftover of a crossing drains before the thread's next line
+arrives, and no first line ever meets a leftover. Counters on the two
+packers in the workload, crossing, credits, random, races and fills runs saw
+a leftover meet a first line 0 times, and a second line only behind joint
+counts of 1 to 8. About 120 of the 192 select flops of each packer can
+therefore never be 1 from the top's pins, which the specification (section
+4.5) sizes for 7 + 8 + 8 micro-ops. ``uoc_delivery:mutants`` stays open in
+``signoff/pending`` until the packer is resized or the draw changes.
+
+4.3 Pseudo-LRU and hit queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top survivors 22, 23, 100 and 109 corrupt one update of one pLRU tree bit
+(the lower pair bit of set 43 for thread 0's second line, bank 2's second way
+bit for thread 1's second lines, bank 0's first way bit written by every
+first line of thread 0, and the lower pair bit of set 57 rewritten from
+thread 0's idle record). A corrupted bit shows only when a write uses it
+before a hit rewrites it, and in the sweep the steering hits can rewrite it
+first. Survivor 97 clears the main hit of one entry and bank in thread 0's hit
+queue, and shows only when a hit waits at that entry.
+
+Whether these are caught depends on timing. Survivors 97 and 100 were caught
+in the interim run and survive the final one, and survivor 92 went the other
+way. A rebuilt mutant bench confirmed that the steering by alternating
+threads and the new queue positions of section 3.4 made the difference, so
+neither survivor is tied to the RTL change between the two runs. A phase that
+writes without steering right after crossings of each thread, and one that
+holds a hit of each bank at each queue position of each thread, would reach
+them. Crossings of every line pair after the complementary refill were tried
+and did not catch 22, 23 or 109, so they were left out.
+
+5 Run time
+----------
+
+The twelve runs took these wall times in the bench check of the final state
+(``rtl_simulation_s`` 18.5).
+
+============  ========  ============  ========
+Run           Time (s)  Run           Time (s)
+============  ========  ============  ========
+workload      0.6       reset_core    0.5
+crossing      0.4       reset_reg     1.6
+fills         0.7       reset_both    1.2
+races         1.2       regs          2.0
+frames        0.0       random        1.2
+credits       1.3       sweep         7.7
+============  ========  ============  ========
+
+They total 18.5 s against the limit of 40 s, and took 28.4 s on cores shared
+with other work. Against the bench of ff0fe79 the sweep grew from about 5 s
+and the credits run from about 0.4 s. The bench check gives
+``bench_uops_per_cycle=10.67``.
+
+6 CI
+----
+
+``SIGNOFF_CI_CHECKS`` is now ``lock,design,bench,coverage,mutants``, so that
+``make ci`` runs both checks at every level, and ``uoc_delivery:mutants`` is
+open in ``signoff/pending`` (section 4.2). The function checks took the times
+below in the final state, each level run alone on three cores.
+
+=================  =======  =======  ========  =========
+Level              Design   Bench    Coverage  Mutants
+                   (s)      (s)      (s)       (s)
+=================  =======  =======  ========  =========
+``uoc_bank``       4        52       111       363
+``uoc_delivery``   4        51       85        186
+``siskin_uoc``     5        54       85        1,167
+=================  =======  =======  ========  =========
+
+The function checks of the three levels take about 36 minutes together,
+against about 3 minutes for design and bench alone, and the top's mutants
+take 19.5 of them. The lock check had no lock
+to compare and was not applicable.
+
+7 Not checked
+-------------
+
+Between 5facd3a and b820b6f only ``siskin_uoc.sv``, ``uoc_inval_ctrl.sv``
+and ``uoc_sequencer.sv`` changed. The top was measured again on b820b6f, with
+the same survivors, and the partitions were not, so their figures rest on
+5facd3a. ``make test`` passes all twelve runs on b820b6f with
+``FIGURE uops_per_cycle 10.67``.
