@@ -94,7 +94,7 @@ if {$mode eq "func"} {
 
     # Grant to the macros, one cycle from the top's registers
     port_budget input   $core_reference     550  100  $macro_access
-    port_budget input   $core_reference     600    0  $tag_write
+    port_budget input   $core_reference     600   60  $tag_write
 
     # Line data, to and from the delivery partition
     port_budget input   $core_reference     500   60  $write_data
@@ -111,8 +111,8 @@ if {$mode eq "func"} {
     set shift [expr {0.3 * $clk_period}]
 
     # Every port at 30% of the period
-    port_budget input   $core_reference  $shift    0  [concat $compare $tag_write $reset $scan_in]
-    port_budget input   $core_reference  $shift   60  [concat $write_data $invalidate]
+    port_budget input   $core_reference  $shift    0  [concat $compare $reset $scan_in]
+    port_budget input   $core_reference  $shift   60  [concat $tag_write $write_data $invalidate]
     port_budget input   $core_reference  $shift  100  $macro_access
     port_budget output  $core_reference  $shift    0  [concat $hit $read_data $scan_out]
 }

@@ -82,8 +82,9 @@ if {$mode eq "func"} {
     # Micro-op queue, through the top's south pins
     port_budget output  $core_reference     380    0  $uop_out
 
-    # Decoders, through the top's west pins
-    port_budget input   $core_reference     460    0  $fill_in
+    # Decoders, through the top's west pins, 190 um from these. The inputs
+    # go straight into registers, so they leave most of the period outside.
+    port_budget input   $core_reference     600    0  $fill_in
     port_budget output  $core_reference     460    0  $fill_out
 
     # Line writes, granted by the top

@@ -85,14 +85,14 @@ Group                               Level         Outside  Inside  Budget  Min  
 ``cmp_`` (L1)                       bank in           280     220     420    0        388
 ``hit_`` (L2)                       bank out          133     618     150    0        658
 ``mem_`` (L3)                       bank in           480     192     550  100        258
-``tagw_`` (L3)                      bank in           480      77     600    0        208
+``tagw_`` (L3)                      bank in           480      77     600   60        208
 ``wr_data``                         bank in           257      95     500   60        308
 ``rd_data`` (L4)                    bank out          207     280     400    0        408
 ``inval_``                          bank in           436      64     600   60        208
 ``rst_n``                           bank in           136     383     250    0        558
 ``rd_data0`` to ``rd_data3`` (L4)   delivery in       377     110     550  150        258
 ``rdd_`` (L4)                       delivery in       197     351     300    0        508
-``fill_`` inputs                    delivery in       453      67     460    0        348
+``fill_`` inputs                    delivery in       590      67     600    0        208
 ``fill_ready``                      delivery out      453     131     460    0        348
 ``uop_`` (L5)                       delivery out      372     131     380    0        428
 ``wr_req``, ``wr_set``, ``wr_tag``  delivery out      434     131     500    0        308
@@ -129,7 +129,11 @@ The costs behind the table are these.
   stages. The builder's request state sits at the west end of the delivery,
   245 um from its pin.
 * ``fill_`` and ``uop_``: the top's pin budget (415 and 330 ps), a port
-  buffer and at most 20 um at the top.
+  buffer and, for ``uop_``, at most 20 um at the top. The top's fill pins
+  stand on its west edge and the delivery's at the west end of its south
+  edge, up to 190 um apart across the side column, which costs the fill
+  inputs about 175 ps at the top. They are registered at the delivery's
+  pins, so the delivery keeps only its 67 ps inside.
 * ``rst_n``: one register of the top's reset tree next to the pin, and a
   six-stage tree over 300 um in the partition.
 
@@ -155,7 +159,7 @@ a control register bit, which takes the budget of ``inval_``.
 =========================
 
 Minimum delays are 0, so a partition holds its inputs against a change right
-at the clock edge, with four exceptions. ``mem_`` is credited 100 ps, the
+at the clock edge, with five exceptions. ``mem_`` is credited 100 ps, the
 clock-to-output of the top's grant registers and at least four gates of the
 grant logic at FF, because hold buffers inside the bank would sit on the
 one-cycle L3 path; the top's own hold repair then meets the rest against the
@@ -168,11 +172,20 @@ both tag halves, and the copies share one port net, so a hold buffer in the
 bank delays the farthest copy too, whose setup margin is a few ps. At the
 top the same path uses 436 of its 600 ps. The first top layout with clock
 trees delivered the earliest ``inval_page`` change about 160 ps after the
-bank's mean register clock at FF. ``rd_data`` into the delivery is credited
-150 ps, the macro's 196 ps clock-to-output with the early derate less 46 ps
-of clock skew. Macro inputs need 55 ps of hold. The first clock tree of the
-bank showed hold misses of 68 ps at the macro inputs with credits of 30 and
-0 ps, which led to these figures. Flat timing across the levels checks them.
+bank's mean register clock at FF. ``tagw_`` is credited 60 ps as well, the
+clock-to-output of the top's tag-write registers at FF (44 ps) and their
+wire across the top. These are the write grant and the victim set and way in
+the middle channel, and the delivery's ``wr_tag`` register, and the bank
+registers every bit right at its pin. With a minimum of 0, hold repair on
+the first routed bank put seven hold buffers between ``tagw_tag[5]`` and its
+register 5 um away, a path of 288 ps at SS against 181 ps of room. Where a
+bank near the middle channel gets its bits sooner than 60 ps, the top's hold
+repair meets the rest against the bank's view. ``rd_data`` into the delivery
+is credited 150 ps, the macro's 196 ps clock-to-output with the early derate
+less 46 ps of clock skew. Macro inputs need 55 ps of hold. The first clock
+tree of the bank showed hold misses of 68 ps at the macro inputs with
+credits of 30 and 0 ps, which led to these figures. Flat timing across the
+levels checks them.
 Outputs have a minimum delay of 0. Whatever a partition assumes is carried
 into its Liberty view, where the top's hold check sees it.
 
@@ -180,9 +193,9 @@ into its Liberty view, where the top's hold check sees it.
 ============
 
 In ``shift`` both clocks run at 10 ns and every port of every level takes 30%
-of the period, 3,000 ps. The minimum delays of ``mem_``, ``wr_data``,
-``inval_`` and ``rd_data`` stay as in ``func``, since they follow from the
-launching cells.
+of the period, 3,000 ps. The minimum delays of ``mem_``, ``tagw_``,
+``wr_data``, ``inval_`` and ``rd_data`` stay as in ``func``, since they follow
+from the launching cells.
 
 7 Constraint files
 ==================

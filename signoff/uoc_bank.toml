@@ -57,7 +57,7 @@ input_ns = [0.100, 0.550]
 [[timing.port]]
 name = "tagw_*"
 modes = ["func"]
-input_ns = [0.0, 0.600]
+input_ns = [0.060, 0.600]
 
 [[timing.port]]
 name = "wr_data*"
@@ -89,6 +89,11 @@ output_pct = [0.0, 30.0]
 name = "mem_*"
 modes = ["shift"]
 input_ns = [0.100, 3.0]
+
+[[timing.port]]
+name = "tagw_*"
+modes = ["shift"]
+input_ns = [0.060, 3.0]
 
 [[timing.port]]
 name = "wr_data*"

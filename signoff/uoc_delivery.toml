@@ -54,7 +54,7 @@ input_ns = [0.0, 0.600]
 [[timing.port]]
 name = "fill_*"
 modes = ["func"]
-input_ns = [0.0, 0.460]
+input_ns = [0.0, 0.600]
 output_ns = [0.0, 0.460]
 
 [[timing.port]]
