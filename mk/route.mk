@@ -14,13 +14,16 @@ ROUTE_REPORT := flow/common/route_report.tcl
 # Stage reports
 # ------------------------------------------------------------------------------
 
-# Slack at both corners, overflow, router violations, antennas and area
+# Slack at both corners, port register clocks, limits, overflow, router
+# violations, antennas and area. The router's report is the repair's once
+# the repair has run.
 # $(call route_report_run,LEVEL,STAGE,ODB,SDC)
 route_report_run = mkdir -p build/$(1)/reports && \
   $($(1)_ORFS) PARTITION_VIEWS=cts run RUN_SCRIPT=$(CURDIR)/$(ROUTE_REPORT) \
   RUN_LOG_NAME_STEM=report_$(2) REPORT_STAGE=$(2) REPORT_ODB=$(3) REPORT_SDC=$(4) \
+  REPORT_DRC=$(if $(filter eco final,$(2)),5_4_eco_drc.rpt,5_route_drc.rpt) \
   REPORT_FILE=$(CURDIR)/build/$(1)/reports/$(2).rpt > build/$(1)/reports/$(2).log 2>&1 && \
-  grep -E '^(slack|overflow|drc|antenna|unrouted|wire|area|fill)' build/$(1)/reports/$(2).rpt
+  grep -E '^(slack|ports|limits|overflow|drc|antenna|unrouted|wire|area|fill)' build/$(1)/reports/$(2).rpt
 
 # $(call route_report,LEVEL,STAGE,ODB,SDC)
 define route_report
@@ -61,13 +64,34 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_DIR)/stamp/route
 .PHONY: route-$(1)
 route-$(1): $$($(1)_RESULTS)/5_route.odb
 
-# Final database, DEF and netlist, then the merged GDS
-$$($(1)_DIR)/stamp/final: $$($(1)_RESULTS)/5_route.odb FORCE
+# Timing repair on the routed database, routed again; fails on any router
+# violation, and keeps the router's database as it was
+$$($(1)_DIR)/stamp/eco: $$($(1)_RESULTS)/5_route.odb FORCE
 	$$(call route_threads)
-	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/route $$(filter-out %/final_picture.tcl,$$(wildcard flow/common/final_*.tcl)),final $$(FLOW_THREADS))
+	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/route $$(wildcard flow/common/eco*.tcl),eco $$(ECO_ROUNDS) $$(ECO_SETUP_MARGIN) $$(FLOW_THREADS))
+
+$$($(1)_RESULTS)/5_4_eco.odb: $$($(1)_DIR)/stamp/eco
+	rm -f $$($(1)_RESULTS)/5_4_* $$($(1)_RESULTS)/6_*
+	@mkdir -p build/$(1)/reports
+	$$($(1)_ORFS) PARTITION_VIEWS=cts run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_ROUNDS=$$(ECO_ROUNDS) ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) > build/$(1)/reports/eco.log 2>&1 \
+	  || { grep -E '^(\[INFO FLW-094|\[ERROR|Error)' build/$(1)/reports/eco.log; exit 1; }
+	@grep -E '^\[INFO FLW-094' build/$(1)/reports/eco.log
+	$$(call route_report,$(1),eco,5_4_eco,5_4_eco)
+
+.PHONY: eco-$(1)
+eco-$(1): $$($(1)_RESULTS)/5_4_eco.odb
+
+# Final database, DEF and netlist, then the merged GDS. Without density
+# fill the stock fill step only copies its input, here the repaired route.
+$$($(1)_DIR)/stamp/final: $$($(1)_RESULTS)/5_4_eco.odb FORCE
+	$$(call route_threads)
+	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/eco $$(filter-out %/final_picture.tcl,$$(wildcard flow/common/final_*.tcl)),final $$(FLOW_THREADS))
 
 $$($(1)_RESULTS)/6_final.gds: $$($(1)_DIR)/stamp/final
-	$$($(1)_ORFS) PARTITION_VIEWS=cts do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $$($(1)_RESULTS)/5_4_eco.odb $$($(1)_RESULTS)/6_1_fill.odb
+	cp $$($(1)_RESULTS)/5_4_eco.sdc $$($(1)_RESULTS)/6_1_fill.sdc
+	$$($(1)_ORFS) PARTITION_VIEWS=cts do-6_final.sdc do-6_report
 	$$($(1)_ORFS) PARTITION_VIEWS=cts do-gds
 	$$(call route_report,$(1),final,6_final,6_final)
 
@@ -85,6 +109,11 @@ picture-$(1): $$($(1)_RESULTS)/6_final.gds
 
 endef
 
+# Repair rounds after routing, and the setup slack that they aim for on top
+# of the flow's extraction, for the difference to sign-off's
+ECO_ROUNDS       := 3
+ECO_SETUP_MARGIN := 5
+
 # Um per pixel, so that a 480 um strip is 1,920 pixels wide
 PICTURE_RESOLUTION := 0.25
 
@@ -95,7 +124,8 @@ siskin_uoc_PICTURE_LEFS   := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
 $(foreach l,$(FLOW_LEVELS),$(eval $(call route_rules,$(l))))
 
-.PHONY: grt-all route-all final-all
+.PHONY: grt-all route-all eco-all final-all
 grt-all: $(foreach l,$(FLOW_LEVELS),grt-$(l))
 route-all: $(foreach l,$(FLOW_LEVELS),route-$(l))
+eco-all: $(foreach l,$(FLOW_LEVELS),eco-$(l))
 final-all: $(foreach l,$(FLOW_LEVELS),final-$(l))

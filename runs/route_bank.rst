@@ -202,3 +202,192 @@ of the trials that routed. Setup after routing is the next limit in every
 trial, through the ``tagw_`` window and the macro write data. The scan
 enable slew and the port register skew are layout faults that a routed bank
 on the chosen strip must clear. The delivery partition was not routed.
+
+8 Routing on the strip of 196 rows
+----------------------------------
+
+The bank was then laid out from synthesis on the strip of 196 rows
+(480.000 x 55.620 um) that the trials had chosen, with ``tagw_`` credited
+60 ps of hold like ``inval_`` (the Siskin-UOC partition port budgets,
+section 5). Global routing passed in every run, detailed routing left no
+violation, and the bank reached GDS through a new repair stage after
+detailed routing. The last layout (run 22) fails sign-off on setup alone
+among the timing and layout checks, by 34.0 ps at SS. The run numbers are
+those of the table of runs (runs 13 to 22).
+
+::
+
+    make cts-uoc_bank FLOW_THREADS=8
+    make abstract-place-uoc_bank abstract-cts-uoc_bank FLOW_THREADS=8
+    make final-uoc_bank FLOW_THREADS=8
+    signoff run signoff/uoc_bank.toml --out build/signoff/uoc_bank -j 8
+
+The views for the top were written after the tree of run 13 and again after
+that of run 21, and ``build/uoc_bank/ABSTRACTS_READY`` was touched both
+times. Views of the routed run 22 were written by
+``make abstract-final-uoc_bank``. Every run used 8 threads on cores 0 to 7.
+
+9 Scan enable slew
+------------------
+
+The 24-row trial failed the slew limit of 320 ps at 22 SE pins of the even
+tag half, behind one BUFx3 with 23 loads. A margin of 20% on every design
+repair (``SLEW_MARGIN``, run 13) cost setup at global route, so the margin
+was kept to the repair at global route (run 16). Sign-off of run 18 still
+found 46 SE pins of the even half's clock gates at 360.8 ps.
+
+The cause is the case analysis on ``scan_en``, which holds it low in ``func``
+and high in ``shift``. The timer propagates no slew over the held nets, so
+no repair of the flow saw the tree's slews (the route report counted no slew
+violation), while sign-off holds every net to the limit. The repair at global
+route (``grt_post.tcl``) now lifts the case analysis on ``scan_en`` for
+design repair only, and reads the constraints again before timing repair.
+The repair then found 142 slew violations and added 135 buffers on 128 nets.
+
+================================= ================ ================
+Sign-off, electrical              Run 18           Run 19
+================================= ================ ================
+Slew, ``func`` and ``shift`` at SS 46 pins over,    pass
+                                  360.8 ps
+Electrical items passed           11 of 13         13 of 13
+================================= ================ ================
+
+10 Port register clocks
+-----------------------
+
+Sign-off holds every register on a port path to 5% of the period
+(41.65 ps) about the mean clock arrival of all registers, at each corner.
+The route report now prints the same figure for the 1,354 port registers
+that sign-off finds (line ``ports``). After detailed routing the worst port
+register stood 19 to 29 ps from the mean at SS in runs 18, 19 and 21, and
+sign-off passed the check in every run. Global routing overstates it: it
+read up to 79 ps (``odd_set_q[1]``, run 15) and 74 ps (``tagw_way_q[0]``,
+run 21), and put the whole tree 46 to 51 ps later than extraction did.
+
+A change that put each macro's clock buffer at its register leaf instead of
+at the macro, one macro to a net, spread the macro clocks at global routing
+from 67 ps before to 121 ps after the mean (run 14), and was taken back. No
+change to the tree was kept for this check.
+
+Run 19's tree, aimed at a slew of 60 ps at the register pins, gave 4 pins
+at 60.5 ps at TT, over the limit of 60 ps. The leaves now aim at 50 ps
+(run 21), which lengthened the tree from a mean of 402 ps to 469 ps at SS
+after the tree.
+
+11 Global route and its repair
+------------------------------
+
+The port budgets count from the register nearest the mean clock arrival,
+which the tree stage picks on placement estimates. At global routing that
+register stood 42 ps after the mean, so the constraints are now read again
+in ``grt_post.tcl``, as sign-off reads them, before timing is repaired there
+(``SKIP_INCREMENTAL_REPAIR``). The runs at global routing were as follows,
+at SS.
+
+=== =============================================== ==================== =================
+Run Change                                          Setup WNS / TNS (ps) Fast setup WNS
+=== =============================================== ==================== =================
+13  stock repair, slew margin on every repair       -201.9 / -66,009     -46.8
+14  constraints read again, macro buffers at leaves -221.4 / -75,872     -148.0
+15  constraints read again                          -244.4 / -66,137     -26.8
+16  as 15, slew margin at global route only         -194.5 / -38,466     -29.1
+17  as 16, a second repair round                    -188.5 / -57,089     -65.4
+=== =============================================== ==================== =================
+
+The estimates at global routing are far from extraction. Run 16 read
+-194.5 ps there and -58.7 ps after detailed routing, with the same cells.
+Each repair there also padded hold with 1,300 to 1,400 buffers, whose routes
+round the crowded rows cost the worst paths about 70 ps. The second round of
+run 17 gained 6 ps of WNS and lost 18.6 ns of TNS, and was not kept.
+
+12 Repair after routing
+-----------------------
+
+A repair stage now stands between detailed routing and the final database
+(``make eco-LEVEL``, ``flow/common/eco.tcl``). It extracts the routed
+database, reads the constraints against the routed tree, repairs setup and,
+where it fails, hold, legalizes only new and resized cells, destroys the
+wires of the nets whose pins were added, moved or resized, and routes again.
+It fails on any router violation and keeps the router's database as it was.
+The final stage takes its database in place of the copy of the stock fill
+step. Tried on the routed bank of run 18 (-57.7 ps by the stage's own
+extraction), the repair gave the following.
+
+========================================== ======================= ========================
+Repair                                     Cells changed by round  Setup WNS by round (ps)
+========================================== ======================= ========================
+Setup and hold, hold margin at every end   1,589 / 7,447           -35.9 / -141.9
+Setup, hold only where it fails            23 / 28 / 6,211         -46.2 / -30.0 / -156.5
+As above, no smaller cells                 11 / 18 / 4             -53.9 / -39.2 / -39.2
+As above, no finishing steps               23 / 28 / 6,211         -46.2 / -30.0 / -156.5
+As above, no new buffers                   23 / 28 / 6,119         -46.2 / -30.0 / -203.6
+========================================== ======================= ========================
+
+The rounds that lost were those in which the repair resized some 5,000 to
+7,000 cells, mostly down, on paths that met, and the 11,000 to 14,000 nets
+routed again came out slower than it had foretold. On run 19 the same
+repair lost in its first round (5,522 cells, -77.8 to -104.9 ps), and its
+new buffers alone lost 68 ps where it had foretold a gain of 6. The stage
+now repairs setup with larger cells and faster thresholds only, in three
+rounds, and repairs hold only where it fails. On run 19 that took setup
+from -77.8 to -50.4 ps in 79, 25 and 6 cells, and on run 21 from -115.2 to
+-32.1 ps in 127, 155 and 266 cells. Sign-off of run 21 found one net over
+the slew limit (``rebuffer1946/A``, 328.2 ps), which the route report had
+counted too, so the stage now runs design repair first where the extracted
+wires break a slew limit (run 22, -36.0 ps).
+
+13 Sign-off of the routed bank
+------------------------------
+
+The whole sign-off ran on runs 18, 19, 21 and 22. The outcome was as
+follows, at SS for setup.
+
+=========== ===================== ===================== ===================== =====================
+Check       Run 18                Run 19                Run 21                Run 22
+=========== ===================== ===================== ===================== =====================
+slack       -27.8 ps, 274 of      -51.0 ps, 469         -30.8 ps, 703         -34.0 ps, 763
+            24,986 endpoints      endpoints             endpoints             endpoints
+electrical  46 SE pins at         pass                  1 pin at 328.2 ps     pass
+            360.8 ps
+clocks      pass                  4 clock pins at       pass                  pass
+                                  60.5 ps at TT
+power, ir   open                  open                  open                  open
+record      error                 error                 error                 error
+others      pass                  pass                  pass                  pass
+=========== ===================== ===================== ===================== =====================
+
+Hold, routing, drc, lvs, equivalence, gate-level simulation and mutants
+passed in each run. The worst setup paths of run 22 start at
+``cmp_addr[55]`` and ``cmp_addr[57]``, and 661 of its 763 failing endpoints
+lie on input paths, 211 of them at the macros' ``wd_in`` from ``wr_data``
+(worst -21.4 ps). The record check asks for the bank's row in
+``runs/signoff.csv``, which is written by a run with ``--record`` and was
+not made.
+
+In run 19, 384 of the 469 failing endpoints lie on input paths: 198 at
+``inval_page_q`` from ``inval_page``, 136 at the row selects from
+``cmp_addr``, 31 at the macros from ``mem_`` and ``wr_data``, 17 at the other
+invalidation and tag-write registers, and 2 at the read keys. The other 85 are
+clock gate enables of the odd tag half from the ``inval_page_q`` copies. The
+worst input path shows the cause::
+
+    u_odd.g_row[8].g_way[2].u_entry.tag[41]$_DFF_P_/CLK   0.4297   reference, late
+    inval_page[14] (in)                                   1.0358   600 ps budget
+    inval_page_q[14]$_DFF_P_/D                            1.1910
+    inval_page_q[14]$_DFF_P_/CLK                          1.1909   capture, early
+    slack (VIOLATED)                                     -0.0510
+
+The budget counts from a register behind a tag entry's clock gate, taken
+late with the 5% derate, and the capture register is an ungated one taken
+early, so the clock alone takes 72 ps of the 208 ps that the budget leaves
+inside the bank. The path itself took 161 ps. The clock gate enables lose
+120 to 135 ps to their gates' early clock in the same way.
+
+14 Open and not checked
+-----------------------
+
+Setup of the routed bank is not met, and it fails mostly on input paths,
+where the derate on a clock latency of about 450 ps is not in the port
+budgets. The budgets or the tree have to change for that. The tree of run 21
+is 67 ps longer than that of run 19, which adds to the derate. Power and IR
+stay open on the locked macro power.

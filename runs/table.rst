@@ -58,6 +58,41 @@ Run Level            Stage        Setup WNS / TNS       Hold WNS       Overflow 
                                                                                                      rebuilt from synthesis
 12  ``uoc_bank``     route        -81.2 / -16,342       0.0 / 0.0      0        0   14,328 (57%)     as run 8, ``tagw_`` minimum 60 ps
                                                                                                      in a trial copy of the constraints
+13  ``uoc_bank``     cts          -5.1 / -34            0.0 / 0.0      n/a      n/a 14,109 (56%)     8e69aee, bank files as 8b44015,
+                                                                                                     ``tagw_`` minimum 60 ps, slew
+                                                                                                     margin 20% on every repair
+13  ``uoc_bank``     grt          -201.9 / -66,009      0.0 / -0.7     0        n/a 14,420 (57%)     as above
+14  ``uoc_bank``     grt          -221.4 / -75,872      0.0 / -18.3    0        n/a 14,427 (57%)     as run 13, constraints read again
+                                                                                                     at global route, macro clock
+                                                                                                     buffers at the leaves
+15  ``uoc_bank``     grt          -244.4 / -66,137      0.0 / 0.0      0        n/a 14,407 (57%)     as run 13, constraints read again
+                                                                                                     at global route
+16  ``uoc_bank``     cts          0.0 / 0.0             0.0 / 0.0      n/a      n/a 14,075 (56%)     as run 15, slew margin at global
+                                                                                                     route only
+16  ``uoc_bank``     grt          -194.5 / -38,466      0.0 / 0.0      0        n/a 14,356 (57%)     as above
+17  ``uoc_bank``     grt          -188.5 / -57,089      0.0 / 0.0      0        n/a 14,397 (57%)     as run 16, two repair rounds
+18  ``uoc_bank``     route        -58.7 / -6,280        0.0 / 0.0      0        0   14,356 (57%)     as run 16
+18  ``uoc_bank``     eco          -30.0 / -2,515        0.0 / 0.0      0        0   14,357 (57%)     as run 16, two repair rounds
+18  ``uoc_bank``     final        -31.0 / -2,853        0.0 / 0.0      0        0   14,357 (57%)     as above
+19  ``uoc_bank``     grt          -181.8 / -48,119      0.0 / 0.0      0        n/a 14,325 (57%)     as run 16, scan enable under
+                                                                                                     design repair
+19  ``uoc_bank``     route        -79.0 / -19,218       0.0 / 0.0      0        0   14,325 (57%)     as above
+19  ``uoc_bank``     eco          -50.4 / -9,797        0.0 / 0.0      0        0   14,329 (57%)     as above, three resize-only rounds
+19  ``uoc_bank``     final        -51.6 / -10,426       0.0 / 0.0      0        0   14,329 (57%)     as above
+20  ``uoc_delivery`` cts          -71.9 / -17,489       0.0 / 0.0      n/a      n/a 6,659 (70%)      b820b6f, delivery files as 11981c4,
+                                                                                                     ``fill_`` inputs at 600 ps
+20  ``uoc_delivery`` grt          n/a                   n/a            47,534   n/a 6,659 (70%)      as above
+21  ``uoc_bank``     cts          -7.3 / -43            0.0 / 0.0      n/a      n/a 14,290 (57%)     as run 19, leaves aimed at 50 ps
+21  ``uoc_bank``     grt          -195.4 / -85,682      0.0 / 0.0      0        n/a 14,480 (57%)     as above
+21  ``uoc_bank``     route        -115.2 / -38,112      0.0 / 0.0      0        0   14,480 (57%)     as above
+21  ``uoc_bank``     eco          -32.1 / -11,796       0.0 / 0.0      0        0   14,491 (57%)     as above
+21  ``uoc_bank``     final        -32.0 / -11,560       0.0 / 0.0      0        0   14,491 (57%)     as above
+22  ``uoc_bank``     eco          -36.0 / -12,136       0.0 / 0.0      0        0   14,491 (57%)     as run 21, slew repaired after
+                                                                                                     routing
+22  ``uoc_bank``     final        -36.6 / -12,372       0.0 / 0.0      0        0   14,491 (57%)     as above
+23  ``uoc_delivery`` route        -4.6 / -5             0.0 / 0.0      0        0   6,635 (43%)      as run 20, trial strip of 120 rows
+24  ``uoc_delivery`` grt          n/a                   n/a            6,647    n/a 6,517 (56%)      as run 20, trial strip of 90 rows
+25  ``uoc_delivery`` route        n/a                   n/a            0        76  6,497 (50%)      as run 20, trial strip of 100 rows
 === ================ ============ ===================== ============== ======== === ================ =================================
 
 Run 4 repeated run 1 with the bank's tree view written with the clock pin
@@ -66,6 +101,14 @@ were the same to the picosecond. Runs 3 and 5 read the delivery of run 2.
 Runs 6 and 11 stopped on overflow at global routing, and runs 7 to 10 and 12
 grew the bank strip from 172 rows for a trial only (Routing runs, section 5).
 Run 11 gave the same figures as run 6 at every stage.
+
+Runs 13 to 25 lay out the bank on the strip of 196 rows and the delivery on
+its strip of 74 rows and on trial strips (Routing runs, sections 8 to 14,
+and Delivery routing runs). Run 18 routed the global route of run 16 again
+and gave the same figures there. The stage eco is the repair after detailed
+routing. Runs 18, 19, 21 and 22 went through the whole sign-off. Runs 20
+and 24 stopped on overflow at global routing, with the edges left short of
+tracks after the last round, and run 25 stopped on router violations.
 
 3 Top timing runs
 -----------------

@@ -57,6 +57,59 @@ with_output_to_variable area {report_design_area}
 puts $report "area   [string trim $area]"
 
 # ------------------------------------------------------------------------------
+# Port registers and limits
+# ------------------------------------------------------------------------------
+
+# Sign-off holds the registers on port paths to 5% of the period about the
+# mean clock arrival of all registers, at each corner. The arrivals are
+# taken as the port budgets take them.
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] {^(clk|scan_en)$}]
+set at_ports [dict create]
+foreach pin [get_fanout -from [get_ports $inputs] -endpoints_only -flat] {
+  dict set at_ports [get_full_name [$pin instance]] 1
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  if {![$pin is_top_level_port]} {
+    dict set at_ports [get_full_name [$pin instance]] 1
+  }
+}
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend blocks [[$inst getMaster] getName]
+  }
+}
+set bar [expr {0.05 * [get_property [lindex [all_clocks] 0] period]}]
+dict for {corner pins} [::clock_arrival::sinks [lindex [all_clocks] 0]] {
+  set mean [::clock_arrival::mean $pins]
+  set worst {0 -}
+  set over 0
+  set count 0
+  dict for {pin time} $pins {
+    set name [get_full_name [$pin instance]]
+    if {![dict exists $at_ports $name] || [get_property [$pin instance] ref_name] in $blocks} {
+      continue
+    }
+    incr count
+    set off [expr {abs($time - $mean)}]
+    if {$off > $bar} {
+      incr over
+    }
+    if {$off > [lindex $worst 0]} {
+      set worst [list $off $name]
+    }
+  }
+  lassign $worst off name
+  puts $report [format "ports  %-5s mean %6.1f ps  worst %5.1f ps of %.1f  %d of %d over  %s" \
+    $corner $mean $off $bar $over $count $name]
+}
+
+puts $report [format "limits  %d slew, %d capacitance, %d fanout violations" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
@@ -77,7 +130,7 @@ puts $report "overflow  $overflow tracks over the adjusted capacity"
 # Violations that the router left, from its own report
 if {$stage ne "grt"} {
   set count 0
-  set drc_file [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
+  set drc_file [file join $::env(REPORTS_DIR) $::env(REPORT_DRC)]
   if {[file exists $drc_file]} {
     set channel [open $drc_file r]
     set count [regexp -all -line {^\s*violation type} [read $channel]]

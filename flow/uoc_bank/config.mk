@@ -87,11 +87,15 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
 # The tree is built from BUFx12 cells in RVT, estimated on M5. Timing is
 # repaired in the hook, after the constraints are read again against the
 # built tree, since the port budgets count from its mean arrival.
+#
+# The leaves aim at 50 ps, 10 ps under the sign-off limit on clock pins at
+# the typical corner. Aimed at 60 ps, four pins of the routed bank reached
+# 60.5 ps there.
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/common/cts_pre.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/common/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -buf_list {BUFx12f_ASAP7_75t_R BUFx12_ASAP7_75t_R} -sink_clustering_size 64 \
-                                -max_skew 50 -max_slew 60
+                                -max_skew 50 -max_slew 50
 export LEVEL_SDC_FILE         = $(SDC_FILE)
 
 # The line macros leave the tree builder's macro tree and are hung on the
@@ -121,6 +125,11 @@ export ROUTING_LAYER_ADJUSTMENT     = 0.25
 # Global route fails on overflow and leaves only 5_1_grt-failed.odb
 export GENERATE_ARTIFACTS_ON_FAILURE = 0
 export PRE_GLOBAL_ROUTE_TCL         = $(PROJECT_DIR)/flow/common/grt_pre.tcl
+
+# Timing is repaired in the hook, after the constraints are read again on
+# the global routes
+export SKIP_INCREMENTAL_REPAIR      = 1
+export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_DIR)/flow/common/grt_post.tcl
 
 export PRE_DETAIL_ROUTE_TCL         = $(PROJECT_DIR)/flow/common/route_pre.tcl
 export POST_DETAIL_ROUTE_TCL        = $(PROJECT_DIR)/flow/common/route_post.tcl

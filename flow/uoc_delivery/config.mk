@@ -84,5 +84,21 @@ export HOLD_SLACK_MARGIN      = 6
 # Routing
 # ------------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
+export MIN_ROUTING_LAYER            = M2
+export MAX_ROUTING_LAYER            = M6
+export MIN_CLK_ROUTING_LAYER        = M4
+export ROUTING_LAYER_ADJUSTMENT     = 0.25
+
+# Global route fails on overflow and leaves only 5_1_grt-failed.odb
+export GENERATE_ARTIFACTS_ON_FAILURE = 0
+export PRE_GLOBAL_ROUTE_TCL         = $(PROJECT_DIR)/flow/common/grt_pre.tcl
+
+# Timing is repaired in the hook, after the constraints are read again on
+# the global routes
+export SKIP_INCREMENTAL_REPAIR      = 1
+export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_DIR)/flow/common/grt_post.tcl
+
+export PRE_DETAIL_ROUTE_TCL         = $(PROJECT_DIR)/flow/common/route_pre.tcl
+export POST_DETAIL_ROUTE_TCL        = $(PROJECT_DIR)/flow/common/route_post.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

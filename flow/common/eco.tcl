@@ -1,0 +1,178 @@
+# ==============================================================================
+# eco.tcl : timing repair on the routed database, routed again
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block   [ord::get_db_block]
+set corners [lmap scene [sta::scenes] {$scene name}]
+set rounds  $::env(ECO_ROUNDS)
+set drc_file $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+file delete -force $drc_file
+
+# ------------------------------------------------------------------------------
+# Parasitics and constraints
+# ------------------------------------------------------------------------------
+
+# The constraints are read after the first extraction, as sign-off reads
+# them, since the port budgets count from the mean clock arrival of the
+# routed tree. A load set by the constraints is timed only once the
+# parasitics are read again, so they are read twice.
+proc eco_extract {corners} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_4_eco.spef
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_pins {net} {
+  set names [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  lsort [concat $names [lmap bterm [$net getBTerms] {$bterm getName}]]
+}
+
+proc eco_slack {label corners} {
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    set setup [expr {1e12 * [sta::worst_slack_scene $scene max]}]
+    set hold  [expr {1e12 * [sta::worst_slack_scene $scene min]}]
+    set total [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]
+    utl::info FLW 941 [format "%s %s: setup %.1f ps (TNS %.1f ps), hold %.1f ps" $label $corner $setup $total $hold]
+  }
+}
+
+define_process_corner -ext_model_index 0 X
+eco_extract $corners
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC_FILE)
+set_propagated_clock [all_clocks]
+eco_extract $corners
+eco_slack "routed" $corners
+
+# ------------------------------------------------------------------------------
+# Repair rounds
+# ------------------------------------------------------------------------------
+
+# Each round repairs slew, setup and hold on the extracted wires, moves
+# only the new and resized cells, and routes again only the nets whose pins
+# were added, moved or resized. The router then leaves the other wires as
+# they are, short of making way.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+for {set round 1} {$round <= $rounds} {incr round} {
+  set worst_setup [sta::worst_slack_cmd max]
+  set worst_hold  [sta::worst_slack_cmd min]
+  set slews       [sta::max_slew_violation_count]
+  if {$worst_setup >= 0 && $worst_hold >= 0 && $slews == 0} {
+    utl::info FLW 942 "round $round: setup, hold and slew are met, nothing to repair"
+    break
+  }
+
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [eco_pins $net]
+  }
+
+  # Slew is repaired first, where the extracted wires broke the limit.
+  # Setup is repaired by larger cells and faster thresholds alone. Allowed
+  # to make cells smaller, the repair resized over 5,000 cells of paths that
+  # met, and the 11,000 nets that were routed again lost up to 120 ps. Its
+  # new buffers, routed round the crowded rows, lost 68 ps where it had
+  # foretold a gain of 6. Hold is repaired only where it fails.
+  # Asked for its margin at ends that meet, the repair put in 1,475 hold
+  # buffers for one end 0.3 ps short of it, and their routes cost setup.
+  remove_fillers
+  global_route -start_incremental
+  if {$slews > 0} {
+    repair_design
+  }
+  if {$worst_setup < 0} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_size_down -skip_buffering -verbose
+  }
+  if {[sta::worst_slack_cmd min] < 0} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  }
+
+  # Only the new and resized cells are legalized
+  set locked {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Nets at changed cells, and nets whose pins changed
+  set nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_pins $net]} {
+      dict set nets $name $net
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 943 "round $round: [llength $changed] cells changed, [dict size $nets] nets routed again"
+
+  global_route -end_incremental
+  detailed_route -output_drc $drc_file -verbose 1
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  eco_extract $corners
+  eco_slack "round $round" $corners
+}
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+# A repair that leaves router violations is kept under its own name, and the
+# stage fails, as the route stage does.
+set violations 0
+if {[file exists $drc_file]} {
+  set channel [open $drc_file r]
+  set violations [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+}
+if {$violations > 0} {
+  write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
+  error "the repair left $violations router violations, listed in $drc_file"
+}
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
