@@ -114,8 +114,9 @@ tracks after the last round, and run 25 stopped on router violations.
 -----------------
 
 The runs below are those of the top-level timing runs record (runs T1 to
-T10), each with the RTL and floorplan named. Hold was met at both corners in
-every one. Overflow is the tracks over the adjusted capacity at global
+T17), each with the RTL and floorplan named. Hold was met at both corners in
+every one but the global routes of T12 and T13 (-0.6 ps at the fast
+corner). Overflow is the tracks over the adjusted capacity at global
 route.
 
 ==== ================ ============ ===================== ============== ======== === ================ =================================
@@ -145,8 +146,36 @@ T10  ``siskin_uoc``   place-repair -48.6 / -3,900        0.0 / 0.0      n/a     
 T10  ``siskin_uoc``   cts          -84.2 / -5,107        0.0 / 0.0      n/a      n/a n/a              0b51d7e
 T10  ``siskin_uoc``   grt          -120.9 / -11,993      0.0 / 0.0      60       n/a n/a              0b51d7e
 T10  ``siskin_uoc``   route        n/a                   n/a            n/a      174 n/a              trial detailed route of T10
+T11  ``siskin_uoc``   cts          -133.0 / -10,882      0.0 / 0.0      n/a      n/a 120,728 (70%)    6f9c4dc, top grid on M3 straps,
+                                                                                                      fetch region 120 um
+T11  ``siskin_uoc``   grt          -123.4 / -9,627       0.0 / 0.0      135      n/a 120,791 (70%)    as above
+T12  ``siskin_uoc``   cts          -48.3 / -2,747        0.0 / 0.0      n/a      n/a 120,746 (70%)    as T11, ready and issue registers
+                                                                                                      in the grant region
+T12  ``siskin_uoc``   grt          -90.5 / -4,121        0.0 / -0.6     85       n/a 121,185 (71%)    as above
+T12  ``siskin_uoc``   route        -66.1 / -10,393       0.0 / 0.0      85       0   121,185 (71%)    as above
+T13  ``siskin_uoc``   grt          -79.6 / -2,752        0.0 / -0.6     0        n/a 121,078 (71%)    as T12, M7 derated 10%
+T13  ``siskin_uoc``   route        -57.3 / -6,081        0.0 / 0.0      0        0   121,078 (71%)    as above
+T13  ``siskin_uoc``   eco          -51.9 / -1,436        0.0 / 0.0      0        0   121,105 (71%)    as above
+T14  ``siskin_uoc``   grt          -54.3 / -2,030        0.0 / 0.0      9        n/a 120,945 (70%)    as T13, M3 straps 0.162 um every
+                                                                                                      2.7 um
+T14  ``siskin_uoc``   eco          -80.4 / -3,077        0.0 / 0.0      9        0   120,946 (70%)    as above
+T15  ``siskin_uoc``   grt          -81.1 / -3,833        0.0 / 0.0      0        n/a 121,176 (71%)    as T13, M3 straps 0.306 um, scan
+                                                                                                      port buffers
+T15  ``siskin_uoc``   route        n/a                   n/a            0        4   n/a              as above, stopped on M2 shorts
+T16  ``siskin_uoc``   grt          -90.0 / -10,156       0.0 / 0.0      1        n/a 121,065 (71%)    as T15, M3 straps 0.09 um every
+                                                                                                      2.7 um
+T16  ``siskin_uoc``   eco          -123.3 / -21,482      0.0 / 0.0      1        0   121,065 (71%)    as above
+T17  ``siskin_uoc``   grt          -52.8 / -1,084        0.0 / 0.0      0        n/a 120,928 (70%)    as T13, scan port buffers
+T17  ``siskin_uoc``   route        -69.2 / -3,789        0.0 / 0.0      0        0   120,928 (70%)    as above
+T17  ``siskin_uoc``   eco          -69.2 / -3,797        0.0 / 0.0      0        0   120,929 (70%)    as above
 ==== ================ ============ ===================== ============== ======== === ================ =================================
 
 T9's ready and issue registers in the grant region took the grant's pop off
 their path but put the lookup pins' accept on it, and were taken back in T10.
 The trial route of T10 left 174 router violations, which stop extraction.
+
+Runs T11 to T17 read the bank's views of 18:46 and the delivery's of 18:06,
+and are described in the top-level timing runs record, sections 3 and 4.
+The final stage of T13, T14 and T17 wrote the top's database, DEF and
+netlist, and stopped at the merged GDS on a partition GDS that did not
+exist then.

@@ -1,5 +1,5 @@
 .. =============================================================================
-.. top_timing.rst : top-level setup from -531 ps to the last global route
+.. top_timing.rst : top-level timing and routing runs, T1 to T17
 .. =============================================================================
 
 Top-level timing runs
@@ -7,10 +7,13 @@ Top-level timing runs
 
 The top was placed on the floorplan of its partitions' abstracts and taken
 through placement repair, the clock tree and, from run T5 on, global routing
-with repair. Each run below changed one or more causes that the run before
-it had shown in its failing paths. The figures are setup at the slow corner
-(WNS / TNS in ps); hold was met at both corners in every run. The runs are
-numbered T1 to T10 in the table of runs.
+with repair, and from T12 on through detailed routing, the repair after
+routing and the final stage. Each run below changed one or more causes that
+the run before it had shown in its failing paths or router report. The
+figures are setup at the slow corner, as WNS and TNS in ps. Hold was met at
+both corners in every run but the global routes of T12 and T13 (-0.6 ps at
+the fast corner), and after every repair. The runs are numbered T1 to T17
+in the table of runs.
 
 1 Causes and fixes
 ------------------
@@ -96,6 +99,17 @@ T9   registered invalidation, fill and  -140.7 / -15,103       -111.8 / -10,958 
      chain 15 budgets, ready and issue
      registers in the grant region
 T10  ready and issue back in the north  -48.6 / -3,900         -84.2 / -5,107         -120.9 / -11,993
+T11  M3 straps, M6 pairs off the        n/a                    -133.0 / -10,882       -123.4 / -9,627
+     edges, fetch region 120 um,
+     routing hooks
+T12  ready and issue in the grant       n/a                    -48.3 / -2,747         -90.5 / -4,121
+     region again
+T13  M7 derated 10%                     n/a                    -48.3 / -2,747         -79.6 / -2,752
+T14  M3 straps 0.162 um every 2.7 um    n/a                    -84.7 / -6,619         -54.3 / -2,030
+T15  M3 straps 0.306 um, scan port      n/a                    -52.0 / -1,794         -81.1 / -3,833
+     buffers
+T16  M3 straps 0.09 um every 2.7 um     n/a                    -121.1 / -20,091       -90.0 / -10,156
+T17  T13's grid, scan port buffers      n/a                    -63.5 / -4,525         -52.8 / -1,084
 ===  =================================  =====================  =====================  =====================
 
 Global route of T5 and T6 ended with 5,594 and 703 gcell edges over the
@@ -112,9 +126,151 @@ detailed route of T10 left 174 router violations, on M4 above the delivery's
 north pins and as M6 shorts to VSS at bank 1's south edge, and extraction
 refuses a layout with shorts.
 
-3 Not checked
+3 Routing to a clean layout
+---------------------------
+
+Runs T11 to T17 take the top through detailed routing, the repair after
+routing and the final stage. They read the bank's views of 18:46 and the
+delivery's views of 18:06 (the delivery's with its fill inputs at 600 ps),
+both from the partitions' clock-tree stage. The top's floorplan and all its
+later stages are redone in each run, in about five minutes to the repair.
+
+**M4 violations above the delivery (T11).** The partitions' signal pins
+are M5 stubs 0.084 um deep, 0.1 to 0.2 um apart along their north and south
+edges. The top's M5 straps (a pair every 5.4 um) ran up each channel and
+ended at the first rail, 0.25 um above the delivery's north edge, so that
+every pair stood right over three or four delivery pins. The delivery
+covers M6, so those pins can only be reached on M5 from the north, and the
+router had to turn their wires onto M4 in the 0.25 um gap. The 120
+violations on M4 at y = 25.8 um repeat every 5.4 um, exactly at the straps.
+The rails now rise to M6 on M3 straps, which no pin is on, and the M5 tracks
+in front of every edge are free.
+
+**M6 shorts at bank 1's south edge (T11).** The top's M6 pairs repeated
+every 5.4 um from 0.513 um, and the VSS strap at 162.639 to 162.927 um lay
+over bank 1's south edge at 162.810 um. Bank pins under a top M5 strap are
+reached from M6 over the bank, where the strap was, and the router left 51
+shorts with VSS there. The partition edges fall 0.27, 0.81, 1.89, 2.43,
+3.51, 4.05 and 5.13 um above a multiple of 5.4 um, and the pairs now lie
+between 1.014 and 1.686 um above one (offset 0.888 um), 0.12 um clear of the
+nearest edge.
+
+Both causes were proved on T10's global routes, with the grid rebuilt and
+the detailed route run again in a scratch area. The results are given in
+the table below.
+
+=========================================  ==========  ===================================
+Grid on T10's global routes                Violations  Kinds
+=========================================  ==========  ===================================
+M5 straps, M6 from 0.513 um (T10)          174         M4 above the delivery, M6 shorts
+                                                       at bank 1
+M5 straps, M6 from 0.888 um                113         M4 above the delivery only
+M3 straps, M6 from 0.888 um                0           none
+=========================================  ==========  ===================================
+
+**Routing hooks (T11).** The top now takes the bank's routing settings: the
+layers and capacity set before global routing, the constraints read again
+and the repair on the global routes, fill ahead of detailed routing and a
+stop on any router violation, with the antenna repair rounds. The final
+report sets the resistance of M8 and M9 (8.4e-3 and 8.9e-3, the extraction
+rules' values), since the drop analysis stops on straps without it.
+
+**Fetch region and the ready registers (T11, T12).** The fetch region
+shrank from 240 um to 120 um about the middle, where the 218 fetch pins
+span 42 um. The sequencers' 280 um2 of cells fit easily, and the follows
+compare from ``lookup_addr`` came within 31 ps after routing. The ready and
+issue registers went back into the grant region, since the pop into them
+had risen to -92 ps. T9 had found that the lookup accept then moves onto
+their path, but with the compact fetch region it met at global route
+(-1.6 ps on ``issue`` in T12) and after routing.
+
+**Overflow on M7 (T13).** M7 is the only vertical layer over the
+partitions, and global routing left 85 gcell edges one track over there,
+in the middle of the die. Those routed without a violation in T12. The top
+derates M7 by 10% in place of 25%, since no cell pin or supply via takes
+its tracks over the partitions, and T13 ended global routing with none over.
+
+**Drop in the grant channel (T13 to T17).** With M3 straps of 0.09 um every
+5.4 um, the final report's drop analysis put the worst rail in the grant
+channel 2.1% low, against 1.55% with the M5 straps before them and a limit
+of 1.0%. Wider and denser straps were tried on the same layout, and each
+was then laid out once. Their figures are given in the table below.
+
+==============================  ===========  ============================================
+M3 straps                       Worst drop   Layout
+==============================  ===========  ============================================
+0.090 um every 5.4 um           2.10%        clean (T13, T17)
+0.090 um every 2.7 um           1.37%        1 track over at global route (T16)
+0.162 um every 2.7 um           1.02%        9 tracks over at global route (T14)
+0.306 um every 5.4 um           1.11%        4 M2 shorts in the grant region (T15)
+==============================  ===========  ============================================
+
+T17 keeps the narrow straps every 5.4 um, so the drop stays open.
+
+**Scan port buffers (T15).** The partial sign-off of T14 found nine scan
+ports that meet a partition pin with no buffer between. The stitch holds
+the scan port nets while global placement buffers the other ports, and
+most of the top's chains run through a partition alone. A buffer now goes
+on every scan port that has none, after the stitch (30 ports).
+
+4 Routed figures
+----------------
+
+The table below gives the routed stages. Setup is at the slow corner on
+extracted wires, hold is slow / fast, and DRC is the router's violations.
+Every run that reached detailed routing left no unrouted net and no antenna
+violation.
+
+===  ========  =====================  ===========  ========  ===
+Run  Stage     Setup WNS / TNS        Hold         Overflow  DRC
+===  ========  =====================  ===========  ========  ===
+T12  route     -66.1 / -10,393        0.0 / 0.0    85        0
+T13  route     -57.3 / -6,081         0.0 / 0.0    0         0
+T13  eco       -51.9 / -1,436         11.6 / 1.4   0         0
+T14  route     -80.4 / -3,055         0.0 / 0.0    9         0
+T14  eco       -80.4 / -3,077         24.4 / 1.1   9         0
+T15  route     stopped                n/a          0         4
+T16  route     -123.3 / -21,538       0.0 / 0.0    1         0
+T16  eco       -123.3 / -21,482       27.3 / 3.8   1         0
+T17  route     -69.2 / -3,789         0.0 / 0.0    0         0
+T17  eco       -69.2 / -3,797         20.2 / 4.5   0         0
+===  ========  =====================  ===========  ========  ===
+
+The setup of T13 to T17 moves by up to 70 ps between runs of the same
+netlist, and almost all of it is on the bank's hit reports. Each grid
+changes the routability that the placer sees, and with it the clock tree,
+which put the banks' clock pins 375 to 470 ps before the hit queues'
+registers. The worst paths of T17 after the repair are listed in the table
+below.
+
+=================================================  ====================  ===========  ==================================
+Path                                               Kind                  Slack (ps)   Cause
+=================================================  ====================  ===========  ==================================
+``u_bank0/hit_main`` to ``u_hit_queue.control``    partition to top      -69          bank's output at its 150 ps budget,
+                                                                                      then 130 um and four gates
+``u_sequencer.ready``                              top                   -35 to -15   750 ps of logic from the pop
+``lookup_addr`` to ``accepted_follows``            port to top           -31 to -2    compare after a 375 ps input
+``fill_uop`` into ``u_delivery``                   port to partition     -27          delivery's view, 160 um of wire
+``fill_ready``                                     partition to port     -21          delivery's view, 200 um of wire
+=================================================  ====================  ===========  ==================================
+
+The repair after routing sizes cells only, and on T14 to T17 it found
+nothing to gain on these paths. The hit reports leave the bank 450 to 480 ps
+after its clock pin, inside the bank's 150 ps output budget, and the hit
+queue's update after them takes about 180 ps of logic and 60 ps of wire.
+The budget split leaves no room for that, which is a matter for the bank's
+budgets rather than the top's floorplan.
+
+5 Not checked
 -------------
 
 These runs read the partitions' views from their clock-tree stage, not from
-routed partitions, and the global-route figures are estimates on the
-router's guides. No top run has reached detailed routing.
+routed partitions. The bank's routed views appeared during T17 and the
+delivery has none yet, so no top run has been routed against them. The
+merged GDS of T13, T14 and T17 stopped on a partition GDS that did not
+exist at the time (the delivery's, and in T14 the bank's as well). A merge
+of T14's DEF with both partitions left empty passed in a scratch area. The
+drop figures are the flow's own estimate, not sign-off's. The top's whole
+sign-off has not run, since the delivery has no sign-off run. The slack,
+clocks, electrical and routing checks ran on T14 and T17, and the early
+checks on T17's placement.

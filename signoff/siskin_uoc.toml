@@ -7,16 +7,36 @@ design  = "designs/siskin_uoc.json"
 
 [files]
 synth = "build/siskin_uoc/synth/siskin_uoc.v"
-def   = "build/siskin_uoc/placed.def"
+def   = "build/siskin_uoc/orfs/results/asap7/siskin_uoc/base/6_final.def"
+gds   = "build/siskin_uoc/orfs/results/asap7/siskin_uoc/base/6_final.gds"
 
 # Hardened partitions and data macros
+# The partitions' views are those of their routed layouts. They are written
+# at the slow and the fast corner only, so the typical corner times the
+# partitions by their slow views. Sign-off then takes the slow views for
+# typical ones and asks for a 10% derate on the partitions, which stays
+# open until typical views are written.
 [[macro]]
 name  = "uoc_bank"
 model = ["rtl/uoc_bank.sv"]
+lef   = "build/uoc_bank/abstract/final/uoc_bank.lef"
+gds   = "build/uoc_bank/orfs/results/asap7/uoc_bank/base/6_final.gds"
+
+[macro.lib]
+slow    = "build/uoc_bank/abstract/final/uoc_bank_slow.lib"
+typical = "build/uoc_bank/abstract/final/uoc_bank_slow.lib"
+fast    = "build/uoc_bank/abstract/final/uoc_bank_fast.lib"
 
 [[macro]]
 name  = "uoc_delivery"
 model = ["rtl/uoc_delivery.sv"]
+lef   = "build/uoc_delivery/abstract/final/uoc_delivery.lef"
+gds   = "build/uoc_delivery/orfs/results/asap7/uoc_delivery/base/6_final.gds"
+
+[macro.lib]
+slow    = "build/uoc_delivery/abstract/final/uoc_delivery_slow.lib"
+typical = "build/uoc_delivery/abstract/final/uoc_delivery_slow.lib"
+fast    = "build/uoc_delivery/abstract/final/uoc_delivery_fast.lib"
 
 [[macro]]
 name  = "fakeram_256x64"

@@ -65,7 +65,7 @@ export MACRO_ROWS_HALO_Y   = 0.27
 # The scan port nets are held unbuffered until then.
 export POST_FLOORPLAN_TCL    = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/common/place_pre.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/place_post.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place_post.tcl
 export SCAN_CHAINS           = 14:clk 15:reg_clk
 export SCAN_DIR              = $(PROJECT_DIR)/build/siskin_uoc/scan
 
@@ -101,5 +101,33 @@ export HOLD_SLACK_MARGIN      = 6
 # Routing
 # ------------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER            = M2
+export MAX_ROUTING_LAYER            = M7
+export MIN_CLK_ROUTING_LAYER        = M4
+export ROUTING_LAYER_ADJUSTMENT     = 0.25
+export M7_LAYER_ADJUSTMENT          = 0.10
+
+# Global route fails on overflow and leaves only 5_1_grt-failed.odb
+export GENERATE_ARTIFACTS_ON_FAILURE = 0
+export PRE_GLOBAL_ROUTE_TCL         = $(LEVEL_DIR)/grt_pre.tcl
+
+# Timing is repaired in the hook, after the constraints are read again on
+# the global routes
+export SKIP_INCREMENTAL_REPAIR      = 1
+export POST_GLOBAL_ROUTE_TCL        = $(PROJECT_DIR)/flow/common/grt_post.tcl
+
+export PRE_DETAIL_ROUTE_TCL         = $(PROJECT_DIR)/flow/common/route_pre.tcl
+export POST_DETAIL_ROUTE_TCL        = $(PROJECT_DIR)/flow/common/route_post.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ------------------------------------------------------------------------------
+# Final report and GDS
+# ------------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, and the drop analysis of the
+# final report stops on the straps there until the hook sets it.
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_pre.tcl
+
+# The partitions' cells in the merged GDS are their own routed layouts
+export ADDITIONAL_GDS = $(foreach level,uoc_bank uoc_delivery,$(PROJECT_DIR)/build/$(level)/orfs/results/asap7/$(level)/base/6_final.gds)

@@ -100,13 +100,24 @@ proc top_region {block name patterns x1 y1 x2 y2} {
 }
 
 set middle    [expr {$die_width / 2.0}]
+
+# The sequencers' ready and issue registers join the grant region. Their
+# next state comes from the hit queues' pop and the credits through 750 ps
+# of logic, and in the north strip the last gate drove 170 um of wire to
+# them (-92 ps at global route). Their own loads have half a period left.
+#
+# The fetch pins span 42 um about the middle. In a region 240 um wide the
+# sequencers' lookup compares ran 250 um of wire for 130 um of distance and
+# missed by 78 ps at global route. Their 280 um2 of cells fit in 120 um.
+set fetch_half 60.0
 set core_x2   [expr {[$core xMax] / double($dbu)}]
 set north_y2  [expr {[$core yMax] / double($dbu)}]
 
-top_region $block grant {g_thread*u_hit_queue.* g_thread*u_credit.* u_grant.*} \
+top_region $block grant {g_thread*u_hit_queue.* g_thread*u_credit.* u_grant.*
+                          g_thread*u_sequencer.ready$* g_thread*u_sequencer.issue$*} \
   [expr {$middle - 110.0}] $strip_y2(u_bank2) [expr {$middle + 110.0}] $strip_y1(u_bank1)
 top_region $block fetch {g_thread*u_sequencer.*} \
-  [expr {$middle - 120.0}] $north_y [expr {$middle + 120.0}] $north_y2
+  [expr {$middle - $fetch_half}] $north_y [expr {$middle + $fetch_half}] $north_y2
 top_region $block register_port {u_inval_ctrl.* u_reg_port.* u_regs.*} \
   [expr {$core_x2 - 100.0}] $north_y $core_x2 $north_y2
 set grant_y   [expr {($strip_y2(u_bank2) + $strip_y1(u_bank1)) / 2.0}]
