@@ -135,8 +135,8 @@ The grid has M1 and M2 rails, M5 straps and M6 straps of 0.288 um every
 The partitions are placed from the abstracts of their own layouts. The top's
 hit queues, grant and credit counters are held by an inclusive region in
 the middle 220 um of the channel between ``u_bank1`` and ``u_bank2``, which
-is the widest channel, the sequencers in the middle 240 um of the north
-strip, and the invalidation control, register port and registers in the
+is the widest channel, the sequencers in the middle 120 um of the north
+strip (their ready and issue registers with the grant), and the invalidation control, register port and registers in the
 east 100 um of the north strip. The pseudo-LRU (about 1,400 um2 of cells)
 is held in a square of 50 um in the east column, level with the middle
 channel.
@@ -179,7 +179,8 @@ at the top.
 Each level builds its own tree after placement, from BUFx12 cells in RVT
 (BUFx12f and BUFx12), with clock wires estimated on M5, sink clusters of up
 to 64 pins, a skew limit of 50 ps and a slew aim of 60 ps at the register
-clock pins at the slow corner. Each tag entry's gated net is buffered behind
+clock pins at the slow corner (50 ps in the bank, whose clock pins reached
+60.5 ps at the typical corner, against sign-off's 60 ps). Each tag entry's gated net is buffered behind
 its ICGx4. The placement regions of the tag halves are removed before the
 tree is built, since they keep the tree's buffers out.
 
