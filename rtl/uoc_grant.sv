@@ -442,10 +442,17 @@ module uoc_grant
   // ---------------------------------------------------------------------------
 
   // The write grant does not look at wr_req, so the simulation stops if a
-  // bank is ever open while the request is low.
+  // bank is ever open while the request is low. The check starts with the
+  // grant's first reset: before it, the registers hold their power-up
+  // values, which a gate-level run draws at random.
 `ifndef SYNTHESIS
+  logic check_armed;
+  initial check_armed = 1'b0;
   always @(posedge clk) begin
-    if (rst_n && |write_open && !wr_req) begin
+    if (!rst_n) begin
+      check_armed <= 1'b1;
+    end
+    if (check_armed && rst_n && |write_open && !wr_req) begin
       $error("BENCH FAIL: a bank is open for a write while wr_req is low (write_open %b)", write_open);
     end
   end
