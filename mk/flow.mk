@@ -7,6 +7,11 @@ include tools/flow.mk
 PARTITIONS   := uoc_bank uoc_delivery
 FLOW_LEVELS  := $(PARTITIONS) siskin_uoc
 FLOW_THREADS ?= 3
+
+# The partitions' views that the top's clock tree and every later stage of
+# the top read: those of the partitions' routed layouts, since a top
+# balanced to their clock-tree views leaves their routed latency out
+TREE_VIEWS   := final
 RTL_DIR      ?= rtl
 ORFS_MAKE    := $(FLOW_HOME)/Makefile
 
@@ -17,6 +22,11 @@ sdc_of = $(abspath $(or $(SDC_$(1)),constraints/$(1).sdc))
 # this list with '=', so it only holds from the command line. The scan flops
 # are left free, so that repair can size those that the swap put in.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ*
+
+# Cells that a level bars up to its repair after routing, which takes the
+# list above alone: the bank's SLVT cells serve only that repair, on the
+# paths that still miss there
+uoc_bank_DONT_USE := *_ASAP7_75t_SL
 
 # Modules that keep their borders, so that the floorplan finds their cells
 uoc_bank_UNITS     := uoc_tag_half uoc_bank_match
@@ -47,7 +57,7 @@ FORCE:
 # $(call stage_report,LEVEL,NAME,ODB,SDC)
 define stage_report
 	@mkdir -p build/$(1)/reports
-	$($(1)_ORFS) PARTITION_VIEWS=$(if $(filter cts,$(2)),cts,place) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl \
+	$($(1)_ORFS) PARTITION_VIEWS=$(if $(filter cts,$(2)),$(TREE_VIEWS),place) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl \
 	  RUN_LOG_NAME_STEM=report_$(2) REPORT_ODB=$(3) REPORT_SDC=$(4) \
 	  REPORT_FILE=$(CURDIR)/build/$(1)/reports/$(2).rpt > build/$(1)/reports/$(2).log 2>&1
 	@grep -E '^(slack|area|latency|skew|macro|launch|block)' build/$(1)/reports/$(2).rpt
@@ -68,7 +78,7 @@ $(1)_ORFS     = $$(MAKE) --no-print-directory -f $(ORFS_MAKE) \
                 WORK_HOME=$(CURDIR)/build/$(1)/orfs \
                 NUM_CORES=$$(FLOW_THREADS) \
                 SDC_FILE=$$(call sdc_of,$(1)) \
-                DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+                DONT_USE_CELLS='$(FLOW_DONT_USE) $($(1)_DONT_USE)' \
                 $$(call pnr_vars,$$($(1)_NET),$(1))
 
 # Synthesis, redone when the level's own sources change
@@ -87,7 +97,7 @@ synth-$(1): $$($(1)_NET)
 
 # Floorplan: die, macros, pins, taps and grid
 $$($(1)_DIR)/stamp/floorplan: $$($(1)_NET) FORCE
-	$$(call write_stamp,$$@,$$($(1)_NET) $$(call sdc_of,$(1)) $$(wildcard flow/$(1)/*) flow/dont_use.tcl flow/common/scan_swap.tcl $$($(1)_FLOORPLAN_INPUTS) tools/flow.mk $$(wildcard tools/pnr_$(1).tcl),$$(FLOW_DONT_USE))
+	$$(call write_stamp,$$@,$$($(1)_NET) $$(call sdc_of,$(1)) $$(wildcard flow/$(1)/*) flow/dont_use.tcl flow/common/scan_swap.tcl $$($(1)_FLOORPLAN_INPUTS) tools/flow.mk $$(wildcard tools/pnr_$(1).tcl),$$(FLOW_DONT_USE) $$($(1)_DONT_USE))
 
 $$($(1)_DIR)/floorplan.def: $$($(1)_DIR)/stamp/floorplan
 	rm -rf $$($(1)_DIR)/orfs
@@ -134,7 +144,7 @@ $$($(1)_DIR)/stamp/cts: $$($(1)_DIR)/placed.def FORCE
 	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/place $$(wildcard flow/common/cts_*.tcl) $$($(1)_CTS_INPUTS),cts)
 
 $$($(1)_DIR)/cts.def: $$($(1)_DIR)/stamp/cts
-	$$($(1)_ORFS) PARTITION_VIEWS=cts do-cts
+	$$($(1)_ORFS) PARTITION_VIEWS=$(TREE_VIEWS) do-cts
 	ODB_FILE=$(CURDIR)/$$($(1)_RESULTS)/4_cts.odb DEF_FILE=$(CURDIR)/$$@ \
 	  $$(call pnr_batch,$(FLOW_HOME)/scripts/write_def.tcl,1) > $$($(1)_DIR)/write_cts_def.log
 	$$(call stage_report,$(1),cts,4_cts,4_cts)
@@ -145,7 +155,7 @@ cts-$(1): $$($(1)_DIR)/cts.def
 # Legal cells and macros, whole supplies and no unconstrained endpoint
 .PHONY: check-layout-$(1)
 check-layout-$(1): $$($(1)_DIR)/cts.def
-	$$($(1)_ORFS) PARTITION_VIEWS=cts run RUN_SCRIPT=$(CURDIR)/flow/check_layout.tcl \
+	$$($(1)_ORFS) PARTITION_VIEWS=$(TREE_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/check_layout.tcl \
 	  RUN_LOG_NAME_STEM=check_layout CHECK_SOURCE=4_cts > $$($(1)_DIR)/check_layout.log 2>&1 \
 	  || { grep -E '^(FAIL|Warning|\[ERROR)' $$($(1)_DIR)/check_layout.log | head -40; exit 1; }
 	grep -E '^(FAIL|layout checks)' $$($(1)_DIR)/check_layout.log
@@ -163,10 +173,13 @@ endef
 # ------------------------------------------------------------------------------
 
 # The top's floorplan and placement read views of the partitions' repaired
-# placements (build/<level>/abstract/place), its clock tree views of their
-# trees (abstract/cts). Both are written after the chains are stitched, each
-# corner's Liberty in a session of its own, since a session with both
-# corners gives the fast view the slow clock-to-output.
+# placements (build/<level>/abstract/place), its clock tree and every later
+# stage those of their routed layouts (abstract/final, TREE_VIEWS); the
+# views of their trees (abstract/cts) stay for looking ahead. All are written
+# after the chains are stitched, each corner's Liberty in a session of its
+# own, since a session with several corners gives the fast view the slow
+# clock-to-output. The typical view is for sign-off's typical corner.
+ABSTRACT_CORNERS      := slow fast typical
 ABSTRACT_SOURCE_place := 3_6_place_repair_timing
 ABSTRACT_SOURCE_cts   := 4_cts
 ABSTRACT_SOURCE_final := 6_final
@@ -181,18 +194,18 @@ ABSTRACT_STAMP_final  := final
 define abstract_rules
 
 $$($(1)_DIR)/stamp/abstract-$(2): build/$(1)/$(ABSTRACT_INPUT_$(2)) FORCE
-	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/$(ABSTRACT_STAMP_$(2)) flow/abstract.tcl,abstract $(2))
+	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/$(ABSTRACT_STAMP_$(2)) flow/abstract.tcl,abstract $(2) $(ABSTRACT_CORNERS))
 
 build/$(1)/abstract/$(2)/$(1).lef: $$($(1)_DIR)/stamp/abstract-$(2)
-	for corner in slow fast; do \
+	for corner in $(ABSTRACT_CORNERS); do \
 	  WRITE_TIMING_VIEW=1 $$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$(2)_$$$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE_$(2)) \
-	    CORNERS=$$$$corner || exit 1; \
+	    CORNERS=$$$$corner 'TYPICAL_LIB_FILES=$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' || exit 1; \
 	done
 	@mkdir -p $$(@D)
-	cp $$($(1)_RESULTS)/$(1).lef $$($(1)_RESULTS)/$(1)_slow.lib $$($(1)_RESULTS)/$(1)_fast.lib $$(@D)/
+	cp $$($(1)_RESULTS)/$(1).lef $(foreach c,$(ABSTRACT_CORNERS),$$($(1)_RESULTS)/$(1)_$(c).lib) $$(@D)/
 
-build/$(1)/abstract/$(2)/$(1)_slow.lib build/$(1)/abstract/$(2)/$(1)_fast.lib: build/$(1)/abstract/$(2)/$(1).lef
+$(foreach c,$(ABSTRACT_CORNERS),build/$(1)/abstract/$(2)/$(1)_$(c).lib): build/$(1)/abstract/$(2)/$(1).lef
 
 .PHONY: abstract-$(2)-$(1)
 abstract-$(2)-$(1): build/$(1)/abstract/$(2)/$(1).lef
@@ -200,16 +213,16 @@ abstract-$(2)-$(1): build/$(1)/abstract/$(2)/$(1).lef
 endef
 
 siskin_uoc_FLOORPLAN_INPUTS := $(foreach p,$(PARTITIONS),$(addprefix build/$(p)/abstract/place/$(p),.lef _slow.lib _fast.lib))
-siskin_uoc_CTS_INPUTS       := $(foreach p,$(PARTITIONS),$(addprefix build/$(p)/abstract/cts/$(p),.lef _slow.lib _fast.lib))
+siskin_uoc_CTS_INPUTS       := $(foreach p,$(PARTITIONS),$(addprefix build/$(p)/abstract/$(TREE_VIEWS)/$(p),.lef $(foreach c,$(ABSTRACT_CORNERS),_$(c).lib)))
 
 $(foreach l,$(FLOW_LEVELS),$(eval $(call level_rules,$(l))))
 $(foreach p,$(PARTITIONS),$(foreach s,place cts final,$(eval $(call abstract_rules,$(p),$(s)))))
 
 .PHONY: $(foreach p,$(PARTITIONS),abstract-$(p))
-$(foreach p,$(PARTITIONS),abstract-$(p)): abstract-%: abstract-place-% abstract-cts-%
+$(foreach p,$(PARTITIONS),abstract-$(p)): abstract-%: abstract-place-% abstract-$(TREE_VIEWS)-%
 
 build/siskin_uoc/stamp/floorplan: $(foreach p,$(PARTITIONS),build/$(p)/abstract/place/$(p).lef)
-build/siskin_uoc/stamp/cts: $(foreach p,$(PARTITIONS),build/$(p)/abstract/cts/$(p).lef)
+build/siskin_uoc/stamp/cts: $(foreach p,$(PARTITIONS),build/$(p)/abstract/$(TREE_VIEWS)/$(p).lef)
 
 # ------------------------------------------------------------------------------
 # Bank sizing

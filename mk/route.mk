@@ -19,7 +19,7 @@ ROUTE_REPORT := flow/common/route_report.tcl
 # the repair has run.
 # $(call route_report_run,LEVEL,STAGE,ODB,SDC)
 route_report_run = mkdir -p build/$(1)/reports && \
-  $($(1)_ORFS) PARTITION_VIEWS=cts run RUN_SCRIPT=$(CURDIR)/$(ROUTE_REPORT) \
+  $($(1)_ORFS) PARTITION_VIEWS=$(TREE_VIEWS) run RUN_SCRIPT=$(CURDIR)/$(ROUTE_REPORT) \
   RUN_LOG_NAME_STEM=report_$(2) REPORT_STAGE=$(2) REPORT_ODB=$(3) REPORT_SDC=$(4) \
   REPORT_DRC=$(if $(filter eco final,$(2)),5_4_eco_drc.rpt,5_route_drc.rpt) \
   REPORT_FILE=$(CURDIR)/build/$(1)/reports/$(2).rpt > build/$(1)/reports/$(2).log 2>&1 && \
@@ -34,18 +34,18 @@ endef
 # One level
 # ------------------------------------------------------------------------------
 
-# The top routes against the partitions' clock tree views, as its tree does.
+# The top routes against the partitions' routed views, as its tree does.
 # $(1) level
 define route_rules
 
 # Global route, with repair on its parasitics; overflow stops the run
 $$($(1)_DIR)/stamp/grt: $$($(1)_DIR)/cts.def FORCE
 	$$(call route_threads)
-	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/cts $$(wildcard flow/common/grt_*.tcl),grt $$(FLOW_THREADS))
+	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/cts $$(wildcard flow/common/grt_*.tcl flow/common/port_buffers.tcl),grt $$(FLOW_THREADS))
 
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_DIR)/stamp/grt
 	rm -f $$($(1)_RESULTS)/5_* $$($(1)_RESULTS)/6_*
-	$$($(1)_ORFS) PARTITION_VIEWS=cts do-5_1_grt \
+	$$($(1)_ORFS) PARTITION_VIEWS=$(TREE_VIEWS) do-5_1_grt \
 	  || { $$(call route_report_run,$(1),grt,5_1_grt-failed,4_cts); exit 1; }
 	$$(call route_report,$(1),grt,5_1_grt,5_1_grt)
 
@@ -58,23 +58,25 @@ $$($(1)_DIR)/stamp/route: $$($(1)_RESULTS)/5_1_grt.odb FORCE
 	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/grt $$(wildcard flow/common/route_pre.tcl flow/common/route_post.tcl),route $$(FLOW_THREADS))
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_DIR)/stamp/route
-	$$($(1)_ORFS) PARTITION_VIEWS=cts do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$($(1)_ORFS) PARTITION_VIEWS=$(TREE_VIEWS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$$(call route_report,$(1),route,5_route,5_route)
 
 .PHONY: route-$(1)
 route-$(1): $$($(1)_RESULTS)/5_route.odb
 
 # Timing repair on the routed database, routed again; fails on any router
-# violation, and keeps the router's database as it was
+# violation, and keeps the router's database as it was. It bars the common
+# list of cells only, so a level's own barred cells serve it.
 $$($(1)_DIR)/stamp/eco: $$($(1)_RESULTS)/5_route.odb FORCE
 	$$(call route_threads)
-	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/route $$(wildcard flow/common/eco*.tcl),eco $$(ECO_ROUNDS) $$(ECO_SETUP_MARGIN) $$(FLOW_THREADS))
+	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/route $$(wildcard flow/common/eco*.tcl flow/common/port_buffers.tcl),eco $$(or $$($(1)_ECO_ROUNDS),$$(ECO_ROUNDS)) $$(ECO_SETUP_MARGIN) $$(FLOW_THREADS) $$(FLOW_DONT_USE))
 
 $$($(1)_RESULTS)/5_4_eco.odb: $$($(1)_DIR)/stamp/eco
 	rm -f $$($(1)_RESULTS)/5_4_* $$($(1)_RESULTS)/6_*
 	@mkdir -p build/$(1)/reports
-	$$($(1)_ORFS) PARTITION_VIEWS=cts run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_ROUNDS=$$(ECO_ROUNDS) ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) > build/$(1)/reports/eco.log 2>&1 \
+	$$($(1)_ORFS) PARTITION_VIEWS=$(TREE_VIEWS) DONT_USE_CELLS='$$(FLOW_DONT_USE)' \
+	  run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_ROUNDS=$$(or $$($(1)_ECO_ROUNDS),$$(ECO_ROUNDS)) ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) > build/$(1)/reports/eco.log 2>&1 \
 	  || { grep -E '^(\[INFO FLW-094|\[ERROR|Error)' build/$(1)/reports/eco.log; exit 1; }
 	@grep -E '^\[INFO FLW-094' build/$(1)/reports/eco.log
 	$$(call route_report,$(1),eco,5_4_eco,5_4_eco)
@@ -91,8 +93,8 @@ $$($(1)_DIR)/stamp/final: $$($(1)_RESULTS)/5_4_eco.odb FORCE
 $$($(1)_RESULTS)/6_final.gds: $$($(1)_DIR)/stamp/final
 	cp $$($(1)_RESULTS)/5_4_eco.odb $$($(1)_RESULTS)/6_1_fill.odb
 	cp $$($(1)_RESULTS)/5_4_eco.sdc $$($(1)_RESULTS)/6_1_fill.sdc
-	$$($(1)_ORFS) PARTITION_VIEWS=cts do-6_final.sdc do-6_report
-	$$($(1)_ORFS) PARTITION_VIEWS=cts do-gds
+	$$($(1)_ORFS) PARTITION_VIEWS=$(TREE_VIEWS) do-6_final.sdc do-6_report
+	$$($(1)_ORFS) PARTITION_VIEWS=$(TREE_VIEWS) do-gds
 	$$(call route_report,$(1),final,6_final,6_final)
 
 $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.v: $$($(1)_RESULTS)/6_final.gds
@@ -112,6 +114,10 @@ endef
 # Repair rounds after routing, and the setup slack that they aim for on top
 # of the flow's extraction, for the difference to sign-off's
 ECO_ROUNDS       := 3
+
+# The bank's repair gains some 15 ps a round with SLVT cells, from about
+# -105 ps after routing, so it is given more rounds
+uoc_bank_ECO_ROUNDS := 8
 ECO_SETUP_MARGIN := 5
 
 # Um per pixel, so that a 480 um strip is 1,920 pixels wide
@@ -120,7 +126,7 @@ PICTURE_RESOLUTION := 0.25
 uoc_bank_PICTURE_LEFS     := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 uoc_delivery_PICTURE_LEFS :=
 siskin_uoc_PICTURE_LEFS   := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
-                             $(foreach p,$(PARTITIONS),build/$(p)/abstract/cts/$(p).lef)
+                             $(foreach p,$(PARTITIONS),build/$(p)/abstract/$(TREE_VIEWS)/$(p).lef)
 
 $(foreach l,$(FLOW_LEVELS),$(eval $(call route_rules,$(l))))
 

@@ -11,11 +11,8 @@ def   = "build/siskin_uoc/orfs/results/asap7/siskin_uoc/base/6_final.def"
 gds   = "build/siskin_uoc/orfs/results/asap7/siskin_uoc/base/6_final.gds"
 
 # Hardened partitions and data macros
-# The partitions' views are those of their routed layouts. They are written
-# at the slow and the fast corner only, so the typical corner times the
-# partitions by their slow views. Sign-off then takes the slow views for
-# typical ones and asks for a 10% derate on the partitions, which stays
-# open until typical views are written.
+# The partitions' views are those of their routed layouts, one per corner,
+# each written in a session of its own.
 [[macro]]
 name  = "uoc_bank"
 model = ["rtl/uoc_bank.sv"]
@@ -24,7 +21,7 @@ gds   = "build/uoc_bank/orfs/results/asap7/uoc_bank/base/6_final.gds"
 
 [macro.lib]
 slow    = "build/uoc_bank/abstract/final/uoc_bank_slow.lib"
-typical = "build/uoc_bank/abstract/final/uoc_bank_slow.lib"
+typical = "build/uoc_bank/abstract/final/uoc_bank_typical.lib"
 fast    = "build/uoc_bank/abstract/final/uoc_bank_fast.lib"
 
 [[macro]]
@@ -35,7 +32,7 @@ gds   = "build/uoc_delivery/orfs/results/asap7/uoc_delivery/base/6_final.gds"
 
 [macro.lib]
 slow    = "build/uoc_delivery/abstract/final/uoc_delivery_slow.lib"
-typical = "build/uoc_delivery/abstract/final/uoc_delivery_slow.lib"
+typical = "build/uoc_delivery/abstract/final/uoc_delivery_typical.lib"
 fast    = "build/uoc_delivery/abstract/final/uoc_delivery_fast.lib"
 
 [[macro]]

@@ -7,6 +7,10 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# A database does not keep the barred cells, so they are set again: the
+# common list, without the cells that a level bars only up to this repair
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block   [ord::get_db_block]
 set corners [lmap scene [sta::scenes] {$scene name}]
 set rounds  $::env(ECO_ROUNDS)
@@ -62,12 +66,16 @@ eco_slack "routed" $corners
 # were added, moved or resized. The router then leaves the other wires as
 # they are, short of making way.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+source [file join [file dirname [info script]] port_buffers.tcl]
 
+# Setup is repaired up to its margin, not only to zero: the delivery's ECO
+# stopped at 0.6 ps, and sign-off read -0.7 ps on the same paths.
+set setup_aim [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]
 for {set round 1} {$round <= $rounds} {incr round} {
   set worst_setup [sta::worst_slack_cmd max]
   set worst_hold  [sta::worst_slack_cmd min]
   set slews       [sta::max_slew_violation_count]
-  if {$worst_setup >= 0 && $worst_hold >= 0 && $slews == 0} {
+  if {$worst_setup >= $setup_aim && $worst_hold >= 0 && $slews == 0} {
     utl::info FLW 942 "round $round: setup, hold and slew are met, nothing to repair"
     break
   }
@@ -94,12 +102,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$slews > 0} {
     repair_design
   }
-  if {$worst_setup < 0} {
+  if {$worst_setup < $setup_aim} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_size_down -skip_buffering -verbose
   }
   if {[sta::worst_slack_cmd min] < 0} {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   }
+  mend_port_buffers
 
   # Only the new and resized cells are legalized
   set locked {}

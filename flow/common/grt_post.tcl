@@ -32,6 +32,10 @@ repair_design -slew_margin 20
 # Case analysis back for timing repair
 read_sdc $::env(LEVEL_SDC_FILE)
 repair_timing_helper
+
+# Input ports that the repairs left driving logic get their buffer back
+source [file join [file dirname [info script]] port_buffers.tcl]
+mend_port_buffers
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

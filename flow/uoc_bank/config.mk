@@ -29,8 +29,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(LINE_MACRO).lib
 # Libraries and corners
 # ------------------------------------------------------------------------------
 
-# RVT first, so that flops, clock buffers, taps and fill are RVT
-export ASAP7_USE_VT    = RVT LVT
+# RVT first, so that flops, clock buffers, taps and fill are RVT. The SLVT
+# cells are barred up to the repair after routing (mk/flow.mk), which swaps
+# them in on the input paths that miss at sign-off by the derate on the
+# reference register's clock (runs/route_bank.rst, section 13).
+export ASAP7_USE_VT    = RVT LVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
