@@ -84,7 +84,7 @@ if {$mode eq "func"} {
 
     # Decoders, through the top's west pins, 190 um from these. The inputs
     # go straight into registers, so they leave most of the period outside.
-    port_budget input   $core_reference     600    0  $fill_in
+    port_budget input   $core_reference     595    0  $fill_in
     port_budget output  $core_reference     460    0  $fill_out
 
     # Line writes, granted by the top

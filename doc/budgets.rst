@@ -92,7 +92,7 @@ Group                               Level         Outside  Inside  Budget  Min  
 ``rst_n``                           bank in           136     383     250    0        558
 ``rd_data0`` to ``rd_data3`` (L4)   delivery in       377     110     550  150        258
 ``rdd_`` (L4)                       delivery in       197     351     300    0        508
-``fill_`` inputs                    delivery in       590      67     600    0        208
+``fill_`` inputs                    delivery in       590      67     595    0        213
 ``fill_ready``                      delivery out      453     131     460    0        348
 ``uop_`` (L5)                       delivery out      372     131     380    0        428
 ``wr_req``, ``wr_set``, ``wr_tag``  delivery out      434     131     500    0        308
@@ -136,6 +136,11 @@ The costs behind the table are these.
   pins, so the delivery keeps only its 67 ps inside.
 * ``rst_n``: one register of the top's reset tree next to the pin, and a
   six-stage tree over 300 um in the partition.
+
+The delivery's ``fill_`` inputs went from 600 to 595 ps,
+since four hold buffers that the zero minimum asks for left the
+``fill_uop`` registers 0.7 ps short at sign-off; 595 ps is still above the
+590 ps estimated outside.
 
 Scan ports of both partitions take 30% of the period (250 ps), like the top's.
 

@@ -18,7 +18,7 @@ count.
 1 Outline
 ---------
 
-The top is a 2:1 rectangle of 586.980 x 293.490 um. Its regions, from the
+The top is a 2:1 rectangle of 612.900 x 306.450 um. Its regions, from the
 north, are as follows.
 
 ================ ================ ====================================================================
@@ -34,11 +34,11 @@ Middle channel   480 x 11.88      hit queues, grant and credit counters, in its 
 Channel          480 x 7.02       buffers
 ``u_bank3``      480.000 x 55.620 bank strip
 Channel          480 x 7.02       top logic, read descriptors and write request to the delivery
-``u_delivery``   480.000 x 20.520 delivery strip
+``u_delivery``   480.000 x 33.480 delivery strip
 South margin     480 x 5.13       queue pin wiring
 ================ ================ ====================================================================
 
-Every strip stands at x = 53.568 um, a multiple of 0.432 um, so that the
+Every strip stands at x = 66.528 um, a multiple of 0.432 um, so that the
 partitions' M5 pins and sites fall on the top's tracks and sites. Strip
 edges fall on whole rows of 0.27 um.
 
@@ -55,12 +55,18 @@ and the macro area is that of the LEF outlines (8 x 16.72 x 42.0 um).
 Level            Cells    Registers Cells (um2)  Macros (um2) Rows     Core (um)      Die (um)
 ================ ======== ========= ============ ============ ======== ============== ================
 ``uoc_bank``     35,851   12,101    7,522        5,618        196      477.41 x 52.92 480.000 x 55.620
-``uoc_delivery`` 33,219   7,752     5,715        0            74       479.14 x 19.98 480.000 x 20.520
+``uoc_delivery`` 33,219   7,752     5,715        0            122      479.14 x 32.94 480.000 x 33.480
 ================ ======== ========= ============ ============ ======== ============== ================
 
 A row of 0.27 um holds 128.9 um2 of the bank's core and 129.4 um2 of the
 delivery's, and the tap cells add 0.66 and 0.34 um2 a row. The delivery's 74
-rows give 60.1% at the counts above. The bank's 172 rows gave 59.8%, but
+rows would give 60.1% at the counts above, but global routing of that strip
+overflowed on every east-west layer (the delivery routing runs). 120 rows
+was the least of the trial strips that routed, and the strip has 122, so
+that its north edge stands 42 nm under one of the top's M4 tracks, as the
+74-row strip's did: at 120 rows the edge stood 6 nm under a track and the
+top's router left 153 violations on M4 and V4 at the delivery's pins there. The
+delivery therefore starts at about 36%. The bank's 172 rows gave 59.8%, but
 global routing of that strip overflowed, because the macro row leaves only
 its upper and lower rows for east-west wires (the layout runs, routing of
 the bank). 196 rows was the least that routed, so the bank starts at 52.5%,
@@ -70,9 +76,9 @@ holds the supply ring. The delivery's core has one row of margin.
 
 The strip width of 480 um holds the 240 um macro row in the middle and the
 two tag halves at the ends. The outline's height is the south margin of
-5.13 um, the strips (243.00 um), three channels of 7.02 um (26 rows each),
+5.13 um, the strips (255.96 um), three channels of 7.02 um (26 rows each),
 the middle channel of 11.88 um (44 rows), a north strip of 12.15 um and one
-row to the die edge, which is 293.490 um. Its width is twice that, so each
+row to the die edge, which is 306.450 um. Its width is twice that, so each
 side holds about 53.5 um beside the strips. A channel must not exceed
 12 um.
 
@@ -164,7 +170,10 @@ other scan pins stand above the partitions' scan pins, which are east of the
 middle of each strip's north edge.
 
 The grid has M1 and M2 rails, M5 straps in the channels and the north
-strip, M6 straps that cross the banks' M5 supply pins, M7 straps that cross
+strip, M6 straps that cross the banks' M5 supply pins (in pairs that the
+grid script centres in the widest gap between the partitions' edges, taken
+modulo their 5.4 um pitch, so that no strap covers an edge's pins), M7
+straps that cross
 the delivery's M6 supply pins, and an M8 and M9 mesh of 1.6 um straps every
 21.6 um. The M9 straps are the top's supply pins. Vias from M6 to M7 and
 from M8 to M9 use a wider cut pitch (0.078 and 0.114 um) than the default

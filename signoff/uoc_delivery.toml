@@ -7,7 +7,8 @@ design  = "designs/uoc_delivery.json"
 
 [files]
 synth = "build/uoc_delivery/synth/uoc_delivery.v"
-def   = "build/uoc_delivery/placed.def"
+def   = "build/uoc_delivery/orfs/results/asap7/uoc_delivery/base/6_final.def"
+gds   = "build/uoc_delivery/orfs/results/asap7/uoc_delivery/base/6_final.gds"
 
 # Data macros of the banks, which the top's bench simulates around this partition
 [[macro]]
@@ -54,7 +55,7 @@ input_ns = [0.0, 0.600]
 [[timing.port]]
 name = "fill_*"
 modes = ["func"]
-input_ns = [0.0, 0.600]
+input_ns = [0.0, 0.595]
 output_ns = [0.0, 0.460]
 
 [[timing.port]]

@@ -17,8 +17,8 @@ export SDC_FILE        = $(PROJECT_DIR)/constraints/siskin_uoc.sdc
 
 # The partitions come in as the abstracts of their own layouts. Floorplan
 # and placement take the views of the repaired placements, the clock tree
-# those of the partitions' own trees (PARTITION_VIEWS = cts), whose clock
-# latency it balances against.
+# and every later stage those of the routed partitions (PARTITION_VIEWS =
+# final), whose clock latency the tree balances against.
 PARTITION_VIEWS       ?= place
 ABSTRACTS             := $(foreach level,uoc_bank uoc_delivery,$(PROJECT_DIR)/build/$(level)/abstract/$(PARTITION_VIEWS))
 export ADDITIONAL_LEFS = $(PROJECT_DIR)/build/uoc_bank/abstract/place/uoc_bank.lef \
@@ -42,8 +42,8 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(foreach dir,$(ABSTRACTS),$(wildc
 
 # A 2:1 outline round four bank strips, the delivery strip, the channels
 # between them and the north strip
-export DIE_AREA        = 0 0 586.980 293.490
-export CORE_AREA       = 0.432 0.270 586.548 293.220
+export DIE_AREA        = 0 0 612.900 306.450
+export CORE_AREA       = 0.432 0.270 612.468 306.180
 
 export FOOTPRINT_TCL       = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl

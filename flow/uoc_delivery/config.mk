@@ -30,10 +30,16 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES)
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Strip of 480 um, as wide as the top's strips, with a core of 74 rows for
-# 60% utilization with the scan flops
-export DIE_AREA        = 0 0 480.000 20.520
-export CORE_AREA       = 0.432 0.270 479.568 20.250
+# Strip of 480 um, as wide as the top's strips, with a core of 122 rows.
+# The 74 rows that 60% utilization asks for overflowed global routing on
+# every east-west layer, and 120 rows was the least of the trial strips that
+# routed with no violation (runs/route_delivery.rst, sections 3 and 4). At
+# 120 rows the north edge stood 6 nm under one of the top's M4 tracks, and
+# the top's router left 153 violations on M4 at the pins there; a count of
+# rows that is 2 modulo 8 puts the edge 42 nm under a track, as the 74-row
+# strip did, whose pins the top routed clean.
+export DIE_AREA        = 0 0 480.000 33.480
+export CORE_AREA       = 0.432 0.270 479.568 33.210
 
 export FOOTPRINT_TCL   = $(LEVEL_DIR)/pins.tcl
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/dont_use.tcl
