@@ -23,8 +23,15 @@ if {$tree_built} {
 }
 
 if {$routed} {
+  # The extraction is annotated for the session's corner only once it is
+  # read back: written straight after extract_parasitics, the bank's view
+  # timed its wires as absent (clock latency 276 ps against 379, hit_main
+  # 333 ps of data after its register against 639).
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_abstract_[lindex $::env(CORNERS) 0].spef
+  write_spef $spef
+  read_spef -corner [lindex $::env(CORNERS) 0] $spef
 } else {
   estimate_parasitics -placement
 }

@@ -114,6 +114,25 @@ FLAT_SPEF_FILE     ?=
 CHECKS_SPEF_NEEDED ?= 1
 CHECKS_CLOCK_TREE  ?= 1
 
+# The final views that the defaults name: each level's routed netlist, and
+# the flow's extraction of its routed database for each corner (the kit has
+# one set of RC rules, so both corners read the same extraction)
+define final_view_rules
+
+build/$(1)/final/$(1).v: build/$(1)/orfs/results/asap7/$(1)/base/6_final.gds
+	mkdir -p $$(@D)
+	cp build/$(1)/orfs/results/asap7/$(1)/base/6_final.v $$@
+	for corner in $(CHECKS_CORNERS); do \
+	  cp build/$(1)/orfs/results/asap7/$(1)/base/6_final.spef $$(@D)/$(1)_$$$$corner.spef; \
+	done
+
+endef
+
+$(foreach l,$(CHECKS_LEVELS),$(eval $(call final_view_rules,$(l))))
+
+.PHONY: final-views
+final-views: $(foreach l,$(CHECKS_LEVELS),build/$(l)/final/$(l).v)
+
 # Each corner and mode runs in a session of its own, and every one runs
 # before the verdict.
 # $(call timing_runs,SCRIPT,OUT_DIR)
