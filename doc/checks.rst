@@ -159,6 +159,20 @@ No SLVT is used yet, because the flow reads only the RVT and LVT libraries.
 After timing repair (``VT_STAGE=repaired``) the counts were 44,085, 40,560 and
 50,247 cells, still without SLVT.
 
+On the routed netlists (``make vt-share VT_STAGE=final`` after ``make
+final-views``; bank run 33, delivery run 29, top run T21, whose own cells
+T22 did not change in kind) the bank's repair after routing had put in SLVT
+cells, and the check passed:
+
+=======================================  =======  =======  ======  =====  ======
+Level                                    Cells    RVT      LVT     SLVT   SLVT %
+=======================================  =======  =======  ======  =====  ======
+``uoc_bank``                             47,763   37,696   9,430   637    1.33
+``uoc_delivery``                         42,677   33,412   9,265   0      0.00
+``siskin_uoc`` own                       34,521   24,996   9,525   0      0.00
+Overall (4 banks, 1 delivery partition)  268,250  209,192  56,510  2,548  0.95
+=======================================  =======  =======  ======  =====  ======
+
 4 Utilization by region
 =======================
 
@@ -210,6 +224,12 @@ Level             Region                              Cells   Cell um2  Row um2 
 
 The channels measured 7.02 um in the floorplan check of the same layout.
 
+The same check on the committed strips (delivery run 29, top run T21, with
+the partitions' placement abstracts named by ``UTIL_LEF_uoc_bank`` and
+``UTIL_LEF_uoc_delivery``) passed: the delivery went from 36.5% at the
+floorplan to 41.1% placed (its middle 240 um at 62.2%), and the top's
+middle channel, which holds the hit queues and grant, stood at 27.4%.
+
 5 Clock tree
 ============
 
@@ -238,6 +258,22 @@ netlists exist, so the check could not be run on a tree. It was run with
 SPEF written from the repaired placed DEFs of the three levels in a scratch
 folder. There ``clk`` drives every sink through one unbuffered net, and the
 check fails as it must.
+
+On the routed levels (``make final-views clock-tree``; bank run 33, delivery
+run 29) it gave the following. T21's top was balanced to partition views
+written without their extraction; T22's to views written with it.
+
+====  ======  ======  ==============  =============  =========  =========  ========================
+Top   Corner  Sinks   Insertion (ps)  Earliest (ps)  Skew (ps)  Slew (ps)  Result
+====  ======  ======  ==============  =============  =========  =========  ========================
+T21   slow    59,914  619.7           408.0          211.7      135.5      FAIL, skew over
+T21   fast    59,914  362.8           224.9          137.9      109.8      FAIL, skew over
+T22   slow    59,914  661.3           587.1          74.3       95.1       FAIL, insertion over
+T22   fast    59,914  388.6           333.9          54.7       76.4       PASS
+====  ======  ======  ==============  =============  =========  =========  ========================
+
+Both modes gave the same figures. T22's latest sink is a top register
+(``credit_returned[3]``), level with the banks' registers.
 
 ==========  ======  =======  ==============  =============  ==========  ==========  =======
 Corner      Mode    Sinks    Insertion (ps)  Earliest (ps)  Skew (ps)   Slew (ps)   Result
@@ -297,6 +333,27 @@ timed alone do not show this (58 ps at the same pin in the bank). On the
 synthesized netlists without SPEF, setup WNS was -836.6 ps at slow and hold
 WNS -22.3 ps, before any hold repair.
 
+On the routed levels (``make final-views flat-timing``; bank run 33,
+delivery run 29) it gave the following.
+
+====  ======  ======  ==============  ==============  =============  =============  ======
+Top   Corner  Mode    Setup WNS (ps)  Setup TNS (ps)  Hold WNS (ps)  Hold TNS (ps)  Result
+====  ======  ======  ==============  ==============  =============  =============  ======
+T21   slow    func    -321.7          -125,353.9      -42.7           -252.0        FAIL
+T21   slow    shift   6,328.7         0.0             -42.7           -252.0        FAIL
+T21   fast    func    80.9            0.0             -71.9           -11,124.2     FAIL
+T21   fast    shift   6,566.6         0.0             -71.9           -11,124.2     FAIL
+T22   slow    func    -77.9           -9,879.0        20.1            0.0           FAIL
+T22   slow    shift   6,339.0         0.0             20.1            0.0           PASS
+T22   fast    func    114.5           0.0             6.8             0.0           PASS
+T22   fast    shift   6,610.0         0.0             6.8             0.0           PASS
+====  ======  ======  ==============  ==============  =============  =============  ======
+
+T21 had passed sign-off's slack check through the partitions' views, and
+this check found the views wrong (the top-level timing runs, section 5).
+T22's worst path runs from a bank's hit report into
+``g_thread[1].u_hit_queue``, as in the flow's own report (-75.6 ps).
+
 7 Bad-input tests
 =================
 
@@ -326,9 +383,13 @@ Flat timing            no final netlists (the default inputs)          FAIL, no 
 8 Not run
 =========
 
-The clock tree check has not been run on a clock tree, and flat timing has
-not been run on routed netlists with extracted SPEF, because neither exists
-yet. Both must be run on the final databases of every level before sign-off.
-The four-state netlist run covers the synthesized netlists, before scan
-stitching and layout. The clock tree check measures ``clk`` only, which is
-the clock that the insertion and skew limits name.
+The clock tree and flat timing checks ran on the routed levels (sections 5
+and 6). The four-state netlist run on the routed netlists (``make
+xcheck-netlist FLOW_THREADS=8`` with ``XCHECK_NETLIST_<level>`` naming
+``build/<level>/final/<level>.v``; bank run 33, delivery run 29, top run
+T22) failed: ``scan_out`` held 13 to 14 unknown bits in each of the first 20
+cycles after reset, since the stitched chains end on registers that no
+reset clears, and the check counts ``scan_out`` among the control outputs.
+No other control output was unknown. This stands as a listed miss. The
+clock tree check measures ``clk`` only, which is the clock that the
+insertion and skew limits name.

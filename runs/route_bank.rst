@@ -383,11 +383,51 @@ early, so the clock alone takes 72 ps of the 208 ps that the budget leaves
 inside the bank. The path itself took 161 ps. The clock gate enables lose
 120 to 135 ps to their gates' early clock in the same way.
 
-14 Open and not checked
+14 SLVT cells in the repair after routing
+-----------------------------------------
+
+Runs 30 to 33 give the repair after routing the SLVT cells, which every
+earlier stage bars (the bank's layout settings and ``mk/flow.mk``), so that
+it can speed the short input paths of section 13, whose clock alone takes
+most of their time. The repair also bars the common list of cells now: it
+had not set any, and the final netlist of run 22 held 21 cells of the
+barred ``xp`` sizes. A step of the global-route hook gives an input port's
+logic loads a buffer of their own again where a repair had rebuffered the
+port net (one port in run 30).
+
+The layout up to routing is that of the settings alone; run 30 and run 33
+gave the same figures at every stage. With three rounds (run 30) the repair
+took setup from -104.3 to -54.8 ps by its own extraction, swapping 113, 237
+and 259 cells to SLVT. Eight rounds (runs 31 and 33) went on to -14.5 ps,
+and the last three rounds changed 11, 1 and 0 cells. The final stage's own
+report reads -35.5 ps on the same database, at the ``hit_`` outputs, where
+the repair had read them as met; sign-off read -17.4 ps at SS on 141 of
+24,986 endpoints, against -34.0 ps on 763 in run 22, and none of its five
+worst paths is a ``hit_`` output. Its worst path runs from ``inval_page[30]``
+through the port buffer and three SLVT cells into ``inval_page_q[30]``: the
+reference register, behind a tag entry's clock gate and two more buffers,
+is clocked at 445 ps, and the capture register at 357 ps.
+
+Run 32 lowered each input budget of the bank by 20 ps, so that the budgets
+would allow for that. Its synthesis and placement came out otherwise, and
+detailed routing stopped after 31 rounds with 5 shorts on M2 and M4 beside
+the west edge of macro 7, above and below the macro row. Routing the nets of
+those shorts again in the same session did not converge either (10 to 28
+violations over 45 more rounds), so the budgets were left as they were and
+the bank was laid out again as run 31 (run 33).
+
+.. image:: ../doc/images/uoc_bank_routed.png
+   :width: 600
+
+The picture is the routed bank of run 33.
+
+15 Open and not checked
 -----------------------
 
-Setup of the routed bank is not met, and it fails mostly on input paths,
-where the derate on a clock latency of about 450 ps is not in the port
-budgets. The budgets or the tree have to change for that. The tree of run 21
-is 67 ps longer than that of run 19, which adds to the derate. Power and IR
-stay open on the locked macro power.
+Setup of the routed bank is not met at sign-off (-17.4 ps, run 31), on
+input paths whose budgets count from a reference register that is clocked
+about 85 ps after the registers that capture the ports. The budgets or the
+tree have to change for that; lower budgets were tried once (run 32) and
+did not route. The difference between the final stage's report and the
+repair's, on the ``hit_`` outputs, was not traced. Power and IR stay open
+on the locked macro power.

@@ -10,8 +10,8 @@ committed strip of 74 rows (480.000 x 20.520 um), with the routing stages
 that the bank uses. Global routing stopped on overflow, because the strip
 has too few east-west tracks for the wiring across its byte slices. Trial
 strips of 90, 100 and 120 rows showed that 120 rows route with no router
-violation and miss setup by 4.6 ps. No GDS of the delivery exists, and its
-whole sign-off was not run. Run numbers are those of the table of runs.
+violation and miss setup by 4.6 ps. The strip is now 122 rows, and the
+delivery is routed to a GDS and signed off as section 5 gives. Run numbers are those of the table of runs.
 
 1 Commands
 ----------
@@ -88,12 +88,68 @@ before extraction. The 120-row strip routed in 13 s with 439,717 um of wire,
 its port registers stood at most 11.3 ps from the mean clock arrival, and the
 route report found no slew or capacitance violation.
 
-5 Open and not checked
+5 Committed strip
+-----------------
+
+The strip became 120 rows (runs 26 and later, layout settings of the
+delivery), and the top's outline grew to hold it. Run 26 routed it with the
+committed flow: 0.0 ps at SS after the tree, -0.7 ps at global route
+(1,939 tracks over the adjusted capacity, no gcell edge short of tracks),
+-4.6 ps after detailed routing with 0 router violations, and met at both
+corners after the repair stage, which changed 1 cell. Its GDS was written
+and its whole sign-off started: 24 checks passed, and electrical and
+gate-level simulation failed. Two inputs (``rdd_first_valid[0]``,
+``rdd_second_bank[2]``) drove logic beside a repair buffer, with no port
+buffer between, and every gate-level run stopped at 0 ns on the grant's
+write check, which fired on the random power-up state before any reset.
+
+The top routed against this strip left 154 router violations, 153 of them
+on M4 and V4 at the delivery's north edge (top run T19). The edge stood 6 nm
+under one of the top's M4 tracks, which are 48 nm apart from 12 nm; the
+74-row strip, whose pins the top had routed clean, had its edge 42 nm under
+one. Any count of rows that is 2 modulo 8 gives that position again, so
+the strip has 122 rows (480.000 x 33.480 um).
+
+Run 27 held every port net with dont_touch from the tree on, so that the
+repairs could not rebuffer them. Hold then failed by 67.3 ps at SS and
+45.1 ps at FF after the repair stage, since hold repair could no longer
+delay the input paths, and the same setting cost the bank of that session
+87 ps of hold. The hold was taken back, and a step of the global-route hook
+and of each repair round now gives an input port's logic loads a buffer of
+their own (``flow/common/port_buffers.tcl``). In run 28 it buffered 5
+inputs at global route and none after, and the repair stage met setup and
+hold. Its sign-off failed setup by 0.7 ps at SS on two ``fill_uop`` paths,
+whose four hold buffers the zero minimum budget asks for; the repair stage
+had stopped at +0.6 ps, since it stopped at zero rather than at its 5 ps
+margin. The stage now repairs up to its margin, and the ``fill_`` budget
+is 595 ps (the budget derivation, section 3).
+
+Run 29, with both, gave the following at each stage, from the route report.
+
+=============== ==================== ============== ================== ===========
+Stage           Setup WNS / TNS at   Hold at SS /   Overflow (tracks   Router
+                SS (ps)              FF (ps)        over adjusted)     violations
+=============== ==================== ============== ================== ===========
+Clock tree      met                  met / met      n/a                n/a
+Global route    -1.5 / -1.5          met / met      880                n/a
+Detailed route  -1.7 / -7.4          met / met      880                0
+Repair (ECO)    +3.1                 met / met      880                0
+Final           met                  met / met      880                0
+=============== ==================== ============== ================== ===========
+
+Global routing left no gcell edge short of tracks in any run on 120 or 122
+rows; the overflow column counts tracks over the capacity less the 25%
+layer adjustment. Run 29's whole sign-off (``signoff run
+signoff/uoc_delivery.toml --record``) passed 25 checks and left the mutant
+bar open, as listed; its excerpt is runs/signoff/uoc_delivery.txt.
+
+.. image:: ../doc/images/uoc_delivery_routed.png
+   :width: 600
+
+6 Open and not checked
 ----------------------
 
-The strip height is a floorplan decision, and 120 rows is the least of the
-trials that routed clean. A strip of 110 rows was not tried. The delivery has
-no routed layout on its committed strip, so the repair after routing, the
-final database and GDS, the picture and the whole sign-off were not run, and
-its sign-off configuration still names the placed DEF. The trials were not
-signed off.
+The strip starts at 36.5% utilization against the 60% of the plan
+(``check-floorplan-uoc_delivery`` fails and is listed as pending). Strips of
+110 rows and of 114 rows (the next count that is 2 modulo 8 below 122) were
+not tried. The minimum budget of the ``fill_`` inputs was left at zero.

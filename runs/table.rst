@@ -93,6 +93,32 @@ Run Level            Stage        Setup WNS / TNS       Hold WNS       Overflow 
 23  ``uoc_delivery`` route        -4.6 / -5             0.0 / 0.0      0        0   6,635 (43%)      as run 20, trial strip of 120 rows
 24  ``uoc_delivery`` grt          n/a                   n/a            6,647    n/a 6,517 (56%)      as run 20, trial strip of 90 rows
 25  ``uoc_delivery`` route        n/a                   n/a            0        76  6,497 (50%)      as run 20, trial strip of 100 rows
+26  ``uoc_delivery`` cts          0.0 / 0.0             0.0 / 0.0      n/a      n/a 6,564 (42%)      a597013, strip of 120 rows
+26  ``uoc_delivery`` grt          -0.7 / -1             0.0 / 0.0      0        n/a 6,635 (43%)      as above
+26  ``uoc_delivery`` route        -4.6 / -5             0.0 / 0.0      0        0   6,635 (43%)      as above
+26  ``uoc_delivery`` final        0.0 / 0.0             0.0 / 0.0      0        0   6,635 (43%)      as above
+27  ``uoc_delivery`` eco          0.0 / 0.0             -67.3 / -45.1  0        0   6,593 (42%)      strip of 122 rows, port nets held
+                                                                                                     by dont_touch from the tree on
+28  ``uoc_delivery`` grt          -8.7 / -20            0.0 / -0.1     0        n/a 6,611 (42%)      as run 27, port nets free, input
+                                                                                                     port buffers mended
+28  ``uoc_delivery`` eco          0.0 / 0.0             0.0 / 0.0      0        0   6,628 (42%)      as above
+29  ``uoc_delivery`` grt          -1.5 / -2             0.0 / 0.0      0        n/a 6,595 (42%)      as run 28, ``fill_`` at 595 ps,
+                                                                                                     repair to its 5 ps margin
+29  ``uoc_delivery`` route        -1.7 / -7             0.0 / 0.0      0        0   6,595 (42%)      as above
+29  ``uoc_delivery`` final        0.0 / 0.0             0.0 / 0.0      0        0   6,595 (42%)      as above
+30  ``uoc_bank``     grt          -184.7 / -91,905      0.0 / 0.0      0        n/a 14,457 (57%)     a597013, SLVT for the repair after
+                                                                                                     routing only, input port buffers
+                                                                                                     mended
+30  ``uoc_bank``     route        -111.3 / -40,612      0.0 / 0.0      0        0   14,457 (57%)     as above
+30  ``uoc_bank``     final        -61.1 / -6,246        0.0 / 0.0      0        0   14,461 (57%)     as above, three repair rounds
+31  ``uoc_bank``     eco          -14.5 / -573          0.0 / 0.0      0        0   14,464 (57%)     as run 30, eight repair rounds
+31  ``uoc_bank``     final        -35.5 / -3,358        0.0 / 0.0      0        0   14,464 (57%)     as above
+32  ``uoc_bank``     grt          -211.1 / -83,044      0.0 / -3.2     0        n/a 14,465 (57%)     as run 31, input budgets 20 ps
+                                                                                                     lower
+32  ``uoc_bank``     route        n/a                   n/a            0        5   n/a              as above, stopped on 5 shorts
+33  ``uoc_bank``     eco          -14.5 / -573          0.0 / 0.0      0        0   14,464 (57%)     as run 31 (same figures at every
+                                                                                                     stage)
+33  ``uoc_bank``     final        -35.5 / -3,358        0.0 / 0.0      0        0   14,464 (57%)     as above
 === ================ ============ ===================== ============== ======== === ================ =================================
 
 Run 4 repeated run 1 with the bank's tree view written with the clock pin
@@ -109,6 +135,14 @@ and gave the same figures there. The stage eco is the repair after detailed
 routing. Runs 18, 19, 21 and 22 went through the whole sign-off. Runs 20
 and 24 stopped on overflow at global routing, with the edges left short of
 tracks after the last round, and run 25 stopped on router violations.
+
+Runs 26 to 29 lay out the delivery on strips of 120 and 122 rows with the
+committed flow (Delivery routing runs, section 5); run 29 went through the
+whole sign-off. Runs 30 to 33 give the bank's repair after routing the SLVT
+cells (Routing runs, section 14). Run 32 lowered the bank's input budgets
+and stopped on router violations; run 33 repeated run 31 and went through
+the whole sign-off. Setup of 0.0 in the table means met; the route report
+gives no positive slack.
 
 3 Top timing runs
 -----------------
@@ -168,6 +202,26 @@ T16  ``siskin_uoc``   eco          -123.3 / -21,482      0.0 / 0.0      1       
 T17  ``siskin_uoc``   grt          -52.8 / -1,084        0.0 / 0.0      0        n/a 120,928 (70%)    as T13, scan port buffers
 T17  ``siskin_uoc``   route        -69.2 / -3,789        0.0 / 0.0      0        0   120,928 (70%)    as above
 T17  ``siskin_uoc``   eco          -69.2 / -3,797        0.0 / 0.0      0        0   120,929 (70%)    as above
+T18  ``siskin_uoc``   cts          -5.9 / -11            0.0 / 0.0      n/a      n/a 126,732 (68%)    a597013 + routed partition views,
+                                                                                                     outline 611.820 um
+T18  ``siskin_uoc``   grt          0.0 / 0.0             0.0 / 0.0      0        n/a 126,865 (68%)    as above
+T18  ``siskin_uoc``   route        n/a                   n/a            0        217 n/a              as above
+T19  ``siskin_uoc``   cts          -34.7 / -121          0.0 / 0.0      n/a      n/a 126,721 (68%)    as T18, M6 pairs by query
+T19  ``siskin_uoc``   grt          -15.3 / -223          0.0 / 0.0      0        n/a 127,108 (68%)    as above
+T19  ``siskin_uoc``   route        n/a                   n/a            0        154 n/a              as above
+T20  ``siskin_uoc``   cts          -44.7 / -358          0.0 / 0.0      n/a      n/a 126,956 (68%)    delivery run 29, bank run 33,
+                                                                                                     outline 612.900 um
+T20  ``siskin_uoc``   grt          -38.5 / -275          0.0 / 0.0      0        n/a 127,219 (68%)    as above
+T20  ``siskin_uoc``   route        n/a                   n/a            0        152 n/a              as above
+T21  ``siskin_uoc``   grt          -6.1 / -16            0.0 / 0.0      0        n/a 127,333 (68%)    ad06fa8, M3 and M6 pairs clear of
+                                                                                                     the partitions' edges
+T21  ``siskin_uoc``   final        0.0 / 0.0             0.0 / -2.3     0        0   127,333 (68%)    as above (views without their
+                                                                                                     extraction)
+T22  ``siskin_uoc``   cts          -73.2 / -3,790        0.0 / 0.0      n/a      n/a 126,972 (68%)    f741e23, views timed with their
+                                                                                                     extraction
+T22  ``siskin_uoc``   grt          -49.6 / -787          0.0 / 0.0      0        n/a 127,465 (68%)    as above
+T22  ``siskin_uoc``   route        -75.6 / -9,541        0.0 / 0.0      0        0   127,465 (68%)    as above
+T22  ``siskin_uoc``   final        -75.6 / -9,541        0.0 / 0.0      0        0   127,465 (68%)    as above
 ==== ================ ============ ===================== ============== ======== === ================ =================================
 
 T9's ready and issue registers in the grant region took the grant's pop off

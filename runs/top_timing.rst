@@ -261,16 +261,69 @@ queue's update after them takes about 180 ps of logic and 60 ps of wire.
 The budget split leaves no room for that, which is a matter for the bank's
 budgets rather than the top's floorplan.
 
-5 Not checked
+5 Routed partition views (T18 to T22)
+-------------------------------------
+
+From T18 the top's tree and every later stage read the views of the routed
+partitions (``TREE_VIEWS = final``), with a typical view of each partition
+for sign-off's typical corner, and the outline is 612.900 x 306.450 um
+around the delivery's strip of 122 rows (120 in T18 and T19). The runs
+were made with ``make final-siskin_uoc FLOW_THREADS=8``.
+
+=====  ===========================================  ==========  ==========  ==========  ==============================
+Run    Change                                       Clock tree  Global      Detailed    Outcome
+                                                    WNS (ps)    route (ps)  route (ps)
+=====  ===========================================  ==========  ==========  ==========  ==============================
+T18    routed views, outline 611.820 um, M6 offset  -5.9        met         n/a         217 router violations at
+       0.888                                                                            bank 2's north edge under an
+                                                                                        M6 pair
+T19    M6 pairs placed by query (offset 0.348)      -34.7       -15.3       n/a         154 violations, 153 on M4 and
+                                                                                        V4 at the delivery's north
+                                                                                        edge, 0.204 um under an M6
+                                                                                        pair
+T20    delivery 122 rows, bank run 33, outline      -44.7       -38.5       n/a         152 violations at the same
+       612.900 um                                                                       edge, and 71 at an M3 pair
+                                                                                        0.05 um west of the strips
+T21    M3 and M6 pairs clear of the edges, 1.0 um   met         -6.1        -0.0        0 violations; ECO met by its
+       above the delivery's north edge                                                  own extraction (+6.5 ps),
+                                                                                        hold -2.3 ps at FF in the
+                                                                                        final report
+T22    views timed with their extraction read       -73.2       -49.6       -75.6       0 violations; the ECO found
+       back                                                                             nothing to change; hold met
+=====  ===========================================  ==========  ==========  ==========  ==============================
+
+T21's layout passed sign-off's slack and electrical checks through the
+partitions' views, but the project's flat timing of the three routed levels
+missed setup by 321.7 ps at SS (``u_bank0`` ``mismatch_q`` to the hit
+queue's ``control``) and hold by 42.7 ps at SS and 71.9 ps at FF, and the
+flat clock tree check read 211.7 ps of skew. The views were at fault: the
+script that writes them extracted the routed partition but did not read the
+extraction back, and this session times a net as unloaded until it does.
+The bank's view then gave a clock latency of 276 ps against 379 and a
+``hit_main`` path of 333 ps after its register against 639. The top's tree,
+which balances its registers against the view's clock tree path, put them
+about 190 ps before the banks' registers, and its repair saw the hit reports
+400 ps early. With the extraction read back (commit f741e23), the views
+time T21's top at -319.7 ps, as flat timing does.
+
+T22 was laid out against those views. The tree now clocks the top's
+registers at 644 to 656 ps at SS, level with the banks' registers behind
+their clock pins at 194 to 211 ps. Its worst paths are the banks' hit
+reports into the hit queues' ``control`` and ``payload`` registers (-75.6 ps
+on ``g_thread[1].u_hit_queue.control[15]``), the path of section 4: the
+bank delivers its hit report about 640 ps after its register, inside its
+150 ps output budget, and the hit queue's update takes about 300 ps of
+logic and wire after it, so the split does not fit in the period. The
+repair after routing, which only resizes cells, changed none in three
+rounds. Closing it needs a tighter ``hit_`` budget for the bank or fewer
+stages on one side, which is an RTL or budget change not made here.
+
+6 Not checked
 -------------
 
-These runs read the partitions' views from their clock-tree stage, not from
-routed partitions. The bank's routed views appeared during T17 and the
-delivery has none yet, so no top run has been routed against them. The
-merged GDS of T13, T14 and T17 stopped on a partition GDS that did not
-exist at the time (the delivery's, and in T14 the bank's as well). A merge
-of T14's DEF with both partitions left empty passed in a scratch area. The
-drop figures are the flow's own estimate, not sign-off's. The top's whole
-sign-off has not run, since the delivery has no sign-off run. The slack,
-clocks, electrical and routing checks ran on T14 and T17, and the early
-checks on T17's placement.
+Runs T1 to T17 read the partitions' views from their clock-tree stage, and
+T18 to T21 read routed views written without their extraction, so the
+figures of those runs hold for those views only. The drop figures are the
+flow's own estimate, not sign-off's. T21's whole sign-off was stopped after
+20 checks, once its views were found wrong. The budget change that the hit
+path needs was not made or tried.
