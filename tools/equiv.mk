@@ -22,7 +22,7 @@ siskin_uoc_EQUIV_BOXES := uoc_bank uoc_delivery
 # ------------------------------------------------------------------------------
 
 EQUIV_LIB_DIR  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-EQUIV_LIBERTY  = $(foreach vt,RVT LVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+EQUIV_LIBERTY  = $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
                    $(firstword $(sort $(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*))))) \
                  $(addprefix $(EQUIV_LIB_DIR)/,fakeram7_64x256.lib fakeram7_128x64.lib fakeram_256x64.lib)
 
