@@ -119,6 +119,13 @@ routed netlist holds none. Earlier the same day the bank passed at
 synthesis no longer repeats its flow netlist, because its constraints
 changed after its layout, but its RTL did not and its layout still passes.
 
+On the routed netlists of bank run 33, delivery run 29 and top run T22
+(``6_final.v`` of each), ``make equiv-LEVEL FLOW_THREADS=8`` passed at every
+level: the bank in 10 s, the delivery in 10 s and the top in 5 s of
+checking. The bank's first attempt was rejected, since its repair after
+routing had put in SLVT cells whose Liberty the check did not read; the
+check now reads the SLVT views too (commit 98ff84c).
+
 5 Failures shown
 ----------------
 
