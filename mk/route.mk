@@ -69,14 +69,15 @@ route-$(1): $$($(1)_RESULTS)/5_route.odb
 # list of cells only, so a level's own barred cells serve it.
 $$($(1)_DIR)/stamp/eco: $$($(1)_RESULTS)/5_route.odb FORCE
 	$$(call route_threads)
-	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/route $$(wildcard flow/common/eco*.tcl flow/common/port_buffers.tcl),eco $$(or $$($(1)_ECO_ROUNDS),$$(ECO_ROUNDS)) $$(ECO_SETUP_MARGIN) $$(FLOW_THREADS) $$(FLOW_DONT_USE))
+	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/route $$(wildcard flow/common/eco*.tcl flow/common/port_buffers.tcl),eco $$(or $$($(1)_ECO_ROUNDS),$$(ECO_ROUNDS)) $$(ECO_SETUP_MARGIN) $$(FLOW_THREADS) $$(FLOW_DONT_USE) $$($(1)_ECO_OUTPUT_BUDGETS))
 
 $$($(1)_RESULTS)/5_4_eco.odb: $$($(1)_DIR)/stamp/eco
 	rm -f $$($(1)_RESULTS)/5_4_* $$($(1)_RESULTS)/6_*
 	@mkdir -p build/$(1)/reports
 	$$($(1)_ORFS) PARTITION_VIEWS=$(TREE_VIEWS) DONT_USE_CELLS='$$(FLOW_DONT_USE)' \
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_ROUNDS=$$(or $$($(1)_ECO_ROUNDS),$$(ECO_ROUNDS)) ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) > build/$(1)/reports/eco.log 2>&1 \
+	  ECO_ROUNDS=$$(or $$($(1)_ECO_ROUNDS),$$(ECO_ROUNDS)) ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) \
+	  ECO_OUTPUT_BUDGETS='$$($(1)_ECO_OUTPUT_BUDGETS)' > build/$(1)/reports/eco.log 2>&1 \
 	  || { grep -E '^(\[INFO FLW-094|\[ERROR|Error)' build/$(1)/reports/eco.log; exit 1; }
 	@grep -E '^\[INFO FLW-094' build/$(1)/reports/eco.log
 	$$(call route_report,$(1),eco,5_4_eco,5_4_eco)
@@ -118,6 +119,10 @@ ECO_ROUNDS       := 3
 # The bank's repair gains some 15 ps a round with SLVT cells, from about
 # -105 ps after routing, so it is given more rounds
 uoc_bank_ECO_ROUNDS := 8
+
+# The bank's repair times its hit reports against 230 ps in place of their
+# 150 ps budget, for the top's hit queues (flow/common/eco.tcl)
+uoc_bank_ECO_OUTPUT_BUDGETS := hit_* 230
 ECO_SETUP_MARGIN := 5
 
 # Um per pixel, so that a 480 um strip is 1,920 pixels wide

@@ -57,6 +57,85 @@ set_propagated_clock [all_clocks]
 eco_extract $corners
 eco_slack "routed" $corners
 
+# A level may ask the repair for more than its budgets on some outputs
+# (ECO_OUTPUT_BUDGETS, pairs of port pattern and budget in ps), where the
+# level above needs the time: the bank's hit reports leave it inside their
+# 150 ps budget, and the hit queue's update after them does not fit in the
+# rest of the period at the top (top run T22, -78.3 ps at sign-off). The
+# repair times those outputs against the larger budget; the constraints
+# written with the database stay the level's own.
+proc eco_output_budgets {} {
+  if {![env_var_exists_and_non_empty ECO_OUTPUT_BUDGETS]} {
+    return 0
+  }
+  foreach {pattern budget} $::env(ECO_OUTPUT_BUDGETS) {
+    set ports [get_ports -quiet $pattern]
+    if {[llength $ports] == 0} {
+      utl::error FLW 946 "ECO_OUTPUT_BUDGETS names no port $pattern"
+    }
+    set_output_delay {*}[at_mean_arrival clk] -max $budget $ports
+    utl::info FLW 947 "the repair times [llength $ports] outputs $pattern against a budget of $budget ps"
+  }
+  return 1
+}
+set tightened [eco_output_budgets]
+if {$tightened} {
+  eco_slack "routed, tightened" $corners
+}
+
+# ------------------------------------------------------------------------------
+# Hold buffers on failing setup paths
+# ------------------------------------------------------------------------------
+
+# Hold repair at the tree stage, on estimated wires, left chains of up to six
+# hold buffers on the top's hit paths, which met hold at FF by 105 ps once
+# routed and cost about 240 ps at SS (top run T23). Setup repair only resizes
+# cells, so they are taken out here: a hold buffer on a path that misses
+# setup is removed where the hold slack behind it, less its own shortest
+# delay, stays above the hold margin. Each removal is timed before the next,
+# and a joined net is timed without wire until it is extracted again, which
+# only makes its hold look worse.
+proc eco_hold_buffers {setup_aim hold_margin} {
+  set block [ord::get_db_block]
+  set candidates {}
+  set path_ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max [expr {$setup_aim * 1e12}] -sort_by_slack]
+  foreach path_end $path_ends {
+    foreach pin [[$path_end path] pins] {
+      set name [get_full_name $pin]
+      set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+      if {![string match hold* $inst_name] || $inst_name in $candidates} {
+        continue
+      }
+      set inst [$block findInst $inst_name]
+      if {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend candidates $inst_name
+      }
+    }
+  }
+
+  set removed 0
+  foreach inst_name $candidates {
+    if {[$block findInst $inst_name] eq "NULL"} {
+      continue
+    }
+    set input  [get_pins $inst_name/A]
+    set output [get_pins $inst_name/Y]
+    set delay 0.0
+    foreach edge {rise fall} {
+      set step [expr {[get_property $output arrival_min_$edge] - [get_property $input arrival_min_$edge]}]
+      set delay [expr {max($delay, $step)}]
+    }
+    if {[get_property $output slack_min] - $delay < $hold_margin} {
+      continue
+    }
+    remove_buffers $inst_name
+    incr removed
+  }
+  utl::info FLW 948 "[llength $candidates] hold buffers on paths short of the setup margin, $removed removed"
+  return $removed
+}
+
 # ------------------------------------------------------------------------------
 # Repair rounds
 # ------------------------------------------------------------------------------
@@ -101,6 +180,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -start_incremental
   if {$slews > 0} {
     repair_design
+  }
+  if {$worst_setup < $setup_aim} {
+    eco_hold_buffers $setup_aim $::env(HOLD_SLACK_MARGIN)
   }
   if {$worst_setup < $setup_aim} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_size_down -skip_buffering -verbose
@@ -181,6 +263,12 @@ if {[file exists $drc_file]} {
 if {$violations > 0} {
   write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
   error "the repair left $violations router violations, listed in $drc_file"
+}
+
+if {$tightened} {
+  read_sdc $::env(LEVEL_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  eco_slack "repaired, own budgets" $corners
 }
 
 write_db $::env(RESULTS_DIR)/5_4_eco.odb

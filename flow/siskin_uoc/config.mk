@@ -28,8 +28,10 @@ export ADDITIONAL_LEFS = $(PROJECT_DIR)/build/uoc_bank/abstract/place/uoc_bank.l
 # Libraries and corners
 # ------------------------------------------------------------------------------
 
-# RVT first, so that flops, clock buffers, taps and fill are RVT
-export ASAP7_USE_VT    = RVT LVT
+# RVT first, so that flops, clock buffers, taps and fill are RVT. The SLVT
+# cells are barred up to the repair after routing (mk/flow.mk), which swaps
+# them in on the hit paths from the banks that still miss there.
+export ASAP7_USE_VT    = RVT LVT SLVT
 export CORNER          = WC
 export CORNERS         = slow fast
 export ADDITIONAL_LIBS = $(foreach dir,$(ABSTRACTS),$(wildcard $(dir)/*_slow.lib))

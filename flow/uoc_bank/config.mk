@@ -113,7 +113,11 @@ export HOLD_SLACK_MARGIN      = 6
 # the same edge, and states its latest clock path 30 ps late. The top's tree
 # builder leaves the top's registers about its skew allowance ahead of that
 # path, and the margin brings its L3 registers onto the macro clock pins.
-export VIEW_CLOCK_MAX_SLEW    = 20
+# At a cap of 20 ps the top's leaf buffer at each bank pin gave 22 to 23 ps
+# (top runs T22 to T24), over the view's own limit. The bank is timed with a
+# BUFx4 at clk, about 50 ps at SS, so 25 ps is well inside what it was
+# signed off with, and still makes the tree give each pin a buffer of its own.
+export VIEW_CLOCK_MAX_SLEW    = 25
 export VIEW_CLOCK_PATH_MARGIN = 30
 
 # ------------------------------------------------------------------------------
