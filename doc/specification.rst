@@ -331,6 +331,25 @@ are granted, and the thread is granted only while P is at most 7. The packer
 flag is computed for each possible n and selected by the grant, to keep the
 sum off the L3 path. With no arrivals the leftover drains by eight per cycle.
 
+The read descriptor of each thread names the lines that the delivery takes.
+It is registered at the grant edge and holds for one cycle, in which the
+granted banks present the lines on ``rd_data``. The delivery registers the
+lines at L4 and packs them at L5, so the lines of a grant at edge g are
+packed at edge g+2, behind the leftover. The fields of one thread are listed
+below. Each field has a port of its own, named ``rdd_`` and the field, which
+holds both threads with thread 0 in the low bits.
+
+================  ====  ==========================================================
+Field             Bits  Meaning
+================  ====  ==========================================================
+``first_valid``   1     a first line is read
+``first_bank``    2     bank whose ``rd_data`` holds the first line
+``first_count``   4     micro-ops in the first line, 1 to 8
+``second_valid``  1     a second line is read, only together with a first line
+``second_bank``   2     bank of the second line, never that of the first line
+``second_count``  4     micro-ops in the second line, 1 to 8
+================  ====  ==========================================================
+
 4.6 Line builder
 ~~~~~~~~~~~~~~~~
 

@@ -750,6 +750,114 @@ package uoc_model_pkg;
   endclass
 
   // ---------------------------------------------------------------------------
+  // Packer of one thread at the delivery partition's ports
+  // ---------------------------------------------------------------------------
+
+  // Lines taken at the L4 edge are packed behind the leftover at the next
+  // edge, which presents the first eight micro-ops and keeps the rest.
+  class uoc_packing;
+    int   thread;
+    uop_t kept[$];
+    uop_t taken[$];
+    int   met_leftover;
+    int   first_taken;
+    int   second_taken;
+    int   count;
+    uop_t slot[SLOTS];
+    int   packed_leftover;
+    int   packed_first;
+    int   packed_second;
+    int   packings;
+    bit   met[SLOTS][SLOTS+1][SLOTS+1];
+
+    function new(int thread);
+      this.thread = thread;
+      packings    = 0;
+      foreach (met[l, f, s]) met[l][f][s] = 0;
+      reset();
+    endfunction
+
+    function void reset();
+      kept            = {};
+      taken           = {};
+      met_leftover    = 0;
+      first_taken     = 0;
+      second_taken    = 0;
+      count           = 0;
+      packed_leftover = 0;
+      packed_first    = 0;
+      packed_second   = 0;
+      foreach (slot[k]) slot[k] = '0;
+    endfunction
+
+    // Read descriptors and line registers of one edge. A line holds its
+    // micro-ops in slots 0 to count-1, and a second line only comes with a
+    // first. Lines may only meet a leftover of 7 or less.
+    function string take(bit first_valid, int first_count, bit [LINE_W-1:0] first_line, bit second_valid,
+                         int second_count, bit [LINE_W-1:0] second_line);
+      taken        = {};
+      met_leftover = kept.size();
+      first_taken  = first_valid ? first_count : 0;
+      second_taken = second_valid ? second_count : 0;
+      if (!first_valid && !second_valid) return "";
+      if (!first_valid) return "second line without a first";
+      if (first_count < 1 || first_count > SLOTS || (second_valid && (second_count < 1 || second_count > SLOTS))) begin
+        return $sformatf("line counts %0d and %0d", first_taken, second_taken);
+      end
+      if (met_leftover > SLOTS - 1) return $sformatf("lines against a leftover of %0d", met_leftover);
+      for (int k = 0; k < first_taken; k++) taken.push_back(first_line[UOP_W*k +: UOP_W]);
+      for (int k = 0; k < second_taken; k++) taken.push_back(second_line[UOP_W*k +: UOP_W]);
+      met[met_leftover][first_taken][second_taken] = 1;
+      return "";
+    endfunction
+
+    // Packing at the L5 edge
+    function void pack();
+      uop_t stream[$];
+      packed_leftover = met_leftover;
+      packed_first    = first_taken;
+      packed_second   = second_taken;
+      stream = {kept, taken};
+      count  = stream.size() < SLOTS ? stream.size() : SLOTS;
+      foreach (slot[k]) slot[k] = k < count ? stream[k] : '0;
+      kept   = {};
+      for (int k = SLOTS; k < stream.size(); k++) kept.push_back(stream[k]);
+      taken        = {};
+      met_leftover = 0;
+      first_taken  = 0;
+      second_taken = 0;
+      if (count != 0) packings++;
+    endfunction
+
+    // Output register against the last packing; slots at and above the
+    // count are undefined.
+    function string compare(bit valid, int presented, bit [LINE_W-1:0] data);
+      string text;
+      text = "";
+      if (valid !== (count != 0) || presented != count) begin
+        text = $sformatf("uop_valid %b and uop_count %0d, expected %0d micro-ops", valid, presented, count);
+      end else begin
+        for (int k = 0; k < count; k++) begin
+          if (data[UOP_W*k +: UOP_W] !== slot[k]) begin
+            text = {text, $sformatf("\n  slot %0d: %h, expected %h", k, data[UOP_W*k +: UOP_W], slot[k])};
+          end
+        end
+        if (text != "") text = {$sformatf("%0d micro-ops, not as packed", count), text};
+      end
+      if (text == "") return "";
+      return $sformatf("thread %0d at the delivery ports: %s\n  packed: leftover %0d, first line %0d, second line %0d",
+                       thread, text, packed_leftover, packed_first, packed_second);
+    endfunction
+
+    function int cases_met();
+      int total;
+      total = 0;
+      foreach (met[l, f, s]) total += met[l][f][s];
+      return total;
+    endfunction
+  endclass
+
+  // ---------------------------------------------------------------------------
   // The model
   // ---------------------------------------------------------------------------
 

@@ -164,7 +164,7 @@ opened for a clear in the first cycle after reset is already invalid.
 4.2 Packer
 ~~~~~~~~~~
 
-All six delivery survivors and survivor 4 of the top sit in the packer
+All six delivery survivors and survivor 4 of the top sat in the packer
 (``uoc_packer.sv`` lines 59, 103 to 104 and 150 to 151). They are selects of
 a first-line slot at a position above the slot, which only a leftover meeting
 a new line would use, selects and stream positions of a second line behind a
@@ -178,8 +178,59 @@ packers in the workload, crossing, credits, random, races and fills runs saw
 a leftover meet a first line 0 times, and a second line only behind joint
 counts of 1 to 8. About 120 of the 192 select flops of each packer can
 therefore never be 1 from the top's pins, which the specification (section
-4.5) sizes for 7 + 8 + 8 micro-ops. ``uoc_delivery:mutants`` stays open in
-``signoff/pending`` until the packer is resized or the draw changes.
+4.5) sizes for 7 + 8 + 8 micro-ops.
+
+The crossing run now ends with a phase at the partition's own ports. The
+bench may not reach inside the design under test, so it holds a second copy
+of ``uoc_delivery`` (``siskin_uoc_tb.delivery``), which is reset with the
+core and idles outside the phase. On each thread every leftover of 0 to 7
+meets a first line of every count, alone or with a second line of every
+count, which puts second lines behind joint counts of 1 to 15. The 576 cases
+are shuffled per thread, each set up by one cycle of lines, with idle cycles
+while the leftover is above 7, and random data in every slot of every bank.
+A reset over a full leftover and 24 more cases follow. The prediction
+(``uoc_packing`` in the reference model) is written from section 4.5 of the
+specification, which now also lists the fields of the read descriptor and
+when the delivery takes its lines. The count, the valid bit and every
+micro-op below the count are compared at each edge, and the phase fails
+unless each thread met all 576 cases. It adds 1,432 cycles to the crossing
+run (4,276 in all), and compared 1,370 and 1,372 packings with micro-ops on
+the two threads. A copy of ``uoc_packer.sv`` without the select of position 10
+from first-line slot 3 failed in this phase::
+
+    BENCH FAIL at cycle 2848 (2372.800 ns): thread 0 at the delivery ports: 8 micro-ops, not as packed
+      slot 2: 0000000000000000, expected 1d204a339b8ecefd
+      packed: leftover 9, first line 0, second line 0
+      test step: packing at the delivery partition's ports
+
+The mutant check of the delivery on the working tree then caught every
+mutant of the draw, and all six former survivors (6, 11, 22, 24, 26 and 29)
+failed in the crossing run at this phase. Survivor 4 of the top (the select
+of position 6 from first-line slot 2, a leftover of 4 meeting a line) still
+survives, because it sits in the top's own copy of the packer, which only
+the top's pins drive. The row ``uoc_delivery:mutants`` was then taken out
+of ``signoff/pending``.
+
+::
+
+    signoff run signoff/uoc_delivery.toml --only mutants --out build/verif_packer/mut
+    signoff run signoff/siskin_uoc.toml --only mutants --out build/verif_packer/mut-siskin_uoc
+
+The results of the two checks are listed below.
+
+================  ============  ============  ============  ============
+Level             All,          Control,      All,          Control,
+                  before        before        after         after
+================  ============  ============  ============  ============
+``uoc_delivery``  24 of 30      20 of 20      30 of 30      20 of 20
+``siskin_uoc``    27 of 30      17 of 20      27 of 30      17 of 20
+================  ============  ============  ============  ============
+
+The delivery's coverage stayed at 100% of 125 lines and 42 branches. The
+twelve runs took 21.2 s, one after another on a shared machine, against
+20.2 s for the bench of 9cfe001 in the same conditions, and the crossing run
+grew from 0.5 s to 0.7 s. The sign-off bench check of the delivery, four runs
+at a time, measured 25.5 s (``rtl_simulation_s``) and passed every run.
 
 4.3 Pseudo-LRU and hit queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -148,6 +148,67 @@ module siskin_uoc_tb;
   );
 
   // ---------------------------------------------------------------------------
+  // Delivery partition driven at its own ports
+  // ---------------------------------------------------------------------------
+
+  // The top never lets a leftover meet a new line, nor puts a second line
+  // behind more than eight micro-ops, so a second copy of the partition takes
+  // those packings from the bench. It is reset with the core, and idles
+  // outside its phase.
+  logic                         delivery_rst_n        = 1'b1;
+  logic [BANKS-1:0][LINE_W-1:0] delivery_rd_data      = '0;
+  logic [THREADS-1:0]           delivery_first_valid  = '0;
+  logic [THREADS*BANK_W-1:0]    delivery_first_bank   = '0;
+  logic [THREADS*COUNT_W-1:0]   delivery_first_count  = '0;
+  logic [THREADS-1:0]           delivery_second_valid = '0;
+  logic [THREADS*BANK_W-1:0]    delivery_second_bank  = '0;
+  logic [THREADS*COUNT_W-1:0]   delivery_second_count = '0;
+  logic [THREADS-1:0]           delivery_uop_valid;
+  logic [THREADS*COUNT_W-1:0]   delivery_uop_count;
+  logic [THREADS*LINE_W-1:0]    delivery_uop_data;
+
+  uoc_delivery delivery (
+    .clk              (clk),
+    .rst_n            (rst_n && delivery_rst_n),
+    .scan_en          (1'b0),
+    .scan_in          ('0),
+    .scan_out         (),
+    .rd_data0         (delivery_rd_data[0]),
+    .rd_data1         (delivery_rd_data[1]),
+    .rd_data2         (delivery_rd_data[2]),
+    .rd_data3         (delivery_rd_data[3]),
+    .rdd_first_valid  (delivery_first_valid),
+    .rdd_first_bank   (delivery_first_bank),
+    .rdd_first_count  (delivery_first_count),
+    .rdd_second_valid (delivery_second_valid),
+    .rdd_second_bank  (delivery_second_bank),
+    .rdd_second_count (delivery_second_count),
+    .uop_valid        (delivery_uop_valid),
+    .uop_count        (delivery_uop_count),
+    .uop_data         (delivery_uop_data),
+    .fill_valid       (1'b0),
+    .fill_thread      (1'b0),
+    .fill_first       (1'b0),
+    .fill_last        (1'b0),
+    .fill_addr        ('0),
+    .fill_isa_mode    ('0),
+    .fill_fused       (1'b0),
+    .fill_count       ('0),
+    .fill_uop         ('0),
+    .fill_end_offset  ('0),
+    .fill_ready       (),
+    .fill_disable     (1'b0),
+    .wr_req           (),
+    .wr_set           (),
+    .wr_tag           (),
+    .wr_data          (),
+    .wr_grant         (1'b0),
+    .inval_valid      (1'b0),
+    .inval_all        (1'b0),
+    .inval_page       ('0)
+  );
+
+  // ---------------------------------------------------------------------------
   // Bench state
   // ---------------------------------------------------------------------------
 
@@ -171,6 +232,8 @@ module siskin_uoc_tb;
   uoc_fill_driver  filler;
   uoc_inval_driver invalidator;
   uoc_uop_queue    queue[THREADS];
+  uoc_packing      packing[THREADS];
+  bit              delivery_judged = 1'b0;
 
   initial begin
     $timeformat(-9, 3, " ns", 0);
@@ -186,6 +249,7 @@ module siskin_uoc_tb;
     foreach (fetch[t]) begin
       fetch[t] = new(t, rng);
       queue[t] = new(t, rng);
+      packing[t] = new(t);
     end
   end
 
@@ -1013,6 +1077,7 @@ module siskin_uoc_tb;
     test_latency();
     packing_steps();
     random_lookups(36'h00002, 600);
+    packing_at_ports();
   endtask
 
   // Crossings from two banks with every first-line count against a second
@@ -1087,6 +1152,173 @@ module siskin_uoc_tb;
       @(posedge clk);
     end
     settle();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Packing at the delivery partition's ports
+  // ---------------------------------------------------------------------------
+
+  // Line counts of one cycle of one thread, 0 for no line
+  typedef struct {
+    int first_count;
+    int second_count;
+  } delivery_step_t;
+
+  delivery_step_t delivery_plan[THREADS][$];
+
+  // Checked on the same edges as the top's pins
+  always @(posedge clk) begin
+    if (delivery_judged) delivery_edge();
+  end
+
+  task automatic delivery_edge();
+    for (int t = 0; t < THREADS; t++) begin
+      string text;
+      int    first_bank;
+      int    second_bank;
+      if ($isunknown({delivery_uop_valid[t], delivery_uop_count[COUNT_W*t +: COUNT_W]})) begin
+        bench_fail($sformatf("thread %0d at the delivery ports: uop_valid %b, uop_count %b", t,
+                             delivery_uop_valid[t], delivery_uop_count[COUNT_W*t +: COUNT_W]));
+      end
+      text = packing[t].compare(delivery_uop_valid[t], int'(delivery_uop_count[COUNT_W*t +: COUNT_W]),
+                                delivery_uop_data[LINE_W*t +: LINE_W]);
+      if (text != "") bench_fail(text);
+      if (!(rst_n && delivery_rst_n)) begin
+        packing[t].reset();
+        continue;
+      end
+
+      packing[t].pack();
+      first_bank  = int'(delivery_first_bank[BANK_W*t +: BANK_W]);
+      second_bank = int'(delivery_second_bank[BANK_W*t +: BANK_W]);
+      text = packing[t].take(delivery_first_valid[t], int'(delivery_first_count[COUNT_W*t +: COUNT_W]),
+                             delivery_rd_data[first_bank], delivery_second_valid[t],
+                             int'(delivery_second_count[COUNT_W*t +: COUNT_W]), delivery_rd_data[second_bank]);
+      if (text != "") bench_fail($sformatf("thread %0d: stimulus outside the partition's rules: %s", t, text));
+    end
+  endtask
+
+  // Lines of 1 to 15 micro-ops in one cycle, as one line or two
+  function automatic delivery_step_t split_lines(int total);
+    delivery_step_t step;
+    if (total == 1 || (total <= SLOTS && rng.chance(50))) begin
+      step.first_count  = total;
+      step.second_count = 0;
+    end else begin
+      step.first_count  = rng.range(total > SLOTS ? total - SLOTS : 1, total > SLOTS ? SLOTS : total - 1);
+      step.second_count = total - step.first_count;
+    end
+    return step;
+  endfunction
+
+  // One case: idle cycles while the leftover P that the top would track is
+  // above 7 (and now and then below), a cycle of lines that brings P to the
+  // case's leftover, then the case's lines. Returns P after the case.
+  function automatic int plan_case(int thread, int held, int leftover, int first_count, int second_count);
+    delivery_step_t idle;
+    delivery_step_t lines;
+    idle  = '{0, 0};
+    lines = '{first_count, second_count};
+    while (held > SLOTS - 1 || rng.chance(10)) begin
+      delivery_plan[thread].push_back(idle);
+      held = held > SLOTS ? held - SLOTS : 0;
+    end
+    delivery_plan[thread].push_back(split_lines(SLOTS + leftover - held));
+    delivery_plan[thread].push_back(lines);
+    held = leftover + first_count + second_count;
+    return held > SLOTS ? held - SLOTS : 0;
+  endfunction
+
+  // Every leftover of 0 to 7 meets a first line of every count, alone or
+  // with a second line of every count, in an order shuffled per thread.
+  function automatic int plan_all_cases(int thread, int held);
+    int order[$];
+    for (int n = 0; n < SLOTS * SLOTS * (SLOTS + 1); n++) order.push_back(n);
+    for (int n = order.size() - 1; n > 0; n--) begin
+      int other;
+      int value;
+      other        = rng.below(n + 1);
+      value        = order[n];
+      order[n]     = order[other];
+      order[other] = value;
+    end
+    foreach (order[i]) begin
+      held = plan_case(thread, held, order[i] / (SLOTS * (SLOTS + 1)), 1 + (order[i] / (SLOTS + 1)) % SLOTS,
+                       order[i] % (SLOTS + 1));
+    end
+    return held;
+  endfunction
+
+  // Random data in every slot of every bank, so that a slot taken past a
+  // line's count or from the wrong line shows
+  task automatic drive_delivery(bit [THREADS-1:0] active);
+    foreach (delivery_rd_data[b]) begin
+      for (int k = 0; k < SLOTS; k++) delivery_rd_data[b][UOP_W*k +: UOP_W] = rng.next();
+    end
+    for (int t = 0; t < THREADS; t++) begin
+      delivery_step_t step;
+      int             first_bank;
+      step = '{0, 0};
+      if (active[t] && delivery_plan[t].size() != 0) step = delivery_plan[t].pop_front();
+      first_bank = rng.below(BANKS);
+      delivery_first_valid[t]                     = step.first_count != 0;
+      delivery_first_count[COUNT_W*t +: COUNT_W]  = step.first_count != 0 ? COUNT_W'(step.first_count)
+                                                                          : COUNT_W'(rng.next());
+      delivery_first_bank[BANK_W*t +: BANK_W]     = BANK_W'(first_bank);
+      delivery_second_valid[t]                    = step.second_count != 0;
+      delivery_second_count[COUNT_W*t +: COUNT_W] = step.second_count != 0 ? COUNT_W'(step.second_count)
+                                                                           : COUNT_W'(rng.next());
+      delivery_second_bank[BANK_W*t +: BANK_W]    = BANK_W'((first_bank + rng.range(1, BANKS - 1)) % BANKS);
+    end
+  endtask
+
+  task automatic run_delivery_plan();
+    while (delivery_plan[0].size() != 0 || delivery_plan[1].size() != 0) begin
+      @(negedge clk);
+      drive_delivery('1);
+    end
+    @(negedge clk);
+    drive_delivery('0);
+  endtask
+
+  // The phase runs with the top idle. The main plan ends with a leftover of
+  // 15 and a reset, and the cases after it must find the leftover empty.
+  task automatic packing_at_ports();
+    int cases;
+    int held[THREADS];
+    settle();
+    model.context_text = "packing at the delivery partition's ports";
+    cases = SLOTS * SLOTS * (SLOTS + 1);
+    foreach (delivery_plan[t]) begin
+      held[t] = plan_all_cases(t, 0);
+      void'(plan_case(t, held[t], SLOTS - 1, SLOTS, SLOTS));
+    end
+    delivery_judged = 1'b1;
+    run_delivery_plan();
+
+    model.context_text = "delivery partition reset with a leftover of 15";
+    @(negedge clk);
+    delivery_rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(negedge clk);
+    delivery_rst_n = 1'b1;
+    model.context_text = "packing at the delivery partition's ports after its reset";
+    foreach (delivery_plan[t]) begin
+      held[t] = 0;
+      for (int i = 0; i < 24; i++) begin
+        held[t] = plan_case(t, held[t], rng.below(SLOTS), rng.range(1, SLOTS), rng.below(SLOTS + 1));
+      end
+    end
+    run_delivery_plan();
+    repeat (4) @(negedge clk);
+    delivery_judged = 1'b0;
+
+    $display("MEASURE delivery_port_packings %0d %0d", packing[0].packings, packing[1].packings);
+    foreach (packing[t]) begin
+      if (packing[t].cases_met() != cases) begin
+        bench_fail($sformatf("thread %0d met %0d of the %0d cases of leftover and line counts", t,
+                             packing[t].cases_met(), cases));
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
