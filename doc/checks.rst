@@ -13,7 +13,8 @@ command judges each level on its own and times the top against the
 partitions' Liberty views. The checks below cover what it does not measure:
 unknown control outputs after reset, the SLVT share, placed utilization by
 floorplan region, the clock tree measured flat across the partitions, and
-setup and hold across the partition boundaries. Each check is a make target
+setup and hold across the partition boundaries, and the final report of
+each level's layout flow, which CI reads. Each check is a make target
 that writes under ``build/checks/`` and exits non-zero on a miss, and a check
 whose inputs are missing fails.
 
@@ -37,10 +38,16 @@ Utilization by region  ``util-check``,         reported against the 60% start   
                        ``util-check-LEVEL``                                        holds more cell area than rows, or
                                                                                    the DEF can't be measured
 Clock tree             ``clock-tree``          insertion delay at most 650 ps,     any figure is over at any corner
-                                               skew at most 120 ps, clock-path     and mode
-                                               slew at most the SDC's limit
+                                               skew at most 120 ps, clock-path     and mode, or no L3 register or
+                                               slew at most the SDC's limit, L3    macro clock pin is found
+                                               registers against macro clock
+                                               pins at most 60 ps
 Flat timing            ``flat-timing``         no negative setup or hold slack     any slack is negative at any
                                                                                    corner and mode
+Final report           ``check-final-LEVEL``   no negative slack, router           a figure is over, or a line of the
+                                               violation, unrouted net, antenna    report is missing
+                                               or slew, capacitance or fanout
+                                               violation
 =====================  ======================  ==================================  ==================================
 
 ``make checks`` runs all of them. The channel width between the partition
@@ -247,6 +254,10 @@ are defined as follows, at each corner (slow at SS, fast at FF) and mode
 * Slew is read at every pin of the tree (the port, buffer and gate pins and
   the sinks) and compared with the SDC's ``set_max_transition -clock_path``
   value. The SDC sets none today, so the limit is reported as ``none``.
+* L3 skew is the largest difference between the clock arrival of an L3
+  register and that of a line macro's clock pin. The L3 registers are the
+  top's own registers that reach the banks' ``mem_`` pins through the top's
+  logic, found by walking back from those pins. The limit is 60 ps.
 
 Every sink's arrival and every tree pin's slew are written to
 ``build/checks/clock_tree/<corner>_<mode>_sinks.rpt`` and ``_slews.rpt``. The
@@ -270,10 +281,19 @@ T21   slow    59,914  619.7           408.0          211.7      135.5      FAIL,
 T21   fast    59,914  362.8           224.9          137.9      109.8      FAIL, skew over
 T22   slow    59,914  661.3           587.1          74.3       95.1       FAIL, insertion over
 T22   fast    59,914  388.6           333.9          54.7       76.4       PASS
+T26   slow    59,914  628.6           558.6          70.1       104.4      PASS
+T26   fast    59,914  371.1           316.6          54.6       81.9       PASS
 ====  ======  ======  ==============  =============  =========  =========  ========================
 
+The L3 skew was added to the check after T22. On T26 it finds 133 L3
+registers at 578.0 to 618.8 ps and the 32 macro clock pins at 582.6 to
+620.5 ps at SS, 42.5 ps apart at most, and 37.9 ps at FF (327.0 to 349.0
+against 332.3 to 365.0 ps).
+
 Both modes gave the same figures. T22's latest sink is a top register
-(``credit_returned[3]``), level with the banks' registers.
+(``credit_returned[3]``), level with the banks' registers. T26 (bank run 38,
+delivery run 31) reaches its latest sink in a bank (``u_bank0``
+``tagw_tag_q[45]``), and its tree clocks the top's registers at about 560 ps.
 
 ==========  ======  =======  ==============  =============  ==========  ==========  =======
 Corner      Mode    Sinks    Insertion (ps)  Earliest (ps)  Skew (ps)   Slew (ps)   Result
@@ -347,12 +367,24 @@ T22   slow    func    -77.9           -9,879.0        20.1            0.0       
 T22   slow    shift   6,339.0         0.0             20.1            0.0           PASS
 T22   fast    func    114.5           0.0             6.8             0.0           PASS
 T22   fast    shift   6,610.0         0.0             6.8             0.0           PASS
+T26   slow    func    -20.4           -578.9          10.3            0.0           FAIL
+T26   slow    shift   6,398.1         0.0             10.3            0.0           PASS
+T26   fast    func    150.1           0.0             4.5             0.0           PASS
+T26   fast    shift   6,635.3         0.0             4.5             0.0           PASS
 ====  ======  ======  ==============  ==============  =============  =============  ======
 
 T21 had passed sign-off's slack check through the partitions' views, and
 this check found the views wrong (the top-level timing runs, section 5).
 T22's worst path runs from a bank's hit report into
 ``g_thread[1].u_hit_queue``, as in the flow's own report (-75.6 ps).
+In T26 every path into the hit queues meets. Its ten failing paths end at
+the top's outputs ``lookup_ready[0]`` (-20.4 ps), ``scan_out[13]`` and
+``scan_out[12]`` (-18.8 and -12.7 ps) and ``fill_ready``. Their budgets count
+from the register that the constraints take as the mean clock arrival,
+which flat timing puts at 509.8 ps (``u_plru.g_three_ways.first[134]``),
+while the registers that drive them are clocked at 592 to 601 ps. The
+flow's own report of the top, through the partitions' views, read -0.4 ps
+on ``scan_out[13]``.
 
 7 Bad-input tests
 =================
@@ -360,6 +392,9 @@ T22's worst path runs from a bank's hit report into
 Each check was shown once to fail on a bad input, a scratch copy under
 ``build/scratch/checks/`` that is not part of the repository. In every case
 the script printed the FAIL line below and make stopped with exit status 2.
+The final report check was run on its copies as ``python3
+scripts/check_final.py FILE``, and the scratch copy of the clock tree script
+by the timer at slow in func. Both exited with status 1.
 
 =====================  ==============================================  ==========================================
 Check                  Bad input                                       Result
@@ -375,9 +410,15 @@ Utilization            top DEF with ``u_bank1`` moved 5 um down        FAIL, 10,
 Clock tree             scratch hierarchy with the clock-path limit     FAIL, slew over at 14 pins at slow and 12
                        set to 5 ps                                     at fast, in both modes
 Clock tree             placed design without a tree (section 5)        FAIL, insertion delay and skew over
+Clock tree             routed levels of T26 with the L3 limit set to   FAIL, ``L3 skew over`` (42.5 ps at slow)
+                       30 ps in a scratch copy of the script
 Flat timing            scratch hierarchy with a 30 ps clock            FAIL, setup WNS -207.8 ps at slow
 Flat timing            no final netlists (the default inputs)          FAIL, no netlist
                                                                        ``build/uoc_bank/final/uoc_bank.v``
+Final report           delivery's final report with 3 router           FAIL, ``3 drc`` and ``2 unrouted``
+                       violations and 2 unrouted nets written in
+Final report           delivery's final report without its antenna     FAIL, ``no antenna count in the report``
+                       line
 =====================  ==============================================  ==========================================
 
 8 Not run
@@ -387,7 +428,8 @@ The clock tree and flat timing checks ran on the routed levels (sections 5
 and 6). The four-state netlist run on the routed netlists (``make
 xcheck-netlist FLOW_THREADS=8`` with ``XCHECK_NETLIST_<level>`` naming
 ``build/<level>/final/<level>.v``; bank run 33, delivery run 29, top run
-T22) failed: ``scan_out`` held 13 to 14 unknown bits in each of the first 20
+T22, and again on bank run 38, delivery run 31, top run T26) failed:
+``scan_out`` held 13 to 14 unknown bits (13 in T26) in each of the first 20
 cycles after reset, since the stitched chains end on registers that no
 reset clears, and the check counts ``scan_out`` among the control outputs.
 No other control output was unknown. This stands as a listed miss. The

@@ -145,7 +145,7 @@ define timing_runs
 	    FLAT_NETLIST_FILE='$(FLAT_NETLIST_FILE)' FLAT_SPEF_FILE='$(FLAT_SPEF_FILE)' \
 	    CHECKS_SPEF_NEEDED=$(CHECKS_SPEF_NEEDED) CHECKS_CLOCK_TREE=$(CHECKS_CLOCK_TREE) \
 	    $(call checks_timer,$(1),$(CHECKS_THREADS)) > $(2)/$${corner}_$$mode.log 2>&1 || status=1; \
-	    grep -E '^(flat timing|clock tree|  [a-z])' $(2)/$${corner}_$$mode.log || tail -5 $(2)/$${corner}_$$mode.log; \
+	    grep -E '^(flat timing|clock tree|  [a-zA-Z])' $(2)/$${corner}_$$mode.log || tail -5 $(2)/$${corner}_$$mode.log; \
 	  done; \
 	done; \
 	exit $$status

@@ -7,7 +7,7 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 # Flow and layout targets of every level, in order; the partitions come first
 # because the top reads their views. final-LEVEL routes the level to its GDS
 # through global route, detailed route and the ECO stage.
-CI_FLOW_TARGETS := $(foreach l,$(LEVELS),cts-$(l) check-floorplan-$(l) check-layout-$(l) scan-check-$(l) signoff-early-$(l) final-$(l) equiv-$(l))
+CI_FLOW_TARGETS := $(foreach l,$(LEVELS),cts-$(l) check-floorplan-$(l) check-layout-$(l) scan-check-$(l) signoff-early-$(l) final-$(l) check-final-$(l) equiv-$(l))
 
 # ------------------------------------------------------------------------------
 # Function checks of every level

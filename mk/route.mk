@@ -103,6 +103,12 @@ $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.v: $$($(1)_RESULTS)/6_fina
 .PHONY: final-$(1)
 final-$(1): $$($(1)_RESULTS)/6_final.gds
 
+# Slack at both corners, router violations, unrouted nets, antennas and
+# electrical limits of the final report
+.PHONY: check-final-$(1)
+check-final-$(1): $$($(1)_RESULTS)/6_final.gds
+	python3 scripts/check_final.py build/$(1)/reports/final.rpt
+
 # Picture of the routed level
 .PHONY: picture-$(1)
 picture-$(1): $$($(1)_RESULTS)/6_final.gds

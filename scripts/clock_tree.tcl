@@ -5,6 +5,7 @@
 set clock_name        clk
 set max_insertion_ps  650.0
 set max_skew_ps       120.0
+set max_l3_skew_ps     60.0
 
 # OpenSTA's own slew check leaves set_max_transition -clock_path off the
 # clock pins, so the value is caught as the SDC runs and every clock-tree pin
@@ -105,6 +106,72 @@ close $report
 set skew [expr {$latest - $earliest}]
 
 ################################################################################
+# L3 registers against the macro clock pins
+################################################################################
+
+# The L3 registers are the top's own registers that launch into the banks'
+# mem_ pins, and the line macros are read at the edge that they launch.
+set sink_of [dict create]
+foreach pin $sinks {
+    dict set sink_of [get_full_name [$pin instance]] $pin
+}
+proc leaf_drivers {pin} {
+    set drivers {}
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return {}
+    }
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+        set other [$pins next]
+        if {[$other is_leaf] && [$other is_driver]} {
+            lappend drivers $other
+        }
+    }
+    $pins finish
+    return $drivers
+}
+
+# Walk back from the mem_ pins through the top's logic to the registers
+set l3_arrivals {}
+set l3_pins [get_pins -quiet -hierarchical u_bank*/mem_*]
+set front {}
+foreach pin $l3_pins {
+    lappend front {*}[leaf_drivers $pin]
+}
+set visited [dict create]
+while {[llength $front]} {
+    set next {}
+    foreach driver $front {
+        set instance [get_full_name [$driver instance]]
+        if {[dict exists $visited $instance] || [string first / $instance] >= 0} continue
+        dict set visited $instance 1
+        if {[dict exists $sink_of $instance]} {
+            dict set l3_arrivals $instance [get_property [dict get $sink_of $instance] arrival_max_rise]
+            continue
+        }
+        foreach input [get_pins -of_objects [$driver instance] -filter "direction == input"] {
+            lappend next {*}[leaf_drivers $input]
+        }
+    }
+    set front $next
+}
+set macro_arrivals {}
+foreach pin $sinks {
+    if {[string match fakeram* [get_property [$pin instance] ref_name]]} {
+        lappend macro_arrivals [get_property $pin arrival_max_rise]
+    }
+}
+if {![llength $l3_pins] || ![dict size $l3_arrivals] || ![llength $macro_arrivals]} {
+    puts "clock tree: FAIL, [llength $l3_pins] mem_ pins, [dict size $l3_arrivals] L3 registers and [llength $macro_arrivals] macro clock pins found"
+    exit 1
+}
+set l3_times [dict values $l3_arrivals]
+set l3_skew [tcl::mathfunc::max \
+    [expr {[tcl::mathfunc::max {*}$l3_times] - [tcl::mathfunc::min {*}$macro_arrivals]}] \
+    [expr {[tcl::mathfunc::max {*}$macro_arrivals] - [tcl::mathfunc::min {*}$l3_times]}]]
+
+################################################################################
 # Slew
 ################################################################################
 
@@ -140,11 +207,17 @@ if {$skew > $max_skew_ps} {
 if {$over} {
     lappend failures "slew at $over pins"
 }
+if {$l3_skew > $max_l3_skew_ps} {
+    lappend failures "L3 skew"
+}
 
 puts [format "clock tree %-5s %-5s %s: %d sinks, %d tree pins" $corner $mode $clock_name [llength $sinks] [llength $tree_pins]]
 puts [format "  insertion delay  %8.1f ps  limit %6.1f  at %s" $latest $max_insertion_ps $latest_pin]
 puts [format "  earliest sink    %8.1f ps                at %s" $earliest $earliest_pin]
 puts [format "  skew             %8.1f ps  limit %6.1f" $skew $max_skew_ps]
+puts [format "  L3 to macros     %8.1f ps  limit %6.1f  (%d L3 registers %.1f to %.1f ps, %d macro pins %.1f to %.1f ps)" \
+          $l3_skew $max_l3_skew_ps [dict size $l3_arrivals] [tcl::mathfunc::min {*}$l3_times] [tcl::mathfunc::max {*}$l3_times] \
+          [llength $macro_arrivals] [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
 puts [format "  worst slew       %8.1f ps  limit %6s  at %s" $worst_slew \
           [expr {$slew_limit eq "" ? "none" : [format %.1f $slew_limit]}] $worst_slew_pin]
 puts "clock tree $corner $mode: [expr {[llength $failures] ? "FAIL, [join $failures {, }] over" : "PASS"}][expr {$missing ? ", without parasitics for $missing instances" : ""}]"
