@@ -377,9 +377,12 @@ T21 had passed sign-off's slack check through the partitions' views, and
 this check found the views wrong (the top-level timing runs, section 5).
 T22's worst path runs from a bank's hit report into
 ``g_thread[1].u_hit_queue``, as in the flow's own report (-75.6 ps).
-In T26 every path into the hit queues meets. Its ten failing paths end at
-the top's outputs ``lookup_ready[0]`` (-20.4 ps), ``scan_out[13]`` and
-``scan_out[12]`` (-18.8 and -12.7 ps) and ``fill_ready``. Their budgets count
+In T26 every path into the hit queues meets. Of its 176 failing endpoints,
+170 lie inside the banks, at tag-entry clock gate enables (160) and
+``mismatch_q`` registers (12), by up to 6.1 ps, which the bank timed alone
+meets. The other four are the top's outputs ``lookup_ready[0]`` (-20.4 ps),
+``scan_out[13]`` and ``scan_out[12]`` (-18.8 and -12.7 ps) and
+``fill_ready``. Their budgets count
 from the register that the constraints take as the mean clock arrival,
 which flat timing puts at 509.8 ps (``u_plru.g_three_ways.first[134]``),
 while the registers that drive them are clocked at 592 to 601 ps. The

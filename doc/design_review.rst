@@ -96,23 +96,35 @@ check is in the build and passes. The findings are listed below.
 |      | for 5,400 um2.                                 |          | macros, even sets west and odd sets east. See  | every cell placed and the tag ends |        |
 |      |                                                |          | the specification, section 7.1.                | at 68% and 69%.                    |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
-| R13  | The one-cycle L3 path did not close. 310 um of | high     | Per-bank request bits are registered in L2 so  | Placed and routed timing of the L3 | open   |
-|      | wire (177 ps), 16 loaded stages (400 ps) and   |          | that L3 has about 12 stages, the macro row in  | paths at SS, flat across the       |        |
-|      | 100 ps of clock-to-output make 887 ps against  |          | the middle cuts the wire to about 210 um, the  | levels. No level is routed, and    |        |
-|      | the 833 ps period.                             |          | skew between L3 registers and macro clock pins | the top misses setup after the     |        |
-|      |                                                |          | is held to 60 ps, and SLVT is used where       | clock tree (Layout runs, run 5).   |        |
-|      |                                                |          | repair needs it. See the specification,        |                                    |        |
-|      |                                                |          | sections 4.3, 7.1 and 11.1.                    |                                    |        |
+| R13  | The one-cycle L3 path did not close. 310 um of | high     | Per-bank request bits are registered in L2 so  | Routed timing at SS. Top run T26   | open   |
+|      | wire (177 ps), 16 loaded stages (400 ps) and   |          | that L3 has about 12 stages, the macro row in  | meets setup at sign-off (+0.9 ps), |        |
+|      | 100 ps of clock-to-output make 887 ps against  |          | the middle cuts the wire to about 210 um, the  | the flat timing of the routed      |        |
+|      | the 833 ps period.                             |          | skew between L3 registers and macro clock pins | levels meets every path from the   |        |
+|      |                                                |          | is held to 60 ps, and SLVT is used where       | top into the banks, and the L3     |        |
+|      |                                                |          | repair needs it. See the specification,        | registers lie 42.5 ps at most from |        |
+|      |                                                |          | sections 4.3, 7.1 and 11.1.                    | the macro clock pins (``make       |        |
+|      |                                                |          |                                                | clock-tree``). The bank's own      |        |
+|      |                                                |          |                                                | sign-off still misses by 16.1 ps   |        |
+|      |                                                |          |                                                | on its ``inval_`` and ``mem_``     |        |
+|      |                                                |          |                                                | input budgets (bank run 38).       |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
-| R14  | One ICGx1 per tag entry drives 57 flops (26    | medium   | The wrapper uses ICGx4, and the tree builder   | Placed and routed clock tree, slew | open   |
-|      | fF) with 364 ps of slew at SS, above the       |          | buffers each gated net for 60 ps of clock-pin  | and insertion delay at every clock |        |
-|      | library's 320 ps, and takes a third of the     |          | slew at typical. See the specification,        | pin. No tree is routed, and the    |        |
-|      | insertion-delay limit.                         |          | section 8.                                     | slew at typical was not read.      |        |
+| R14  | One ICGx1 per tag entry drives 57 flops (26    | medium   | The wrapper uses ICGx4, and the tree builder   | Routed clock trees. The bank's     | closed |
+|      | fF) with 364 ps of slew at SS, above the       |          | buffers each gated net for 60 ps of clock-pin  | sign-off clocks check passes,      |        |
+|      | library's 320 ps, and takes a third of the     |          | slew at typical. See the specification,        | clock-pin slew at TT included      |        |
+|      | insertion-delay limit.                         |          | section 8.                                     | (bank run 38). ``make clock-tree`` |        |
+|      |                                                |          |                                                | on the routed levels flat (top run |        |
+|      |                                                |          |                                                | T26): insertion 628.6 ps at SS and |        |
+|      |                                                |          |                                                | 371.1 ps at FF, skew 70.1 and 54.6 |        |
+|      |                                                |          |                                                | ps.                                |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
-| R15  | The delivery strip lacked horizontal tracks.   | medium   | Each byte slice holds its byte of both line    | Global-route congestion map of the | open   |
-|      | With the builder at the west end, 448 write    |          | buffers, so only ``fill_uop`` runs along the   | delivery. No level has been        |        |
-|      | bits and 40 controls ran east on about 90% of  |          | strip. See the specification, sections 4.6 and | routed.                            |        |
-|      | the free M4 and M6 tracks.                     |          | 7.1.                                           |                                    |        |
+| R15  | The delivery strip lacked horizontal tracks.   | medium   | Each byte slice holds its byte of both line    | Global route of the delivery: no   | open   |
+|      | With the builder at the west end, 448 write    |          | buffers, so only ``fill_uop`` runs along the   | overflow on a strip of 122 rows    |        |
+|      | bits and 40 controls ran east on about 90% of  |          | strip. See the specification, sections 4.6 and | (delivery runs 29 to 31), where    |        |
+|      | the free M4 and M6 tracks.                     |          | 7.1.                                           | the planned 74 rows overflowed.    |        |
+|      |                                                |          |                                                | The strip starts at 36.5% against  |        |
+|      |                                                |          |                                                | 60%                                |        |
+|      |                                                |          |                                                | (``check-floorplan-uoc_delivery``, |        |
+|      |                                                |          |                                                | listed open).                      |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
 
 ----------------------

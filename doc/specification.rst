@@ -1002,3 +1002,16 @@ before. The design follows each of them.
    code.
 8. A write grant sent to the builder before an invalidation reaches it
    before the drop.
+
+13.2 RTL freeze
+~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 0ab44d2, the last commit that changed ``rtl/``.
+At that state all twelve bench runs pass at every level, and line and
+branch coverage is 100% at every level. The routed layouts of bank run 38,
+delivery run 31 and top run T26 were made from it. The top's setup on the
+banks' hit reports, which had been the reason to hold the freeze back, was
+closed in the layout (the top-level timing runs, section 6) and needed no
+RTL change. A later change to the RTL needs a reason from a sign-off or
+flow report, a review finding or a failing test, and is recorded in the run
+records with that reason.

@@ -419,12 +419,52 @@ the bank was laid out again as run 31 (run 33).
 .. image:: ../doc/images/uoc_bank_routed.png
    :width: 600
 
-The picture is the routed bank of run 33.
+The picture is the routed bank of run 38.
 
-15 Open and not checked
+15 Repair for the top's hit paths (runs 34 to 38)
+-------------------------------------------------
+
+The top's hit reports missed setup by 78.3 ps at sign-off (top run T22),
+after the bank had delivered them inside their 150 ps output budget. From
+run 34 the repair after routing times the ``hit_`` outputs against 230 ps
+(``uoc_bank_ECO_OUTPUT_BUDGETS`` in ``mk/route.mk``) and writes the
+database with the bank's own constraints. Its own extraction then read
+-21.4 ps against the 230 ps budget and -37.4 ps against the bank's own. Run
+35 is run 34 laid out again on a new machine, with the same figures at
+every stage.
+
+Run 36 built the bank's tree from LVT buffers, to shorten the insertion
+delay that the top's registers are balanced to. The mean clock arrival at
+SS fell from 419.4 to 397.8 ps only, the final report read -4.6 ps, and 23
+of the 1,352 port registers (``tagw_tag_q``) lay up to 56.7 ps from the
+mean arrival, over the 41.7 ps that the port skew allows. It was not taken.
+
+Run 37 removes hold buffers on paths that miss setup in the repair after
+routing (``flow/common/eco.tcl``), where the hold slack behind a buffer,
+less its own shortest delay, stays above the hold margin. The repair had
+padded the bank's paths at the tree stage on estimated wires. The first
+round removed 662 of 1,373 such buffers, and the repair ended at -15.1 ps
+against the 230 ps ``hit_`` budget and -32.8 ps (TNS -570 ps, against
+-2,302 ps in run 35) against the bank's own. Run 38 changed only the
+``clk`` slew that the bank's tree view states (25 ps in place of 20, for
+the top's tree, top run T26), and its layout is that of run 37.
+
+The whole sign-off of run 38 (``signoff run signoff/uoc_bank.toml --record
+--out build/signoff/uoc_bank -j 6``) read the following slack.
+
+========================  =====================  =====================
+Figure                    Run 33                 Run 38
+========================  =====================  =====================
+Setup WNS at SS           -17.4 ps               -16.1 ps
+Failing endpoints         141 of 24,986          119 of 24,986
+Worst path                ``inval_page[30]`` to  ``inval_page[30]`` to
+                          ``inval_page_q[30]``   ``inval_page_q[30]``
+========================  =====================  =====================
+
+16 Open and not checked
 -----------------------
 
-Setup of the routed bank is not met at sign-off (-17.4 ps, run 31), on
+Setup of the routed bank is not met at sign-off (-16.1 ps, run 38), on
 input paths whose budgets count from a reference register that is clocked
 about 85 ps after the registers that capture the ports. The budgets or the
 tree have to change for that; lower budgets were tried once (run 32) and

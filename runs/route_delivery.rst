@@ -146,7 +146,22 @@ bar open, as listed; its excerpt is runs/signoff/uoc_delivery.txt.
 .. image:: ../doc/images/uoc_delivery_routed.png
    :width: 600
 
-6 Open and not checked
+The picture is the routed delivery of run 31.
+
+6 Runs 30 and 31
+----------------
+
+Run 30 laid run 29 out again on a new machine, and its repair after routing
+gave the same +3.1 ps. Run 31 took hold buffers off paths short of the setup
+margin in that repair (10 of 37), which then ended at +5.0 ps. Its whole
+sign-off read +3.7 ps of setup and +4.4 ps of hold at the worst corners and
+25.1 mW, and its mutant check caught 30 of 30 with the packer phase of the
+bench (runs/verification.rst, section 4.2). That first run was recorded as
+FAIL, since ``signoff/pending`` still listed the mutant bar, which no longer
+failed. The row was taken out and the whole sign-off run again, which
+ended in SIGNOFF PASS with 26 checks passed.
+
+7 Open and not checked
 ----------------------
 
 The strip starts at 36.5% utilization against the 60% of the plan

@@ -1,26 +1,40 @@
 name,figure,value
+siskin_uoc,bench_uops_per_cycle,10.67
+siskin_uoc,cell_area_um2,4288.85
+siskin_uoc,core_area_um2,187228
+siskin_uoc,die_area_um2,187823
+siskin_uoc,excepted_endpoints,424
+siskin_uoc,exceptions,7
+siskin_uoc,hold_slack_ns,0.006908
+siskin_uoc,max_delays_ns,18.4161
+siskin_uoc,period_ns,0.833
+siskin_uoc,power_mw,39.897
+siskin_uoc,setup_slack_ns,0.000858
+siskin_uoc,synth_cells,24189
+siskin_uoc,timed_endpoints,28314
+siskin_uoc,wire_length_um,805549
 uoc_bank,bench_uops_per_cycle,10.67
-uoc_bank,cell_area_um2,8726.36
+uoc_bank,cell_area_um2,8753.31
 uoc_bank,core_area_um2,25261.9
 uoc_bank,die_area_um2,26697.6
 uoc_bank,excepted_endpoints,0
 uoc_bank,exceptions,1
-uoc_bank,hold_slack_ns,0.004811
+uoc_bank,hold_slack_ns,6.3e-05
 uoc_bank,period_ns,0.833
-uoc_bank,setup_slack_ns,-0.017351
+uoc_bank,setup_slack_ns,-0.016082
 uoc_bank,synth_cells,35843
 uoc_bank,timed_endpoints,51122
-uoc_bank,wire_length_um,489119
+uoc_bank,wire_length_um,488673
 uoc_delivery,bench_uops_per_cycle,10.67
-uoc_delivery,cell_area_um2,6553.29
+uoc_delivery,cell_area_um2,6552.4
 uoc_delivery,core_area_um2,15781.2
 uoc_delivery,die_area_um2,16070.4
 uoc_delivery,excepted_endpoints,0
 uoc_delivery,exceptions,1
 uoc_delivery,hold_slack_ns,0.004362
 uoc_delivery,period_ns,0.833
-uoc_delivery,power_mw,25.0911
-uoc_delivery,setup_slack_ns,0.002088
+uoc_delivery,power_mw,25.0907
+uoc_delivery,setup_slack_ns,0.003728
 uoc_delivery,synth_cells,32939
 uoc_delivery,timed_endpoints,34264
-uoc_delivery,wire_length_um,421948
+uoc_delivery,wire_length_um,421941

@@ -119,6 +119,23 @@ Run Level            Stage        Setup WNS / TNS       Hold WNS       Overflow 
 33  ``uoc_bank``     eco          -14.5 / -573          0.0 / 0.0      0        0   14,464 (57%)     as run 31 (same figures at every
                                                                                                      stage)
 33  ``uoc_bank``     final        -35.5 / -3,358        0.0 / 0.0      0        0   14,464 (57%)     as above
+34  ``uoc_bank``     eco          -37.4 / -2,302        0.0 / 0.0      0        0   n/a              as run 33, ``hit_`` outputs repaired
+                                                                                                     against 230 ps (own budgets shown)
+35  ``uoc_bank``     route        -111.3 / -40,612      0.0 / 0.0      0        0   14,457 (57%)     as run 34, on a new machine
+35  ``uoc_bank``     eco          -37.4 / -2,302        0.0 / 0.0      0        0   14,465 (57%)     as above (same figures as run 34)
+35  ``uoc_bank``     final        -32.3 / -4,840        0.0 / 0.0      0        0   14,465 (57%)     as above
+36  ``uoc_bank``     route        -99.1 / -25,182       0.0 / 0.0      0        0   14,427 (57%)     as run 35, clock tree of LVT
+                                                                                                     buffers (not taken)
+36  ``uoc_bank``     final        -4.6 / -15            0.0 / 0.0      0        0   14,519 (57%)     as above, 23 port registers over
+                                                                                                     the 41.7 ps port skew
+37  ``uoc_bank``     eco          -32.8 / -570          0.0 / 0.0      0        0   14,491 (57%)     as run 35, hold buffers removed on
+                                                                                                     paths that miss setup
+37  ``uoc_bank``     final        -26.8 / -2,015        0.0 / 0.0      0        0   14,491 (57%)     as above
+38  ``uoc_bank``     final        -26.8 / -2,015        0.0 / 0.0      0        0   14,491 (57%)     as run 37, view's clk slew cap 25 ps
+30  ``uoc_delivery`` eco          3.1 / 0.0             0.0 / 0.0      0        0   n/a              as run 29, on a new machine
+31  ``uoc_delivery`` eco          5.0 / 0.0             0.0 / 0.0      0        0   6,594 (42%)      as run 30, hold buffers removed on
+                                                                                                     paths that miss setup
+31  ``uoc_delivery`` final        0.0 / 0.0             0.0 / 0.0      0        0   6,594 (42%)      as above
 === ================ ============ ===================== ============== ======== === ================ =================================
 
 Run 4 repeated run 1 with the bank's tree view written with the clock pin
@@ -222,6 +239,26 @@ T22  ``siskin_uoc``   cts          -73.2 / -3,790        0.0 / 0.0      n/a     
 T22  ``siskin_uoc``   grt          -49.6 / -787          0.0 / 0.0      0        n/a 127,465 (68%)    as above
 T22  ``siskin_uoc``   route        -75.6 / -9,541        0.0 / 0.0      0        0   127,465 (68%)    as above
 T22  ``siskin_uoc``   final        -75.6 / -9,541        0.0 / 0.0      0        0   127,465 (68%)    as above
+T23  ``siskin_uoc``   cts          -44.2 / -277          0.0 / 0.0      n/a      n/a 126,935 (68%)    bank run 35, delivery run 30
+T23  ``siskin_uoc``   grt          -49.8 / -882          0.0 / 0.0      0        n/a n/a              as above
+T23  ``siskin_uoc``   route        -73.4 / -7,587        0.0 / 0.0      0        0   127,459 (68%)    as above
+T23  ``siskin_uoc``   final        -22.1 / -1,857        0.0 / 0.0      0        0   127,460 (68%)    as above
+T24  ``siskin_uoc``   cts          -43.6 / -1,529        0.0 / 0.0      n/a      n/a 126,981 (68%)    bank run 37, delivery run 31, hold
+                                                                                                      buffers removed on missing paths
+T24  ``siskin_uoc``   grt          -22.3 / -257          0.0 / 0.0      0        n/a 127,361 (68%)    as above
+T24  ``siskin_uoc``   route        -31.4 / -428          0.0 / 0.0      0        0   127,361 (68%)    as above
+T24  ``siskin_uoc``   final        -29.8 / -323          0.0 / 0.0      0        0   127,361 (68%)    as above
+T25  ``siskin_uoc``   cts          -45.3 / -1,312        0.0 / 0.0      n/a      n/a 127,000 (68%)    as T24, SLVT for the repair after
+                                                                                                      routing
+T25  ``siskin_uoc``   grt          -24.5 / -570          0.0 / 0.0      0        n/a 127,391 (68%)    as above
+T25  ``siskin_uoc``   route        -39.9 / -606          0.0 / 0.0      0        0   127,391 (68%)    as above
+T25  ``siskin_uoc``   final        -7.6 / -36            0.0 / 0.0      0        0   127,410 (68%)    as above
+T26  ``siskin_uoc``   cts          -48.2 / -859          0.0 / 0.0      n/a      n/a 127,021 (68%)    as T25, bank run 38
+T26  ``siskin_uoc``   grt          -45.1 / -2,329        0.0 / 0.0      0        n/a 127,419 (68%)    as above
+T26  ``siskin_uoc``   route        -53.7 / -2,352        0.0 / 0.0      0        0   127,419 (68%)    as above
+T26  ``siskin_uoc``   final        -0.4 / -0.4           0.0 / 0.0      0        0   127,393 (68%)    as above
+T27  ``siskin_uoc``   final        -22.1 / -164          0.0 / 0.0      0        0   127,259 (68%)    as T26, M8 and M9 straps every
+                                                                                                      10.8 um (not taken)
 ==== ================ ============ ===================== ============== ======== === ================ =================================
 
 T9's ready and issue registers in the grant region took the grant's pop off

@@ -1,5 +1,5 @@
 .. =============================================================================
-.. top_timing.rst : top-level timing and routing runs, T1 to T17
+.. top_timing.rst : top-level timing and routing runs, T1 to T27
 .. =============================================================================
 
 Top-level timing runs
@@ -318,12 +318,69 @@ repair after routing, which only resizes cells, changed none in three
 rounds. Closing it needs a tighter ``hit_`` budget for the bank or fewer
 stages on one side, which is an RTL or budget change not made here.
 
-6 Not checked
+6 Hit reports, hold buffers and SLVT repair (T23 to T26)
+--------------------------------------------------------
+
+T23 to T26 were made on a new machine with ``make final-siskin_uoc
+FLOW_THREADS=8``, from the partitions of the same runs (bank runs 35 to 38,
+delivery runs 30 and 31). Each changed one cause that the run before it
+showed.
+
+=====  ===============================================  ===========  ===========  ===========  ===========  ================================
+Run    Change                                           Clock tree   Global       Detailed     Final        Worst path after the repair
+                                                        (ps)         route (ps)   route (ps)   (ps)
+=====  ===============================================  ===========  ===========  ===========  ===========  ================================
+T23    the bank's repair times its ``hit_`` outputs     -44.2        -49.8        -73.4        -22.1        ``scan_out[13]``, then the hit
+       against 230 ps in place of 150 (bank run 35)                                            queues' ``payload``
+T24    the repair removes hold buffers on paths that    -43.6        -22.3        -31.4        -29.8        ``u_bank0/hit_main`` to the hit
+       miss setup, at every level                                                              queue's ``control[15]``
+T25    SLVT cells free for the top's repair             -45.3        -24.5        -39.9        -7.6         ``u_sequencer.l0_addr``
+T26    the bank's view caps its ``clk`` slew at 25 ps   -48.2        -45.1        -53.7        -0.4         ``scan_out[13]``
+       in place of 20 (bank run 38)
+=====  ===============================================  ===========  ===========  ===========  ===========  ================================
+
+T23's worst hit path after routing held six hold buffers in a chain
+(``hold17626`` to ``hold18752`` into ``g_thread[0].u_hit_queue.payload[731]``),
+which took about 240 ps at SS and left 105.5 ps of hold slack at FF. The
+repair had put them in at the clock tree stage, on estimated wires, and the
+repair after routing only resizes cells. A step of that repair
+(``flow/common/eco.tcl``) now removes a hold buffer on a path that misses
+setup wherever the hold slack behind it, less its own shortest delay, stays
+above the hold margin. It removed 662 of 1,373 such buffers in the bank's
+first round (run 37), 10 of 37 in the delivery's, and 324 in the top's
+first round of T26.
+
+The top's tree came out otherwise in T24 than in T23 on the same placement,
+with the partitions' views as the only changed input: the top's registers
+were clocked at 585 ps (mean, clock tree stage) in place of 649, and the
+banks' clock pins at 151 ps in place of 196. After routing, the hit queues'
+registers were clocked at about 520 ps and the banks' registers at about
+600, so the hit reports lost some 80 ps there. T25 let the top's repair use
+SLVT cells, as the bank's does, and the repair took the top from -39.9 to
+-0.5 ps by its own extraction. T26 changed the bank's view only. At a cap
+of 20 ps, the top's leaf buffer at each bank pin gave 22 to 23 ps, over the
+view's limit (4 slew violations in T22 to T25). At 25 ps each bank pin still
+has a BUFx12f of its own (21.4 to 22.5 ps), and the final report has no
+slew violation. The bank is timed with a BUFx4 at its ``clk`` port, which
+gives 49.6 ps there at SS.
+
+T26's whole sign-off (``signoff run signoff/siskin_uoc.toml --record``)
+passed its slack check through the partitions' views, with 0.9 ps of setup
+and 6.9 ps of hold left, and its electrical and clocks checks. Its static
+drop was 3.37% on VDD and 3.51% on VSS against 1.0%, worst at the centre of
+``u_delivery``, where the drop run loads the delivery's 25.1 mW at one node,
+while the banks were loaded with 0 W. The flow's own drop analysis read
+2.53% and 2.62%. T27 repeated T26 with the M8 and M9 straps every 10.8 um in
+place of 21.6 um. The flow's analysis then read 2.03% and 2.26%, still over
+the limit, and the layout came out at -22.1 ps in the final report, so it was
+not taken.
+
+7 Not checked
 -------------
 
 Runs T1 to T17 read the partitions' views from their clock-tree stage, and
 T18 to T21 read routed views written without their extraction, so the
 figures of those runs hold for those views only. The drop figures are the
 flow's own estimate, not sign-off's. T21's whole sign-off was stopped after
-20 checks, once its views were found wrong. The budget change that the hit
-path needs was not made or tried.
+20 checks, once its views were found wrong. Why the partitions' changed
+data arcs moved the top's tree by 65 ps between T23 and T24 was not traced.
