@@ -450,7 +450,10 @@ against the 230 ps ``hit_`` budget and -32.8 ps (TNS -570 ps, against
 the top's tree, top run T26), and its layout is that of run 37.
 
 The whole sign-off of run 38 (``signoff run signoff/uoc_bank.toml --record
---out build/signoff/uoc_bank -j 6``) read the following slack.
+--out build/signoff/uoc_bank -j 6``) read the following slack. Its bench,
+coverage and mutant checks ran while the bench's packer phase was being
+written, so they were repeated on commit f90f4f3, with the same outcome
+(29 of 30 mutants, 20 of 20 in control, full coverage).
 
 ========================  =====================  =====================
 Figure                    Run 33                 Run 38

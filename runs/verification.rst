@@ -53,7 +53,7 @@ Level              Run                  RTL            Mutants     Control     L
 ``siskin_uoc``     final                5facd3a        27 of 30    17 of 20    100%    100%
 ``siskin_uoc``     final                b820b6f        27 of 30    17 of 20    100%    100%
 ``uoc_delivery``   packer phase         f90f4f3        30 of 30    20 of 20    100%    100%
-``uoc_bank``       sign-off, run 38     f90f4f3        29 of 30    20 of 20    100%    100%
+``uoc_bank``       bench checks         f90f4f3        29 of 30    20 of 20    100%    100%
 ``siskin_uoc``     sign-off, run T26    f90f4f3        27 of 30    17 of 20    100%    100%
 =================  ===================  =============  ==========  ==========  ======  ========
 
@@ -61,8 +61,11 @@ Line and branch coverage was complete at every level from the first run
 (bank 65 lines and 18 branches, delivery 125 and 42, top 592 and 235 at
 5facd3a), so no exclusion was needed. ``uoc_delivery`` missed the bar of 26
 until the packer phase of section 4.2, and every level now meets both bars.
-The last two rows come from the whole sign-off runs of the routed levels,
-whose coverage checks left no line or branch uncovered.
+The bank's last row comes from ``signoff run signoff/uoc_bank.toml --only
+bench,coverage,mutants``, since the bench changed while the bank's whole
+sign-off of run 38 ran (it gave the same figures). The top's last row comes
+from its whole sign-off. Neither coverage check left a line or branch
+uncovered.
 
 3 New test phases
 -----------------
