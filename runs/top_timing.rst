@@ -365,7 +365,8 @@ slew violation. The bank is timed with a BUFx4 at its ``clk`` port, which
 gives 49.6 ps there at SS.
 
 T26's whole sign-off (``signoff run signoff/siskin_uoc.toml --record``)
-passed its slack check through the partitions' views, with 0.9 ps of setup
+ended OPEN with 27 checks passed, open on its drop and on the bank's open
+report (the levels check). It passed its slack check through the partitions' views, with 0.9 ps of setup
 and 6.9 ps of hold left, and its electrical and clocks checks. Its static
 drop was 3.37% on VDD and 3.51% on VSS against 1.0%, worst at the centre of
 ``u_delivery``, where the drop run loads the delivery's 25.1 mW at one node,
