@@ -8,7 +8,7 @@ BUILD        ?= build
 THREADS      ?= 4
 LEVELS       := uoc_bank uoc_delivery siskin_uoc
 
-# Revision A0 is the frozen RTL in rtl/. B0 is made from it by rtl/b0.patch
+# Revision A0 is the frozen RTL in rtl/. B0 is made from it by eco/b0.patch
 # in build/b0/rtl, where REVISION=B0 points the testbench, the function
 # checks, synthesis and equivalence checking.
 REVISION     ?= A0

@@ -4,7 +4,7 @@
 
 B0_DIR      := $(BUILD)/b0
 B0_RTL_DIR  := $(B0_DIR)/rtl
-B0_PATCH    := rtl/b0.patch
+B0_PATCH    := eco/b0.patch
 B0_STAMP    := $(B0_RTL_DIR)/.patched
 B0_CONFIG   := scripts/revision_config.py
 

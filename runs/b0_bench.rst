@@ -5,7 +5,7 @@
 Revision B0 bench, function checks and equivalence
 ==================================================
 
-Revision B0 is kept as ``rtl/b0.patch`` against the frozen A0 RTL of commit
+Revision B0 is kept as ``eco/b0.patch`` against the frozen A0 RTL of commit
 0ab44d2, whose files stay as they are. ``make b0-rtl`` applies it to a copy
 in ``build/b0/rtl``, and ``REVISION=B0`` points the testbench, the function
 checks of sign-off, synthesis and equivalence checking there. A0 stays the

@@ -8,15 +8,7 @@
    logic                                delivery_fill_disable;
    logic                                flush;
    logic                                flush_next;
-@@ -370,6 +371,7 @@
-     .head_probe         (head_probe),
-     .head_chain         (head_chain),
-     .grant_ok           (grant_ok),
-+    .fused_hit_en       (fused_hit_en),
-     .wr_req             (wr_req),
-     .wr_tag             (wr_tag),
-     .victim_bank_next   (victim_bank_next),
-@@ -484,6 +486,7 @@
+@@ -484,6 +485,7 @@
      .resp_valid   (resp_valid),
      .resp_hit     (lookup_resp_hit),
      .fill_disable (fill_disable),
@@ -24,7 +16,7 @@
      .flush        (flush),
      .flush_next   (flush_next)
    );
-@@ -502,6 +505,7 @@
+@@ -502,6 +504,7 @@
      .cmp_addr     (cmp_addr),
      .cmp_isa_mode (cmp_isa_mode),
      .cmp_fused    (cmp_fused),
@@ -32,7 +24,7 @@
      .hit_main     (bank_hit_main[0]),
      .hit_probe    (bank_hit_probe[0]),
      .mem_ce       (mem_ce[0]),
-@@ -528,6 +532,7 @@
+@@ -528,6 +531,7 @@
      .cmp_addr     (cmp_addr),
      .cmp_isa_mode (cmp_isa_mode),
      .cmp_fused    (cmp_fused),
@@ -40,7 +32,7 @@
      .hit_main     (bank_hit_main[1]),
      .hit_probe    (bank_hit_probe[1]),
      .mem_ce       (mem_ce[1]),
-@@ -554,6 +559,7 @@
+@@ -554,6 +558,7 @@
      .cmp_addr     (cmp_addr),
      .cmp_isa_mode (cmp_isa_mode),
      .cmp_fused    (cmp_fused),
@@ -48,7 +40,7 @@
      .hit_main     (bank_hit_main[2]),
      .hit_probe    (bank_hit_probe[2]),
      .mem_ce       (mem_ce[2]),
-@@ -580,6 +586,7 @@
+@@ -580,6 +585,7 @@
      .cmp_addr     (cmp_addr),
      .cmp_isa_mode (cmp_isa_mode),
      .cmp_fused    (cmp_fused),
@@ -62,163 +54,112 @@
    input  logic [THREADS*MODE_W-1:0]   cmp_isa_mode,
    input  logic [THREADS-1:0]          cmp_fused,
  
-+  // Register bit, read by the compare (L2b)
++  // Register bit, read by the tag compare (L2a)
 +  input  logic                        fused_hit_en,
 +
    // Hit reports, registered at the top's inputs (L2b)
    output logic [THREADS*REPORT_W-1:0] hit_main,
    output logic [THREADS*REPORT_W-1:0] hit_probe,
-@@ -216,17 +219,19 @@
-     logic [REPORT_W-1:0] odd_report;
- 
-     uoc_bank_match u_even_match (
--      .live     (even_live[t]),
--      .mismatch (even_mismatch[t]),
--      .fields   (even_fields[t]),
--      .report   (even_report)
-+      .live         (even_live[t]),
-+      .mismatch     (even_mismatch[t]),
-+      .fields       (even_fields[t]),
-+      .fused_hit_en (fused_hit_en),
-+      .report       (even_report)
-     );
- 
-     uoc_bank_match u_odd_match (
--      .live     (odd_live[t]),
--      .mismatch (odd_mismatch[t]),
--      .fields   (odd_fields[t]),
--      .report   (odd_report)
-+      .live         (odd_live[t]),
-+      .mismatch     (odd_mismatch[t]),
-+      .fields       (odd_fields[t]),
-+      .fused_hit_en (fused_hit_en),
-+      .report       (odd_report)
-     );
- 
-     assign hit_main[REPORT_W*t +: REPORT_W]  = odd_set_read_q[t] ? odd_report : even_report;
+@@ -174,6 +177,7 @@
+     .read_valid    (even_valid),
+     .read_rows     (even_rows),
+     .read_key      (even_key),
++    .fused_hit_en  (fused_hit_en),
+     .read_live     (even_live),
+     .read_mismatch (even_mismatch),
+     .read_fields   (even_fields)
+@@ -194,6 +198,7 @@
+     .read_valid    (cmp_valid),
+     .read_rows     (odd_rows),
+     .read_key      (odd_key),
++    .fused_hit_en  (fused_hit_en),
+     .read_live     (odd_live),
+     .read_mismatch (odd_mismatch),
+     .read_fields   (odd_fields)
 --- a/rtl/uoc_bank_match.sv
 +++ b/rtl/uoc_bank_match.sv
-@@ -9,6 +9,7 @@
-   input  logic [WAYS_PER_BANK-1:0]                                   live,
-   input  logic [WAYS_PER_BANK-1:0][(PAGE_W+OFFSET_W+MODE_W+11)/12:0] mismatch,
-   input  logic [WAYS_PER_BANK-1:0][END_W+COUNT_W:0]                  fields,
-+  input  logic                                                       fused_hit_en,
-   output logic [REPORT_W-1:0]                                        report
- );
- 
-@@ -16,27 +17,46 @@
-   localparam int COUNT_LSB   = 0;
-   localparam int END_LSB     = COUNT_LSB + COUNT_W;
+@@ -18,14 +18,26 @@
    localparam int VARIANT_BIT = END_LSB + END_W;
-+  localparam int GROUPS      = (PAGE_W + OFFSET_W + MODE_W + 11) / 12;
  
    logic [WAYS_PER_BANK-1:0] match;
-+  logic [WAYS_PER_BANK-1:0] fused;
++  logic [WAYS_PER_BANK-1:0] fused_match;
 +  logic [WAYS_PER_BANK-1:0] preferred;
-+  logic                     fused_first;
    logic [WAY_W-1:0]         way;
    logic [VARIANT_BIT:0]     chosen;
  
    // Compare
-+  // A variant mismatch on a cracked line can only come from a fused lookup,
-+  // which the enable lets match it.
    for (genvar w = 0; w < WAYS_PER_BANK; w++) begin : g_compare
 -    assign match[w] = live[w] & ~|mismatch[w];
-+    assign match[w] = live[w] & ~|mismatch[w][GROUPS:1] & ~(mismatch[w][0] & (fields[w][VARIANT_BIT] | ~fused_hit_en));
-+    assign fused[w] = fields[w][VARIANT_BIT];
++    assign match[w]       = live[w] & ~|mismatch[w];
++    assign fused_match[w] = match[w] & fields[w][VARIANT_BIT];
    end
  
 +  // Fused lines first
-+  // Without the enable every match has the lookup's own variant, so no match
-+  // is dropped here.
-+  assign fused_first = fused_hit_en & |(match & fused);
-+  assign preferred   = match & (fused | ~{WAYS_PER_BANK{fused_first}});
++  // A cracked match gives way to a fused match in a higher way. Only a
++  // lookup under CTRL.FUSED_HITS_CRACKED can match both variants, so this
++  // needs no enable of its own.
++  for (genvar w = 0; w < WAYS_PER_BANK - 1; w++) begin : g_prefer
++    assign preferred[w] = match[w] & (fields[w][VARIANT_BIT] | ~|fused_match[WAYS_PER_BANK-1:w+1]);
++  end
++  assign preferred[WAYS_PER_BANK-1] = match[WAYS_PER_BANK-1];
 +
    // Lowest way
    // The fields of a miss are don't-care, so the highest way is the default
--  // and no hit gate is needed behind the priority select.
-+  // and no hit gate is needed behind the select.
-+  logic [WAYS_PER_BANK-1:0] below;
-+  logic [WAYS_PER_BANK-1:0] pick;
-+
-   always_comb begin
--    way    = WAY_W'(WAYS_PER_BANK - 1);
--    chosen = fields[WAYS_PER_BANK-1];
--    for (int w = WAYS_PER_BANK - 2; w >= 0; w--) begin
+   // and no hit gate is needed behind the priority select.
+@@ -33,7 +45,7 @@
+     way    = WAY_W'(WAYS_PER_BANK - 1);
+     chosen = fields[WAYS_PER_BANK-1];
+     for (int w = WAYS_PER_BANK - 2; w >= 0; w--) begin
 -      if (match[w]) begin
--        way    = WAY_W'(w);
--        chosen = fields[w];
--      end
-+    below = '0;
-+    for (int w = 1; w < WAYS_PER_BANK; w++) begin
-+      below[w] = below[w-1] | preferred[w-1];
-+    end
-+    pick   = (preferred | (WAYS_PER_BANK'(1) << (WAYS_PER_BANK - 1))) & ~below;
-+    way    = '0;
-+    chosen = '0;
-+    for (int w = 0; w < WAYS_PER_BANK; w++) begin
-+      way    |= {WAY_W{pick[w]}} & WAY_W'(w);
-+      chosen |= {(VARIANT_BIT+1){pick[w]}} & fields[w];
-     end
-   end
- 
++      if (preferred[w]) begin
+         way    = WAY_W'(w);
+         chosen = fields[w];
+       end
 --- a/rtl/uoc_grant.sv
 +++ b/rtl/uoc_grant.sv
-@@ -20,6 +20,7 @@
-   input  logic [THREADS*BANKS*REPORT_W-1:0]  head_probe,
-   input  logic [THREADS-1:0]                 head_chain,
-   input  logic [THREADS-1:0]                 grant_ok,
-+  input  logic                               fused_hit_en,
- 
-   // Line write request and its victim
-   input  logic                               wr_req,
-@@ -111,6 +112,13 @@
+@@ -111,6 +111,12 @@
      return hits & ~below;
    endfunction
  
-+  // With the enable, banks that report a fused line go ahead of the others.
-+  // Without it every hit has the lookup's own variant, and all hits stay.
-+  function automatic logic [BANKS-1:0] fused_first(input logic [BANKS-1:0] hits, input logic [BANKS-1:0] fused,
-+                                                   input logic enable);
-+    return hits & (fused | ~{BANKS{enable & |(hits & fused)}});
++  // A bank that reports a fused line goes ahead of those that report a
++  // cracked one. Only a lookup under CTRL.FUSED_HITS_CRACKED can hit both.
++  function automatic logic [BANKS-1:0] fused_first(input logic [BANKS-1:0] hits, input logic [BANKS-1:0] fused);
++    return hits & (fused | ~{BANKS{|(hits & fused)}});
 +  endfunction
 +
    // ---------------------------------------------------------------------------
    // State
    // ---------------------------------------------------------------------------
-@@ -142,6 +150,8 @@
+@@ -142,6 +148,7 @@
  
    logic [THREADS-1:0][BANKS-1:0]                  main_hit;
    logic [THREADS-1:0][BANKS-1:0]                  probe_hit;
 +  logic [THREADS-1:0][BANKS-1:0]                  main_fused;
-+  logic [THREADS-1:0][BANKS-1:0]                  probe_fused;
    logic [THREADS-1:0][BANKS-1:0]                  first_main;
    logic [THREADS-1:0][BANKS-1:0]                  first_probe;
    logic [THREADS-1:0][BANKS-1:0]                  claim;
-@@ -181,18 +191,23 @@
+@@ -181,18 +188,22 @@
      for (genvar b = 0; b < BANKS; b++) begin : g_bank
        assign main_hit[t][b]    = main[b][HIT_BIT];
        assign probe_hit[t][b]   = probe[b][HIT_BIT];
 +      assign main_fused[t][b]  = main[b][VARIANT_BIT];
-+      assign probe_fused[t][b] = probe[b][VARIANT_BIT];
        assign ends_window[b]    = main[b][END_W-1];
        assign read_addr[t][b]   = main_hit[t][b] ? line_address(main[b][WAY_LSB +: WAY_W], head_set[t]) : line_address(probe[b][WAY_LSB +: WAY_W], head_set_next[t]);
      end
  
 -    assign first_main[t]  = lowest_bank(main_hit[t]);
--    assign first_probe[t] = lowest_bank(probe_hit[t]);
-+    assign first_main[t]  = lowest_bank(fused_first(main_hit[t], main_fused[t], fused_hit_en));
-+    assign first_probe[t] = lowest_bank(fused_first(probe_hit[t], probe_fused[t], fused_hit_en));
++    assign first_main[t]  = lowest_bank(fused_first(main_hit[t], main_fused[t]));
+     assign first_probe[t] = lowest_bank(probe_hit[t]);
      assign main_any[t]    = |main_hit[t];
      assign probe_any      = |probe_hit[t];
      assign same_bank[t]   = |(first_main[t] & first_probe[t]);
  
      // Crossing into the next window
 -    assign cross_wanted[t] = grant_ok[t] & head_chain[t] & probe_any & |(first_main[t] & ends_window);
-+    // With the enable the two lines may differ in variant, and then the
-+    // second is left to its own lookup.
++    // The second line is the lowest bank's, and a crossing takes it only if
++    // it has the first line's variant. Otherwise it waits for its own lookup.
 +    assign cross_wanted[t] = grant_ok[t] & head_chain[t] & probe_any & |(first_main[t] & ends_window) &
-+                             ~(fused_hit_en & (first_variant[t] ^ second_variant[t]));
++                             (first_variant[t] == second_variant[t]);
  
      // Claims are taken from the raw hit bits, so that neither the lowest-bank
      // select nor the end offset is on the path to the macro pins. A bank is
@@ -252,3 +193,47 @@
        ADDR_SCRATCH : read_data = scratch;
        ADDR_HITS0   : read_data = hits[0];
        ADDR_HITS1   : read_data = hits[1];
+--- a/rtl/uoc_tag_half.sv
++++ b/rtl/uoc_tag_half.sv
+@@ -25,6 +25,7 @@
+   input  logic [THREADS-1:0]                                                      read_valid,
+   input  logic [THREADS-1:0][SETS/2-1:0]                                          read_rows,
+   input  logic [THREADS-1:0][PAGE_W+OFFSET_W+MODE_W:0]                            read_key,
++  input  logic                                                                    fused_hit_en,
+   output logic [THREADS-1:0][WAYS_PER_BANK-1:0]                                   read_live,
+   output logic [THREADS-1:0][WAYS_PER_BANK-1:0][(PAGE_W+OFFSET_W+MODE_W+11)/12:0] read_mismatch,
+   output logic [THREADS-1:0][WAYS_PER_BANK-1:0][END_W+COUNT_W:0]                  read_fields
+@@ -73,6 +74,7 @@
+       .lookup_valid (read_valid[t]),
+       .row_select   (read_rows[t]),
+       .key          (read_key[t]),
++      .fused_hit_en (fused_hit_en),
+       .live         (read_live[t]),
+       .mismatch     (read_mismatch[t]),
+       .fields       (read_fields[t])
+--- a/rtl/uoc_tag_read.sv
++++ b/rtl/uoc_tag_read.sv
+@@ -13,6 +13,7 @@
+   input  logic                                                       lookup_valid,
+   input  logic [SETS/2-1:0]                                          row_select,
+   input  logic [PAGE_W+OFFSET_W+MODE_W:0]                            key,
++  input  logic                                                       fused_hit_en,
+ 
+   // Read registers (L2a), mismatch bit 0 for the variant, then address groups
+   output logic [WAYS_PER_BANK-1:0]                                   live,
+@@ -96,11 +97,14 @@
+     // are reduced in groups of twelve, to move three gate levels out of the
+     // compare and report cycle. The variant compare is kept as a bit of its
+     // own, so that a change of the variant rule touches only the compare.
++    // Under CTRL.FUSED_HITS_CRACKED a cracked line counts no variant
++    // difference, so that a fused lookup matches it. The enable is read here
++    // alone, so that every lookup sees one value of it.
+     assign differ = entry[KEY_LSB +: KEY_W] ^ key_q;
+ 
+     always_comb begin
+       groups    = '0;
+-      groups[0] = differ[0];
++      groups[0] = differ[0] & (entry[KEY_LSB] | ~fused_hit_en);
+       for (int i = 1; i < KEY_W; i++) begin
+         groups[(i+11)/12] = groups[(i+11)/12] | differ[i];
+       end
