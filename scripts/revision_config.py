@@ -15,6 +15,10 @@ def main():
     parser.add_argument("--rtl", required=True, help="folder that stands for rtl/")
     parser.add_argument("--plusarg", required=True, help="added to every bench run")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--layout", nargs="*", default=None, metavar="LEVEL",
+                        help="judge the revision's own layout: files of these levels from build/b0")
+    parser.add_argument("--frozen", help="[frozen] table of the layout's ECO")
+    parser.add_argument("--edits", help="edit list of the ECO, whose removed cells [frozen] excepts")
     args = parser.parse_args()
 
     rtl = args.rtl.rstrip("/")
@@ -46,7 +50,23 @@ def main():
         sys.exit(f"revision_config: signoff/{args.level}.toml has {count} design keys")
     text = re.sub(r'"(rtl/[^"]*)"', lambda match: f'"{moved(match.group(1))}"', text)
     text = re.sub(r'^(include\s*=.*)$', rf'\1\nname    = "{args.level}-{suffix}"', text, count=1, flags=re.M)
-    config_path = os.path.join(args.out, "signoff", f"{args.level}.toml")
+    # Layout of the revision: its own files, and what its ECO keeps
+    if args.layout is not None:
+        for level in args.layout:
+            text = text.replace(f'"build/{level}/', f'"{args.out}/{level}/')
+        text = re.sub(r'^name    = "[^"]*"', f'name    = "{args.level}-{suffix}-layout"', text, count=1, flags=re.M)
+        if args.frozen:
+            frozen = open(args.frozen).read()
+            if args.edits:
+                removed = re.findall(r"^eco_remove \{(.*)\}$", open(args.edits).read(), re.M)
+                names = ", ".join(f'"{name}"' for name in removed)
+                frozen, count = re.subn(r'^(except\s*=\s*\[)(.*)\]', lambda m: m.group(1) + m.group(2) + (", " if m.group(2) and names else "") + names + "]",
+                                        frozen, count=1, flags=re.M)
+                if count != 1:
+                    sys.exit(f"revision_config: {args.frozen} has no except list")
+            text += "\n" + frozen
+
+    config_path = os.path.join(args.out, "signoff", f"{args.level}{'.layout' if args.layout is not None else ''}.toml")
     os.makedirs(os.path.dirname(config_path), exist_ok=True)
     with open(config_path, "w") as out:
         out.write(text)

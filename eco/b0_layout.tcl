@@ -1,0 +1,344 @@
+# ==============================================================================
+# b0_layout.tcl : revision B0 gate edits on A0's routed database
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Edit commands
+# ------------------------------------------------------------------------------
+
+# The edit list names cells and nets as the netlist writes them, where the
+# database escapes the brackets.
+proc eco_find {kind name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set object [$block find$kind $candidate]
+    if {$object ne "NULL"} {
+      return $object
+    }
+  }
+  utl::error FLW 960 "no [string tolower $kind] $name in the start database"
+}
+
+proc eco_net {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  if {![string match eco_b0_* $name]} {
+    utl::error FLW 961 "no net $name in the start database"
+  }
+  set net [odb::dbNet_create $block $name]
+  lappend ::eco_nets $net
+  return $net
+}
+
+proc eco_port {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set bterm [odb::dbBTerm_create $net $name]
+  $bterm setIoType INPUT
+  $bterm setSigType SIGNAL
+  lappend ::eco_nets $net
+  lappend ::eco_ports $name
+}
+
+proc eco_cell {name master_name pins} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 962 "no master $master_name"
+  }
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  dict for {pin net_name} $pins {
+    set net [eco_net $net_name]
+    [$inst findITerm $pin] connect $net
+    lappend ::eco_nets $net
+  }
+  lappend ::eco_cells $inst
+}
+
+proc eco_move {inst_name pin net_name} {
+  set inst  [eco_find Inst $inst_name]
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend ::eco_nets $old
+  }
+  $iterm disconnect
+  set net [eco_net $net_name]
+  $iterm connect $net
+  lappend ::eco_nets $net
+}
+
+proc eco_remove {inst_name} {
+  set inst [eco_find Inst $inst_name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend ::eco_nets $net
+    }
+  }
+  lappend ::eco_removed [$inst getName]
+  odb::dbInst_destroy $inst
+}
+
+# ------------------------------------------------------------------------------
+# Edits
+# ------------------------------------------------------------------------------
+
+set ::eco_nets    {}
+set ::eco_cells   {}
+set ::eco_ports   {}
+set ::eco_removed {}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+remove_fillers
+global_route -start_incremental
+source $::env(ECO_EDITS)
+utl::info FLW 963 "[llength $::eco_cells] cells added, [llength $::eco_removed] removed, [llength $::eco_ports] ports added"
+
+# Nets left without pins by the removed cells
+set kept {}
+foreach net [lsort -unique $::eco_nets] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  } else {
+    lappend kept $net
+  }
+}
+set ::eco_nets $kept
+
+# ------------------------------------------------------------------------------
+# New ports
+# ------------------------------------------------------------------------------
+
+# A new input of the bank takes the next control slot west of the compare
+# and invalidation inputs on the north edge, so no A0 pin moves.
+if {[llength $::eco_ports] > 0} {
+  set die [$block getDieArea]
+  set west_x [expr {[$die dx] / double($dbu)}]
+  set pin_layer ""
+  foreach bterm [$block getBTerms] {
+    if {[string match cmp_* [$bterm getName]] || [string match inval_* [$bterm getName]]} {
+      foreach bpin [$bterm getBPins] {
+        set box [lindex [$bpin getBoxes] 0]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set west_x [expr {min($west_x, $x)}]
+        set pin_layer [[$box getTechLayer] getName]
+      }
+    }
+  }
+  set x [expr {$west_x - $::env(ECO_PIN_PITCH)}]
+  foreach name $::eco_ports {
+    place_pin -pin_name $name -layer $pin_layer -location [list $x [expr {[$die dy] / double($dbu)}]] -force_to_die_boundary
+    utl::info FLW 964 [format "port %s at x = %.3f um on %s" $name $x $pin_layer]
+    set x [expr {$x - $::env(ECO_PIN_PITCH)}]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Placement of the new cells
+# ------------------------------------------------------------------------------
+
+# Each new cell starts at the middle of the cells and pins that its nets
+# join, and is legalized with every other cell locked, so that no A0 cell
+# moves.
+proc eco_anchor {inst strict} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    # A net to many cells, such as the enable, gives no place, unless the
+    # cell has no other
+    if {$strict && [llength [$net getITerms]] > $::env(ECO_ANCHOR_FANOUT)} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set peer [$other getInst]
+      if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE"} {
+        continue
+      }
+      lassign [$peer getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {!$strict} {
+      foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+          set box [lindex [$bpin getBoxes] 0]
+          lappend xs [$box xMin]
+          lappend ys [$box yMin]
+        }
+      }
+    }
+  }
+  if {[llength $xs] == 0} {
+    error "[$inst getName] joins no placed cell"
+  }
+  set n [llength $xs]
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double($n))}] [expr {round([tcl::mathop::+ {*}$ys] / double($n))}]]
+}
+
+# A new cell fed only by other new cells is placed after them
+set pending $::eco_cells
+for {set pass 0} {$pass < 6 && [llength $pending] > 0} {incr pass} {
+  set later {}
+  foreach inst $pending {
+    if {[catch {eco_anchor $inst [expr {$pass < 4}]} location]} {
+      lappend later $inst
+      continue
+    }
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+  }
+  set pending $later
+}
+if {[llength $pending] > 0} {
+  utl::error FLW 966 "[llength $pending] new cells join no placed cell"
+}
+
+# ------------------------------------------------------------------------------
+# Rounds
+# ------------------------------------------------------------------------------
+
+# Only the given cells are legalized, every other one locked
+proc eco_legalize {cells} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $cells $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The given nets are routed again, and the router must leave no violation
+proc eco_reroute {nets label} {
+  set names [dict create]
+  foreach net $nets {
+    dict set names [$net getName] $net
+  }
+  dict for {name net} $names {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 968 "$label: [dict size $names] nets routed again"
+  global_route -end_incremental
+  set drc_file $::env(REPORTS_DIR)/b0_eco_drc.rpt
+  file delete -force $drc_file
+  detailed_route -output_drc $drc_file -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+
+  set violations 0
+  if {[file exists $drc_file]} {
+    set channel [open $drc_file r]
+    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+  }
+  if {$violations > 0} {
+    write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
+    error "$label left $violations router violations, listed in $drc_file"
+  }
+}
+
+# The level's constraints are read after extraction, as the repair after
+# routing reads them, so that the port budgets count from the routed tree
+# and cover the new ports.
+proc eco_extract {} {
+  set corners [lmap scene [sta::scenes] {$scene name}]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/6_1_fill.spef
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_slack {label} {
+  foreach scene [sta::scenes] {
+    utl::info FLW 969 [format "%s %s: setup %.1f ps, hold %.1f ps" $label [$scene name] \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+  }
+}
+
+# Round 1: the edits
+eco_legalize $::eco_cells
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+utl::info FLW 967 "$moved A0 cells moved"
+eco_reroute $::eco_nets "edits"
+
+define_process_corner -ext_model_index 0 X
+eco_extract
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC_FILE)
+set_propagated_clock [all_clocks]
+eco_extract
+eco_slack "B0 edits"
+
+# Round 2: only the new cells are sized, with the fastest threshold free,
+# since the selects lie on the hit reports' path
+set_dont_use $::env(DONT_USE_CELLS)
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $::eco_cells $inst] < 0} {
+    $inst setDoNotTouch 1
+  }
+}
+set masters [lmap inst $::eco_cells {[$inst getMaster] getName}]
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_pin_swap -skip_gate_cloning -verbose
+set resized {}
+set nets {}
+foreach inst $::eco_cells master $masters {
+  if {[[$inst getMaster] getName] ne $master} {
+    lappend resized $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+}
+utl::info FLW 970 "[llength $resized] new cells resized"
+eco_legalize $resized
+eco_reroute $nets "sizing"
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+eco_extract
+eco_slack "B0 sized"
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+utl::info FLW 971 "B0 database written: $::env(RESULTS_DIR)/6_1_fill.odb"

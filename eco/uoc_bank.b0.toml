@@ -1,0 +1,20 @@
+# =============================================================================
+# uoc_bank.b0.toml : B0 bank sign-off beyond A0's
+# =============================================================================
+
+[frozen]
+start  = "build/uoc_bank/orfs/results/asap7/uoc_bank/base/6_final.def"
+keep   = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["fused_hit_en"]
+reason = "B0 adds the bank input fused_hit_en, its only new pin, and removes the gates that its edits leave without a load, which the configuration's generator lists from the edit list"
+
+# The enable is a control register bit, timed as the invalidation inputs
+[[timing.port]]
+name = "fused_hit_en"
+modes = ["func"]
+input_ns = [0.060, 0.600]
+
+[[timing.port]]
+name = "fused_hit_en"
+modes = ["shift"]
+input_ns = [0.060, 3.0]
