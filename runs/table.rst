@@ -358,3 +358,19 @@ and are described in the top-level timing runs record, sections 3 and 4.
 The final stage of T13, T14 and T17 wrote the top's database, DEF and
 netlist, and stopped at the merged GDS on a partition GDS that did not
 exist then.
+
+5 Revision B0 by gate edits
+---------------------------
+
+The runs below added B0's gates to the final database of bank run 49, with
+every A0 cell locked (the revision B0 ECO record has their causes).
+
+==== ================ ============ ===================== ============== ======== === ================ =================================
+Run  Level            Stage        Setup WNS / TNS       Hold WNS       Overflow DRC Area (um2)       Change
+==== ================ ============ ===================== ============== ======== === ================ =================================
+E1   ``uoc_bank``     B0 edits     -229.8 / n/a          +3.0           n/a      0   n/a              30 cells at the middle of their
+                                                                                                      pins
+E2   ``uoc_bank``     B0 edits     -87.9 / n/a           +3.1           n/a      0   n/a              enable left out of the middle,
+                                                                                                      SLVT selects
+E3   ``uoc_bank``     B0 final     -85.0 / -1,735.1      met            n/a      0   14,203 (64%)     E2 and a sizing round
+==== ================ ============ ===================== ============== ======== === ================ =================================

@@ -1,0 +1,117 @@
+.. =============================================================================
+.. b0_eco.rst : revision B0 by gate edits on the routed bank
+.. =============================================================================
+
+Revision B0 by gate edits on the routed bank
+============================================
+
+Revision B0 is made from A0's final databases and never placed anew. This
+record covers the bank, whose ECO was built and run on A0 bank run 49. The
+top's ECO is not built, and the last section says why and what it needs.
+
+1 RTL recut for the budget
+--------------------------
+
+The first B0 RTL (commit cd4dbaa) read the register bit in the bank's
+compare and again at the grant, and rewrote the bank's way select as a
+one-hot mux. Synthesis of it added 73 cells to each bank copy and 145 to the
+grant, far over the specification's 150 cells for the whole design with each
+bank counted four times. Commit 43d6e21 recut it for an edit of a few gates
+at fixed places:
+
+- The variant rule moves into the tag read (L2a). The read register of the
+  variant difference of each way takes the difference only where the line is
+  fused or the bit is clear, which is one gate ahead of each of the twelve
+  such registers of a bank. These registers had 130 ps of setup slack at SS
+  in A0.
+- The bank's select gives a cracked match way to a fused match in a higher
+  way, and the grant's first line gives a cracked bank's report way to a
+  fused one. Neither needs the enable, because only a lookup under the bit
+  can match both variants, so every lookup sees one value of the bit.
+- The second line of a crossing is the lowest bank's probe hit, and a
+  crossing takes it only when its variant equals the first line's.
+
+2 Edits found in the netlist
+----------------------------
+
+``eco/b0_edits.py`` reads A0's final netlist and finds the nets to edit by
+their function, not their names: random words (16 x 64 patterns, the
+mismatch registers at 15% ones and the live bits at 85%) run through every
+cell's Liberty function from the registers, and a net whose signature equals
+a way's match, or its complement, is a match root when its driver is not a
+buffer or inverter of another such net. The script also checks that each
+variant-difference register is fed by the line's variant against the key.
+Synthesis had built each of the four read ports differently, as its lines
+show::
+
+    b0_edits: u_even.g_read[0].u_read: match roots way 0 +, way 1 --, way 2 -
+    b0_edits: u_even.g_read[1].u_read: match roots way 0 -, way 1 +-, way 2 -
+    b0_edits: u_odd.g_read[0].u_read: match roots way 0 +-, way 1 -, way 2 -
+    b0_edits: u_odd.g_read[1].u_read: match roots way 0 -, way 1 +, way 2 -
+    b0_edits: uoc_bank: 30 cells added, 60 pins moved, 8 cells removed
+
+Each port takes three OA21 at its variant registers, one gate for the fused
+match above way 0 in each polarity that its roots need, and one AO21 or OA21
+for each of ways 0 and 1, with an inverter where a way has roots of both
+polarities. One inverter of the enable serves the bank. Roots of one
+polarity share their new gate, and the drivers of the others are removed
+with the gates that then drive nothing (8 cells).
+
+``eco/b0_layout.tcl`` reads A0's ``6_final.odb``, removes the fill, adds the
+input ``fused_hit_en`` on M5 at x = 212.556 um of the north edge, west of
+the compare and invalidation inputs, and applies the edits. Each new cell
+starts at the middle of the cells on its nets, nets to more than eight
+cells aside, and is legalized with every A0 cell locked. Only the 90 nets
+whose pins changed are routed again. A second round sizes only the new
+cells, with SLVT free. ``make eco-b0-uoc_bank`` runs both scripts, the final
+report and the GDS merge into ``build/b0/uoc_bank``.
+
+3 Runs
+------
+
+The three runs below were made on A0 bank run 49 at 8 threads.
+
+====  ==============================================  ==============  ==========  =========  ====
+Run   Change                                          Setup SS (ps)   Hold (ps)   A0 moved   DRC
+====  ==============================================  ==============  ==========  =========  ====
+E1    new cells at the middle of all their pins       -229.8          +3.0        0          0
+E2    high-fanout nets left out of the middle, the    -87.9           +3.1        0          0
+      selects' gates in SLVT
+E3    E2 and a sizing round of the new cells          -85.0           +3.1        0          0
+====  ==============================================  ==============  ==========  =========  ====
+
+In E1 the twelve variant gates were drawn towards the enable's pin, and the
+entry variant's inverter drove 29.9 fF at 477 ps of slew. E3 is the B0
+bank's layout. Its final report reads::
+
+    slack  slow  setup  wns    -85.0 ps  tns     -1735.1 ps
+    slack  fast  setup  wns      0.0 ps  tns         0.0 ps
+    limits  0 slew, 0 capacitance, 0 fanout violations
+    drc  0 router violations
+    unrouted  0 signal nets
+
+A0 met setup on the same report (bank run 49). All 68 failing ends are
+hit reports against their 150 ps budget. The worst, ``hit_probe[6]``, had
++90.8 ps in A0 and now starts from way 2's match (531.8 ps after the edge),
+then passes the fused-match gate (45.0 ps), the new select of way 0 into
+its twelve loads (60.4 ps) and its inverter (15.6 ps) before A0's select
+and report gates.
+
+4 What is open
+--------------
+
+- Setup at SS on the bank's hit reports, -85.0 ps. The select must wait for
+  the matches of the higher ways, which A0's did not. Driving the A0 root
+  gates through an added input, where the root is inverted, would keep their
+  drive and save the new select gate's 60 ps, at the cost of a changed cell
+  for each root. It was not tried.
+- The top. In A0 the hit reports reach the hit queues with 6.7 ps of setup
+  slack at SS (top run T31), not the 40 ps of ECO reserve that the plan
+  holds on L2, so any later report from the bank misses there too. The top's
+  edits (the register bit with its scan and clock leaf, the enable to four
+  bank pins, the grant's fused-first select and the crossing's variant
+  check) are estimated at 20 to 30 cells, which with the bank's 30 counted
+  four times exceeds the budget of 150. Neither the top's ECO nor its
+  sign-off was run.
+- The B0 bank's sign-off is run by ``make signoff-b0-uoc_bank``, and its
+  verdict is in the table of sign-off runs once made.
