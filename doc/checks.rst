@@ -48,6 +48,9 @@ Final report           ``check-final-LEVEL``   no negative slack, router        
                                                violation, unrouted net, antenna    report is missing
                                                or slew, capacitance or fanout
                                                violation
+ECO budget             ``eco-budget``          at most 150 cells added and 400     either sum is over, or a B0 level's
+                                               moved by B0, each bank counted      sign-off report or its figure is
+                                               four times                          missing
 Static drop, flat      ``ir-flat``             top's own cells at most 1.0% of     a drop is over on either rail, a
                                                VDD, each partition's cells at      level's power or cells are missing,
                                                most 2.0% per rail                  or the drop run stops
@@ -596,9 +599,27 @@ and the largest currents of the whole grid (7.1 and 6.9 mA on M8 at x =
 drop, and the top's own cells up to 1.20%, beside the delivery's node.
 The first run of the check read no delivery cells, because the make
 variable that lists the partitions was written over two lines and the
-delivery's entry was misread, and it failed on that.
+delivery's entry was misread, and it failed on that. Sign-off's drop check was run again on the same layout with the
+same version of the command (``--only ir``), and read the same 5.07% and
+4.06% at the same node.
 
-10 Not run
+10 ECO budget
+============
+
+``scripts/eco_budget.py`` sums the ``cells_added`` and ``cells_moved``
+figures of the B0 sign-off runs (the ``frozen`` check against A0's final
+layouts), the bank's four times and the top's once, and fails over 150
+added or 400 moved, or where a report or figure is missing. It was seen to
+fail on ``tests/cases/eco_budget_over.json``, a report of 38 added cells,
+which four bank copies take to 152::
+
+    eco_budget: FAIL 152 cells added, over 150
+
+The same report at three copies passed (114 added), and a missing top
+report failed. ``make eco-budget`` fails as long as the top's B0 layout is
+not built, since its sign-off report is missing.
+
+11 Not run
 ==========
 
 The clock tree check measures ``clk`` only, which is the clock that the

@@ -14,6 +14,10 @@ ECO_PIN_PITCH := 0.192
 # Nets to more cells than this give a new cell no place
 ECO_ANCHOR_FANOUT := 8
 
+# The fused match above way 0 is built from the match roots, or from the
+# read registers at 15 more cells a bank and two gate levels fewer
+ECO_FUSED_FROM ?= matches
+
 eco_start   = build/$(1)/orfs/results/asap7/$(1)/base
 eco_results = build/b0/$(1)/orfs/results/asap7/$(1)/base
 eco_dir     = build/b0/$(1)
@@ -26,10 +30,10 @@ define eco_rules
 
 $$(call eco_dir,$(1))/stamp/eco: $$(call eco_start,$(1))/6_final.gds FORCE
 	$$(call route_threads)
-	$$(call write_stamp,$$@,build/$(1)/stamp/final $$(ECO_SCRIPTS) $$(call eco_start,$(1))/6_final.v,eco $$(FLOW_THREADS) $$(ECO_PIN_PITCH) $$(ECO_ANCHOR_FANOUT))
+	$$(call write_stamp,$$@,build/$(1)/stamp/final $$(ECO_SCRIPTS) $$(call eco_start,$(1))/6_final.v,eco $$(FLOW_THREADS) $$(ECO_PIN_PITCH) $$(ECO_ANCHOR_FANOUT) $$(ECO_FUSED_FROM))
 
 $$(call eco_dir,$(1))/edits.tcl: $$(call eco_dir,$(1))/stamp/eco
-	python3 eco/b0_edits.py --level $(1) --netlist $$(call eco_start,$(1))/6_final.v --liberty $$(EQUIV_LIBERTY) --out $$@
+	python3 eco/b0_edits.py --level $(1) --netlist $$(call eco_start,$(1))/6_final.v --liberty $$(EQUIV_LIBERTY) --fused-from $$(ECO_FUSED_FROM) --out $$@
 
 # The script ends by naming its database, which stands for its exit status
 $$(call eco_results,$(1))/6_final.gds: $$(call eco_dir,$(1))/edits.tcl
@@ -42,7 +46,7 @@ $$(call eco_results,$(1))/6_final.gds: $$(call eco_dir,$(1))/edits.tcl
 	  ECO_PIN_PITCH=$(ECO_PIN_PITCH) ECO_ANCHOR_FANOUT=$(ECO_ANCHOR_FANOUT) > $$(call eco_dir,$(1))/reports/eco.log 2>&1 || true
 	@grep -q '^\[INFO FLW-0971\]' $$(call eco_dir,$(1))/reports/eco.log \
 	  || { grep -E '^\[ERROR|^Error' $$(call eco_dir,$(1))/reports/eco.log; exit 1; }
-	@grep -E '^\[INFO FLW-(963|964|967|968|969|970)' $$(call eco_dir,$(1))/reports/eco.log
+	@grep -E '^\[INFO FLW-09(63|64|67|68|69|70)' $$(call eco_dir,$(1))/reports/eco.log
 	cp $$(call eco_results,$(1))/6_1_fill.sdc $$(call eco_results,$(1))/6_final.sdc
 	$$(call eco_orfs,$(1)) do-6_report > $$(call eco_dir,$(1))/reports/6_report.log 2>&1
 	$$(call eco_orfs,$(1)) do-gds > $$(call eco_dir,$(1))/reports/gds.log 2>&1
@@ -54,6 +58,21 @@ $$(call eco_results,$(1))/6_final.gds: $$(call eco_dir,$(1))/edits.tcl
 
 .PHONY: eco-b0-$(1)
 eco-b0-$(1): $$(call eco_results,$(1))/6_final.gds
+
+# Views of the B0 layout for the level above and the hand-off, each corner
+# in a session of its own, as A0's
+$$(call eco_dir,$(1))/abstract/final/$(1).lef: $$(call eco_results,$(1))/6_final.gds flow/abstract.tcl
+	for corner in $$(ABSTRACT_CORNERS); do \
+	  WRITE_TIMING_VIEW=1 $$(call eco_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_final_$$$$corner ABSTRACT_SOURCE=6_final \
+	    CORNERS=$$$$corner 'TYPICAL_LIB_FILES=$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' \
+	    > $$(call eco_dir,$(1))/reports/abstract_$$$$corner.log 2>&1 || exit 1; \
+	done
+	@mkdir -p $$(@D)
+	cp $$(call eco_results,$(1))/$(1).lef $$(foreach c,$$(ABSTRACT_CORNERS),$$(call eco_results,$(1))/$(1)_$$(c).lib) $$(@D)/
+
+.PHONY: eco-views-b0-$(1)
+eco-views-b0-$(1): $$(call eco_dir,$(1))/abstract/final/$(1).lef
 
 endef
 

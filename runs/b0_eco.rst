@@ -78,11 +78,22 @@ E1    new cells at the middle of all their pins       -229.8          +3.0      
 E2    high-fanout nets left out of the middle, the    -87.9           +3.1        0          0
       selects' gates in SLVT
 E3    E2 and a sizing round of the new cells          -85.0           +3.1        0          0
+E4    E3 with the fused match above way 0 built from  -31.1           +3.1        0          0
+      the read registers (45 cells)
 ====  ==============================================  ==============  ==========  =========  ====
 
 In E1 the twelve variant gates were drawn towards the enable's pin, and the
-entry variant's inverter drove 29.9 fF at 477 ps of slew. E3 is the B0
-bank's layout. Its final report reads::
+entry variant's inverter drove 29.9 fF at 477 ps of slew. E4
+(``ECO_FUSED_FROM=registers``) builds the fused match of ways 1 and 2 from
+their read registers, an AND5 of the five no-mismatch outputs and a NOR2 of
+the inverted live and variant bits a way, with an AO22 or AOI22 across the
+two ways. That is two gate levels after the registers where the match roots
+are three or more, and it gained 54 ps, but adds 15 cells a bank (45, or 180
+for four copies), and its worst path then starts at a mismatch register
+whose output the new AND5 loads to 12.9 fF (134.7 ps where A0 took about
+100). E3 stays the B0 bank's layout, because only its count leaves the top
+room within the budget, and ``make eco-b0-uoc_bank`` made it a second time
+with the same final report. Its final report reads::
 
     slack  slow  setup  wns    -85.0 ps  tns     -1735.1 ps
     slack  fast  setup  wns      0.0 ps  tns         0.0 ps

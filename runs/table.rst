@@ -373,4 +373,6 @@ E1   ``uoc_bank``     B0 edits     -229.8 / n/a          +3.0           n/a     
 E2   ``uoc_bank``     B0 edits     -87.9 / n/a           +3.1           n/a      0   n/a              enable left out of the middle,
                                                                                                       SLVT selects
 E3   ``uoc_bank``     B0 final     -85.0 / -1,735.1      met            n/a      0   14,203 (64%)     E2 and a sizing round
+E4   ``uoc_bank``     B0 final     -31.1 / -417.6        met            n/a      0   14,206 (64%)     E3, fused match from the read
+                                                                                                      registers (45 cells)
 ==== ================ ============ ===================== ============== ======== === ================ =================================
