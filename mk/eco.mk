@@ -28,11 +28,11 @@ eco_orfs = $($(1)_ORFS) WORK_HOME=$(CURDIR)/build/b0/$(1)/orfs PARTITION_VIEWS=$
 # $(1) level
 define eco_rules
 
-$$(call eco_dir,$(1))/stamp/eco: $$(call eco_start,$(1))/6_final.gds FORCE
+$$(call eco_dir,$(1))/stamp/b0-edits: $$(call eco_start,$(1))/6_final.gds FORCE
 	$$(call route_threads)
 	$$(call write_stamp,$$@,build/$(1)/stamp/final $$(ECO_SCRIPTS) $$(call eco_start,$(1))/6_final.v,eco $$(FLOW_THREADS) $$(ECO_PIN_PITCH) $$(ECO_ANCHOR_FANOUT) $$(ECO_FUSED_FROM))
 
-$$(call eco_dir,$(1))/edits.tcl: $$(call eco_dir,$(1))/stamp/eco
+$$(call eco_dir,$(1))/edits.tcl: $$(call eco_dir,$(1))/stamp/b0-edits
 	python3 eco/b0_edits.py --level $(1) --netlist $$(call eco_start,$(1))/6_final.v --liberty $$(EQUIV_LIBERTY) --fused-from $$(ECO_FUSED_FROM) --out $$@
 
 # The script ends by naming its database, which stands for its exit status
