@@ -117,7 +117,13 @@ equiv: $(foreach l,$(LEVELS),equiv-$(l))
 # mk/revision.mk names for the level. The bank's fused_hit_en is tied to 0 in
 # a copy of its netlist. At the top the register bit is already a constant,
 # and the banks' fused_hit_en pins, which its net drives, are taken off the
-# boxes, so that both designs have A0's boxes.
+# boxes, so that both designs have A0's boxes. Both designs run from the
+# level's resets held for EQUIV_REVISION_RESET_CYCLES ticks of clk.
+
+# Resets of the level's design file, each at its active level
+equiv_resets   = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(", ".join("%s: %d" % (r["port"], r["active"] == "high") for r in [d["reset"]] + d.get("more_resets", [])))' designs/$(1).json)
+EQUIV_REVISION_JOB          := tools/equiv_revision_job.yaml
+EQUIV_REVISION_RESET_CYCLES ?= 16
 EQUIV_REVISION_TIES_uoc_bank      := --tie fused_hit_en
 EQUIV_REVISION_TIES_uoc_delivery  :=
 EQUIV_REVISION_TIES_siskin_uoc    := --drop-pin uoc_bank.fused_hit_en
@@ -144,8 +150,9 @@ equiv-revision-$(1):
 	    -e "s|@LIBERTY@|$$(EQUIV_LIBERTY_LIST)|" \
 	    -e "s|@CLOCKS@|$$(call equiv_clocks,$(1))|" \
 	    -e "s|@CONTROL_RULE@|$$(if $$(findstring $$(equiv_comma),$$(call equiv_clocks,$(1))),off,on)|" \
+	    -e "s|@RESETS@|$$(call equiv_resets,$(1))|" -e "s|@RESET_CYCLES@|$$(EQUIV_REVISION_RESET_CYCLES)|" \
 	    -e "s|@BUDGET@|$$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$$(EQUIV_THREADS)|" \
-	    $(EQUIV_JOB) > $$(call equiv_dir,revision_$(1))/job.yaml
+	    $(EQUIV_REVISION_JOB) > $$(call equiv_dir,revision_$(1))/job.yaml
 	cd $$(call equiv_dir,revision_$(1)); start=$$$$(date +%s); status=0; \
 	timeout -k 30 $$$$(( $$(EQUIV_BUDGET_S) + 300 )) $$(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1 || status=$$$$?; \
 	{ echo "equiv-revision-$(1): exit $$$$status after $$$$(( $$$$(date +%s) - start )) s"; \
