@@ -73,8 +73,8 @@ check is in the build and passes. The findings are listed below.
 |      | in the wrong format.                           |          | specification, rule C1.                        | runs/b0_bench.rst): a crossing of  |        |
 |      |                                                |          |                                                | two variants never chains, and a   |        |
 |      |                                                |          |                                                | wrong design that chains them      |        |
-|      |                                                |          |                                                | fails. B0's layout by ECO is not   |        |
-|      |                                                |          |                                                | built.                             |        |
+|      |                                                |          |                                                | fails. The bank's B0 layout by ECO |        |
+|      |                                                |          |                                                | is built, the top's is not.        |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
 | R9   | The register port accepted a write while its   | medium   | ``reg_req`` is registered on ``reg_clk`` by a  | ``+test=reset_reg``, a write       | closed |
 |      | own domain was in reset. With only             |          | flop that ``reg_rst_n`` clears, and that flop  | request held through the reset     |        |

@@ -92,8 +92,9 @@ whose page, offset, isa_mode and variant equal A[47:12], A[5:0], M and F.
 Such a line can only be in set A[11:6]. Where several lines match, the line
 with the lowest global way number is used (the specification, section 2.3).
 In revision B0 with ``CTRL.FUSED_HITS_CRACKED`` set, a lookup with F = 1 also
-matches a cracked line of the same address and mode, and a fused match wins
-over a cracked match before the way number is compared.
+matches a cracked line of the same address and mode. It is then answered with
+the fused match of lowest global way number, or with the cracked match of
+lowest global way number when no fused line matches (rule C18).
 
 **L4** Each accepted lookup receives exactly one response, presented for one
 cycle with ``lookup_resp_valid[t]`` = 1. Responses of a thread come in the
@@ -267,10 +268,10 @@ Address  Name         Access  Reset        Meaning
 0x07     MISSES1      RO      0x0000_0000  miss responses of thread 1
 =======  ===========  ======  ===========  ==============================================
 
-Bit 1 of CTRL, ``FUSED_HITS_CRACKED``, is stored in revision B0 only. It
-resets to 0 with the core, and a lookup accepted after the access edge of
-a write is compared under the written value (the specification, section
-12.2).
+Bit 1 of CTRL, ``FUSED_HITS_CRACKED``, is stored in revision B0 only, and
+in A0 a write ignores it. It resets to 0 with the core, and a register-port
+reset keeps it. Rule C18 gives the value under which each lookup is
+compared.
 
 --------
 7 Resets
@@ -347,8 +348,10 @@ follow those of X1, and N reads nothing more. Otherwise H is delivered alone,
 and N is looked up by itself. The last condition depends on the other thread
 and on writes, so whether N is answered from the crossing is free. N's
 response and micro-ops are the same either way unless a write or an
-invalidation comes between (rules C2 and C6). In revision B0 a crossing joins
-X2 only when it has the variant of X1. The probe is not made from set 63.
+invalidation comes between (rules C2 and C6). In revision B0 with
+``CTRL.FUSED_HITS_CRACKED`` set, X2 is chosen as rule C18 gives, and the
+crossing joins it only when it has the variant of X1. The probe is not made
+from set 63.
 
 **C2** Write against a waiting lookup. A write that replaces the entry at
 (bank, set, way) marks stale every accepted lookup not yet granted whose main
@@ -465,3 +468,29 @@ depending on whether the ``clk`` side had seen the request, and a write that
 was performed stands. A request still held when the register domain leaves
 reset is taken as a new request and performed again. The ``clk`` domain is
 not otherwise affected.
+
+**C18** ``CTRL.FUSED_HITS_CRACKED`` against lookups (revision B0). A write
+stores the bit at its access edge W (rule P2). Each lookup reads the bit in
+one cycle only, the cycle after the edge at which the banks take the lookup
+(L1 in the specification, section 4.1), so its main compare and its probe
+see the same value. The banks take a lookup at the edge after its
+acceptance unless it waits in the lookup register. A lookup accepted at edge
+W-1 or later is therefore compared under the written value. One accepted at
+W-2 or earlier is compared under the old value, or under the written value
+if it waited and the banks took it at W or later. Since W comes before the
+rise of ``reg_ack``, every lookup accepted after ``reg_ack`` rises is
+compared under the written value.
+
+With the bit set, a fused lookup chooses among its matches as follows.
+
+* Each bank reports, for the main set and the probed set alike, its lowest
+  fused matching way, or its lowest matching way when no fused line matches.
+* The first line X1 comes from the lowest bank whose main report is fused,
+  or from the lowest bank that hit when none is.
+* X2 of a crossing (C1) is the probe report of the lowest bank that hit,
+  whatever its variant. N is answered from the crossing only when X2 has the
+  variant of X1, and otherwise N is looked up by itself and answered by the
+  two rules above.
+
+With the bit clear every match has the lookup's own variant, and each of
+these choices is the lowest global way, as in revision A0.

@@ -958,39 +958,79 @@ software can tell the revisions apart by writing it and reading it back.
 12.1 Match rule
 ~~~~~~~~~~~~~~~
 
-With the bit set, a lookup with F = 1 matches a valid line of set A[11:6]
-whose page, offset and isa_mode equal A[47:12], A[5:0] and M, of either
-variant. A lookup with F = 0 matches as in section 3.1. Of the matching
-lines, the fused line of lowest global way number is used, and a cracked
-line only when no fused line matches. Each bank reports its lowest fused
-match ahead of its cracked ones, and the top's hit select takes the lowest
-bank with a fused report ahead of every bank with a cracked one. The probe
-of set s+1 follows the same rule.
+With the bit set, a lookup with F = 1 also matches a valid cracked line of
+set A[11:6] whose page, offset and isa_mode equal A[47:12], A[5:0] and M. A
+lookup with F = 0 matches as in section 3.1, and so does every lookup while
+the bit is clear. The change is made in the tag compare of each read port
+(``uoc_tag_read``, read cycle L2a), which ignores the variant difference of a
+cracked entry under the bit. The selects behind the compare have no enable,
+and they choose among the matches as follows.
 
-A crossing chains X2 only when the line that the probe chose has the variant
-of X1, so that the micro-ops of one grant share one format. Otherwise H is
-delivered alone and N is looked up by itself under the same rule.
+1. Inside a bank (``uoc_bank_match``, L2b), a cracked match gives way to a
+   fused match in a higher way. The bank reports its lowest fused matching
+   way if there is one, and otherwise its lowest matching way. The main and
+   the probe report are chosen alike.
+2. At the top (``uoc_grant``, L3), the first line is taken from the banks
+   whose main report is fused if any such bank hit, and otherwise from all
+   banks that hit, lowest bank first. The first line is therefore the fused
+   match of lowest global way number, or the cracked match of lowest global
+   way number when no fused line matches.
+3. The second line of a crossing is the probe report of the lowest bank
+   that hit, whatever its variant. The crossing takes it only when its
+   variant equals that of the first line. Otherwise H is delivered alone and
+   N waits for its own lookup, which follows rules 1 and 2.
+
+With the bit clear every match has the lookup's own variant, so the
+fused-first selects and the variant check change nothing and B0 behaves as
+A0. The table below gives the outcome for a fused lookup with the bit set.
+
+==================================================  ==========================================
+Matching lines                                      Line delivered
+==================================================  ==========================================
+fused and cracked in one bank, cracked way lower    the fused line
+cracked in a lower bank, fused in a higher bank     the fused line
+cracked lines alone                                 the cracked line of lowest global way
+X1 cracked, probe: cracked in the lowest bank       X2 is the cracked line, and the crossing
+                                                    may chain it
+X1 fused, probe: cracked in the lowest bank and     no crossing, and N is answered from its
+fused in a higher bank                              own lookup with the fused line
+==================================================  ==========================================
 
 12.2 Register bit
 ~~~~~~~~~~~~~~~~~
 
 A CTRL write stores bit 1 in B0 and ignores it in A0, where it reads 0. Only
 the core reset clears the bit (section 9.1), and a register-port reset keeps
-it. The bank reads ``fused_hit_en`` in the L2b compare and the top reads the
-same flop in the hit select at L3. A lookup accepted after the access edge
-of the write (interface rule P2) is compared under the written value. A
-lookup accepted earlier may be compared under either value, and a lookup
-answered from a crossing takes the value under which H was compared.
+it. The bit is read in one cycle of each lookup, the L2a read cycle between
+the lookup's L1 and L2a edges, where it enters the mismatch registers of
+every read port. Neither the bank's select nor the grant reads it, so a
+lookup sees exactly one value of the bit, for its main compare and its probe
+alike.
 
-With the bit clear, the bank and the top's select reduce to A0's logic.
-Equivalence checking proves each level of B0 with the bit held at 0 equal to
-A0 at its ports (Revision B0 bench and equivalence run record, section 3).
+The flop takes a written value at the access edge W of the write (interface
+rule P2). A lookup whose L1 edge is at W or later is compared under the
+written value, and one whose L1 edge is before W under the old value. A
+lookup that issues from L0 at once has its L1 edge one edge after its
+acceptance (section 4.1), so the lookups accepted at edge W-1 or later see
+the written value and those accepted at W-2 or earlier see the old one. A
+lookup that waits in L0 is compared under the value at its later L1 edge. A
+lookup answered from a crossing takes X2, which the probe of H found under
+the value that H saw.
 
-The change touches the tag compare beside the bank macros and the top's hit
-select on the L3 path. Macros, the clock tree and the top-level pins stay
-frozen. At most 150 cells may be added, counted flat (about 20 in each bank
-copy and 50 at the top, 130 in all), and 400 moved. The 40 ps reserve of
-section 11.1 is held on L2b and L3 in A0 for it.
+With the bit at 0 the fused-first selects still read the variant bits of
+registers that the compare fills, so B0 equals A0 only in the states that
+lookups can reach, not register by register. The bank is proved equal to A0
+from a reset by induction, and the top rests on the bench (Revision B0
+bench, function checks and equivalence, section 4).
+
+The change touches the tag compare and the report select in each bank and
+the top's hit select on the L3 path. The variant term of the compare lies
+in the L2a read cycle, ahead of the mismatch registers. Macros, the clock
+tree and the top-level pins stay frozen. At most 150 cells may be added,
+counted flat (about 20 in each bank copy and 50 at the top, 130 in all), and
+400 moved. Section 11.1 plans a 40 ps reserve on L2b and L3 for the change.
+The A0 layout holds 6.7 ps of it at SS on L2b at the top (top run T31), and
+the Revision B0 ECO record gives what the change costs there.
 
 ----------------
 13 Verification

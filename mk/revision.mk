@@ -79,3 +79,77 @@ revision_stamp_uoc_delivery := $(B0_STAMP)
 revision_stamp_siskin_uoc   := $(B0_OFF_STAMP)
 
 $(foreach l,$(LEVELS),$(eval equiv-revision-$(l): $(revision_stamp_$(l))))
+
+# ------------------------------------------------------------------------------
+# Sequential equivalence of B0 with the bit at 0
+# ------------------------------------------------------------------------------
+
+# With the bit at 0 the fused-first selects still see the variant bits of
+# registers that the compare fills, so B0 equals A0 only in the states that a
+# lookup can reach, where every match of a lookup has its variant. The proof
+# is an induction over both revisions from a start with every register at 0.
+# SEQ_TIE_VALUE=1 holds the bank's pin at 1 instead, which must fail.
+SEQ_DIR       := $(B0_DIR)/seq
+SEQ_FRAMES    ?= 4
+SEQ_TIME_S    ?= 1800
+SEQ_TIE_VALUE ?= 0
+
+# Copies of the revisions in which each tag entry's clock gate is the
+# enable that it stands for, since an AIGER file has one clock
+seq_source_a0    := rtl
+seq_source_b0    := $(B0_RTL_DIR)
+seq_source_b0off := $(B0_OFF_DIR)
+
+$(SEQ_DIR)/a0/.enabled: $(wildcard rtl/*.sv rtl/macro_models/*.sv)
+$(SEQ_DIR)/b0/.enabled: $(B0_STAMP)
+$(SEQ_DIR)/b0off/.enabled: $(B0_OFF_STAMP)
+
+$(SEQ_DIR)/%/.enabled:
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(seq_source_$*)/*.sv $(seq_source_$*)/macro_models $(@D)/
+	sed -i -e 's/^  always_ff @(posedge gated_clk) begin$$/  always_ff @(posedge clk) if (enable | scan_en) begin/' $(@D)/uoc_tag_entry.sv
+	test "$$(grep -c 'always_ff @(posedge clk) if (enable | scan_en) begin' $(@D)/uoc_tag_entry.sv)" = 2
+	test "$$(grep -c 'posedge gated_clk' $(@D)/uoc_tag_entry.sv)" = 0
+	touch $@
+
+# The file list is taken by the shell, since the copies are made in the same run
+seq_files = $(1)/uoc_pkg.sv $$(ls $(1)/*.sv | grep -v /uoc_pkg.sv) $$(ls $(1)/macro_models/*.sv) sim/ICGx4_ASAP7_75t_R.sv
+
+# The B0 side of each level: the bank with its pin held, the top with the
+# register bit a constant. The top's register port runs on reg_clk, so its
+# files model both clocks as inputs.
+seq_gate_uoc_bank     := b0
+seq_gate_siskin_uoc   := b0off
+seq_ties_uoc_bank     := fused_hit_en
+seq_ties_siskin_uoc   :=
+seq_clocks_uoc_bank   := 1
+seq_clocks_siskin_uoc := 2
+
+# $(call seq_aiger,LEVEL,COPY,TIES)
+seq_aiger = SEQ_TOP=$(1) SEQ_FILES="$(call seq_files,$(SEQ_DIR)/$(2))" SEQ_CUT='*/u_line_ram' \
+            SEQ_TIE="$(3)" SEQ_TIE_VALUE=$(SEQ_TIE_VALUE) SEQ_CLOCKS=$(seq_clocks_$(1)) \
+            SEQ_AIGER=$(SEQ_DIR)/$(1)/$(2).aig \
+            yosys -q -l $(SEQ_DIR)/$(1)/$(2).log -c scripts/revision_aiger.tcl > /dev/null
+
+# A level passes only on the induction's own word that the two are
+# equivalent; a difference, an undecided induction or a time-out fails.
+# $(1) level
+define seq_rules
+
+.PHONY: equiv-seq-revision-$(1)
+equiv-seq-revision-$(1): $(SEQ_DIR)/a0/.enabled $(SEQ_DIR)/$(seq_gate_$(1))/.enabled
+	rm -rf $(SEQ_DIR)/$(1)
+	mkdir -p $(SEQ_DIR)/$(1)
+	$$(call seq_aiger,$(1),a0,)
+	$$(call seq_aiger,$(1),$(seq_gate_$(1)),$(seq_ties_$(1)))
+	start=$$$$(date +%s); status=0; \
+	timeout -k 30 $(SEQ_TIME_S) yosys-abc -c "dsec -F $(SEQ_FRAMES) -v $(SEQ_DIR)/$(1)/a0.aig $(SEQ_DIR)/$(1)/$(seq_gate_$(1)).aig" \
+	  > $(SEQ_DIR)/$(1)/dsec.log 2>&1 || status=$$$$?; \
+	verdict=$$$$(grep -m1 -o 'Networks are [A-Za-z ]*' $(SEQ_DIR)/$(1)/dsec.log || echo "no verdict (exit $$$$status)"); \
+	echo "equiv-seq-revision-$(1): $$$$verdict after $$$$(( $$$$(date +%s) - start )) s" | tee $(SEQ_DIR)/$(1)/result.txt; \
+	[ $$$$status -eq 0 ] && [ "$$$$verdict" = "Networks are equivalent" ]
+
+endef
+
+$(foreach l,uoc_bank siskin_uoc,$(eval $(call seq_rules,$(l))))

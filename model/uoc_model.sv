@@ -114,14 +114,16 @@ package uoc_model_pkg;
   // ---------------------------------------------------------------------------
 
   // Every report holds the line id that each bank would report (16 bits a bank,
-  // 0 for none). Reports are kept for every cycle of the lookup's window, and a
-  // write to a reported entry clears that bank, as stale marking does.
+  // 0 for none), and the value of CTRL.FUSED_HITS_CRACKED it was made under.
+  // Reports are kept for every cycle of the lookup's window, and a write to a
+  // reported entry clears that bank, as stale marking does.
   class uoc_tracker;
     key_t    key;
     bit      probe;
     bit      poisoned;
     bit      linked;
     report_t reports[$];
+    bit      enabled[$];
 
     function new(key_t key, bit probe);
       this.key  = key;
@@ -129,6 +131,7 @@ package uoc_model_pkg;
       poisoned  = 0;
       linked    = 0;
       reports   = {};
+      enabled   = {};
     endfunction
 
     function uoc_tracker copy();
@@ -137,34 +140,41 @@ package uoc_model_pkg;
       other.poisoned = poisoned;
       other.linked   = linked;
       other.reports  = reports;
+      other.enabled  = enabled;
       return other;
     endfunction
 
     function bit same(uoc_tracker other);
       if (key != other.key || probe != other.probe || poisoned != other.poisoned ||
           linked != other.linked || reports.size() != other.reports.size()) return 0;
-      foreach (reports[i]) if (reports[i] != other.reports[i]) return 0;
+      foreach (reports[i]) begin
+        if (reports[i] != other.reports[i] || enabled[i] != other.enabled[i]) return 0;
+      end
       return 1;
     endfunction
 
-    function void add(report_t report);
-      foreach (reports[i]) if (reports[i] == report) return;
+    function void add(report_t report, bit enable);
+      foreach (reports[i]) if (reports[i] == report && enabled[i] == enable) return;
       reports.push_back(report);
+      enabled.push_back(enable);
     endfunction
 
-    // Line ids that a grant could deliver; 0 stands for a miss. A bank's
-    // report has bit 15 set for a cracked line that a fused lookup matches
-    // under CTRL.FUSED_HITS_CRACKED, and any other bank's line goes first. A
-    // loose report lists lines that may be present, bit 15 marking those that
-    // certainly are; any of them may be delivered, and a miss unless one is
-    // certain.
-    function void outcomes(ref int result[$], input bit loose);
+    // Line ids that a grant could deliver from the reports made under the
+    // values in allowed (bit 0 for 0, bit 1 for 1); 0 stands for a miss. A
+    // bank's report has bit 15 set for a cracked line that a fused lookup
+    // matches under CTRL.FUSED_HITS_CRACKED. The main line takes any other
+    // bank's line first, and the probe takes the lowest bank whatever its
+    // variant. A loose report lists lines that may be present, bit 15
+    // marking those that certainly are; any of them may be delivered, and a
+    // miss unless one is certain.
+    function void outcomes(ref int result[$], input bit loose, input bit [1:0] allowed, input bit fused_first);
       result = {};
       foreach (reports[i]) begin
+        if (!allowed[enabled[i]]) continue;
         if (!loose) begin
           int id;
           id = 0;
-          for (int b = 0; b < BANKS; b++) begin
+          for (int b = 0; b < BANKS && fused_first; b++) begin
             if (reports[i][16*b +: 16] != 0 && !reports[i][16*b + 15]) begin
               id = int'(reports[i][16*b +: 15]);
               break;
@@ -331,6 +341,7 @@ package uoc_model_pkg;
       foreach (track[k]) begin
         hash = mix(hash, {32'(k), 29'(0), track[k].probe, track[k].poisoned, track[k].linked});
         foreach (track[k].reports[i]) begin
+          hash = mix(hash, 64'(track[k].enabled[i]));
           for (int c = 0; c < REPORT_SLOTS / 4; c++) hash = mix(hash, track[k].reports[i][64*c +: 64]);
         end
       end
@@ -501,7 +512,7 @@ package uoc_model_pkg;
     // Compare results under every value that the enable may hold
     function void add_reports(uoc_tracker tracker, bit [1:0] enables);
       for (int e = 0; e < 2; e++) begin
-        if (enables[e]) tracker.add(report(tracker.key, e));
+        if (enables[e]) tracker.add(report(tracker.key, e), e);
       end
     endfunction
 
@@ -646,7 +657,7 @@ package uoc_model_pkg;
                 slot++;
               end
             end
-            mine.add(converted);
+            mine.add(converted, scenario.track[k].enabled[r]);
           end
         end
       end
@@ -714,6 +725,7 @@ package uoc_model_pkg;
     bit              hit;
     int              count;
     int              candidates[$];
+    bit [1:0]        enables;
     int              first_uop;
     int              done;
 
@@ -732,6 +744,7 @@ package uoc_model_pkg;
       hit          = 0;
       count        = 0;
       candidates   = {};
+      enables      = '0;
       first_uop    = -1;
       done         = -1;
     endfunction
@@ -1351,12 +1364,33 @@ package uoc_model_pkg;
       foreach (set.scenarios[i]) begin
         uoc_scenario scenario;
         int       options[$];
+        bit [1:0] under[$];
         bit       absorbed;
         scenario = set.scenarios[i];
         absorbed = scenario.absorbed.exists(entry.seq);
-        if (absorbed) options = {scenario.absorbed[entry.seq]};
-        else if (scenario.track.exists(2 * entry.seq)) scenario.track[2 * entry.seq].outcomes(options, scenario.loose);
-        else options = {};
+        options  = {};
+        under    = {};
+        if (absorbed) begin
+          options = {scenario.absorbed[entry.seq]};
+          under   = {2'b11};
+        end else if (scenario.track.exists(2 * entry.seq)) begin
+          // Outcomes under each value of the bit, so that the probe can be
+          // held to a value that this answer allows
+          for (int e = 0; e < 2; e++) begin
+            int found[$];
+            scenario.track[2 * entry.seq].outcomes(found, scenario.loose, 2'b01 << e, 1);
+            foreach (found[f]) begin
+              int k[$];
+              k = options.find_first_index(x) with (x == found[f]);
+              if (k.size() == 0) begin
+                options.push_back(found[f]);
+                under.push_back(2'b01 << e);
+              end else begin
+                under[k[0]] |= 2'b01 << e;
+              end
+            end
+          end
+        end
         foreach (options[k]) begin
           if (options[k] == 0) begin
             if (allowed_text.len() < 600) allowed_text = {allowed_text, "\n    miss"};
@@ -1369,6 +1403,7 @@ package uoc_model_pkg;
           if (options[k] == 0) begin
             if (hit) continue;
             branch = scenario.copy();
+            entry.enables |= under[k];
           end else begin
             uoc_line line;
             int      g;
@@ -1379,6 +1414,7 @@ package uoc_model_pkg;
             g = scenario.way_of(line.id);
             if (!absorbed && g < 0 && !scenario.loose) continue;
             branch = scenario.copy();
+            entry.enables |= under[k];
             branch.promised[entry.seq] = line.id;
             if (!absorbed && !scenario.loose) branch.touch(g, cycle, 0);
             begin
@@ -1415,7 +1451,9 @@ package uoc_model_pkg;
 
     // A hit that runs to its window end may take the thread's next lookup
     // with it, decided at this grant from the probe of the next set. The
-    // second line must have the variant of the first.
+    // probe was compared under the same value of the bit as the first line,
+    // its line is the lowest bank's whatever the variant, and it is taken
+    // only when it has the variant of the first.
     function void absorb_next(uoc_lookup entry, bit to_window_end, bit first_variant);
       uoc_set    set;
       uoc_lookup next;
@@ -1434,7 +1472,7 @@ package uoc_model_pkg;
         if (to_window_end && next != null && scenario.track.exists(key)) begin
           if (next.prev_seq == entry.seq && next.follows_prev && scenario.track[key].linked &&
               !scenario.track[key].poisoned) begin
-            scenario.track[key].outcomes(options, scenario.loose);
+            scenario.track[key].outcomes(options, scenario.loose, entry.enables, 0);
             foreach (options[k]) begin
               uoc_scenario branch;
               int       g;

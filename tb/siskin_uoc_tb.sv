@@ -2144,29 +2144,35 @@ module siskin_uoc_tb;
   endtask
 
   // One thread looks up a line that runs to its window end and then the
-  // next window. The two lines are chained exactly when one cycle carries
+  // next window. Two lines were chained exactly when one cycle carries
   // first_count + second_count micro-ops, since a lone line never leaves a
   // leftover in the packer.
   task automatic crossing_pair(int thread, bit [ADDR_W-1:0] first_line, bit [ADDR_W-1:0] second_line,
-                               int joint_count, output bit chained);
+                               output int counts[$]);
     settle();
     uop_counts[thread] = {};
     look(thread, first_line, 2'd0, 1'b1);
     look(thread, second_line, 2'd0, 1'b1);
     settle();
-    chained = 1'b0;
-    foreach (uop_counts[thread][i]) if (uop_counts[thread][i] == joint_count) chained = 1'b1;
+    counts = uop_counts[thread];
   endtask
+
+  function automatic bit carried(int counts[$], int joint_count);
+    if (joint_count == 0) return 1'b0;
+    foreach (counts[i]) if (counts[i] == joint_count) return 1'b1;
+    return 1'b0;
+  endfunction
 
   task automatic test_fused();
     bit [PAGE_W-1:0]  page;
     bit [ADDR_W-1:0]  resident[$];
-    bit [ADDR_W-1:0]  first_lines[8];
-    bit [ADDR_W-1:0]  second_lines[8];
-    int               joint[8];
-    bit               mixed[8];
-    bit               chained;
-    int               same_chained;
+    bit [ADDR_W-1:0]  first_lines[10];
+    bit [ADDR_W-1:0]  second_lines[10];
+    int               allowed[10];
+    int               barred[10][2];
+    int               counts[$];
+    int               chained;
+    int               chances;
     bit [31:0]        rdata;
     int               resident_sets[6] = '{4, 9, 8, 13, 10, 11};
 
@@ -2209,12 +2215,14 @@ module siskin_uoc_tb;
     reg_write_word(REG_CTRL, 32'h0);
 
     // Crossings: the first line ends its window, and the second, at offset
-    // 0 of the next window, is chained only when it has the first line's
-    // variant. The last two pairs share a bank, where the second line takes
-    // a reservation.
+    // 0 of the next window, is the probe's line of the lowest bank whatever
+    // its variant. It is chained only when it has the first line's variant.
+    // Pairs 6 and 7 share a bank, where the second line takes a reservation.
+    // In pairs 4, 8 and 9 the second set holds both variants, so that a
+    // probe that prefers either variant chains a line that it must not.
     model.context_text = "crossings of lines of either variant";
     page = 36'h00151;
-    for (int p = 0; p < 8; p++) begin
+    for (int p = 0; p < 10; p++) begin
       int set;
       set = 20 + 2 * p;
       first_lines[p]  = address(page, set, 52);
@@ -2238,23 +2246,42 @@ module siskin_uoc_tb;
     place_line(33, 0, second_lines[6], 2'd0, 1'b1, 4, 40);
     place_line(34, 6, first_lines[7], 2'd0, 1'b1, 3, 64);
     place_line(35, 6, second_lines[7], 2'd0, 1'b1, 4, 40);
-    joint = '{7, 7, 7, 7, 8, 6, 7, 7};
-    mixed = '{1, 0, 1, 0, 1, 0, 1, 0};
+    place_line(36, 3, first_lines[8], 2'd0, 1'b1, 2, 64);
+    place_line(37, 0, second_lines[8], 2'd0, 1'b0, 4, 40);
+    place_line(37, 6, second_lines[8], 2'd0, 1'b1, 5, 44);
+    place_line(38, 0, first_lines[9], 2'd0, 1'b0, 3, 64);
+    place_line(39, 3, second_lines[9], 2'd0, 1'b1, 4, 40);
+    place_line(39, 9, second_lines[9], 2'd0, 1'b0, 2, 20);
+
+    // Joint counts of the chain that the revision allows, and of chains it
+    // forbids; 0 for none. In A0 the bit reads 0, a fused lookup misses every
+    // cracked line, and pair 8 chains its fused second line.
+    if (model.revision_b0) begin
+      allowed = '{0, 7, 0, 7, 7, 6, 0, 7, 0, 0};
+      barred  = '{'{7, 0}, '{0, 0}, '{7, 0}, '{0, 0}, '{8, 0}, '{0, 0}, '{7, 0}, '{0, 0}, '{7, 6}, '{7, 5}};
+    end else begin
+      allowed = '{0, 0, 0, 7, 0, 6, 0, 7, 7, 0};
+      barred  = '{'{7, 0}, '{7, 0}, '{7, 0}, '{0, 0}, '{8, 7}, '{0, 0}, '{7, 0}, '{0, 0}, '{6, 0}, '{7, 5}};
+    end
 
     reg_write_word(REG_CTRL, CTRL_FUSED);
-    same_chained = 0;
+    chained = 0;
+    chances = 0;
     for (int pass = 0; pass < 2; pass++) begin
-      for (int p = 0; p < 8; p++) begin
-        crossing_pair((p + pass) % 2, first_lines[p], second_lines[p], joint[p], chained);
-        if (chained && mixed[p]) begin
-          bench_fail($sformatf("crossing of %h and %h chained lines of two variants (%0d micro-ops in one cycle)",
-                               first_lines[p], second_lines[p], joint[p]));
+      for (int p = 0; p < 10; p++) begin
+        crossing_pair((p + pass) % 2, first_lines[p], second_lines[p], counts);
+        foreach (barred[p][k]) begin
+          if (carried(counts, barred[p][k])) begin
+            bench_fail($sformatf("crossing of %h and %h chained a line that the probe must not take (%0d micro-ops in one cycle)",
+                                 first_lines[p], second_lines[p], barred[p][k]));
+          end
         end
-        if (chained) same_chained++;
+        if (allowed[p] != 0) chances++;
+        if (carried(counts, allowed[p])) chained++;
       end
     end
-    $display("note: %0d of 16 crossings of one variant chained", same_chained);
-    if (same_chained == 0) bench_fail("no crossing was chained, so the chain check saw nothing");
+    $display("note: %0d of %0d crossings that the revision allows chained", chained, chances);
+    if (chained == 0) bench_fail("no crossing was chained, so the chain check saw nothing");
 
     // The bit changes while lookups of both threads are in flight.
     model.context_text = "CTRL.FUSED_HITS_CRACKED written during lookups";
