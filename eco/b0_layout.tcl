@@ -4,7 +4,24 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_START_ODB)
+
+# A master read from a database cannot gain a pin, so a level whose
+# partitions gained one starts from its DEF and the partitions' new LEFs.
+# The router's own settings of the level are not in a DEF, and are read
+# again.
+if {[info exists ::env(ECO_START_DEF)]} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(ECO_START_DEF)
+  if {[env_var_exists_and_non_empty PNR_LEVEL_TCL]} {
+    source $::env(PNR_LEVEL_TCL)
+  }
+} else {
+  read_db $::env(ECO_START_ODB)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
@@ -173,6 +190,13 @@ proc eco_anchor {inst strict} {
     foreach other [$net getITerms] {
       set peer [$other getInst]
       if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE"} {
+        continue
+      }
+      # A partition counts at its pin, not its origin
+      if {[[$peer getMaster] isBlock]} {
+        set box [$other getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
         continue
       }
       lassign [$peer getLocation] x y

@@ -77,3 +77,75 @@ eco-views-b0-$(1): $$(call eco_dir,$(1))/abstract/final/$(1).lef
 endef
 
 $(foreach l,$(ECO_LEVELS),$(eval $(call eco_rules,$(l))))
+
+# ------------------------------------------------------------------------------
+# The top
+# ------------------------------------------------------------------------------
+
+# The top's edits are found against a synthesis of the B0 RTL, which names
+# the new register and gives every end's function. Its start is A0's final
+# DEF, read with the B0 bank's LEF, since the bank gained a pin. It runs at
+# 4 threads beside sign-off runs, so it calls the flow itself rather than
+# through the routing stages' guard.
+ECO_TOP_THREADS   := 4
+ECO_TOP_DIR       := build/b0/siskin_uoc
+ECO_TOP_RESULTS   := $(ECO_TOP_DIR)/orfs/results/asap7/siskin_uoc/base
+ECO_TOP_REFERENCE := $(ECO_TOP_DIR)/synth/siskin_uoc.v
+ECO_TOP_SCRIPTS   := eco/b0_top_edits.py eco/b0_edits.py eco/b0_layout.tcl
+ECO_BANK_VIEWS    := build/b0/uoc_bank/abstract/final
+ECO_DELIVERY      := build/uoc_delivery/abstract/final
+ECO_TOP_VIEWS      = $(ECO_BANK_VIEWS)/uoc_bank.lef $(ECO_BANK_VIEWS)/uoc_bank_slow.lib $(ECO_BANK_VIEWS)/uoc_bank_fast.lib \
+                     $(ECO_DELIVERY)/uoc_delivery.lef $(ECO_DELIVERY)/uoc_delivery_slow.lib $(ECO_DELIVERY)/uoc_delivery_fast.lib \
+                     build/b0/uoc_bank/orfs/results/asap7/uoc_bank/base/6_final.gds \
+                     build/uoc_delivery/orfs/results/asap7/uoc_delivery/base/6_final.gds
+
+# The partitions' views of B0 in place of the top's own settings. The LEFs
+# of the other thresholds, which the platform adds to the level's list, are
+# given again, since the list from the command line replaces it.
+eco_top_orfs = $(siskin_uoc_ORFS) WORK_HOME=$(CURDIR)/$(ECO_TOP_DIR)/orfs PARTITION_VIEWS=$(TREE_VIEWS) \
+  NUM_CORES=$(ECO_TOP_THREADS) \
+  ADDITIONAL_LEFS='$$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                   $(abspath $(ECO_BANK_VIEWS)/uoc_bank.lef $(ECO_DELIVERY)/uoc_delivery.lef)' \
+  ADDITIONAL_LIBS='$(abspath $(ECO_BANK_VIEWS)/uoc_bank_slow.lib $(ECO_DELIVERY)/uoc_delivery_slow.lib)' \
+  SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $(abspath $(ECO_BANK_VIEWS)/uoc_bank_slow.lib $(ECO_DELIVERY)/uoc_delivery_slow.lib)' \
+  FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $(abspath $(ECO_BANK_VIEWS)/uoc_bank_fast.lib $(ECO_DELIVERY)/uoc_delivery_fast.lib)' \
+  ADDITIONAL_GDS='$(abspath build/b0/uoc_bank/orfs/results/asap7/uoc_bank/base/6_final.gds build/uoc_delivery/orfs/results/asap7/uoc_delivery/base/6_final.gds)'
+
+ifeq ($(REVISION),A0)
+$(ECO_TOP_REFERENCE): eco/b0.patch
+	$(MAKE) --no-print-directory synth-siskin_uoc REVISION=B0
+endif
+
+$(ECO_TOP_DIR)/stamp/b0-edits: $(call eco_start,siskin_uoc)/6_final.gds FORCE
+	$(call write_stamp,$@,build/siskin_uoc/stamp/final $(ECO_TOP_SCRIPTS) $(ECO_TOP_VIEWS) $(ECO_TOP_REFERENCE) $(call eco_start,siskin_uoc)/6_final.def,eco $(ECO_TOP_THREADS) $(ECO_PIN_PITCH) $(ECO_ANCHOR_FANOUT))
+
+$(ECO_TOP_DIR)/edits.tcl: $(ECO_TOP_DIR)/stamp/b0-edits $(ECO_TOP_REFERENCE)
+	@mkdir -p $(ECO_TOP_DIR)/reports
+	python3 eco/b0_top_edits.py --netlist $(call eco_start,siskin_uoc)/6_final.v --reference $(ECO_TOP_REFERENCE) \
+	  --liberty $(EQUIV_LIBERTY) --boxes $(ECO_BANK_VIEWS)/uoc_bank_slow.lib $(ECO_DELIVERY)/uoc_delivery_slow.lib \
+	  --out $@.new > $(ECO_TOP_DIR)/reports/edits.log 2>&1 || { tail -20 $(ECO_TOP_DIR)/reports/edits.log; exit 1; }
+	@grep -E '^b0_top_edits: (siskin_uoc|check)' $(ECO_TOP_DIR)/reports/edits.log
+	mv $@.new $@
+
+$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_DIR)/edits.tcl
+	rm -rf $(ECO_TOP_DIR)/orfs
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_DIR)/reports
+	cp $(call eco_start,siskin_uoc)/clock_period.txt $(ECO_TOP_RESULTS)/
+	$(eco_top_orfs) DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  run RUN_SCRIPT=$(CURDIR)/eco/b0_layout.tcl RUN_LOG_NAME_STEM=b0_eco \
+	  ECO_START_DEF=$(CURDIR)/$(call eco_start,siskin_uoc)/6_final.def ECO_EDITS=$(CURDIR)/$(ECO_TOP_DIR)/edits.tcl \
+	  ECO_PIN_PITCH=$(ECO_PIN_PITCH) ECO_ANCHOR_FANOUT=$(ECO_ANCHOR_FANOUT) > $(ECO_TOP_DIR)/reports/eco.log 2>&1 || true
+	@grep -q '^\[INFO FLW-0971\]' $(ECO_TOP_DIR)/reports/eco.log \
+	  || { grep -E '^\[ERROR|^Error' $(ECO_TOP_DIR)/reports/eco.log; exit 1; }
+	@grep -E '^\[INFO FLW-09(63|64|67|68|69|70)' $(ECO_TOP_DIR)/reports/eco.log
+	cp $(ECO_TOP_RESULTS)/6_1_fill.sdc $(ECO_TOP_RESULTS)/6_final.sdc
+	$(eco_top_orfs) do-6_report > $(ECO_TOP_DIR)/reports/6_report.log 2>&1
+	$(eco_top_orfs) do-gds > $(ECO_TOP_DIR)/reports/gds.log 2>&1
+	$(eco_top_orfs) run RUN_SCRIPT=$(CURDIR)/$(ROUTE_REPORT) \
+	  RUN_LOG_NAME_STEM=report_final REPORT_STAGE=final REPORT_ODB=6_final REPORT_SDC=6_final \
+	  REPORT_DRC=b0_eco_drc.rpt REPORT_FILE=$(CURDIR)/$(ECO_TOP_DIR)/reports/final.rpt \
+	  > $(ECO_TOP_DIR)/reports/final.log 2>&1
+	@grep -E '^(slack|ports|limits|overflow|drc|antenna|unrouted|wire|area|fill)' $(ECO_TOP_DIR)/reports/final.rpt
+
+.PHONY: eco-b0-siskin_uoc
+eco-b0-siskin_uoc: $(ECO_TOP_RESULTS)/6_final.gds

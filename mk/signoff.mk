@@ -16,8 +16,8 @@ signoff_flags = $(if $(SIGNOFF_RELEASE),--release) $(if $(SIGNOFF_RECORD),--reco
 # $(call signoff_whole,CONFIG,OUT,LOG)
 define signoff_whole
 	@mkdir -p $(SIGNOFF_LOG_DIR)
-	@start=$$(date +%s); \
-	signoff run $(1) $(signoff_flags) --out $(2) > $(SIGNOFF_LOG_DIR)/$(3).log 2>&1; status=$$?; \
+	@start=$$(date +%s); status=0; \
+	signoff run $(1) $(signoff_flags) --out $(2) > $(SIGNOFF_LOG_DIR)/$(3).log 2>&1 || status=$$?; \
 	echo "$(3): $$(tail -n 1 $(SIGNOFF_LOG_DIR)/$(3).log) (exit $$status, $$(( $$(date +%s) - start )) s)" \
 	  | tee -a $(SIGNOFF_LOG_DIR)/verdicts.txt; exit $$status
 endef
