@@ -5,9 +5,9 @@
 Revision B0 by gate edits on the routed bank
 ============================================
 
-Revision B0 is made from A0's final databases and never placed anew. This
-record covers the bank, whose ECO was built and run on A0 bank run 49. The
-top's ECO is not built, and the last section says why and what it needs.
+Revision B0 is made from A0's final databases and never placed anew. The
+bank's ECO was built and run on A0 bank run 49. The top's ECO was tried once
+on A0 top run T31, and its edit list does not yet match B0 (section 4).
 
 1 RTL recut for the budget
 --------------------------
@@ -108,7 +108,48 @@ then passes the fused-match gate (45.0 ps), the new select of way 0 into
 its twelve loads (60.4 ps) and its inverter (15.6 ps) before A0's select
 and report gates.
 
-4 What is open
+4 The top, a first trial
+------------------------
+
+``eco/b0_top_edits.py`` reads the top's final netlist with the partitions as
+boxes and keys its random words by register and port name, so that the same
+words drive a synthesis of the B0 RTL. Every end (register inputs, partition
+inputs and the top's outputs, 10,363 in all) is compared between the edited
+netlist and that synthesis. On A0's final netlist against A0's synthesis
+the comparison finds no difference in eight sets of words. The edits were
+made in this order, each kept only where it lowered the count of differing
+end bits (16,046 between A0 and B0 at the start):
+
+- the register bit as an SDFH flop beside ``u_regs.fill_disable``, on its
+  clock leaf and after it in its scan chain, with an AO33 for its write and
+  an inverter and a buffer to the four banks' ``fused_hit_en``;
+- the read-back as an AO21 on the root of ``read_data[1]``;
+- the fused-first main hits of each thread, substituted into 66 input pins
+  of the 127 gates that the head's hit registers load, with 5 shared gates
+  twinned, leaving 186 end bits;
+- the crossing's variant check on each thread's crossing term.
+
+The list adds 33 cells, over the 30 that the bank's 120 leave, and still
+differs from B0 at 27 to 62 ends in each of the eight checking sets of
+words, every one of them behind the grant's first line (``resp_next_addr``,
+``read_valid``, ``resp_hit``, ``resp_fused``, and bank 0's ``mem_ce``).
+Some A0 gates take the raw hit for a claim and the first line's select at
+once (``remap13826`` joins ``~h0`` and ``~grant_ok``), and twinning whole
+gates three levels deep did not separate them. The script therefore exits
+with an error, and ``make eco-b0-siskin_uoc`` stops there.
+
+Laid out once from that list (A0's final DEF read with the B0 bank's LEF,
+since a master read from a database cannot gain a pin; 0 A0 cells moved;
+92 and then 21 nets routed again; 0 router violations), the top's final
+report read -147.6 ps of setup at SS (TNS -32,944.7 ps, 899 ends), with
+hold met at both corners. 546 of the ends are the hit reports into the hit
+queues, behind the B0 bank's later outputs (958 ps from the clock edge to
+``u_bank3/hit_probe[12]``), and 353 are new, from the head's hit registers
+through the fused-first gates into ``u_credit`` and ``u_sequencer`` (worst
+-147.3 ps, ``payload[67]`` to ``u_credit.leftover[2]``). That layout is not
+B0 and was not signed off.
+
+5 What is open
 --------------
 
 - Setup at SS on the bank's hit reports, -85.0 ps. The select must wait for
@@ -116,13 +157,14 @@ and report gates.
   gates through an added input, where the root is inverted, would keep their
   drive and save the new select gate's 60 ps, at the cost of a changed cell
   for each root. It was not tried.
-- The top. In A0 the hit reports reach the hit queues with 6.7 ps of setup
-  slack at SS (top run T31), not the 40 ps of ECO reserve that the plan
-  holds on L2, so any later report from the bank misses there too. The top's
-  edits (the register bit with its scan and clock leaf, the enable to four
-  bank pins, the grant's fused-first select and the crossing's variant
-  check) are estimated at 20 to 30 cells, which with the bank's 30 counted
-  four times exceeds the budget of 150. Neither the top's ECO nor its
-  sign-off was run.
+- The top's edit list, which differs from B0 behind the grant's first line,
+  its count (33 against the 30 left), and its setup at SS. In A0 the hit
+  reports reach the hit queues with 6.7 ps of slack (top run T31), not the
+  40 ps of ECO reserve that the plan holds on L2b, and the head-to-credit
+  paths had little more, so both miss once the change is in.
+- The budget as a whole. The bank's 30 cells counted four times take 120 of
+  the 150, and no top list that matches B0 was found within the other 30.
+  ``make eco-budget`` fails while the top has no B0 sign-off report.
 - The B0 bank's sign-off is run by ``make signoff-b0-uoc_bank``, and its
-  verdict is in the table of sign-off runs once made.
+  verdict is in the table of sign-off runs once made. The top's B0
+  sign-off, scan check and equivalence check were not run.

@@ -375,4 +375,6 @@ E2   ``uoc_bank``     B0 edits     -87.9 / n/a           +3.1           n/a     
 E3   ``uoc_bank``     B0 final     -85.0 / -1,735.1      met            n/a      0   14,203 (64%)     E2 and a sizing round
 E4   ``uoc_bank``     B0 final     -31.1 / -417.6        met            n/a      0   14,206 (64%)     E3, fused match from the read
                                                                                                       registers (45 cells)
+E5   ``siskin_uoc``   B0 trial     -147.6 / -32,944.7    met            n/a      0   114,643 (74%)    33 cells from an edit list that
+                                                                                                      differs from B0 (not B0)
 ==== ================ ============ ===================== ============== ======== === ================ =================================
