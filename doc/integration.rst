@@ -20,7 +20,9 @@ Specification.
 
 This datasheet describes revision A0. Revision B0 is made from A0 by one
 functional ECO that keeps the top's pins (the Siskin-UOC Micro-op Cache
-Specification, section 12), and is handed off with views of its own.
+Specification, section 12), and is handed off with views of its own. Of B0,
+only the bank partition is laid out and handed off, and it misses setup at
+SS on its hit reports (section 10).
 
 The figures below come from the layouts of bank run 49, delivery run 38 and
 top run T31 of the layout runs table, from the sign-off runs of those
@@ -117,6 +119,11 @@ west   M4     1     ``fill_ready``                         36.156
 Within a group the pins stand 0.192 um apart on M5 and 0.096 um apart on
 M4, except ``uop_data``, which is placed byte slice first under the
 delivery's slices.
+
+In B0 each bank gains one input, ``fused_hit_en``, on M5 of its north edge
+at x = 212.556 um in the bank's own coordinates, 0.192 um west of its
+compare and invalidation inputs, and it takes the invalidation inputs'
+budget. The top's pins are those of A0.
 
 ---------------
 4 Port budgets
@@ -244,7 +251,12 @@ Address  Name         Access  Reset        Meaning
 
 In B0, ``CTRL.FUSED_HITS_CRACKED`` is a ``clk`` flop that the core reset
 clears. With it set, a fused lookup also matches a cracked line of the same
-address and mode, and a fused hit wins over a cracked one. Software tells
+address and mode, and a fused hit wins over a cracked one, inside a bank and
+across banks. A crossing then chains a second line only of the first
+line's variant. Each lookup sees one value of the bit, the one that it
+holds at the lookup's tag read. A lookup accepted one edge before the
+write's access edge, or later, sees the written value (the Siskin-UOC
+Interface Specification, rule C18). Software tells
 the revisions apart by writing 1 to the bit and reading it back. Only the
 core reset sets the reset values.
 
@@ -401,4 +413,9 @@ list with its attempts.
 - The top's timing model leaves out the constraints' exceptions that name a
   clock as their end (the register-port crossing), so its arcs may be
   tighter than the block's own timing.
-- Revision B0 has its RTL, bench and equivalence proof, but no layout.
+- Revision B0's bank partition is laid out by its ECO (30 cells, no A0
+  cell moved, no router violation) and misses setup at SS by 85.0 ps on
+  its hit reports against their 150 ps budget. The top's ECO was tried
+  once, and its edit list does not yet match B0 behind the grant's first
+  line. B0 is therefore handed off for the bank only, and B0 is not signed
+  off at any level (Revision B0 ECO run record).
