@@ -13,6 +13,7 @@ import numpy as np
 
 WORDS = 16
 PREFIX = "eco_b0_"
+NET_PREFIX = PREFIX + "net_"
 
 # The selects after the compare lie on the hit reports' path, so their new
 # gates are of the fastest threshold.
@@ -186,8 +187,10 @@ class Edits:
         self.added += 1
         return name
 
+    # Nets are named apart from the cells that drive them, since a netlist
+    # may not give a cell and a wire one name
     def net(self, label):
-        return PREFIX + re.sub(r"[^A-Za-z0-9]+", "_", label).strip("_")
+        return NET_PREFIX + re.sub(r"[^A-Za-z0-9]+", "_", label).strip("_")
 
     def move(self, inst, pin, net):
         self.lines.append(f"eco_move {{{inst}}} {pin} {{{net}}}")
@@ -320,13 +323,13 @@ def bank_edits(netlist, simulation, edits, ways, groups, fused_from):
                         pair = edits.net(f"{label}_live_fused_{way}")
                         pins = {f"{pin}": output(f"mismatch_q[{way * (groups + 1) + group}]")
                                 for pin, group in zip("ABCDE", range(groups + 1))}
-                        edits.cell(full[len(PREFIX):], "AND5x2" + FAST, dict(pins, Y=full))
-                        edits.cell(pair[len(PREFIX):], "NOR2x1" + FAST,
+                        edits.cell(full[len(NET_PREFIX):], "AND5x2" + FAST, dict(pins, Y=full))
+                        edits.cell(pair[len(NET_PREFIX):], "NOR2x1" + FAST,
                                    {"A": output(f"live_q[{way}]"), "B": not_variant[way], "Y": pair})
                         helpers[f"full{way}"] = (full, pair)
                     terms.extend(helpers[f"full{way}"])
                 master = "AO22x2" + FAST if polarity == "+" else "AOI22x1" + FAST
-                edits.cell(net[len(PREFIX):], master,
+                edits.cell(net[len(NET_PREFIX):], master,
                            {"A1": terms[0], "A2": terms[1], "B1": terms[2], "B2": terms[3], "Y": net})
                 helpers[polarity] = net
                 return net
@@ -339,7 +342,7 @@ def bank_edits(netlist, simulation, edits, ways, groups, fused_from):
                 else:
                     if f"pair{way}" not in helpers:
                         nand = edits.net(f"{label}_not_fused_{way}")
-                        edits.cell(nand[len(PREFIX):], "NAND2x1" + FAST, {"A": pick(way, "+"), "B": variant_net(way), "Y": nand})
+                        edits.cell(nand[len(NET_PREFIX):], "NAND2x1" + FAST, {"A": pick(way, "+"), "B": variant_net(way), "Y": nand})
                         helpers[f"pair{way}"] = nand
                     terms.append((helpers[f"pair{way}"],))
             terms.sort(key=len, reverse=True)
@@ -353,7 +356,7 @@ def bank_edits(netlist, simulation, edits, ways, groups, fused_from):
                 master = "AND2x2" + FAST if polarity == "-" else "NAND2x1" + FAST
                 pins = {"A": terms[0][0], "B": terms[1][0]}
             pins["Y"] = net
-            edits.cell(net[len(PREFIX):], master, pins)
+            edits.cell(net[len(NET_PREFIX):], master, pins)
             helpers[polarity] = net
             return net
 
@@ -368,16 +371,16 @@ def bank_edits(netlist, simulation, edits, ways, groups, fused_from):
             high = sorted(net for net, p in found[way].items() if p == "+")
             if low:
                 new = edits.net(f"{label}_match_{way}_n")
-                edits.cell(new[len(PREFIX):], "AO21x2" + FAST,
+                edits.cell(new[len(NET_PREFIX):], "AO21x2" + FAST,
                            {"A1": not_variant[way], "A2": fused_above("+"), "B": low[0], "Y": new})
                 moves = [(low, new)]
                 if high:
                     true = edits.net(f"{label}_match_{way}")
-                    edits.cell(true[len(PREFIX):], "INVx2" + FAST, {"A": new, "Y": true})
+                    edits.cell(true[len(NET_PREFIX):], "INVx2" + FAST, {"A": new, "Y": true})
                     moves.append((high, true))
             else:
                 new = edits.net(f"{label}_match_{way}")
-                edits.cell(new[len(PREFIX):], "OA21x2" + FAST,
+                edits.cell(new[len(NET_PREFIX):], "OA21x2" + FAST,
                            {"A1": variant_net(way), "A2": fused_above("-"), "B": high[0], "Y": new})
                 moves = [(high, new)]
             for nets, target in moves:

@@ -10,7 +10,7 @@ import zlib
 
 import numpy as np
 
-from b0_edits import PREFIX, WORDS, Edits, Netlist, liberty_functions, python_expression, sequential
+from b0_edits import NET_PREFIX, PREFIX, WORDS, Edits, Netlist, liberty_functions, python_expression, sequential
 
 FAST = "_ASAP7_75t_SL"
 THREADS = 2
@@ -564,11 +564,11 @@ def top_edits(netlist, reference, seed):
         for half in range(2):
             net = editor.net(f"t{thread}_no_fused_{half}")
             low, high = 2 * half, 2 * half + 1
-            editor.cell(net[len(PREFIX):], "AOI22x1" + FAST, {"A1": hit_nets[low], "A2": fused_nets[low],
+            editor.cell(net[len(NET_PREFIX):], "AOI22x1" + FAST, {"A1": hit_nets[low], "A2": fused_nets[low],
                                                             "B1": hit_nets[high], "B2": fused_nets[high], "Y": net})
             pairs.append(net)
         no_fused = editor.net(f"t{thread}_no_fused")
-        editor.cell(no_fused[len(PREFIX):], "AND2x2" + FAST, {"A": pairs[0], "B": pairs[1], "Y": no_fused})
+        editor.cell(no_fused[len(NET_PREFIX):], "AND2x2" + FAST, {"A": pairs[0], "B": pairs[1], "Y": no_fused})
         primed[thread] = {"no_fused": no_fused, "hits": hit_nets, "fused": fused_nets, "nets": {}}
 
         # Load pins of the hits, past their buffers and inverters
@@ -733,7 +733,7 @@ def top_edits(netlist, reference, seed):
         if (bank, polarity) not in nets:
             net = editor.net(f"t{thread}_b{bank}_hit_first" + ("" if polarity == "+" else "_n"))
             master = "OA21x2" + FAST if polarity == "+" else "OAI21x1" + FAST
-            editor.cell(net[len(PREFIX):], master, {"A1": primed[thread]["fused"][bank], "A2": primed[thread]["no_fused"],
+            editor.cell(net[len(NET_PREFIX):], master, {"A1": primed[thread]["fused"][bank], "A2": primed[thread]["no_fused"],
                                                    "B": primed[thread]["hits"][bank], "Y": net})
             nets[(bank, polarity)] = net
         return nets[(bank, polarity)]
@@ -775,10 +775,10 @@ def top_edits(netlist, reference, seed):
         same = editor.net(f"t{thread}_same_variant")
         found = nets_of(netlist, index, second)
         if found:
-            editor.cell(same[len(PREFIX):], "XOR2x1_ASAP7_75t_R", {"A": primed[thread]["no_fused"], "B": found[0], "Y": same})
+            editor.cell(same[len(NET_PREFIX):], "XOR2x1_ASAP7_75t_R", {"A": primed[thread]["no_fused"], "B": found[0], "Y": same})
         else:
             second_low = one_net(netlist, index, ~second, f"thread {thread} second variant")
-            editor.cell(same[len(PREFIX):], "XNOR2x1_ASAP7_75t_R", {"A": primed[thread]["no_fused"], "B": second_low, "Y": same})
+            editor.cell(same[len(NET_PREFIX):], "XNOR2x1_ASAP7_75t_R", {"A": primed[thread]["no_fused"], "B": second_low, "Y": same})
         primed[thread]["same"] = same
 
     # Each net in the fan-in of the ends still wrong is tried, gated by the
@@ -828,12 +828,12 @@ def top_edits(netlist, reference, seed):
         loads = list(netlist.loads.get(net, []))
         gated = editor.net(f"t{thread}_cross_{number}")
         if polarity == "+":
-            editor.cell(gated[len(PREFIX):], "AND2x2_ASAP7_75t_R", {"A": net, "B": primed[thread]["same"], "Y": gated})
+            editor.cell(gated[len(NET_PREFIX):], "AND2x2_ASAP7_75t_R", {"A": net, "B": primed[thread]["same"], "Y": gated})
         else:
             differ = editor.net(f"t{thread}_variant_differs")
             if differ not in netlist.driver:
-                editor.cell(differ[len(PREFIX):], "INVx1_ASAP7_75t_R", {"A": primed[thread]["same"], "Y": differ})
-            editor.cell(gated[len(PREFIX):], "OR2x2_ASAP7_75t_R", {"A": net, "B": differ, "Y": gated})
+                editor.cell(differ[len(NET_PREFIX):], "INVx1_ASAP7_75t_R", {"A": primed[thread]["same"], "Y": differ})
+            editor.cell(gated[len(NET_PREFIX):], "OR2x2_ASAP7_75t_R", {"A": net, "B": differ, "Y": gated})
         for inst, pin in loads:
             editor.move(inst, pin, gated)
         print(f"b0_top_edits: thread {thread} crossing gated on {net} ({polarity}, {len(loads)} loads), "
