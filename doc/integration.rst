@@ -413,8 +413,8 @@ list with its attempts.
 - The top's timing model leaves out the constraints' exceptions that name a
   clock as their end (the register-port crossing), so its arcs may be
   tighter than the block's own timing.
-- Revision B0's bank partition is laid out by its ECO (30 cells, no A0
-  cell moved, no router violation) and misses setup at SS by 85.0 ps on
+- Revision B0's bank partition is laid out by its ECO (31 cells, no A0
+  cell moved, no router violation) and misses setup at SS by 88.2 ps on
   its hit reports against their 150 ps budget. The top's ECO was tried
   once, and its edit list does not yet match B0 behind the grant's first
   line. B0 is therefore handed off for the bank only, and B0 is not signed

@@ -394,7 +394,7 @@ def bank_edits(netlist, simulation, edits, ways, groups, fused_from):
 
         replace(0)
         replace(1)
-    return edits
+    return units
 
 
 def sweep(netlist, functions, edits, inst):
@@ -420,12 +420,170 @@ def sweep(netlist, functions, edits, inst):
                 pending.append(driver[0])
 
 
+# -----------------------------------------------------------------------------
+# Selects built from parts of a match, and the closing check
+# -----------------------------------------------------------------------------
+
+
+def apply_lines(netlist, lines):
+    """Applies an edit list to a netlist of b0_top_edits.TopNetlist"""
+    for line in lines:
+        if line.startswith("eco_port "):
+            netlist.inputs.add(line.split()[1])
+        elif line.startswith("eco_cell "):
+            name, master, body = re.match(r"eco_cell (\S+) (\S+) \{(.*)\}$", line).groups()
+            netlist.add(name, master, dict(re.findall(r"(\w+) \{([^}]*)\}", body)))
+        elif line.startswith("eco_move "):
+            inst, pin, net = re.match(r"eco_move \{(.*)\} (\w+) \{(.*)\}$", line).groups()
+            netlist.connect(inst, pin, net)
+        elif line.startswith("eco_remove "):
+            netlist.remove(re.match(r"eco_remove \{(.*)\}$", line).group(1))
+
+
+def dead_cells(netlist, functions, start):
+    """The start cell and its fan-in that drive no load once it is gone"""
+    dead = {start}
+    pending = [start]
+    while pending:
+        master, pins = netlist.cells[pending.pop()]
+        for pin, net in pins.items():
+            if pin in functions.get(master, {}):
+                continue
+            driver = netlist.driver.get(net)
+            if driver is None or driver[0] in dead or sequential(functions, netlist.cells[driver[0]][0]):
+                continue
+            if all(load in dead for load, _ in netlist.loads.get(net, [])):
+                dead.add(driver[0])
+                pending.append(driver[0])
+    return dead
+
+
+def select_edits(args, functions, edits, units, ways, groups, bias):
+    """Synthesis may build a way's select from parts of the matches rather
+    than from a match root, where the root edits do not reach it. Such
+    selects are found by their A0 function in the edited netlist and built
+    again from the new matches, until every hit report equals that of the
+    B0 synthesis."""
+    import b0_top_edits as top
+
+    reference = top.TopNetlist(args.reference, {})
+    reference.index(functions)
+    original = top.TopNetlist(args.netlist, {})
+    original.index(functions)
+    start = top.Model(original, 1, bias)
+    failures = 0
+    for round_ in range(4):
+        netlist = top.TopNetlist(args.netlist, {})
+        netlist.index(functions)
+        apply_lines(netlist, edits.lines)
+        model = top.Model(netlist, 1, bias)
+        stale = 0
+        for unit in units:
+            label = unit.replace(".u_read", "")
+            label = re.sub(r"[^A-Za-z0-9]+", "_", label).strip("_")
+
+            def state(register):
+                return model.word(f"reg:{unit}.{register}")
+
+            match = []
+            fused = []
+            for way in range(ways):
+                value = state(f"live_q[{way}]")
+                for group in range(groups + 1):
+                    value = value & ~state(f"mismatch_q[{way * (groups + 1) + group}]")
+                match.append(value)
+                fused.append(value & state(f"fields_q[{way * 12 + 11}]"))
+            above = fused[1] | fused[2]
+            new0 = match[0] & (state(f"fields_q[11]") | ~above)
+            new1 = match[1] & (state(f"fields_q[23]") | ~fused[2])
+            old = {"1": ~match[0] & match[1], "2": ~match[0] & ~match[1]}
+            new = {"1": ~new0 & new1, "2": ~new0 & ~new1}
+
+            def net_of(value):
+                for net in (f"{NET_PREFIX}{label}_match_0", f"{NET_PREFIX}{label}_match_0_n",
+                            f"{NET_PREFIX}{label}_match_1", f"{NET_PREFIX}{label}_match_1_n"):
+                    if net in model.values and same(model.values[net], value):
+                        return net
+                return None
+
+            # Roots of each A0 select, found in A0's netlist, that the edits
+            # left with A0's function or a mixture
+            for way, function in old.items():
+                family = {}
+                for net, value in start.values.items():
+                    if net not in original.driver:
+                        continue
+                    if same(value, function):
+                        family[net] = "+"
+                    elif same(value, ~function):
+                        family[net] = "-"
+                for net, polarity in sorted(family.items()):
+                    name, _ = original.driver[net]
+                    master, pins = original.cells[name]
+                    if sequential(functions, master) or master.startswith(("INV", "BUF")) and pins.get("A") in family:
+                        continue
+                    if name not in netlist.cells or netlist.driver.get(net, (None,))[0] != name:
+                        continue
+                    wanted = new[way] if polarity == "+" else ~new[way]
+                    if net in model.values and same(model.values[net], wanted):
+                        continue
+                    low0, high0 = net_of(~new0), net_of(new0)
+                    low1, high1 = net_of(~new1), net_of(new1)
+                    target = edits.net(f"{label}_select_{way}{'' if polarity == '+' else '_n'}_{round_}_{len(edits.names)}")
+                    # select 1 is ~p0 & p1, select 2 is ~p0 & ~p1
+                    second_low, second_high = (low1, high1) if way == "1" else (high1, low1)
+                    if low0 and second_high:
+                        gate = ("AND2x2" if polarity == "+" else "NAND2x1") + FAST
+                        pins_new = {"A": low0, "B": second_high}
+                    elif high0 and second_low:
+                        gate = ("NOR2x1" if polarity == "+" else "OR2x2") + FAST
+                        pins_new = {"A": high0, "B": second_low}
+                    else:
+                        sys.exit(f"b0_edits: {unit}: no new match nets to build select {way} from")
+                    edits.cell(target[len(NET_PREFIX):], gate, dict(pins_new, Y=target))
+                    for inst, pin in list(netlist.loads.get(net, [])):
+                        edits.move(inst, pin, target)
+                    for inst, pin in list(netlist.loads.get(net, [])):
+                        netlist.connect(inst, pin, target)
+                    for cell in sorted(dead_cells(netlist, functions, name)):
+                        edits.remove(cell)
+                    stale += 1
+        print(f"b0_edits: select round {round_ + 1}: {stale} selects built again")
+        if stale == 0:
+            break
+
+    # Closing check of every hit report against the B0 synthesis
+    for seed in (1, 2, 3):
+        for label, weight in (("biased", bias), ("even", lambda key: 0.5)):
+            netlist = top.TopNetlist(args.netlist, {})
+            netlist.index(functions)
+            apply_lines(netlist, edits.lines)
+            search = top.Search(netlist, reference, seed, weight)
+            # The macros' bus pins and the read data behind them are named
+            # apart in the two netlists, so they are left out
+            def judged(key):
+                if key.startswith("out:hit"):
+                    return True
+                if not key.startswith("reg:"):
+                    return False
+                owner = netlist.registers.get(key[4:].rsplit("/", 1)[0])
+                return owner is not None and netlist.cells[owner][0] in functions
+
+            wrong = sorted(key for key in search.wrong if judged(key))
+            compared = sum(1 for key in search.target if judged(key))
+            print(f"b0_edits: check, seed {seed}, {label}: {len(wrong)} of {compared} hit outputs and register "
+                  f"inputs differ from the B0 synthesis " + " ".join(wrong[:4]))
+            failures += len(wrong)
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=["uoc_bank"])
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--reference", required=True, help="synthesis of the B0 RTL, for the closing check")
     parser.add_argument("--fused-from", choices=["matches", "registers"], default="matches",
                         help="build the fused match above way 0 from the match roots or from the read registers")
     args = parser.parse_args()
@@ -443,7 +601,10 @@ def main():
 
     simulation = Simulation(netlist, functions, bias)
     edits = Edits(netlist)
-    bank_edits(netlist, simulation, edits, ways=3, groups=4, fused_from=args.fused_from)
+    units = bank_edits(netlist, simulation, edits, ways=3, groups=4, fused_from=args.fused_from)
+    failures = select_edits(args, functions, edits, units, 3, 4, bias)
+    if failures:
+        sys.exit(f"b0_edits: {args.level}: the edited netlist differs from the B0 synthesis at {failures} ends")
 
     with open(args.out, "w") as out:
         out.write(f"# Generated by eco/b0_edits.py from {os.path.basename(args.netlist)}: {edits.added} cells\n")

@@ -5,11 +5,11 @@
 [frozen]
 start  = "build/uoc_bank/orfs/results/asap7/uoc_bank/base/6_final.def"
 keep   = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["fused_hit_en"]
-reason = "B0 adds the bank input fused_hit_en, its only new pin, and removes the gates that its edits leave without a load, which the configuration's generator lists from the edit list"
+except = ["fused_hit_en", "cmp_addr[0]"]
+reason = "B0 adds the bank input fused_hit_en, its only new pin, in the next control slot west of cmp_addr[0], which then follows it on the edge; and it removes the gates that its edits leave without a load, which the configuration's generator lists from the edit list"
 
-# The enable is a control register bit, timed as the invalidation inputs
 [[timing.port]]
+# The enable is a control register bit, timed as the invalidation inputs
 name = "fused_hit_en"
 modes = ["func"]
 input_ns = [0.060, 0.600]

@@ -8,7 +8,7 @@
 # only the nets that they touch. The results stand in build/b0/<level>,
 # laid out as A0's in build/<level>.
 ECO_LEVELS    := uoc_bank
-ECO_SCRIPTS   := eco/b0_edits.py eco/b0_layout.tcl
+ECO_SCRIPTS   := eco/b0_edits.py eco/b0_top_edits.py eco/b0_layout.tcl
 ECO_PIN_PITCH := 0.192
 
 # Nets to more cells than this give a new cell no place
@@ -30,10 +30,18 @@ define eco_rules
 
 $$(call eco_dir,$(1))/stamp/b0-edits: $$(call eco_start,$(1))/6_final.gds FORCE
 	$$(call route_threads)
-	$$(call write_stamp,$$@,build/$(1)/stamp/final $$(ECO_SCRIPTS) $$(call eco_start,$(1))/6_final.v,eco $$(FLOW_THREADS) $$(ECO_PIN_PITCH) $$(ECO_ANCHOR_FANOUT) $$(ECO_FUSED_FROM))
+	$$(call write_stamp,$$@,build/$(1)/stamp/final $$(ECO_SCRIPTS) $$(call eco_start,$(1))/6_final.v $$(wildcard $$(call eco_dir,$(1))/synth/$(1).v),eco $$(FLOW_THREADS) $$(ECO_PIN_PITCH) $$(ECO_ANCHOR_FANOUT) $$(ECO_FUSED_FROM))
 
-$$(call eco_dir,$(1))/edits.tcl: $$(call eco_dir,$(1))/stamp/b0-edits
-	python3 eco/b0_edits.py --level $(1) --netlist $$(call eco_start,$(1))/6_final.v --liberty $$(EQUIV_LIBERTY) --fused-from $$(ECO_FUSED_FROM) --out $$@
+# The edits are checked against a synthesis of the B0 RTL, end by end
+$$(call eco_dir,$(1))/edits.tcl: $$(call eco_dir,$(1))/stamp/b0-edits $$(call eco_dir,$(1))/synth/$(1).v
+	python3 eco/b0_edits.py --level $(1) --netlist $$(call eco_start,$(1))/6_final.v \
+	  --reference $$(call eco_dir,$(1))/synth/$(1).v --liberty $$(EQUIV_LIBERTY) --fused-from $$(ECO_FUSED_FROM) --out $$@.new
+	mv $$@.new $$@
+
+ifeq ($$(REVISION),A0)
+$$(call eco_dir,$(1))/synth/$(1).v: eco/b0.patch
+	$$(MAKE) --no-print-directory synth-$(1) REVISION=B0
+endif
 
 # The script ends by naming its database, which stands for its exit status
 $$(call eco_results,$(1))/6_final.gds: $$(call eco_dir,$(1))/edits.tcl

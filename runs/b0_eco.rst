@@ -80,6 +80,8 @@ E2    high-fanout nets left out of the middle, the    -87.9           +3.1      
 E3    E2 and a sizing round of the new cells          -85.0           +3.1        0          0
 E4    E3 with the fused match above way 0 built from  -31.1           +3.1        0          0
       the read registers (45 cells)
+E6    E3 with the select that synthesis built from    -88.2           +3.1        0          0
+      parts of the matches built again (31 cells)
 ====  ==============================================  ==============  ==========  =========  ====
 
 In E1 the twelve variant gates were drawn towards the enable's pin, and the
@@ -91,9 +93,9 @@ two ways. That is two gate levels after the registers where the match roots
 are three or more, and it gained 54 ps, but adds 15 cells a bank (45, or 180
 for four copies), and its worst path then starts at a mismatch register
 whose output the new AND5 loads to 12.9 fF (134.7 ps where A0 took about
-100). E3 stays the B0 bank's layout, because only its count leaves the top
-room within the budget, and ``make eco-b0-uoc_bank`` made it a second time
-with the same final report. Its final report reads::
+100). E3 was kept over E4, because only its count leaves the top room
+within the budget, and ``make eco-b0-uoc_bank`` made it a second time with
+the same final report, which reads::
 
     slack  slow  setup  wns    -85.0 ps  tns     -1735.1 ps
     slack  fast  setup  wns      0.0 ps  tns         0.0 ps
@@ -107,6 +109,21 @@ hit reports against their 150 ps budget. The worst, ``hit_probe[6]``, had
 then passes the fused-match gate (45.0 ps), the new select of way 0 into
 its twelve loads (60.4 ps) and its inverter (15.6 ps) before A0's select
 and report gates.
+
+Sign-off's equivalence check of E3 against the B0 RTL's synthesis then
+failed on 26 of 572 outputs, the fields and way bit of thread 1's reports
+(``hit_main[15:27]`` and ``hit_probe[15:27]``). In ``u_odd.g_read[1]``
+synthesis had built the select of way 1 as an OAI21 of two parts of way
+0's mismatch and way 1's match, so it never passed through a match root of
+way 0, and the root edits left it with A0's term for way 0. The script now
+checks its own result: it applies the edit list to the netlist, runs six
+sets of words through it and through the B0 RTL's synthesis keyed by
+register name, and compares every hit output and register input (12,161
+ends). On E3's list this check found the same 26 outputs. Selects that keep
+A0's function after the root edits are found in A0's netlist by that
+function and built again from the new matches, one gate each, and the
+check then passed on all six sets. E6 is the B0 bank's layout, with 31
+cells added and 9 gates removed, and reads -88.2 ps of setup at SS.
 
 4 The top, a first trial
 ------------------------
@@ -152,7 +169,7 @@ B0 and was not signed off.
 5 What is open
 --------------
 
-- Setup at SS on the bank's hit reports, -85.0 ps. The select must wait for
+- Setup at SS on the bank's hit reports, -88.2 ps in E6 (-85.0 ps in E3). The select must wait for
   the matches of the higher ways, which A0's did not. Driving the A0 root
   gates through an added input, where the root is inverted, would keep their
   drive and save the new select gate's 60 ps, at the cost of a changed cell
@@ -163,7 +180,8 @@ B0 and was not signed off.
   40 ps of ECO reserve that the plan holds on L2b, and the head-to-credit
   paths had little more, so both miss once the change is in.
 - The budget as a whole. The bank's 30 cells counted four times take 120 of
-  the 150, and no top list that matches B0 was found within the other 30.
+  the 150 (124 with E6's 31), and no top list that matches B0 was found
+  within the rest.
   ``make eco-budget`` fails while the top has no B0 sign-off report.
 - The B0 bank's sign-off is run by ``make signoff-b0-uoc_bank``, and its
   verdict is in the table of sign-off runs once made. The top's B0

@@ -377,4 +377,6 @@ E4   ``uoc_bank``     B0 final     -31.1 / -417.6        met            n/a     
                                                                                                       registers (45 cells)
 E5   ``siskin_uoc``   B0 trial     -147.6 / -32,944.7    met            n/a      0   114,643 (74%)    33 cells from an edit list that
                                                                                                       differs from B0 (not B0)
+E6   ``uoc_bank``     B0 final     -88.2 / -2,228.6      met            n/a      0   14,203 (64%)     E3 with a select rebuilt from
+                                                                                                      the new matches (31 cells)
 ==== ================ ============ ===================== ============== ======== === ================ =================================

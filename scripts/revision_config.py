@@ -64,7 +64,17 @@ def main():
                                         frozen, count=1, flags=re.M)
                 if count != 1:
                     sys.exit(f"revision_config: {args.frozen} has no except list")
-            text += "\n" + frozen
+            # The snippet's port budgets go ahead of the level's catch-all
+            # entries, since the first entry that names a port is its budget
+            ports = re.findall(r"^\[\[timing\.port\]\]\n(?:(?!^\[).*\n?)*", frozen, re.M)
+            for block in ports:
+                frozen = frozen.replace(block, "")
+            catch_all = re.search(r'^\[\[timing\.port\]\]\nname = "\*"', text, re.M)
+            if ports and not catch_all:
+                sys.exit(f"revision_config: signoff/{args.level}.toml has no catch-all port budget")
+            if ports:
+                text = text[:catch_all.start()] + "".join(block.rstrip("\n") + "\n\n" for block in ports) + text[catch_all.start():]
+            text += "\n" + frozen.rstrip() + "\n"
 
     config_path = os.path.join(args.out, "signoff", f"{args.level}{'.layout' if args.layout is not None else ''}.toml")
     os.makedirs(os.path.dirname(config_path), exist_ok=True)
