@@ -616,8 +616,14 @@ which four bank copies take to 152::
     eco_budget: FAIL 152 cells added, over 150
 
 The same report at three copies passed (114 added), and a missing top
-report failed. ``make eco-budget`` fails as long as the top's B0 layout is
-not built, since its sign-off report is missing.
+report failed. On the B0 bank's sign-off (run E6) it reads the figures
+below, and fails, because the top's B0 layout is not built and its report
+is missing::
+
+    level          copies  added  moved  removed  resized
+    uoc_bank            4     31      0        9        0
+    design                   124      0
+    eco_budget: FAIL siskin_uoc: no figures in build/signoff/siskin_uoc-b0/report.json
 
 11 Not run
 ==========

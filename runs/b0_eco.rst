@@ -125,6 +125,20 @@ function and built again from the new matches, one gate each, and the
 check then passed on all six sets. E6 is the B0 bank's layout, with 31
 cells added and 9 gates removed, and reads -88.2 ps of setup at SS.
 
+E6's sign-off (``make signoff-b0-uoc_bank``, 1,270 s) is OPEN with 27
+checks passed, equivalence and the RTL check against B0 among them, and
+its frozen check counts 31 cells added, 9 removed, 0 moved and 196 nets
+routed again. Setup at SS is open::
+
+    fail setup/func/SS: -0.046816 ns (at least 0), fused_hit_en to u_even.g_read[0].u_read.mismatch_q[10]$_DFF_P_/D; 12 of 24986 endpoints miss
+    fail output_setup/func/SS: -0.030758 ns (at least 0), u_odd.g_read[0].u_read.mismatch_q[11]$_DFF_P_/QN to hit_probe[6]; 4 of 575 endpoints miss
+
+The second is the select's cost above. The first comes from the
+constraints: the new input shares the invalidation inputs' 600 ps budget in
+the A0 constraints, which are frozen, while it passes the enable's inverter
+and a variant gate before its registers. A budget of its own for B0 has
+not been set.
+
 4 The top, a first trial
 ------------------------
 
