@@ -1,0 +1,103 @@
+.. =============================================================================
+.. release_notes.rst : contents and open items of release 1.0
+.. =============================================================================
+
+==============================
+Siskin-UOC Release 1.0 Notes
+==============================
+
+-----------
+1 Release
+-----------
+
+Release 1.0 of Siskin-UOC, the micro-op cache of a two-thread server core in
+ASAP7 at 1.2 GHz, is the commit that the README names. It holds revision A0,
+laid out at every level, and revision B0, whose bank partition is made from
+A0's routed bank by a scripted functional ECO. The design is not signed off
+as a whole: the bank partition of A0 passes the sign-off command's release
+run, and every other level and revision has open items, listed in section 4
+and in the sign-off's pending list with their attempts.
+
+-----------
+2 Contents
+-----------
+
+The release contains the items below. Built files are not kept in the
+repository; ``make`` rebuilds each of them from the committed sources.
+
+======================================  ==============================================  ==============================
+Item                                    Source                                          Built by
+======================================  ==============================================  ==============================
+A0 RTL, frozen                          ``rtl/``                                        (source)
+B0 RTL change                           ``eco/b0.patch`` on the A0 RTL                  ``make b0-rtl``
+Testbench, reference model              ``tb/``, ``model/``                             ``make test``, ``make test
+                                                                                        REVISION=B0``
+Constraints by mode                     ``constraints/``                                (source)
+A0 layouts of the three levels          ``flow/``, ``mk/flow.mk``, ``mk/route.mk``      ``make final-<level>``
+B0 bank layout by ECO                   ``eco/b0_edits.py``, ``eco/b0_layout.tcl``      ``make eco-b0-uoc_bank``
+Hand-off views of A0, every level       ``mk/handoff.mk``                               ``make handoff``
+Hand-off views of B0, bank              ``mk/handoff.mk``                               ``make handoff-uoc_bank
+                                                                                        REVISION=B0``
+Sign-off configurations                 ``signoff/``, ``eco/uoc_bank.b0.toml``          (source, and
+                                                                                        ``scripts/revision_config.py``
+                                                                                        for B0)
+Whole sign-off of both revisions        ``mk/signoff.mk``                               ``make signoff``
+Integration notes                       ``doc/integration.rst``                         (source)
+======================================  ==============================================  ==============================
+
+Each hand-off folder holds the routed database, DEF, GDS, final netlist,
+LEF abstract, Liberty and SPEF at the slow, typical and fast corners, and
+the constraints of both modes, with a manifest of their checksums that
+``make handoff-check`` reads back.
+
+---------------------
+3 Sign-off verdicts
+---------------------
+
+The verdicts of the sign-off command's release runs are listed below.
+
+=========  ================  =================  ==============================================  ===========
+Revision   Level             Layout             Release run                                     Time (s)
+=========  ================  =================  ==============================================  ===========
+A0         ``uoc_bank``      bank run 49        SIGNOFF PASS, 28 checks passed                  1,600
+A0         ``uoc_delivery``  delivery run 38    SIGNOFF FAIL, 26 passed, slack failed           1,598
+A0         ``siskin_uoc``    top run T31        SIGNOFF FAIL, 27 passed, ir, levels and goals   4,481
+                                                failed
+B0         ``uoc_bank``      ECO run E6         SIGNOFF FAIL, 28 passed, slack failed           1,296
+B0         ``uoc_delivery``  A0's               A0's run (B0 leaves the delivery unchanged)     none
+B0         ``siskin_uoc``    not built          not run                                         none
+=========  ================  =================  ==============================================  ===========
+
+A release run fails every item that is open, so the A0 delivery's and top's
+runs, and the B0 bank's, fail on the items that their ordinary runs report
+as open, and on no other. The B0 bank's ordinary run was SIGNOFF OPEN with
+27 checks passed, its frozen check counting 31 cells added, 9 removed and
+none moved. The A0 runs were made at commit 43d6e21, whose A0 sources,
+layouts and configurations are those of the release, with the bench of
+that commit. The release's bench changes only B0's expectations, and passes
+the same twelve A0 runs (Revision B0 bench, function checks and
+equivalence).
+
+------------
+4 Open items
+------------
+
+The items below are open in this release.
+
+- A0 delivery: setup at sign-off, -11.9 ps at SS on 22 of 15,520
+  endpoints from ``fill_valid`` to ``u_line_builder.fill_ready``, and its
+  strip at 36.5% starting utilization against 60%.
+- A0 top: sign-off's static drop of 5.07% on VDD and 4.06% on VSS, read at
+  the delivery's single node (a limit of the command's model, with the
+  project's own analysis passing), the die-area goal (156,487 against
+  143,200 um2) and, through its levels check, the delivery's verdict.
+- A0 flat checks: hold at FF, -5.1 ps on 10 paths from ``fill_uop`` into the
+  delivery, and the L3 registers up to 66.5 ps from the macro clock pins
+  against 60 ps.
+- B0 bank: setup at SS, -88.2 ps on its hit reports against their 150 ps
+  budget (the ECO's select waits for the higher ways' matches).
+- B0 top: the ECO's edit list differs from B0 behind the grant's first line,
+  its 33 cells exceed the 26 that the banks leave of the 150-cell budget,
+  and its trial layout misses setup at SS by 147.6 ps. B0's top layout,
+  views and sign-off are not delivered.
+- The power in ``shift`` has not been computed.
