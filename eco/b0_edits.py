@@ -306,11 +306,11 @@ def bank_edits(netlist, simulation, edits, ways, groups, fused_from):
         # A fused match in way 1 or 2, in the polarity asked for. Way 0 yields
         # to it when cracked, and so does way 1, since a fused match of way 1
         # is its own.
-        helpers = {}
+        shared_gates = {}
 
         def fused_above(polarity):
-            if polarity in helpers:
-                return helpers[polarity]
+            if polarity in shared_gates:
+                return shared_gates[polarity]
             net = edits.net(f"{label}_fused_above" if polarity == "+" else f"{label}_no_fused_above")
 
             # From the read registers, two gate levels after them, where the
@@ -318,7 +318,7 @@ def bank_edits(netlist, simulation, edits, ways, groups, fused_from):
             if fused_from == "registers":
                 terms = []
                 for way in (1, 2):
-                    if f"full{way}" not in helpers:
+                    if f"full{way}" not in shared_gates:
                         full = edits.net(f"{label}_address_{way}")
                         pair = edits.net(f"{label}_live_fused_{way}")
                         pins = {f"{pin}": output(f"mismatch_q[{way * (groups + 1) + group}]")
@@ -326,12 +326,12 @@ def bank_edits(netlist, simulation, edits, ways, groups, fused_from):
                         edits.cell(full[len(NET_PREFIX):], "AND5x2" + FAST, dict(pins, Y=full))
                         edits.cell(pair[len(NET_PREFIX):], "NOR2x1" + FAST,
                                    {"A": output(f"live_q[{way}]"), "B": not_variant[way], "Y": pair})
-                        helpers[f"full{way}"] = (full, pair)
-                    terms.extend(helpers[f"full{way}"])
+                        shared_gates[f"full{way}"] = (full, pair)
+                    terms.extend(shared_gates[f"full{way}"])
                 master = "AO22x2" + FAST if polarity == "+" else "AOI22x1" + FAST
                 edits.cell(net[len(NET_PREFIX):], master,
                            {"A1": terms[0], "A2": terms[1], "B1": terms[2], "B2": terms[3], "Y": net})
-                helpers[polarity] = net
+                shared_gates[polarity] = net
                 return net
 
             terms = []
@@ -340,11 +340,11 @@ def bank_edits(netlist, simulation, edits, ways, groups, fused_from):
                 if low is not None:
                     terms.append((low, not_variant[way]))
                 else:
-                    if f"pair{way}" not in helpers:
+                    if f"pair{way}" not in shared_gates:
                         nand = edits.net(f"{label}_not_fused_{way}")
                         edits.cell(nand[len(NET_PREFIX):], "NAND2x1" + FAST, {"A": pick(way, "+"), "B": variant_net(way), "Y": nand})
-                        helpers[f"pair{way}"] = nand
-                    terms.append((helpers[f"pair{way}"],))
+                        shared_gates[f"pair{way}"] = nand
+                    terms.append((shared_gates[f"pair{way}"],))
             terms.sort(key=len, reverse=True)
             if len(terms[0]) == 2 and len(terms[1]) == 2:
                 master = "OA22x2" + FAST if polarity == "-" else "OAI22x1" + FAST
@@ -357,7 +357,7 @@ def bank_edits(netlist, simulation, edits, ways, groups, fused_from):
                 pins = {"A": terms[0][0], "B": terms[1][0]}
             pins["Y"] = net
             edits.cell(net[len(NET_PREFIX):], master, pins)
-            helpers[polarity] = net
+            shared_gates[polarity] = net
             return net
 
         # New selects. An inverted root takes AO21 (the match stays off when
