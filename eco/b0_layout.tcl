@@ -303,6 +303,10 @@ proc eco_extract {} {
   }
 }
 
+proc eco_worst {kind} {
+  return [expr {1e12 * [tcl::mathfunc::min {*}[lmap scene [sta::scenes] {sta::worst_slack_scene $scene $kind}]]}]
+}
+
 proc eco_slack {label} {
   foreach scene [sta::scenes] {
     utl::info FLW 969 [format "%s %s: setup %.1f ps, hold %.1f ps" $label [$scene name] \
@@ -362,6 +366,63 @@ foreach inst [$block getInsts] {
 }
 eco_extract
 eco_slack "B0 sized"
+
+# Round 3: cells on paths that still miss, A0's among them, swap to SLVT in
+# place. The flavours share their footprint and pins, so no cell moves and
+# no wire is routed again.
+proc eco_vt_swap {margin} {
+  set swapped [dict create]
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set changed 0
+    foreach end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
+      set pins [[$end path] pins]
+      foreach pin $pins {
+        if {[string first / [get_full_name $pin]] < 0} {
+          continue
+        }
+        set cell   [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+
+        # The path's launch ends the walk, so that no clock cell is swapped
+        if {[regexp {^(SDF|DFF|ICG|DHL|DLL|fakeram)} $master]} {
+          if {$pin eq [lindex $pins 0]} {
+            continue
+          }
+          break
+        }
+        if {![regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL target]} {
+          continue
+        }
+        set lib_cell [lindex [get_lib_cells -quiet */$target] 0]
+        set old_master [[ord::get_db] findMaster $master]
+        set new_master [[ord::get_db] findMaster $target]
+        if {$lib_cell eq "" || $new_master eq "NULL"
+            || [$old_master getWidth] != [$new_master getWidth]
+            || [$old_master getHeight] != [$new_master getHeight]} {
+          continue
+        }
+        replace_cell $cell $lib_cell
+        dict set swapped [get_full_name $cell] $master
+        incr changed
+      }
+    }
+    utl::info FLW 972 "SLVT pass [expr {$pass + 1}]: $changed cells swapped, worst setup [format %.1f [eco_worst max]] ps"
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $swapped
+}
+
+set swapped [eco_vt_swap $::env(ECO_SETUP_MARGIN)]
+set a0_swapped 0
+dict for {name master} $swapped {
+  if {![string match eco_b0_* $name]} {
+    incr a0_swapped
+  }
+}
+utl::info FLW 973 "[dict size $swapped] cells swapped to SLVT, $a0_swapped of them A0's"
+eco_slack "B0 swapped"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

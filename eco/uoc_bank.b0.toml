@@ -9,10 +9,10 @@ except = ["fused_hit_en", "cmp_addr[0]"]
 reason = "B0 adds the bank input fused_hit_en, its only new pin, in the next control slot west of cmp_addr[0], which then follows it on the edge; and it removes the gates that its edits leave without a load, which the configuration's generator lists from the edit list"
 
 [[timing.port]]
-# The enable is a control register bit, timed as the invalidation inputs
+# The enable comes straight from its control register at the top
 name = "fused_hit_en"
 modes = ["func"]
-input_ns = [0.060, 0.600]
+input_ns = [0.060, 0.450]
 
 [[timing.port]]
 name = "fused_hit_en"

@@ -22,15 +22,17 @@ eco_start   = build/$(1)/orfs/results/asap7/$(1)/base
 eco_results = build/b0/$(1)/orfs/results/asap7/$(1)/base
 eco_dir     = build/b0/$(1)
 
-# The level's flow settings, in the B0 work area
-eco_orfs = $($(1)_ORFS) WORK_HOME=$(CURDIR)/build/b0/$(1)/orfs PARTITION_VIEWS=$(TREE_VIEWS)
+# The level's flow settings, in the B0 work area, with B0's constraints
+eco_sdc  = eco/$(1).b0.sdc
+eco_orfs = $($(1)_ORFS) WORK_HOME=$(CURDIR)/build/b0/$(1)/orfs PARTITION_VIEWS=$(TREE_VIEWS) \
+           SDC_FILE=$(CURDIR)/$(call eco_sdc,$(1))
 
 # $(1) level
 define eco_rules
 
 $$(call eco_dir,$(1))/stamp/b0-edits: $$(call eco_start,$(1))/6_final.gds FORCE
 	$$(call route_threads)
-	$$(call write_stamp,$$@,build/$(1)/stamp/final $$(ECO_SCRIPTS) $$(call eco_start,$(1))/6_final.v $$(wildcard $$(call eco_dir,$(1))/synth/$(1).v),eco $$(FLOW_THREADS) $$(ECO_PIN_PITCH) $$(ECO_ANCHOR_FANOUT) $$(ECO_FUSED_FROM))
+	$$(call write_stamp,$$@,build/$(1)/stamp/final $$(ECO_SCRIPTS) $$(call eco_sdc,$(1)) $$(call eco_start,$(1))/6_final.v $$(wildcard $$(call eco_dir,$(1))/synth/$(1).v),eco $$(FLOW_THREADS) $$(ECO_PIN_PITCH) $$(ECO_ANCHOR_FANOUT) $$(ECO_FUSED_FROM))
 
 # The edits are checked against a synthesis of the B0 RTL, end by end
 $$(call eco_dir,$(1))/edits.tcl: $$(call eco_dir,$(1))/stamp/b0-edits $$(call eco_dir,$(1))/synth/$(1).v
@@ -54,7 +56,7 @@ $$(call eco_results,$(1))/6_final.gds: $$(call eco_dir,$(1))/edits.tcl
 	  ECO_PIN_PITCH=$(ECO_PIN_PITCH) ECO_ANCHOR_FANOUT=$(ECO_ANCHOR_FANOUT) > $$(call eco_dir,$(1))/reports/eco.log 2>&1 || true
 	@grep -q '^\[INFO FLW-0971\]' $$(call eco_dir,$(1))/reports/eco.log \
 	  || { grep -E '^\[ERROR|^Error' $$(call eco_dir,$(1))/reports/eco.log; exit 1; }
-	@grep -E '^\[INFO FLW-09(63|64|67|68|69|70)' $$(call eco_dir,$(1))/reports/eco.log
+	@grep -E '^\[INFO FLW-09(63|64|67|68|69|70|72|73)' $$(call eco_dir,$(1))/reports/eco.log
 	cp $$(call eco_results,$(1))/6_1_fill.sdc $$(call eco_results,$(1))/6_final.sdc
 	$$(call eco_orfs,$(1)) do-6_report > $$(call eco_dir,$(1))/reports/6_report.log 2>&1
 	$$(call eco_orfs,$(1)) do-gds > $$(call eco_dir,$(1))/reports/gds.log 2>&1
@@ -69,7 +71,7 @@ eco-b0-$(1): $$(call eco_results,$(1))/6_final.gds
 
 # Views of the B0 layout for the level above and the hand-off, each corner
 # in a session of its own, as A0's
-$$(call eco_dir,$(1))/abstract/final/$(1).lef: $$(call eco_results,$(1))/6_final.gds flow/abstract.tcl
+$$(call eco_dir,$(1))/abstract/final/$(1).lef: $$(call eco_results,$(1))/6_final.gds flow/abstract.tcl $$(call eco_sdc,$(1))
 	for corner in $$(ABSTRACT_CORNERS); do \
 	  WRITE_TIMING_VIEW=1 $$(call eco_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_final_$$$$corner ABSTRACT_SOURCE=6_final \

@@ -17,6 +17,9 @@ handoff_final = $(HANDOFF_SOURCE)/$(1)/orfs/results/asap7/$(1)/base/6_final
 handoff_view  = $(HANDOFF_SOURCE)/$(1)/abstract/final/$(1)
 handoff_work  = $(HANDOFF_DIR)/$(1)/work/results/asap7/$(1)/base
 
+# A level that B0 changed by ECO has constraints of its own, which read A0's
+handoff_sdc   = $(if $(and $(filter B0,$(REVISION)),$(wildcard eco/$(1).b0.sdc)),$(abspath eco/$(1).b0.sdc),$(call sdc_of,$(1)))
+
 # ------------------------------------------------------------------------------
 # Sessions in the hand-off area
 # ------------------------------------------------------------------------------
@@ -62,11 +65,12 @@ $(call handoff_work,$(1))/6_final.odb: $(call handoff_final,$(1)).gds
 # top's constraints set them regardless, so every line naming them is
 # dropped from the copy that the views are written from. A driver command
 # continued over several lines, or a driver given as an input transition,
-# would survive that, and stops the copy.
-$(HANDOFF_DIR)/$(1)/work/view.sdc: $(call sdc_of,$(1))
+# would survive that, and stops the copy. A file that finds others from its
+# own place is given that place.
+$(HANDOFF_DIR)/$(1)/work/view.sdc: $(call handoff_sdc,$(1))
 	@mkdir -p $$(@D)
 	! grep -n -B1 set_driving_cell $$< | grep '\\$$$$'
-	grep -v set_driving_cell $$< > $$@.new
+	grep -v set_driving_cell $$< | sed 's|\[info script\]|$$(abspath $$<)|g' > $$@.new
 	! grep -n set_input_transition $$@.new
 	mv $$@.new $$@
 
@@ -89,11 +93,11 @@ $(call handoff_work,$(1))/$(1).lef: $(foreach corner,$(HANDOFF_CORNERS),$(call h
 # Constraints of each mode, with the port drivers, written once the
 # extraction is read
 $(foreach mode,$(HANDOFF_MODES),
-$(call handoff_work,$(1))/$(1)_$(mode).sdc: $(call handoff_work,$(1))/6_final.odb $(call sdc_of,$(1)) flow/handoff_sdc.tcl \
+$(call handoff_work,$(1))/$(1)_$(mode).sdc: $(call handoff_work,$(1))/6_final.odb $(call handoff_sdc,$(1)) flow/handoff_sdc.tcl \
     $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_work,$(1))/$(1)_abstract_$(corner).spef)
 	rm -f $$@
 	SIGNOFF_MODE=$(mode) $(call handoff_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl \
-	  RUN_LOG_NAME_STEM=sdc_$(mode) SDC_FILE=$(call sdc_of,$(1)) HANDOFF_SDC=$(CURDIR)/$$@ \
+	  RUN_LOG_NAME_STEM=sdc_$(mode) SDC_FILE=$(call handoff_sdc,$(1)) HANDOFF_SDC=$(CURDIR)/$$@ \
 	  > $(HANDOFF_DIR)/$(1)/work/sdc_$(mode).log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/$(1)/work/sdc_$(mode).log; exit 1; }
 	test -s $$@

@@ -19,6 +19,7 @@ def main():
                         help="judge the revision's own layout: files of these levels from build/b0")
     parser.add_argument("--frozen", help="[frozen] table of the layout's ECO")
     parser.add_argument("--edits", help="edit list of the ECO, whose removed cells [frozen] excepts")
+    parser.add_argument("--sdc", help="the revision's constraints, in place of the level's own")
     args = parser.parse_args()
 
     rtl = args.rtl.rstrip("/")
@@ -49,6 +50,12 @@ def main():
     if count != 1:
         sys.exit(f"revision_config: signoff/{args.level}.toml has {count} design keys")
     text = re.sub(r'"(rtl/[^"]*)"', lambda match: f'"{moved(match.group(1))}"', text)
+    if args.sdc:
+        if not os.path.isfile(args.sdc):
+            sys.exit(f"revision_config: {args.sdc} does not exist")
+        text, count = re.subn(rf'"constraints/{re.escape(args.level)}\.sdc"', f'"{args.sdc}"', text)
+        if count == 0:
+            sys.exit(f"revision_config: signoff/{args.level}.toml names no constraints/{args.level}.sdc")
     text = re.sub(r'^(include\s*=.*)$', rf'\1\nname    = "{args.level}-{suffix}"', text, count=1, flags=re.M)
     # Layout of the revision: its own files, and what its ECO keeps
     if args.layout is not None:
