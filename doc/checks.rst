@@ -599,8 +599,9 @@ and the largest currents of the whole grid (7.1 and 6.9 mA on M8 at x =
 drop, and the top's own cells up to 1.20%, beside the delivery's node.
 The first run of the check read no delivery cells, because the make
 variable that lists the partitions was written over two lines and the
-delivery's entry was misread, and it failed on that. Sign-off's drop check was run again on the same layout with the
-same version of the command (``--only ir``), and read the same 5.07% and
+delivery's entry was misread, and it failed on that. Sign-off's drop check was run twice more on the same layout with the
+same version of the command (1.6d, ``--only ir``), the second time after its
+notes on partitions were corrected, and both runs read the same 5.07% and
 4.06% at the same node.
 
 10 ECO budget

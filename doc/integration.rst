@@ -21,8 +21,8 @@ Specification.
 This datasheet describes revision A0. Revision B0 is made from A0 by one
 functional ECO that keeps the top's pins (the Siskin-UOC Micro-op Cache
 Specification, section 12), and is handed off with views of its own. Of B0,
-only the bank partition is laid out and handed off, and it misses setup at
-SS on its hit reports (section 10).
+only the bank partition is laid out and handed off, and it is signed off
+(section 10).
 
 The figures below come from the layouts of bank run 49, delivery run 38 and
 top run T31 of the layout runs table, from the sign-off runs of those
@@ -72,8 +72,11 @@ fast       FF        0.77 V   0 C
 
 Each Liberty view is written in a session of its own from the routed
 database and its extraction, with the constraints read without the port
-drivers, no derates and no clock source latency. The top's views time the
-partitions through their own routed views. The kit has one set of RC rules,
+drivers, no derates and no clock source latency, so that each view holds
+only its own corner's delays. In the bank's views of bank run 49, for
+example, ``hit_probe[6]`` follows the clock by 542.0 ps at the slow corner
+and 298.3 ps at the fast one (the first entry of each table). The top's
+views time the partitions through their own routed views. The kit has one set of RC rules,
 so the three SPEF files of a level hold the same extraction (every net has
 the same total capacitance in each), and differ only in the numbering of
 internal nodes.
@@ -122,8 +125,10 @@ delivery's slices.
 
 In B0 each bank gains one input, ``fused_hit_en``, on M5 of its north edge
 at x = 212.556 um in the bank's own coordinates, 0.192 um west of its
-compare and invalidation inputs, and it takes the invalidation inputs'
-budget. The top's pins are those of A0.
+compare and invalidation inputs. It must arrive 450 ps after the mean
+clock arrival at SS, since it comes straight from its control register at
+the top (about 100 ps of clock-to-Q and up to 530 um of repeated wire). The
+top's pins are those of A0.
 
 ---------------
 4 Port budgets
@@ -413,9 +418,9 @@ list with its attempts.
 - The top's timing model leaves out the constraints' exceptions that name a
   clock as their end (the register-port crossing), so its arcs may be
   tighter than the block's own timing.
-- Revision B0's bank partition is laid out by its ECO (31 cells, no A0
-  cell moved, no router violation) and misses setup at SS by 88.2 ps on
-  its hit reports against their 150 ps budget. The top's ECO was tried
-  once, and its edit list does not yet match B0 behind the grant's first
-  line. B0 is therefore handed off for the bank only, and B0 is not signed
-  off at any level (Revision B0 ECO run record).
+- Revision B0's bank partition is laid out by its ECO (31 cells added, no
+  A0 cell moved, 192 A0 cells swapped to SLVT in place, no router
+  violation), and its release run of sign-off passes (run E7). The top's
+  ECO was tried once, and its edit list does not yet match B0 behind the
+  grant's first line. B0 is therefore handed off for the bank only, and the
+  B0 top is not signed off (Revision B0 ECO run record).

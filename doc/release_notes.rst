@@ -64,15 +64,19 @@ A0         ``uoc_delivery``  delivery run 38    SIGNOFF FAIL, 26 passed, slack f
 A0         ``siskin_uoc``    top run T31        SIGNOFF FAIL, 27 passed, ir, levels and goals   4,481
                                                 failed
 B0         ``uoc_bank``      ECO run E6         SIGNOFF FAIL, 28 passed, slack failed           1,296
+B0         ``uoc_bank``      ECO run E7         SIGNOFF PASS, 29 checks passed                  1,283
 B0         ``uoc_delivery``  A0's               A0's run (B0 leaves the delivery unchanged)     none
 B0         ``siskin_uoc``    not built          not run                                         none
 =========  ================  =================  ==============================================  ===========
 
 A release run fails every item that is open, so the A0 delivery's and top's
-runs, and the B0 bank's, fail on the items that their ordinary runs report
-as open, and on no other. The B0 bank's ordinary run was SIGNOFF OPEN with
+runs, and the B0 bank's run E6, fail on the items that their ordinary runs
+report as open, and on no other. The B0 bank's run E6 was SIGNOFF OPEN with
 27 checks passed, its frozen check counting 31 cells added, 9 removed and
-none moved. The A0 runs were made at commit 43d6e21, whose A0 sources,
+none moved. Run E7, made after the release at commit 9d787c0, gives the
+bank's enable a budget of its own and swaps 192 A0 cells to SLVT in place,
+and its frozen check counts 31 cells added, 9 removed, 192 resized and none
+moved. The A0 runs were made at commit 43d6e21, whose A0 sources,
 layouts and configurations are those of the release, with the bench of
 that commit. The release's bench changes only B0's expectations, and passes
 the same twelve A0 runs (Revision B0 bench, function checks and
@@ -94,8 +98,6 @@ The items below are open in this release.
 - A0 flat checks: hold at FF, -5.1 ps on 10 paths from ``fill_uop`` into the
   delivery, and the L3 registers up to 66.5 ps from the macro clock pins
   against 60 ps.
-- B0 bank: setup at SS, -88.2 ps on its hit reports against their 150 ps
-  budget (the ECO's select waits for the higher ways' matches).
 - B0 top: the ECO's edit list differs from B0 behind the grant's first line,
   its 33 cells exceed the 26 that the banks leave of the 150-cell budget,
   and its trial layout misses setup at SS by 147.6 ps. B0's top layout,

@@ -82,6 +82,8 @@ E4    E3 with the fused match above way 0 built from  -31.1           +3.1      
       the read registers (45 cells)
 E6    E3 with the select that synthesis built from    -88.2           +3.1        0          0
       parts of the matches built again (31 cells)
+E7    E6 with the enable's own budget and a round of  -1.4            +3.1        0          0
+      SLVT swaps in place (192 A0 cells)
 ====  ==============================================  ==============  ==========  =========  ====
 
 In E1 the twelve variant gates were drawn towards the enable's pin, and the
@@ -139,6 +141,46 @@ the A0 constraints, which are frozen, while it passes the enable's inverter
 and a variant gate before its registers. A budget of its own for B0 has
 not been set.
 
+E7 takes both misses of E6's sign-off away. The enable now has a budget of
+its own in ``eco/uoc_bank.b0.sdc``, which reads A0's constraints and sets
+``fused_hit_en`` to arrive 450 ps after the mean clock arrival. The bit
+comes straight from its control register at the top, whose clock-to-Q of
+about 100 ps and up to 530 um of repeated wire to the farthest bank's pin
+(0.57 ps/um) take about 400 ps. The invalidation inputs keep their 600 ps,
+which their logic at the top needs. A third round of ``eco/b0_layout.tcl``
+then walks every path within the 5 ps setup margin back to its launch and
+swaps each LVT or RVT cell on it to the SLVT cell of the same footprint, so
+no cell moves and no wire is routed again. The walk stops at the launching
+register or macro, so no clock cell changes. It swapped 192 A0 cells in
+three passes::
+
+    [INFO FLW-0972] SLVT pass 1: 184 cells swapped, worst setup -11.0 ps
+    [INFO FLW-0972] SLVT pass 2: 5 cells swapped, worst setup -1.4 ps
+    [INFO FLW-0972] SLVT pass 3: 3 cells swapped, worst setup -1.4 ps
+    [INFO FLW-0973] 192 cells swapped to SLVT, 192 of them A0's
+
+The flow's final report reads -1.4 ps at SS on ``hit_probe[6]``, every cell
+of which is now SLVT. The flow times that output against the clock arrival
+of its reference register (243.2 ps, against 289.3 ps at the launching
+register), and sign-off, which counts the budgets from the mean arrival,
+reads the hit reports' worst at +50.4 ps (``hit_probe[23]``). The bank's SLVT share is
+0.48% (``scripts/vt_share.py`` on the final netlist).
+
+E7's sign-off (``make signoff-b0-uoc_bank SIGNOFF_RECORD=1``, 1,194 s) passed
+slack, and its frozen check counts 31 cells added, 9 removed, 192 resized, 0
+moved and 196 nets routed again. Its only failure was the pending row of
+E6's slack, which then had nothing under it and was removed. The release run
+that followed (``make signoff-b0-uoc_bank SIGNOFF_RELEASE=1``, 1,283 s) ended
+SIGNOFF PASS with 29 checks passed, among them equivalence with the B0 RTL's
+synthesis, the RTL check, frozen and record::
+
+    setup/func/SS         +5.9 ps   wr_data[219] to u_line_ram...g_macro[3]...u_macro/wd_in[27]
+    output_setup/func/SS  +50.4 ps  u_odd.g_read[1].u_read.fields_q[23] to hit_probe[23]
+    hold/func/FF          +2.3 ps
+    power                 47.8 mW, static drop 0.55%
+
+The worst setup path is A0's own, which had +6.1 ps in bank run 49.
+
 4 The top, a first trial
 ------------------------
 
@@ -183,20 +225,16 @@ B0 and was not signed off.
 5 What is open
 --------------
 
-- Setup at SS on the bank's hit reports, -88.2 ps in E6 (-85.0 ps in E3). The select must wait for
-  the matches of the higher ways, which A0's did not. Driving the A0 root
-  gates through an added input, where the root is inverted, would keep their
-  drive and save the new select gate's 60 ps, at the cost of a changed cell
-  for each root. It was not tried.
 - The top's edit list, which differs from B0 behind the grant's first line,
-  its count (33 against the 30 left), and its setup at SS. In A0 the hit
-  reports reach the hit queues with 6.7 ps of slack (top run T31), not the
-  40 ps of ECO reserve that the plan holds on L2b, and the head-to-credit
-  paths had little more, so both miss once the change is in.
-- The budget as a whole. The bank's 30 cells counted four times take 120 of
-  the 150 (124 with E6's 31), and no top list that matches B0 was found
-  within the rest.
+  its count (33 against the 26 that the bank's 124 leave), and its setup at
+  SS. In A0 the hit reports reach the hit queues with 6.7 ps of slack (top
+  run T31), not the 40 ps of ECO reserve that the plan holds on L2b, and the
+  head-to-credit paths had little more. E7's bank views give the hit reports
+  earlier, and the top's ECO runs the same SLVT round, but neither was tried
+  on the top.
+- The budget as a whole. The bank's 31 cells counted four times take 124 of
+  the 150, and no top list that matches B0 was found within the rest.
   ``make eco-budget`` fails while the top has no B0 sign-off report.
-- The B0 bank's sign-off is run by ``make signoff-b0-uoc_bank``, and its
-  verdict is in the table of sign-off runs once made. The top's B0
-  sign-off, scan check and equivalence check were not run.
+- The top's B0 sign-off, scan check and equivalence check were not run. The
+  project's four-state run was not made on B0 netlists, since it needs the
+  top's.

@@ -34,8 +34,8 @@ uoc_bank-b0-layout,excepted_endpoints,0
 uoc_bank-b0-layout,exceptions,1
 uoc_bank-b0-layout,hold_slack_ns,0.002251
 uoc_bank-b0-layout,period_ns,0.833
-uoc_bank-b0-layout,power_mw,47.8266
-uoc_bank-b0-layout,setup_slack_ns,-0.046816
+uoc_bank-b0-layout,power_mw,47.8358
+uoc_bank-b0-layout,setup_slack_ns,0.005931
 uoc_bank-b0-layout,synth_cells,35931
 uoc_bank-b0-layout,timed_endpoints,51122
 uoc_bank-b0-layout,wire_length_um,357937

@@ -379,4 +379,6 @@ E5   ``siskin_uoc``   B0 trial     -147.6 / -32,944.7    met            n/a     
                                                                                                       differs from B0 (not B0)
 E6   ``uoc_bank``     B0 final     -88.2 / -2,228.6      met            n/a      0   14,203 (64%)     E3 with a select rebuilt from
                                                                                                       the new matches (31 cells)
+E7   ``uoc_bank``     B0 final     -1.4 / -1.4           met            n/a      0   14,203 (64%)     E6 with the enable's own budget
+                                                                                                      and 192 A0 cells swapped to SLVT
 ==== ================ ============ ===================== ============== ======== === ================ =================================
