@@ -225,7 +225,106 @@ arrival moved with them, and the final report read -18.8 ps with 34 port
 registers over the 41.7 ps port skew. Run 38 stands, and the miss is
 listed in ``signoff/pending``.
 
-8 Open and not checked
+8 Run 40: setup repair on sign-off's parasitics
+-----------------------------------------------
+
+An OpenROAD session that reads run 38's DEF with sign-off's slow-corner
+parasitics, then the committed constraints, then the parasitics again,
+finds the sign-off figure exactly, -11.9 ps on 22 endpoints and 59.2 ps in
+all, with the input budgets counted from ``inval_page_q[15]`` at 286.4 ps.
+The flow's final report reads 0.0 ps for three reasons. It prints the worst
+slack clamped at zero, and ``fill_ready`` had +2.3 ps there. It times
+against ``6_final.sdc``, which the stock flow copies from the route stage,
+so its reference register (``beat_addr[9]``, 266.6 ps late at the slow
+corner) was picked before the repair and is 9.2 ps earlier than the one
+that the constraints pick on the final layout. The router's own extraction
+also reads these paths 6.9 ps faster than sign-off's, most of it on the
+tree (``clkbuf_2_1_0_clk`` 88.3 ps against 98.1 ps). In the router the
+constraints' helper picks a register 2.8 ps later than in OpenROAD. The
+following table times ``fill_ready`` on run 38 in each way.
+
+============= ====================== ===================== ============= ==========
+Timer         Parasitics             Constraints           Corners       Slack (ps)
+============= ====================== ===================== ============= ==========
+OpenROAD      sign-off's             committed             SS            -11.9
+router        sign-off's             committed             slow          -14.7
+router        sign-off's             committed             slow, fast    -13.8
+router        router's               committed             slow, fast    -6.9
+router        router's               ``6_final.sdc``       slow, fast    +2.3
+============= ====================== ===================== ============= ==========
+
+``make eco-a0-uoc_delivery`` repairs run 38's final database in the
+router, timed on sign-off's slow-corner parasitics with a 5 ps margin, and
+writes its layout to ``build/a0/uoc_delivery`` (``eco/a0_setup.tcl``).
+Gates on the paths under the margin take their SLVT twins in place, and so
+do the registers that capture a path that still fails, unless hold at the
+cell falls under the 6 ps hold margin. Sizing follows, then inputs of like
+pins are swapped where a late signal enters a slow input, and a late input
+whose first cell stands over 20 um from its pin gets a buffer there. Only
+the new cells are legalized, every other cell locked, and only the nets
+whose pins changed are routed again. A net of the clock tree among them
+stops the run, and so does any router violation. The step slacks below are
+the session's, at the slow corner.
+
+============================== ============== ===============================================
+Step                           Setup (ps)     Changes
+============================== ============== ===============================================
+Start                          -13.8          none
+SLVT in place                  -12.2          315 gates and 4 capture registers, 6 kept
+Sizing                         -12.2          none
+Like pins swapped              -9.9           ``_55602_`` C and B, ``_56178_`` A2 and A1
+Buffers at late inputs         -3.0           16 ``BUFx12f_ASAP7_75t_SL``, ``fill_valid`` and
+                                              15 other ``fill_`` inputs
+Routed, router's extraction    +0.2           36 nets routed again, 0 router violations
+============================== ============== ===============================================
+
+No cell was resized or moved, and hold needed no repair. The first try
+swapped all 539 cells of the late paths, registers included. Hold at FF
+then fell to -1.8 ps on a scan path from an SLVT register, and its repair
+added 124 buffers. A second try swapped the 20 registers that captured a
+path under the margin. An SLVT register loads its leaf a little more, and
+sign-off's timing then counted the budgets from ``leftover_byte[41]`` at
+289.4 ps, 3.0 ps later than before, so ``fill_ready`` missed by 5.1 ps.
+With only the 4 registers of failing paths swapped the budgets count from
+``inval_page_q[5]`` at 286.5 ps. The repaired layout was timed as sign-off
+times it, in OpenROAD on its DEF with the platform's via resistances
+(``make eco-a0-timing-uoc_delivery``, ``scripts/extracted_timing.tcl``).
+The results are as follows.
+
+=========================== ============== ==============
+Figure                      Run 38         Run 40
+=========================== ============== ==============
+Setup at SS (ps)            -11.9          -2.2
+TNS at SS (ps)              -59.2          -2.2
+Endpoints under 0 at SS     22             1
+Next endpoint at SS (ps)    -6.9           +2.7
+Hold at SS (ps)             20.1           20.0
+Setup at FF (ps)            70.3           73.2
+Hold at FF (ps)             4.2            4.2
+=========================== ============== ==============
+
+The flow's final report of run 40 reads 0.0 ps at both corners
+(``fill_ready`` +0.2 ps at the slow one), 0 router violations, 0 antennas,
+no unrouted net, no limit broken and no port register over the port skew
+(8.9 ps of 41.7 ps at the slow corner). Its overflow line reads "not found",
+because the repair's work area holds no global-route log.
+
+``fill_ready`` still misses by 2.2 ps, and the repair reached its 5 ps
+margin on no path from the west edge. What is left lies in the 216 um of
+wire from the pin and the three gates ahead of the register. Tried and not
+kept were the SDFHx1 capture register (+1.2 ps, but its clock pin moves,
+and the clock-net check stopped the run), one buffer midway in place of the
+inverter pair, the inverters moved along the route, twice the M6 width on
+the three nets, and BUFx6f, BUFx10, BUFx16f and BUFx24 at the pin. The
+register that the budgets count from changes with small loads on the tree,
+by up to 3 ps here, so the figure can move by that much at sign-off.
+Sign-off has not been run on run 40, and equivalence, gate-level
+simulation, DRC, the typical corner and the shift mode are unchecked. Run
+40 is not taken, so run 38 stands: it still misses, and a new delivery
+layout changes the views that the top's tree and repair were built against,
+so the top would be laid out again from its clock tree.
+
+9 Open and not checked
 ----------------------
 
 The strip starts at 36.5% utilization against the 60% of the plan

@@ -301,6 +301,8 @@ Run  Level            Stage        Setup WNS / TNS       Hold WNS       Overflow
 38   ``uoc_delivery`` final        0.0 / 0.0             0.0 / 0.0      936      0   6,759 (43%)      outputs buffered after repair
 39   ``uoc_delivery`` final        -18.8 / -1,704        0.0 / 0.0      936      0   n/a              later clocks on input capture
                                                                                                       registers (not taken)
+40   ``uoc_delivery`` final        0.0 / 0.0             0.0 / 0.0      n/a      0   6,764 (43%)      setup repair of 38 on sign-off's
+                                                                                                      parasitics, -2.2 ps in OpenROAD
 T28  ``siskin_uoc``   grt          n/a                   n/a            n/a      n/a n/a              stopped, no access to 322 fill
                                                                                                       pins of the delivery
 T29  ``siskin_uoc``   final        0.0 / 0.0             0.0 / 0.0      3        0   114,744 (74%)    bank 47, delivery 38
