@@ -222,6 +222,34 @@ through the fused-first gates into ``u_credit`` and ``u_sequencer`` (worst
 -147.3 ps, ``payload[67]`` to ``u_credit.leftover[2]``). That layout is not
 B0 and was not signed off.
 
+The same list was laid out again (E5b) with E7's bank views, and with the
+SLVT round of section 3, which swapped 1,331 cells (1,325 of them A0's).
+The final report then read -88.0 ps of setup at SS (TNS -1,645.1 ps), with
+hold met at both corners. The worst ends are ``u_sequencer.ready`` of each
+thread (-88.0 and -76.6 ps), from the head's hit registers through the
+list's fused-first gates into the grant's count and ``u_credit``, and the hit
+queues' control registers behind the bank's hit reports (-58.9 ps on
+``g_thread[0].u_hit_queue.control[14]``).
+
+The second kind shows where the top's budget stands. The table below times
+the path from ``u_bank3/hit_probe[12]`` to that register on A0's top
+database and extraction (top run T31), first with A0's bank views and then
+with E7's. The top's own part is the same in both: 203.4 ps of logic after
+the bank's pin and 26.4 ps of setup, more than the 150 ps that the bank's
+output budget leaves outside the bank. A0 met it on the bank's own margin
+(hit reports at +90.8 ps inside the bank in run 49), and B0's select uses
+most of that margin.
+
+==========================  ====================  ====================
+Figure (SS, ps)             A0 bank views         E7 bank views
+==========================  ====================  ====================
+Clock at ``u_bank3/clk``    164.7                 164.7
+Bank's clock to output      799.1                 888.2
+Arrival at the register     1,167.1               1,255.6
+Required                    1,179.5               1,179.5
+Slack                       +12.4                 -76.1
+==========================  ====================  ====================
+
 5 What is open
 --------------
 
@@ -229,9 +257,10 @@ B0 and was not signed off.
   its count (33 against the 26 that the bank's 124 leave), and its setup at
   SS. In A0 the hit reports reach the hit queues with 6.7 ps of slack (top
   run T31), not the 40 ps of ECO reserve that the plan holds on L2b, and the
-  head-to-credit paths had little more. E7's bank views give the hit reports
-  earlier, and the top's ECO runs the same SLVT round, but neither was tried
-  on the top.
+  head-to-credit paths had little more. With E7's bank views and the SLVT
+  round the old list's layout misses by 88.0 ps (E5b), and the top's part of
+  the bank-to-hit-queue path alone takes 230 ps against the 150 ps that the
+  bank's output budget leaves it.
 - The budget as a whole. The bank's 31 cells counted four times take 124 of
   the 150, and no top list that matches B0 was found within the rest.
   ``make eco-budget`` fails while the top has no B0 sign-off report.

@@ -383,4 +383,6 @@ E6   ``uoc_bank``     B0 final     -88.2 / -2,228.6      met            n/a     
                                                                                                       the new matches (31 cells)
 E7   ``uoc_bank``     B0 final     -1.4 / -1.4           met            n/a      0   14,203 (64%)     E6 with the enable's own budget
                                                                                                       and 192 A0 cells swapped to SLVT
+E5b  ``siskin_uoc``   B0 trial     -88.0 / -1,645.1      met            n/a      0   114,643 (74%)    E5's list with E7's bank views
+                                                                                                      and 1,331 cells swapped to SLVT
 ==== ================ ============ ===================== ============== ======== === ================ =================================
