@@ -229,7 +229,9 @@ hold met at both corners. The worst ends are ``u_sequencer.ready`` of each
 thread (-88.0 and -76.6 ps), from the head's hit registers through the
 list's fused-first gates into the grant's count and ``u_credit``, and the hit
 queues' control registers behind the bank's hit reports (-58.9 ps on
-``g_thread[0].u_hit_queue.control[14]``).
+``g_thread[0].u_hit_queue.control[14]``). A sizing round on that layout
+(``repair_timing`` with sizing up and pin swaps free on every cell, 5 ps of
+margin) found 66 failing ends and changed no cell.
 
 The second kind shows where the top's budget stands. The table below times
 the path from ``u_bank3/hit_probe[12]`` to that register on A0's top
