@@ -96,6 +96,36 @@ proc eco_move {inst_name pin net_name} {
   lappend ::eco_nets $net
 }
 
+# A0 cell given another master under its own name. The instance is made
+# anew, since an odb master swap keeps only masters of the same pins.
+proc eco_swap {inst_name master_name pins} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 962 "no master $master_name"
+  }
+  set old  [eco_find Inst $inst_name]
+  set name [$old getName]
+  lassign [$old getLocation] x y
+  set orient [$old getOrient]
+  foreach iterm [$old getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend ::eco_nets $net
+    }
+  }
+  odb::dbInst_destroy $old
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  dict for {pin net_name} $pins {
+    set net [eco_net $net_name]
+    [$inst findITerm $pin] connect $net
+    lappend ::eco_nets $net
+  }
+  lappend ::eco_changed $inst
+}
+
 proc eco_remove {inst_name} {
   set inst [eco_find Inst $inst_name]
   foreach iterm [$inst getITerms] {
@@ -116,6 +146,7 @@ set ::eco_nets    {}
 set ::eco_cells   {}
 set ::eco_ports   {}
 set ::eco_removed {}
+set ::eco_changed {}
 
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -126,7 +157,7 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 remove_fillers
 global_route -start_incremental
 source $::env(ECO_EDITS)
-utl::info FLW 963 "[llength $::eco_cells] cells added, [llength $::eco_removed] removed, [llength $::eco_ports] ports added"
+utl::info FLW 963 "[llength $::eco_cells] cells added, [llength $::eco_removed] removed, [llength $::eco_changed] changed, [llength $::eco_ports] ports added"
 
 # Nets left without pins by the removed cells
 set kept {}
@@ -314,16 +345,30 @@ proc eco_slack {label} {
   }
 }
 
-# Round 1: the edits
-eco_legalize $::eco_cells
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] ne [$inst getLocation]} {
-    incr moved
+# Round 1: the edits. A changed cell that grew is legalized with the new
+# ones and may move.
+proc eco_moved {before} {
+  set moved {}
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] ne [$inst getLocation]} {
+      lappend moved $name
+      if {[lsearch -exact $::eco_changed $inst] >= 0} {
+        incr changed
+      }
+    }
   }
+  utl::info FLW 967 "[llength $moved] A0 cells moved, $changed of them changed"
+
+  # The sign-off configuration excepts them from the frozen placement
+  set channel [open $::env(RESULTS_DIR)/b0_moved.txt w]
+  puts -nonewline $channel [join [lsort $moved] \n][expr {[llength $moved] ? "\n" : ""}]
+  close $channel
 }
-utl::info FLW 967 "$moved A0 cells moved"
+
+eco_legalize [concat $::eco_cells $::eco_changed]
+eco_moved $before
 eco_reroute $::eco_nets "edits"
 
 define_process_corner -ext_model_index 0 X
@@ -334,21 +379,41 @@ set_propagated_clock [all_clocks]
 eco_extract
 eco_slack "B0 edits"
 
-# Round 2: only the new cells are sized, with the fastest threshold free,
-# since the selects lie on the hit reports' path
+# Round 2: only the new and changed cells are sized, with the fastest
+# threshold free, since the selects lie on the hit reports' path. With
+# ECO_SIZE_DRIVERS, so are the A0 gates that drive their inputs, which the
+# merged terms load.
 set_dont_use $::env(DONT_USE_CELLS)
+set sized [concat $::eco_cells $::eco_changed]
+if {[info exists ::env(ECO_SIZE_DRIVERS)] && $::env(ECO_SIZE_DRIVERS)} {
+  foreach inst [concat $::eco_cells $::eco_changed] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set driver [$other getInst]
+        if {[$other isOutputSignal] && [lsearch -exact $sized $driver] < 0
+            && ![regexp {^(SDF|DFF|ICG|DHL|DLL|fakeram)} [[$driver getMaster] getName]]} {
+          lappend sized $driver
+        }
+      }
+    }
+  }
+}
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $::eco_cells $inst] < 0} {
+  if {[lsearch -exact $sized $inst] < 0} {
     $inst setDoNotTouch 1
   }
 }
-set masters [lmap inst $::eco_cells {[$inst getMaster] getName}]
+set masters [lmap inst $sized {[$inst getMaster] getName}]
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_pin_swap -skip_gate_cloning -verbose
 set resized {}
 set nets {}
-foreach inst $::eco_cells master $masters {
+foreach inst $sized master $masters {
   if {[[$inst getMaster] getName] ne $master} {
     lappend resized $inst
     foreach iterm [$inst getITerms] {
@@ -358,8 +423,15 @@ foreach inst $::eco_cells master $masters {
     }
   }
 }
-utl::info FLW 970 "[llength $resized] new cells resized"
+set drivers 0
+foreach inst $resized {
+  if {[lsearch -exact [concat $::eco_cells $::eco_changed] $inst] < 0} {
+    incr drivers
+  }
+}
+utl::info FLW 970 "[llength $resized] cells resized, $drivers of them A0 drivers of the edits"
 eco_legalize $resized
+eco_moved $before
 eco_reroute $nets "sizing"
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0

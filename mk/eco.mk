@@ -18,6 +18,13 @@ ECO_ANCHOR_FANOUT := 8
 # read registers at 15 more cells a bank and two gate levels fewer
 ECO_FUSED_FROM ?= matches
 
+# The select goes into the A0 gates that drive the match roots and the
+# variant rule into the compare's XNOR (E8), or both are new gates (E7)
+ECO_SELECTS ?= merged
+
+# The merged terms load A0 gates, which the sizing round may then size too
+ECO_SIZE_DRIVERS = $(if $(filter merged,$(ECO_SELECTS)),1,0)
+
 eco_start   = build/$(1)/orfs/results/asap7/$(1)/base
 eco_results = build/b0/$(1)/orfs/results/asap7/$(1)/base
 eco_dir     = build/b0/$(1)
@@ -32,12 +39,13 @@ define eco_rules
 
 $$(call eco_dir,$(1))/stamp/b0-edits: $$(call eco_start,$(1))/6_final.gds FORCE
 	$$(call route_threads)
-	$$(call write_stamp,$$@,build/$(1)/stamp/final $$(ECO_SCRIPTS) $$(call eco_sdc,$(1)) $$(call eco_start,$(1))/6_final.v $$(wildcard $$(call eco_dir,$(1))/synth/$(1).v),eco $$(FLOW_THREADS) $$(ECO_PIN_PITCH) $$(ECO_ANCHOR_FANOUT) $$(ECO_FUSED_FROM))
+	$$(call write_stamp,$$@,build/$(1)/stamp/final $$(ECO_SCRIPTS) $$(call eco_sdc,$(1)) $$(call eco_start,$(1))/6_final.v $$(wildcard $$(call eco_dir,$(1))/synth/$(1).v),eco $$(FLOW_THREADS) $$(ECO_PIN_PITCH) $$(ECO_ANCHOR_FANOUT) $$(ECO_FUSED_FROM) $$(ECO_SELECTS))
 
 # The edits are checked against a synthesis of the B0 RTL, end by end
 $$(call eco_dir,$(1))/edits.tcl: $$(call eco_dir,$(1))/stamp/b0-edits $$(call eco_dir,$(1))/synth/$(1).v
 	python3 eco/b0_edits.py --level $(1) --netlist $$(call eco_start,$(1))/6_final.v \
-	  --reference $$(call eco_dir,$(1))/synth/$(1).v --liberty $$(EQUIV_LIBERTY) --fused-from $$(ECO_FUSED_FROM) --out $$@.new
+	  --reference $$(call eco_dir,$(1))/synth/$(1).v --liberty $$(EQUIV_LIBERTY) --fused-from $$(ECO_FUSED_FROM) \
+	  --selects $$(ECO_SELECTS) --out $$@.new
 	mv $$@.new $$@
 
 ifeq ($$(REVISION),A0)
@@ -53,11 +61,13 @@ $$(call eco_results,$(1))/6_final.gds: $$(call eco_dir,$(1))/edits.tcl
 	$$(call eco_orfs,$(1)) DONT_USE_CELLS='$$(FLOW_DONT_USE)' ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) \
 	  run RUN_SCRIPT=$(CURDIR)/eco/b0_layout.tcl RUN_LOG_NAME_STEM=b0_eco \
 	  ECO_START_ODB=$(CURDIR)/$$(call eco_start,$(1))/6_final.odb ECO_EDITS=$(CURDIR)/$$(call eco_dir,$(1))/edits.tcl \
-	  ECO_PIN_PITCH=$(ECO_PIN_PITCH) ECO_ANCHOR_FANOUT=$(ECO_ANCHOR_FANOUT) > $$(call eco_dir,$(1))/reports/eco.log 2>&1 || true
+	  ECO_PIN_PITCH=$(ECO_PIN_PITCH) ECO_ANCHOR_FANOUT=$(ECO_ANCHOR_FANOUT) ECO_SIZE_DRIVERS=$(ECO_SIZE_DRIVERS) \
+	  > $$(call eco_dir,$(1))/reports/eco.log 2>&1 || true
 	@grep -q '^\[INFO FLW-0971\]' $$(call eco_dir,$(1))/reports/eco.log \
 	  || { grep -E '^\[ERROR|^Error' $$(call eco_dir,$(1))/reports/eco.log; exit 1; }
 	@grep -E '^\[INFO FLW-09(63|64|67|68|69|70|72|73)' $$(call eco_dir,$(1))/reports/eco.log
 	cp $$(call eco_results,$(1))/6_1_fill.sdc $$(call eco_results,$(1))/6_final.sdc
+	cp $$(call eco_results,$(1))/b0_moved.txt $$(call eco_dir,$(1))/moved.txt
 	$$(call eco_orfs,$(1)) do-6_report > $$(call eco_dir,$(1))/reports/6_report.log 2>&1
 	$$(call eco_orfs,$(1)) do-gds > $$(call eco_dir,$(1))/reports/gds.log 2>&1
 	$$(call eco_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$$(ROUTE_REPORT) \

@@ -42,9 +42,12 @@ signoff-a0-siskin_uoc: final-siskin_uoc
 
 # The bank's configuration is A0's with the B0 RTL, the B0 layout and what
 # its ECO keeps; equivalence compares the layout with the B0 RTL's synthesis
-build/b0/signoff/uoc_bank.layout.toml: signoff/uoc_bank.toml eco/uoc_bank.b0.toml eco/uoc_bank.b0.sdc $(B0_CONFIG) build/b0/uoc_bank/edits.tcl $(B0_STAMP)
+build/b0/signoff/uoc_bank.layout.toml: signoff/uoc_bank.toml eco/uoc_bank.b0.toml eco/uoc_bank.b0.sdc $(B0_CONFIG) build/b0/uoc_bank/edits.tcl build/b0/uoc_bank/moved.txt $(B0_STAMP)
 	python3 $(B0_CONFIG) --level uoc_bank --rtl $(B0_RTL_DIR) --plusarg +revision=B0 --out $(B0_DIR) \
-	  --layout uoc_bank --frozen eco/uoc_bank.b0.toml --edits build/b0/uoc_bank/edits.tcl --sdc eco/uoc_bank.b0.sdc
+	  --layout uoc_bank --frozen eco/uoc_bank.b0.toml --edits build/b0/uoc_bank/edits.tcl --sdc eco/uoc_bank.b0.sdc \
+	  --moved build/b0/uoc_bank/moved.txt
+
+build/b0/uoc_bank/moved.txt: build/b0/uoc_bank/orfs/results/asap7/uoc_bank/base/6_final.gds
 
 .PHONY: signoff-b0-uoc_bank
 signoff-b0-uoc_bank: eco-b0-uoc_bank build/b0/signoff/uoc_bank.layout.toml
