@@ -18,7 +18,7 @@ def main():
     parser.add_argument("--layout", nargs="*", default=None, metavar="LEVEL",
                         help="judge the revision's own layout: files of these levels from build/b0")
     parser.add_argument("--frozen", help="[frozen] table of the layout's ECO")
-    parser.add_argument("--edits", help="edit list of the ECO, whose removed and changed cells [frozen] excepts")
+    parser.add_argument("--edits", help="edit list of the ECO, whose removed cells [frozen] excepts")
     parser.add_argument("--moved", help="A0 cells that the ECO's layout moved, one a line, which [frozen] excepts")
     parser.add_argument("--sdc", help="the revision's constraints, in place of the level's own")
     args = parser.parse_args()
@@ -68,9 +68,8 @@ def main():
             if args.edits:
                 edits = open(args.edits).read()
                 removed = re.findall(r"^eco_remove \{(.*)\}$", edits, re.M)
-                changed = re.findall(r"^eco_swap \{([^}]*)\}", edits, re.M)
                 moved = [name.replace("\\", "") for name in open(args.moved).read().split()] if args.moved else []
-                names = ", ".join(f'"{name}"' for name in sorted(set(removed + changed + moved), key=(removed + changed + moved).index))
+                names = ", ".join(f'"{name}"' for name in removed + [name for name in moved if name not in removed])
                 frozen, count = re.subn(r'^(except\s*=\s*\[)(.*)\]', lambda m: m.group(1) + m.group(2) + (", " if m.group(2) and names else "") + names + "]",
                                         frozen, count=1, flags=re.M)
                 if count != 1:
