@@ -418,9 +418,10 @@ list with its attempts.
 - The top's timing model leaves out the constraints' exceptions that name a
   clock as their end (the register-port crossing), so its arcs may be
   tighter than the block's own timing.
-- Revision B0's bank partition is laid out by its ECO (31 cells added, no
-  A0 cell moved, 192 A0 cells swapped to SLVT in place, no router
-  violation), and its release run of sign-off passes (run E7). The top's
+- Revision B0's bank partition is laid out by its ECO (25 cells added, 21
+  A0 gates given another master, 9 A0 cells moved, 134 cells swapped to
+  SLVT in place, no router violation), and its release run of sign-off
+  passes (run E9). The top's
   ECO was tried once, and its edit list does not yet match B0 behind the
   grant's first line. B0 is therefore handed off for the bank only, and the
   B0 top is not signed off (Revision B0 ECO run record).

@@ -65,6 +65,7 @@ A0         ``siskin_uoc``    top run T31        SIGNOFF FAIL, 27 passed, ir, lev
                                                 failed
 B0         ``uoc_bank``      ECO run E6         SIGNOFF FAIL, 28 passed, slack failed           1,296
 B0         ``uoc_bank``      ECO run E7         SIGNOFF PASS, 29 checks passed                  1,283
+B0         ``uoc_bank``      ECO run E9         SIGNOFF PASS, 29 checks passed                  1,467
 B0         ``uoc_delivery``  A0's               A0's run (B0 leaves the delivery unchanged)     none
 B0         ``siskin_uoc``    not built          not run                                         none
 =========  ================  =================  ==============================================  ===========
@@ -76,7 +77,10 @@ report as open, and on no other. The B0 bank's run E6 was SIGNOFF OPEN with
 none moved. Run E7, made after the release at commit 9d787c0, gives the
 bank's enable a budget of its own and swaps 192 A0 cells to SLVT in place,
 and its frozen check counts 31 cells added, 9 removed, 192 resized and none
-moved. The A0 runs were made at commit 43d6e21, whose A0 sources,
+moved. Run E9, made next at commit 6e0adb0, puts the select and the
+variant rule into A0 gates and takes 25 cells a bank, and its frozen check
+counts 25 cells added, 3 removed, 158 resized and 9 moved. E9 is the B0
+bank of ``make eco-b0-uoc_bank`` and of the hand-off. The A0 runs were made at commit 43d6e21, whose A0 sources,
 layouts and configurations are those of the release, with the bench of
 that commit. The release's bench changes only B0's expectations, and passes
 the same twelve A0 runs (Revision B0 bench, function checks and

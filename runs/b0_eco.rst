@@ -7,7 +7,7 @@ Revision B0 by gate edits on the routed bank
 
 Revision B0 is made from A0's final databases and never placed anew. The
 bank's ECO was built and run on A0 bank run 49. The top's ECO was tried once
-on A0 top run T31, and its edit list does not yet match B0 (section 4).
+on A0 top run T31, and its edit list does not yet match B0 (section 5).
 
 1 RTL recut for the budget
 --------------------------
@@ -69,7 +69,7 @@ report and the GDS merge into ``build/b0/uoc_bank``.
 3 Runs
 ------
 
-The three runs below were made on A0 bank run 49 at 8 threads.
+The runs below were made on A0 bank run 49 at 8 threads.
 
 ====  ==============================================  ==============  ==========  =========  ====
 Run   Change                                          Setup SS (ps)   Hold (ps)   A0 moved   DRC
@@ -84,6 +84,9 @@ E6    E3 with the select that synthesis built from    -88.2           +3.1      
       parts of the matches built again (31 cells)
 E7    E6 with the enable's own budget and a round of  -1.4            +3.1        0          0
       SLVT swaps in place (192 A0 cells)
+E8    E7 with the select and the variant rule merged  +5.1            +3.0        11         0
+      into A0 gates (24 cells, section 4)
+E9    E8 with a buffer at the enable's pin (25 cells)  +5.1            +3.1        9          0
 ====  ==============================================  ==============  ==========  =========  ====
 
 In E1 the twelve variant gates were drawn towards the enable's pin, and the
@@ -181,7 +184,174 @@ synthesis, the RTL check, frozen and record::
 
 The worst setup path is A0's own, which had +6.1 ps in bank run 49.
 
-4 The top, a first trial
+4 Runs E8 and E9, the select in A0 gates
+----------------------------------------
+
+E7's 31 cells a bank take 124 of the 150 that the specification allows for
+the whole design, and its hit reports leave the bank about 100 ps later than
+A0's. Run E8 (``ECO_SELECTS=merged``, the default of ``mk/eco.mk``) puts the
+new terms into A0 gates where the function allows, so that an A0 cell takes
+a master with one or two more inputs and keeps its name. ``ECO_SELECTS=added``
+gives E7's list again, line for line, and its layout again read -1.4 ps at
+SS after 192 swaps.
+
+4.1 Edits
+~~~~~~~~~
+
+The variant rule of L2a needs no gate of its own at most registers. Synthesis
+built each variant difference as an XNOR2 of the key's QN and the line's
+variant, which is an inverter's output in ten of the twelve. The XNOR2
+becomes an AO22 of v & ~k and ~v & k & ~en, and the last term comes from one
+NOR2 of the key and ``fused_hit_en`` a port. Where the variant is an OR4's
+output, an inverter gives ~v. The enable's inverter of E7 is no longer
+needed.
+
+In L2b the preferred match of ways 0 and 1 is p = m & g, or ~p = ~m | t,
+where t is a fused match in a way above while the way's own line is
+cracked. A root driven by an AND or NAND takes g as one more input, a root
+driven by an OR or NOR takes t, and a gate that cannot grow passes the need
+to its fan-in when every load of that net is a root of the same way. Roots
+of the other polarity take their loads from the grown one, through an
+inverter or buffer that they already drive where there is one (a buffer
+becomes an inverter). Each term is one gate on the match of the way above.
+Where that match must not pass a changed gate, since the term would then
+wait for another term, a copy of the root's A0 gate gives it. Way 2's match
+is taken from a NOR3 beside its OR3, which saves a stage on the latest
+input of every term. The closing check of section 2 then runs as before.
+
+The edit list is summarized in the table below, for one bank.
+
+=============================================  =====  ===========================
+Edit                                           Cells  A0 cells changed
+=============================================  =====  ===========================
+Variant rule, NOR2 of key and enable a port    4      12 XNOR2 to AO22
+Inverters of a variant that is an OR4          2
+Terms on the way above (NAND3, OR3, NOR3,      17     9 root gates, one buffer
+OA33) and copies of match roots                       among them
+Select rebuilt from new matches                1      1 OAI21 removed
+Gates that drive nothing after the moves       0      2 removed
+Total                                          24     21 changed, 3 removed
+=============================================  =====  ===========================
+
+``eco/b0_layout.tcl`` takes a new command, ``eco_swap``, for a changed cell.
+A database master swap keeps only masters of the same pins, so the
+instance is made anew under its name, at its place and orientation, and its
+nets are routed again. The changed cells are legalized with the new ones,
+every other cell locked, and may move. The sizing round also sizes the A0
+gates that drive the inputs of new and changed cells, since the terms load
+them (``ECO_SIZE_DRIVERS``, which ``ECO_SELECTS=merged`` sets). The SLVT
+round is that of E7.
+
+4.2 Results
+~~~~~~~~~~~
+
+The edits and the layout were made by ``make eco-b0-uoc_bank`` (75 s at 8
+threads) and the views by ``make eco-views-b0-uoc_bank``. The script's
+closing lines read::
+
+    b0_edits: check, seed 3, even: 0 of 12161 hit outputs and register inputs differ from the B0 synthesis
+    b0_edits: variant check, 3 seeds: 0 of 36 variant-difference registers differ from (v ^ k) & (v | ~en)
+    b0_edits: uoc_bank: 24 cells added, 35 pins moved, 3 cells removed, 21 changed
+
+The layout's rounds report::
+
+    [INFO FLW-0967] 11 A0 cells moved, 6 of them changed
+    [INFO FLW-0969] B0 sized slow: setup -41.7 ps, hold 25.8 ps
+    [INFO FLW-0973] 117 cells swapped to SLVT, 117 of them A0's
+    [INFO FLW-0969] B0 swapped slow: setup 5.1 ps, hold 25.8 ps
+
+The five moved cells that the edits did not change are the OR4 and OR3
+gates of way 2's match, which the sizing round made larger. Every moved
+cell has another master. E7 and E8 are compared in the table below, each
+from its own final report and views.
+
+=======================================  ===========  ===========
+Figure                                   E7           E8
+=======================================  ===========  ===========
+Cells added a bank (four banks)          31 (124)     24 (96)
+Cells removed a bank                     9            3
+A0 cells changed by the edits            0            21
+A0 cells moved a bank (four banks)       0            11 (44)
+A0 cells swapped to SLVT                 192          117
+Setup before the SLVT round, SS (ps)     -88.2        -41.7
+Setup, SS (ps)                           -1.4         +5.1
+Setup, FF (ps)                           +74.1        +74.0
+Hold, FF (ps)                            +3.1         +3.0
+Hold, SS (ps)                            +26.0        +25.8
+Router violations, unrouted nets         0, 0         0, 0
+=======================================  ===========  ===========
+
+The worst setup path of E8 at SS is A0's own (``wr_data`` into
+``u_line_ram``), and the worst hit report has +9.0 ps (``hit_probe[6]``).
+The view arcs from ``clk`` at the first entry of the max tables of the slow
+views are given in the table below in ps, rise and fall.
+
+=================================  ===========  ===========  ===========
+Arc                                A0           E7           E8
+=================================  ===========  ===========  ===========
+``hit_probe[12]``                  701 / 730    805 / 815    777 / 808
+``hit_probe[6]``                   737 / 739    826 / 817    814 / 819
+Worst of ``hit_probe``, 30 bits    744          835          819
+Worst of ``hit_main``, 30 bits     744          811          810
+=================================  ===========  ===========  ===========
+
+E8 gains 28 ps of rise on ``hit_probe[12]`` and 16 ps on the worst probe
+report, but not on the worst main report, and its mean over all 60 bits is
+about 6 ps later than E7's. Both layouts stop where the SLVT round meets
+the 150 ps output budget, and E7 needed 75 more swaps to get there, which
+took its hit paths further. E8's gain at the same point of the flow is
+clearer, 46.5 ps of setup before the SLVT round. A trial with a 60 ps
+margin for the SLVT round swapped 4,398 cells, left hold at FF at -15.2 ps
+and gained no more than 7 ps on the worst reports, so it was not kept.
+
+The closing check of section 2 draws the line's variant from a deep AND of
+the entries, which is set in nearly every word, so the variant rule at the
+twelve registers was all but unchecked there. Sign-off's equivalence check
+covers it, and passed on E7. A list whose AO22 took the enable in place of
+the kept key passed all six sets. The script now checks
+each such register again with the first gate before the variant's
+inverters and buffers free, against (v ^ k) & (v | ~en). That check found
+the wrong list (3 of 36 in three seeds) and passes E7's and E8's lists.
+
+4.3 Sign-off of E8, and run E9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+E8's sign-off (``make signoff-b0-uoc_bank SIGNOFF_RECORD=1``, 1,263 s) failed on two
+checks. The frozen check found 15 names in the exceptions that match no
+change: the configuration excepted every changed cell, and a cell that
+keeps its place under another master is no change of placement. Only the
+removed cells and those that the layout run moved (``moved.txt``, written by
+``eco/b0_layout.tcl``) are excepted now. The electrical check found
+``fused_hit_en`` driving logic with no buffer, since E8 drops E7's enable
+inverter and the port drives the four NOR2 gates of the ports directly.
+Run E9 adds a ``BUFx6f`` at the port, which makes 25 cells a bank (100 for
+four). Its layout reads::
+
+    b0_edits: uoc_bank: 25 cells added, 35 pins moved, 3 cells removed, 21 changed
+    [INFO FLW-0967] 9 A0 cells moved, 6 of them changed
+    [INFO FLW-0969] B0 sized slow: setup -46.2 ps, hold 25.8 ps
+    [INFO FLW-0973] 134 cells swapped to SLVT, 133 of them A0's
+    [INFO FLW-0969] B0 swapped slow: setup 5.1 ps, hold 25.8 ps
+
+E9's sign-off (record run, 1,299 s) passed every check it runs, 28 of
+them. Its frozen check counts 25 cells added, 3 removed, 158 resized, 9
+moved and 269 nets routed again, against E7's 31, 9, 192, 0 and 196::
+
+    setup/func/SS         +5.2 ps   wr_data[219] to u_line_ram...g_macro[3]...u_macro/wd_in[27]
+    output_setup/func/SS  +64.1 ps  u_even.g_read[0].u_read.mismatch_q[11] to hit_probe[12]
+    hold/func/FF          +1.4 ps   wr_data[137] to u_line_ram...g_macro[1]...u_macro/wd_in[17]
+    power                 47.8 mW, static drop 0.55%
+
+The release run that followed (``make signoff-b0-uoc_bank SIGNOFF_RELEASE=1``,
+1,467 s) ended SIGNOFF PASS with 29 checks passed, record among them, so
+E9 is the B0 bank from here on, and ``make eco-b0-uoc_bank`` builds it. Its
+views and hand-off were built again (13 files, manifest check 0 failures),
+and its SLVT share is 0.38%. In its slow view the latest arcs from ``clk``
+at the first table entry are 774 and 817 ps (rise and fall) to
+``hit_probe[12]``, 822 ps at worst over the probe reports and 815 ps over
+the main reports, 83 ps later than A0's on average over the 60 bits.
+
+5 The top, a first trial
 ------------------------
 
 ``eco/b0_top_edits.py`` reads the top's final netlist with the partitions as
@@ -242,30 +412,60 @@ output budget leaves outside the bank. A0 met it on the bank's own margin
 (hit reports at +90.8 ps inside the bank in run 49), and B0's select uses
 most of that margin.
 
-==========================  ====================  ====================
-Figure (SS, ps)             A0 bank views         E7 bank views
-==========================  ====================  ====================
-Clock at ``u_bank3/clk``    164.7                 164.7
-Bank's clock to output      799.1                 888.2
-Arrival at the register     1,167.1               1,255.6
-Required                    1,179.5               1,179.5
-Slack                       +12.4                 -76.1
-==========================  ====================  ====================
+==========================  ===============  ===============  ===============
+Figure (SS, ps)             A0 bank views    E7 bank views    E9 bank views
+==========================  ===============  ===============  ===============
+Clock at ``u_bank3/clk``    164.7            164.7            164.7
+Bank's clock to output      799.1            888.2            890.1
+Arrival at the register     1,167.1          1,255.6          1,257.6
+Required                    1,179.5          1,179.5          1,179.5
+Slack                       +12.4            -76.1            -78.1
+==========================  ===============  ===============  ===============
 
-5 What is open
+A second search for the top's list ran on the same netlist and check,
+with the word sets that the check uses, and none of its lists passed. The
+table below gives the differing ends in each of the check's sets (seeds 2
+and 3, each with even words, hits at 0.8 and 0.2, and register writes).
+
+==========================================  =====  ===================  ===================
+List                                        Cells  Seed 2               Seed 3
+==========================================  =====  ===================  ===================
+E5's list                                   33     59 / 62 / 30 / 59    34 / 49 / 27 / 34
+Search scored on four sets, with one-gate   39     5 / 2 / 3 / 5        2 / 2 / 6 / 2
+patches
+First-line nets rebuilt from hits h & (f |  123    13 / 25 / 23 / 13    6 / 6 / 15 / 6
+~any fused), placed by search
+==========================================  =====  ===================  ===================
+
+Both searches fit their own training words, most of all on the rare
+crossing words, and the check caught every list. Every B0 first-line net
+equals A0's with each thread's hits h replaced by h & (f | ~any fused), but
+A0's netlist shares gates between the raw-hit claims and the first line
+(``remap13826``, the terms of the banks below, both halves of the first
+grant's OR). A count of the pieces that a correct list needs (the register
+bit 4 or 5, the fused-hit terms 4, the crossing's variant check 4, the
+fused-first selects 8 or more, and copies of the shared gates about 10)
+gives 30 to 35 cells. That is over the 26 that E7 leaves, and within the
+54 that E8 leaves.
+
+6 What is open
 --------------
 
-- The top's edit list, which differs from B0 behind the grant's first line,
-  its count (33 against the 26 that the bank's 124 leave), and its setup at
+- The top's edit list, which differs from B0 behind the grant's first line
+  (best 39 cells, with 2 to 6 ends differing in each set), and its setup at
   SS. In A0 the hit reports reach the hit queues with 6.7 ps of slack (top
   run T31), not the 40 ps of ECO reserve that the plan holds on L2b, and the
   head-to-credit paths had little more. With E7's bank views and the SLVT
   round the old list's layout misses by 88.0 ps (E5b), and the top's part of
   the bank-to-hit-queue path alone takes 230 ps against the 150 ps that the
   bank's output budget leaves it.
-- The budget as a whole. The bank's 31 cells counted four times take 124 of
-  the 150, and no top list that matches B0 was found within the rest.
+- The budget as a whole. E7's 31 cells counted four times took 124 of the
+  150. E9's 25 leave the top 50, and its 36 moved cells are within the 400
+  allowed. No top list that matches B0 has been found.
   ``make eco-budget`` fails while the top has no B0 sign-off report.
+- The top has not been laid out with E9's views. On A0's top database the
+  bank-to-hit-queue path reads -78.1 ps with them (section 5), and the top's
+  own sizing found nothing on that path in E5b.
 - The top's B0 sign-off, scan check and equivalence check were not run. The
   project's four-state run was not made on B0 netlists, since it needs the
   top's.

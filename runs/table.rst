@@ -385,4 +385,8 @@ E7   ``uoc_bank``     B0 final     -1.4 / -1.4           met            n/a     
                                                                                                       and 192 A0 cells swapped to SLVT
 E5b  ``siskin_uoc``   B0 trial     -88.0 / -1,645.1      met            n/a      0   114,643 (74%)    E5's list with E7's bank views
                                                                                                       and 1,331 cells swapped to SLVT
+E8   ``uoc_bank``     B0 final     met                   met            n/a      0   n/a              select and variant rule in A0
+                                                                                                      gates (24 cells, 11 moved)
+E9   ``uoc_bank``     B0 final     met                   met            n/a      0   14,204 (64%)     E8 with a buffer at the enable
+                                                                                                      (25 cells, 9 moved)
 ==== ================ ============ ===================== ============== ======== === ================ =================================
