@@ -102,8 +102,10 @@ The items below are open in this release.
 - A0 flat checks: hold at FF, -5.1 ps on 10 paths from ``fill_uop`` into the
   delivery, and the L3 registers up to 66.5 ps from the macro clock pins
   against 60 ps.
-- B0 top: the ECO's edit list differs from B0 behind the grant's first line,
-  its 33 cells exceed the 26 that the banks leave of the 150-cell budget,
-  and its trial layout misses setup at SS by 147.6 ps. B0's top layout,
-  views and sign-off are not delivered.
+- B0 top: no edit list yet matches B0 behind the grant's first line (the
+  latest adds 42 cells, within the 50 that the banks leave of the 150-cell
+  budget, and differs at 1 to 3 ends in about one word of a thousand), and
+  its trial layout misses setup by 78.7 ps at SS. The top's logic after a
+  bank's hit report takes 230 ps against the 150 ps that the bank's output
+  budget leaves it. B0's top layout, views and sign-off are not delivered.
 - The power in ``shift`` has not been computed.

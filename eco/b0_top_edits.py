@@ -549,296 +549,533 @@ def top_edits(netlist, reference, seed):
     for inst, pin in chosen[1]:
         editor.move(inst, pin, read_net)
     print(f"b0_top_edits: read-back on {chosen[0]} ({len(chosen[1])} loads), {main.total()} end bits differ")
+    return editor
 
-    # Hits of each thread's head, fused first
-    index = signature_index(main.model.values)
-    primed = {}
-    gates = {}
-    for thread in range(THREADS):
-        queue = f"g_thread[{thread}].u_hit_queue"
-        hits = [state(f"{queue}.control[{4 + bank}]") for bank in range(BANKS)]
-        fused = [state(f"{queue}.payload[{67 + 14 * bank}]") for bank in range(BANKS)]
-        hit_nets = [one_net(netlist, index, hit, f"thread {thread} hit") for hit in hits]
-        fused_nets = [one_net(netlist, index, value, f"thread {thread} variant") for value in fused]
-        pairs = []
-        for half in range(2):
-            net = editor.net(f"t{thread}_no_fused_{half}")
-            low, high = 2 * half, 2 * half + 1
-            editor.cell(net[len(NET_PREFIX):], "AOI22x1" + FAST, {"A1": hit_nets[low], "A2": fused_nets[low],
-                                                            "B1": hit_nets[high], "B2": fused_nets[high], "Y": net})
-            pairs.append(net)
-        no_fused = editor.net(f"t{thread}_no_fused")
-        editor.cell(no_fused[len(NET_PREFIX):], "AND2x2" + FAST, {"A": pairs[0], "B": pairs[1], "Y": no_fused})
-        primed[thread] = {"no_fused": no_fused, "hits": hit_nets, "fused": fused_nets, "nets": {}}
 
-        # Load pins of the hits, past their buffers and inverters
-        for bank in range(BANKS):
-            polarity_of = {}
-            for net in index.get(hits[bank].tobytes(), []):
-                polarity_of[net] = "+"
-            for net in index.get((~hits[bank]).tobytes(), []):
-                polarity_of[net] = "-"
-            for net, polarity in polarity_of.items():
-                for inst, pin in netlist.loads.get(net, []):
-                    master, inst_pins = netlist.cells[inst]
-                    if inst.startswith(PREFIX) or not main.model.combinational(master):
-                        continue
-                    outputs = [inst_pins[out] for out in functions[master] if out in inst_pins]
-                    if master.startswith(("INV", "BUF", "HB")) and outputs and outputs[0] in polarity_of:
-                        continue
-                    gates.setdefault(inst, []).append((thread, bank, polarity, pin, net))
+# -----------------------------------------------------------------------------
+# The grant's first line
+# -----------------------------------------------------------------------------
 
-    # Shadows of the primed hits stand in for them during the search, so
-    # that only the gates chosen add cells
-    shadows = {}
-    for thread in range(THREADS):
-        for bank in range(BANKS):
-            for polarity in "+-":
-                net = f"{PREFIX}shadow_t{thread}_b{bank}{polarity}"
-                master = "OA21x2" + FAST if polarity == "+" else "OAI21x1" + FAST
-                netlist.add(net + "_cell", master, {"A1": primed[thread]["fused"][bank], "A2": primed[thread]["no_fused"],
-                                                    "B": primed[thread]["hits"][bank], "Y": net})
-                shadows[(thread, bank, polarity)] = net
-                for search in (main, control):
-                    search.accept(*search.trial([net + "_cell"]))
+TREE = ("BUF", "HB", "INV", "CKINV")
 
-    # Whole gates are tried first, then single pins, for gates whose hit
-    # pins serve both selects
-    pins_of = {(inst, entry[3]): entry for inst, entries in gates.items() for entry in entries}
-    primed_pins = set()
+# Seeds of the closing check, none of them the search's. The rare
+# crossings of one thread fail in about one pattern of a thousand, which two
+# seeds missed.
+CHECK_SEEDS = [2, 3, 31, 37, 41, 53]
 
-    def set_pins(units, on):
-        for inst, pin in units:
-            thread, bank, polarity, _, net = pins_of[(inst, pin)]
-            netlist.connect(inst, pin, shadows[(thread, bank, polarity)] if on else net)
-            if on:
-                primed_pins.add((inst, pin))
-            else:
-                primed_pins.discard((inst, pin))
+# Patterns of the search, apart from the check's seeds
+SEARCH_PLANS = [(1, "even"), (1, "hits 0.8"), (5, "hits 0.2"), (7, "cross"), (11, "cross"),
+                (13, "hits 0.8"), (17, "even"), (19, "hits 0.2"), (23, "hits 0.2"), (29, "cross"),
+                (43, "upper banks"), (47, "upper banks")]
 
-    print(f"b0_top_edits: {len(gates)} gates load the hits")
-    gate_units = [[(inst, entry[3]) for entry in gates[inst]] for inst in sorted(gates)]
-    pin_units = [[unit] for unit in sorted(pins_of)]
-    for label, units in (("gates", gate_units), ("pins", pin_units)):
-        for round_number in range(6):
-            changed = False
-            for unit in units:
-                on = not all(item in primed_pins for item in unit)
-                before = {item: item in primed_pins for item in unit}
-                set_pins(unit, on)
-                cells = sorted({inst for inst, _ in unit})
-                wrong, overlay = main.trial(cells, unit)
-                if sum(wrong.values()) < main.total():
-                    main.accept(wrong, overlay)
-                    control.accept(*control.trial(cells, unit))
-                    changed = True
-                else:
-                    for item, state_before in before.items():
-                        set_pins([item], state_before)
-            print(f"b0_top_edits: {label} round {round_number + 1}: {len(primed_pins)} pins take the fused-first hits, "
-                  f"{main.total()} end bits differ")
-            if not changed:
-                break
-    # A gate whose output serves both selects gets a twin on the
-    # fused-first hits, and the loads that want it move to the twin. Gates
-    # after twinned ones are tried in turn, to three levels.
-    twins = {}
-    hit_pins = {}
-    for inst, entries in gates.items():
-        for thread, bank, polarity, pin, net in entries:
-            hit_pins[(inst, pin)] = shadows[(thread, bank, polarity)]
-    level = sorted(gates)
-    for depth in range(3):
-        following = []
-        for inst in level:
-            if inst in twins or inst.startswith(PREFIX):
-                continue
-            master, pins = netlist.cells[inst]
-            outputs = [pin for pin in pins if pin in functions[master]]
-            if len(outputs) != 1 or not main.model.combinational(master):
-                continue
-            output = pins[outputs[0]]
-            loads = []
-            for load, pin in netlist.loads.get(output, []):
-                load_master, load_pins = netlist.cells[load]
-                if load_master.startswith(("BUF", "HB")) and main.model.combinational(load_master):
-                    loads.extend(netlist.loads.get(load_pins["Y"], []))
-                else:
-                    loads.append((load, pin))
-            twin = f"{PREFIX}twin_{len(twins)}"
-            twin_pins = dict(pins)
-            changed_inputs = 0
-            # A gate on the fused-first hits gets a twin on the raw ones
-            for pin, net in pins.items():
-                if (inst, pin) in primed_pins:
-                    twin_pins[pin] = pins_of[(inst, pin)][4]
-                    changed_inputs += 1
-                elif (inst, pin) in hit_pins:
-                    twin_pins[pin] = hit_pins[(inst, pin)]
-                    changed_inputs += 1
-                else:
-                    driver = netlist.driver.get(net)
-                    if driver and driver[0] in twins:
-                        twin_pins[pin] = twins[driver[0]][0]
-                        changed_inputs += 1
-            loads = [(load, pin) for load, pin in loads if not load.startswith(PREFIX)]
-            if not changed_inputs or not loads:
-                continue
-            twin_pins[outputs[0]] = twin
-            netlist.add(twin + "_cell", master, twin_pins)
-            for search in (main, control):
-                search.accept(*search.trial([twin + "_cell"]))
-            moved = []
-            for load, pin in loads:
-                old_net = netlist.cells[load][1][pin]
-                netlist.connect(load, pin, twin)
+# The leaf classification reads the first plans only, to keep its rounds short
+CLASSIFY_PLANS = 4
+
+# Versions of a net besides A0's: R all hits raw, H the hits fused first and
+# the window ends raw, F both fused first and gated, a digit for one thread
+# and two letters for the threads apart
+RAILS = ("R", "H0", "H1", "H", "F0", "F1", "F", "F0H1", "H0F1")
+
+
+def search_bias(label):
+    if label == "hits 0.8":
+        return lambda key: 0.8 if ".u_hit_queue.control" in key else 0.5
+    if label == "hits 0.2":
+        return lambda key: 0.2 if ".u_hit_queue.control" in key else 0.5
+    if label == "cross":
+        return lambda key: 0.7 if (".u_hit_queue." in key or ".u_credit." in key) else 0.5
+    if label == "upper banks":
+        return upper_banks
+    return lambda key: 0.5
+
+
+def upper_banks(key):
+    """Crossings whose lines lie in banks 2 and 3, where a first line of a
+    lower bank is rare"""
+    match = re.search(r"\.u_hit_queue\.control\[(\d+)\]", key)
+    if match and int(match.group(1)) < 8:
+        return 0.8 if int(match.group(1)) % 4 >= 2 else 0.15
+    return 0.7 if (".u_hit_queue." in key or ".u_credit." in key) else 0.5
+
+
+def any_of(values):
+    result = ZERO.copy()
+    for value in values:
+        result = result | value
+    return result
+
+
+class FirstLine:
+    """The head's hits reach the grant's first line through gates found by
+    their function. Every such gate input takes the fused-first hit of its
+    bank, except those that a search over several pattern sets keeps on the
+    raw hit (claims, read addresses, second-line terms). Gates whose output
+    serves both kinds get a copy, and the loads that want the other kind
+    move to it. Ends of the crossing take the window end gated by the
+    variant check."""
+
+    def __init__(self, netlist, reference):
+        self.netlist = netlist
+        self.functions = netlist.functions
+        self.original = {name: (master, dict(pins)) for name, (master, pins) in netlist.cells.items()}
+        self.searches = [Search(netlist, reference, seed, search_bias(label)) for seed, label in SEARCH_PLANS]
+        self.copies = {}
+        self.count = 0
+        self.driving = {name for name in netlist.cells if self.drives(name)}
+        self.end_nets = {}
+        for key in sorted(self.searches[0].target):
+            if all(key in search.target for search in self.searches):
                 try:
-                    wrong, overlay = main.trial([load], [(load, pin)])
-                except RuntimeError:
-                    wrong = None
-                if wrong is not None and sum(wrong.values()) < main.total():
-                    main.accept(wrong, overlay)
-                    control.accept(*control.trial([load], [(load, pin)]))
-                    moved.append((load, pin, old_net))
-                else:
-                    netlist.connect(load, pin, old_net)
-            if moved:
-                twins[inst] = (twin, moved, twin_pins)
-                following.extend(load for load, _ in netlist.loads.get(output, []))
-                following.extend(load for load, _, _ in moved)
-            else:
-                netlist.remove(twin + "_cell")
-        level = sorted(set(following))
-    print(f"b0_top_edits: {len(twins)} gates twinned, {main.total()} end bits differ")
-    chosen_gates = sorted({inst for inst, _ in primed_pins})
+                    self.end_nets[key] = self.searches[0].model.end_net(key)
+                except KeyError:
+                    pass
 
-    # The shadows give way to real cells, in the polarities asked for
-    chosen = sorted(primed_pins)
-    set_pins(chosen, False)
-    twin_cells = []
-    for inst, (twin, moved, _) in reversed(list(twins.items())):
-        for load, pin, old_net in reversed(moved):
-            netlist.connect(load, pin, old_net)
-            twin_cells.append(load)
-    for inst, (twin, moved, _) in twins.items():
-        netlist.remove(twin + "_cell")
-    twin_cells = [cell for cell in twin_cells if cell in netlist.cells]
-    for net in shadows.values():
-        netlist.remove(net + "_cell")
-    for search in (main, control):
-        search.accept(*search.trial(sorted(set(chosen_gates) | set(twin_cells))))
+    # Netlist and patterns
 
-    def primed_net(thread, bank, polarity):
-        nets = primed[thread]["nets"]
-        if (bank, polarity) not in nets:
-            net = editor.net(f"t{thread}_b{bank}_hit_first" + ("" if polarity == "+" else "_n"))
-            master = "OA21x2" + FAST if polarity == "+" else "OAI21x1" + FAST
-            editor.cell(net[len(NET_PREFIX):], master, {"A1": primed[thread]["fused"][bank], "A2": primed[thread]["no_fused"],
-                                                   "B": primed[thread]["hits"][bank], "Y": net})
-            nets[(bank, polarity)] = net
-        return nets[(bank, polarity)]
+    def combinational(self, master):
+        return master not in self.netlist.boxes and not sequential(self.functions, master)
 
-    for inst, pin in chosen:
-        thread, bank, polarity, _, net = pins_of[(inst, pin)]
-        editor.move(inst, pin, primed_net(thread, bank, polarity))
-    twin_nets = {}
-    shadow_primed = {net: key for key, net in shadows.items()}
-    for inst, (twin, moved, twin_pins) in twins.items():
-        twin_nets[twin] = editor.net(f"twin_{inst}")
-    for inst, (twin, moved, twin_pins) in twins.items():
-        pins = {}
-        for pin, net in twin_pins.items():
-            if net in shadow_primed:
-                pins[pin] = primed_net(*shadow_primed[net])
-            else:
-                pins[pin] = twin_nets.get(net, net)
-        master = netlist.cells[inst][0]
-        editor.cell(f"twin_{inst}", master, pins)
-    for inst, (twin, moved, twin_pins) in twins.items():
-        for load, pin, old_net in moved:
-            editor.move(load, pin, twin_nets[twin])
-    print(f"b0_top_edits: first line fused-first, {main.total()} end bits differ, at {len(main.wrong)} ends")
+    def out_net(self, inst):
+        master, pins = self.netlist.cells[inst]
+        return [pins[pin] for pin in self.functions[master] if pin in pins][0]
 
-    # Crossing only between lines of one variant. The first line is fused
-    # exactly when a hit of the head is, so its variant is the complement of
-    # no_fused.
-    index = signature_index(main.model.values)
-    for thread in range(THREADS):
-        queue = f"g_thread[{thread}].u_hit_queue"
-        probe = [state(f"{queue}.control[{bank}]") for bank in range(BANKS)]
-        probe_variant = [state(f"{queue}.payload[{11 + 14 * bank}]") for bank in range(BANKS)]
-        second = np.zeros(WORDS, np.uint64)
-        below = np.zeros(WORDS, np.uint64)
-        for bank in range(BANKS):
-            second |= probe[bank] & ~below & probe_variant[bank]
-            below |= probe[bank]
-        same = editor.net(f"t{thread}_same_variant")
-        found = nets_of(netlist, index, second)
-        if found:
-            editor.cell(same[len(NET_PREFIX):], "XOR2x1_ASAP7_75t_R", {"A": primed[thread]["no_fused"], "B": found[0], "Y": same})
-        else:
-            second_low = one_net(netlist, index, ~second, f"thread {thread} second variant")
-            editor.cell(same[len(NET_PREFIX):], "XNOR2x1_ASAP7_75t_R", {"A": primed[thread]["no_fused"], "B": second_low, "Y": same})
-        primed[thread]["same"] = same
+    def drives(self, inst):
+        master, pins = self.netlist.cells[inst]
+        return any(self.netlist.loads.get(pins[pin]) or pins[pin] in self.netlist.outputs
+                   for pin in pins if pin in self.functions.get(master, {}))
 
-    # Each net in the fan-in of the ends still wrong is tried, gated by the
-    # variant check, and the best is kept until none is left
-    def gate_trial(net, polarity, thread):
-        loads = list(netlist.loads.get(net, []))
-        gated = f"{PREFIX}trial_gated"
-        if polarity == "+":
-            netlist.add("trial_gate", "AND2x2_ASAP7_75t_R", {"A": net, "B": primed[thread]["same"], "Y": gated})
-            added = ["trial_gate"]
-        else:
-            netlist.add("trial_inverse", "INVx1_ASAP7_75t_R", {"A": primed[thread]["same"], "Y": f"{PREFIX}trial_differ"})
-            netlist.add("trial_gate", "OR2x2_ASAP7_75t_R", {"A": net, "B": f"{PREFIX}trial_differ", "Y": gated})
-            added = ["trial_inverse", "trial_gate"]
-        for inst, pin in loads:
-            netlist.connect(inst, pin, gated)
-        try:
-            wrong, _ = main.trial(added + [inst for inst, _ in loads], loads)
-            total = sum(wrong.values())
-        except RuntimeError:
-            total = None
-        for inst, pin in loads:
+    def total(self):
+        return sum(search.total() for search in self.searches)
+
+    def trial(self, cells, pins):
+        results = []
+        for search in self.searches:
+            try:
+                results.append(search.trial(cells, pins))
+            except RuntimeError:
+                return None
+        return results
+
+    def accept(self, results):
+        for search, result in zip(self.searches, results):
+            search.accept(*result)
+
+    def monotone(self, results, pins):
+        """No end bit that is right turns wrong"""
+        for search, (_, overlay) in zip(self.searches, results):
+            keys = set()
+            for net in overlay:
+                keys.update(search.model.end_keys(net))
+            for inst, pin in pins:
+                master, inst_pins = self.netlist.cells[inst]
+                if not search.model.combinational(master):
+                    keys.update(key for key in search.model.end_keys(inst_pins[pin]) if key.rsplit("/", 1)[-1] == pin)
+            for key in keys:
+                if key in search.target:
+                    new = search.model.end_value(key, overlay) ^ search.target[key]
+                    old = search.model.end_value(key) ^ search.target[key]
+                    if (new & ~old).any():
+                        return False
+        return True
+
+    def better(self, inst, pin, strict=True):
+        """Keeps the pin's new net if the ends gain and none loses"""
+        before = self.total()
+        results = self.trial([inst], [(inst, pin)])
+        if results is None or not self.monotone(results, [(inst, pin)]):
+            return False
+        after = sum(sum(wrong.values()) for wrong, _ in results)
+        if after < before or (not strict and after == before):
+            self.accept(results)
+            return True
+        return False
+
+    def cell(self, label, master, pins, original=None):
+        self.count += 1
+        name = f"{PREFIX}{label}_{self.count}"
+        net = f"{NET_PREFIX}{label}_{self.count}"
+        pins = dict(pins)
+        outputs = list(self.functions[master])
+        for number, out in enumerate(outputs):
+            pins[out] = net if number == 0 else f"{net}_{out}"
+        self.netlist.add(name, master, pins)
+        if original:
+            self.copies[name] = original
+        for search in self.searches:
+            search.model.source(name)
+        self.accept(self.trial([name], []))
+        self.last = name
+        return {out: pins[out] for out in outputs}
+
+    def state(self, search, base):
+        master, pins = self.netlist.cells[register(self.netlist, base)]
+        values = search.model.values
+        return ~values[pins["QN"]] if "QN" in pins else values[pins["Q"]]
+
+    def find(self, values, what):
+        index = signature_index(self.searches[0].model.values)
+        nets = [net for net in index.get(values[0].tobytes(), []) if net in self.netlist.driver]
+        nets = [net for net in nets if all(np.array_equal(search.model.values.get(net), value)
+                                           for search, value in zip(self.searches, values))]
+        if not nets:
+            sys.exit(f"b0_top_edits: no net of {what}")
+        return sorted(nets, key=lambda net: (net.startswith(PREFIX), net))[0]
+
+    # Sources
+
+    def leaves(self, root, polarity):
+        """Gate pins fed from a register through buffers and inverters"""
+        found = []
+        stack = [(root, polarity)]
+        while stack:
+            net, sign = stack.pop()
+            for inst, pin in self.netlist.loads.get(net, []):
+                master, pins = self.netlist.cells[inst]
+                if master.startswith(TREE) and self.combinational(master):
+                    flip = not master.startswith(("BUF", "HB"))
+                    stack.append((self.out_net(inst), ("-" if sign == "+" else "+") if flip else sign))
+                elif not inst.startswith(PREFIX):
+                    found.append((inst, pin, sign, net))
+        return found
+
+    def sources(self):
+        netlist = self.netlist
+        self.source = {}
+        self.thread_of = {}
+        self.window_keys = set()
+        self.gated = {}
+        for thread in range(THREADS):
+            queue = f"g_thread[{thread}].u_hit_queue"
+            words = []
+            for search in self.searches:
+                hits = [self.state(search, f"{queue}.control[{4 + bank}]") for bank in range(BANKS)]
+                probes = [self.state(search, f"{queue}.control[{bank}]") for bank in range(BANKS)]
+                fused = [self.state(search, f"{queue}.payload[{67 + 14 * bank}]") for bank in range(BANKS)]
+                probe_fused = [self.state(search, f"{queue}.payload[{11 + 14 * bank}]") for bank in range(BANKS)]
+                lowest_probe = [probes[bank] & ~any_of(probes[:bank]) for bank in range(BANKS)]
+                words.append({"hits": hits, "fused": fused,
+                              "second": any_of(lowest_probe[bank] & probe_fused[bank] for bank in range(BANKS))})
+            hit_nets = [self.find([word["hits"][bank] for word in words], f"thread {thread} hit") for bank in range(BANKS)]
+            fused_nets = [self.find([word["fused"][bank] for word in words], f"thread {thread} variant") for bank in range(BANKS)]
+            second = self.find([word["second"] for word in words], f"thread {thread} second variant")
+
+            # No fused hit at the head, and each hit fused first
+            halves = [self.cell(f"t{thread}_no_fused_{half}", "AOI22x1" + FAST,
+                                {"A1": hit_nets[2 * half], "A2": fused_nets[2 * half],
+                                 "B1": hit_nets[2 * half + 1], "B2": fused_nets[2 * half + 1]})["Y"] for half in range(2)]
+            no_fused = self.cell(f"t{thread}_no_fused", "AND2x2" + FAST, {"A": halves[0], "B": halves[1]})["Y"]
+            first = {}
+            for bank in range(BANKS):
+                for sign, master in (("+", "OA21x2"), ("-", "OAI21x1")):
+                    first[(bank, sign)] = self.cell(f"t{thread}_b{bank}_hit_first" + ("" if sign == "+" else "_n"), master + FAST,
+                                                    {"A1": fused_nets[bank], "A2": no_fused, "B": hit_nets[bank]})["Y"]
+
+            # The first line is fused when any hit is, so the variants agree
+            # when no_fused differs from the second line's variant
+            same = self.cell(f"t{thread}_same_variant", "XOR2x1_ASAP7_75t_R", {"A": no_fused, "B": second})["Y"]
+
+            for bank in range(BANKS):
+                qn = netlist.cells[register(netlist, f"{queue}.control[{4 + bank}]")][1]["QN"]
+                for inst, pin, sign, _ in self.leaves(qn, "-"):
+                    self.source[(inst, pin)] = first[(bank, sign)]
+                    self.thread_of[(inst, pin)] = thread
+                pins = netlist.cells[register(netlist, f"{queue}.payload[{62 + 14 * bank}]")][1]
+                root, sign = (pins["QN"], "-") if "QN" in pins else (pins["Q"], "+")
+                for inst, pin, leaf_sign, net in self.leaves(root, sign):
+                    if inst.startswith("g_thread[") or not self.combinational(netlist.cells[inst][0]):
+                        continue
+                    key = (thread, bank, leaf_sign)
+                    if key not in self.gated:
+                        master = "AND2x2_ASAP7_75t_R" if leaf_sign == "+" else "NAND2x1_ASAP7_75t_R"
+                        self.gated[key] = self.cell(f"t{thread}_b{bank}_ends_window", master, {"A": net, "B": same})["Y"]
+                    self.source[(inst, pin)] = self.gated[key]
+                    self.thread_of[(inst, pin)] = thread
+                    self.window_keys.add((inst, pin))
+        self.raw = {}
+        print(f"b0_top_edits: {len(self.source)} gate pins take the hits or window ends of the head")
+
+    # Leaf classification
+
+    def overlay(self, search, on):
+        netlist = self.netlist
+        old = {}
+        for key in on:
+            inst, pin = key
+            old[key] = netlist.cells[inst][1][pin]
+            netlist.connect(inst, pin, self.source[key])
+        overlay = search.model.propagate(sorted({inst for inst, _ in on}))
+        for (inst, pin), net in old.items():
             netlist.connect(inst, pin, net)
-        for name in added:
-            netlist.remove(name)
+        return overlay
+
+    def objective(self, on, either):
+        """End bits wrong with the given pins on the new sources; with
+        either, an end may also keep A0's value"""
+        searches = self.searches[:CLASSIFY_PLANS]
+        overlays = [self.overlay(search, on) for search in searches]
+        total = 0
+        for key, net in self.end_nets.items():
+            new = raw = 0
+            for search, overlay in zip(searches, overlays):
+                value = search.model.values.get(net)
+                raw += popcount(value ^ search.target[key])
+                new += popcount(overlay.get(net, value) ^ search.target[key])
+            total += min(raw, new) if either else new
         return total
 
-    for number in range(4):
-        if not main.wrong:
-            break
-        worst = max(main.wrong, key=main.wrong.get)
-        best = None
-        for net in cone(netlist, main.model.end_net(worst), 10):
-            if net not in netlist.driver or net.startswith(PREFIX):
+    def classify(self):
+        candidates = sorted(key for key in self.source if self.combinational(self.netlist.cells[key[0]][0]))
+        on = {key for key in candidates if not key[0].startswith("g_thread[")}
+        for either in (True, False):
+            current = self.objective(on, either)
+            for _ in range(4):
+                improved = False
+                for key in candidates:
+                    on ^= {key}
+                    value = self.objective(on, either)
+                    if value < current:
+                        current = value
+                        improved = True
+                    else:
+                        on ^= {key}
+                if not improved or current == 0:
+                    break
+            print(f"b0_top_edits: {len(on)} of {len(candidates)} gate pins on the new sources, "
+                  f"{current} end bits differ{' where A0 is not kept' if either else ''}")
+        self.on = on
+
+        # The pins chosen move for good
+        for key in sorted(on):
+            inst, pin = key
+            self.raw[key] = self.netlist.cells[inst][1][pin]
+            self.netlist.connect(inst, pin, self.source[key])
+        self.accept(self.trial(sorted({inst for inst, _ in on}), sorted(on)))
+        print(f"b0_top_edits: first line on the fused-first hits, {self.total()} end bits differ")
+
+    # Copies
+
+    def through_buffers(self, net):
+        loads = []
+        for inst, pin in self.netlist.loads.get(net, []):
+            master = self.netlist.cells[inst][0]
+            if master.startswith(("BUF", "HB")) and self.combinational(master):
+                loads.extend(self.through_buffers(self.out_net(inst)))
+            else:
+                loads.append((inst, pin))
+        return loads
+
+    def twins(self):
+        """Gates on the leaves get a copy with the other choice on their
+        leaf pins, for the loads that gain by it"""
+        netlist = self.netlist
+        leaf_gates = {}
+        for key in self.source:
+            if self.combinational(netlist.cells[key[0]][0]) and not key[0].startswith("g_thread["):
+                leaf_gates.setdefault(key[0], []).append(key)
+        made = 0
+        for inst in sorted(leaf_gates):
+            master, pins = netlist.cells[inst]
+            flips = {pin: (self.raw[(inst, pin)] if (inst, pin) in self.on else self.source[(inst, pin)])
+                     for _, pin in leaf_gates[inst]}
+            inputs = {pin: flips.get(pin, net) for pin, net in pins.items() if pin not in self.functions[master]}
+            outputs = self.cell(f"twin_{re.sub(r'[^A-Za-z0-9]+', '_', inst).strip('_')}", master, inputs, original=inst)
+            twin = self.last
+            twin_net = list(outputs.values())[0]
+            moved = 0
+            for load, pin in self.through_buffers(self.out_net(inst)):
+                if load.startswith(PREFIX):
+                    continue
+                old = netlist.cells[load][1][pin]
+                netlist.connect(load, pin, twin_net)
+                if self.better(load, pin):
+                    moved += 1
+                else:
+                    netlist.connect(load, pin, old)
+            if moved:
+                made += 1
+            else:
+                netlist.remove(twin)
+                self.copies.pop(twin, None)
+        print(f"b0_top_edits: {made} gates copied with the other choice, {self.total()} end bits differ")
+
+    def rail(self, net, rail, memo):
+        key = (net, rail)
+        if key in memo:
+            return memo[key]
+        netlist = self.netlist
+        driver = netlist.driver.get(net)
+        if driver is None:
+            memo[key] = net
+            return net
+        inst, _ = driver
+        master, pins = netlist.cells[inst]
+        if inst in self.copies:
+            memo[key] = self.rail(self.out_net(self.copies[inst]), rail, memo)
+            return memo[key]
+        if not self.combinational(master) or inst.startswith(PREFIX):
+            memo[key] = net
+            return net
+        inputs = {}
+        for pin, other in pins.items():
+            if pin in self.functions[master]:
                 continue
-            driver_master = netlist.cells[netlist.driver[net][0]][0]
-            if not main.model.combinational(driver_master):
+            leaf = (inst, pin)
+            if leaf in self.source:
+                raw = self.raw.get(leaf, other)
+                thread = self.thread_of[leaf]
+                kind = rail[2 * thread] if len(rail) == 4 else rail[0]
+                if rail == "R" or (len(rail) == 2 and int(rail[1]) != thread):
+                    inputs[pin] = raw
+                elif kind == "F":
+                    inputs[pin] = self.source[leaf]
+                else:
+                    inputs[pin] = raw if leaf in self.window_keys else self.source[leaf]
+            else:
+                inputs[pin] = self.rail(other, rail, memo)
+        if all(inputs[pin] == pins[pin] for pin in inputs):
+            memo[key] = net
+            return net
+        outputs = self.cell(f"{rail}_{re.sub(r'[^A-Za-z0-9]+', '_', inst).strip('_')}", master, inputs, original=inst)
+        for out, new in outputs.items():
+            if out in pins:
+                memo[(pins[out], rail)] = new
+        return memo[key]
+
+    def same_value(self, first, second):
+        return all(np.array_equal(search.model.values.get(first), search.model.values.get(second)) for search in self.searches)
+
+    def rails(self):
+        """Loads nearest the leaves first take a version of their net built
+        from the raw or new sources, where the ends gain and none loses"""
+        netlist = self.netlist
+        nets = set()
+        for search in self.searches:
+            for key in search.wrong:
+                nets.update(cone(netlist, search.model.end_net(key), 16))
+        depth = {}
+        frontier = [self.out_net(inst) for inst in sorted({key[0] for key in self.source}) if self.combinational(netlist.cells[inst][0])]
+        for level in range(40):
+            following = []
+            for net in frontier:
+                if net in depth:
+                    continue
+                depth[net] = level
+                for load, _ in netlist.loads.get(net, []):
+                    master, pins = netlist.cells[load]
+                    if self.combinational(master):
+                        following.extend(pins[pin] for pin in self.functions[master] if pin in pins)
+            frontier = following
+        candidates = sorted((net for net in nets if net in netlist.driver and self.combinational(netlist.cells[netlist.driver[net][0]][0])),
+                            key=lambda net: (depth.get(net, 99), net))
+        memo = {}
+        moved = 0
+        for _ in range(2):
+            for net in candidates:
+                if not self.total():
+                    break
+                for load, pin in list(netlist.loads.get(net, [])):
+                    if load.startswith(PREFIX):
+                        continue
+                    for rail in RAILS:
+                        other = self.rail(net, rail, memo)
+                        if other == net or self.same_value(other, net):
+                            continue
+                        netlist.connect(load, pin, other)
+                        if self.better(load, pin):
+                            moved += 1
+                            break
+                        netlist.connect(load, pin, net)
+        print(f"b0_top_edits: {moved} loads moved to raw or fused-first versions, {self.total()} end bits differ")
+
+    # Clean-up
+
+    def sweep(self):
+        changed = True
+        while changed:
+            changed = False
+            for name in [name for name in self.netlist.cells if name not in self.original]:
+                if not sequential(self.functions, self.netlist.cells[name][0]) and not self.drives(name):
+                    self.netlist.remove(name)
+                    self.copies.pop(name, None)
+                    changed = True
+
+    def prune(self):
+        """Moved pins go back to their A0 nets where no end loses"""
+        netlist = self.netlist
+        reverted = 0
+        for name in sorted(self.original):
+            if name not in netlist.cells:
                 continue
-            for thread in range(THREADS):
-                for polarity in "+-":
-                    total = gate_trial(net, polarity, thread)
-                    if total is not None and (best is None or total < best[0]):
-                        best = (total, net, polarity, thread)
-        if best is None or best[0] >= main.total():
-            break
-        total, net, polarity, thread = best
-        loads = list(netlist.loads.get(net, []))
-        gated = editor.net(f"t{thread}_cross_{number}")
-        if polarity == "+":
-            editor.cell(gated[len(NET_PREFIX):], "AND2x2_ASAP7_75t_R", {"A": net, "B": primed[thread]["same"], "Y": gated})
-        else:
-            differ = editor.net(f"t{thread}_variant_differs")
-            if differ not in netlist.driver:
-                editor.cell(differ[len(NET_PREFIX):], "INVx1_ASAP7_75t_R", {"A": primed[thread]["same"], "Y": differ})
-            editor.cell(gated[len(NET_PREFIX):], "OR2x2_ASAP7_75t_R", {"A": net, "B": differ, "Y": gated})
-        for inst, pin in loads:
-            editor.move(inst, pin, gated)
-        print(f"b0_top_edits: thread {thread} crossing gated on {net} ({polarity}, {len(loads)} loads), "
-              f"{main.total()} end bits differ")
-    return editor
+            before = self.original[name][1]
+            for pin, net in sorted(netlist.cells[name][1].items()):
+                if pin in before and before[pin] != net:
+                    netlist.connect(name, pin, before[pin])
+                    if self.better(name, pin, strict=False):
+                        reverted += 1
+                    else:
+                        netlist.connect(name, pin, net)
+        self.sweep()
+        print(f"b0_top_edits: {reverted} moved pins taken back, {self.total()} end bits differ")
+
+    def fold(self):
+        """A copy whose A0 gate drives nothing now takes that gate's place"""
+        netlist = self.netlist
+        folded = 0
+        for name in sorted(self.copies):
+            original = self.copies[name]
+            if name not in netlist.cells or original not in netlist.cells or self.drives(original):
+                continue
+            master, pins = netlist.cells[name]
+            original_pins = netlist.cells[original][1]
+            if netlist.cells[original][0] != master:
+                continue
+            for pin, net in pins.items():
+                if pin not in self.functions[master]:
+                    netlist.connect(original, pin, net)
+            for pin, net in pins.items():
+                if pin in self.functions[master] and pin in original_pins:
+                    for load, load_pin in list(netlist.loads.get(net, [])):
+                        netlist.connect(load, load_pin, original_pins[pin])
+            netlist.remove(name)
+            del self.copies[name]
+            folded += 1
+        self.accept(self.trial(sorted(name for name in netlist.cells if self.combinational(netlist.cells[name][0])), []))
+        print(f"b0_top_edits: {folded} copies folded into their A0 gates, {self.total()} end bits differ")
+
+    def run(self):
+        self.sources()
+        self.classify()
+        self.twins()
+        self.rails()
+        self.sweep()
+        self.prune()
+        self.fold()
+
+    def lines(self):
+        """Cells added, pins moved and A0 gates left driving nothing"""
+        netlist = self.netlist
+        lines = []
+        for name, (master, pins) in netlist.cells.items():
+            if name not in self.original:
+                pin_list = " ".join(f"{pin} {{{net}}}" for pin, net in pins.items())
+                lines.append(f"eco_cell {{{name}}} {master} {{{pin_list}}}")
+        for name, (master, pins) in netlist.cells.items():
+            if name in self.original:
+                before = self.original[name][1]
+                for pin, net in pins.items():
+                    if before.get(pin) != net:
+                        lines.append(f"eco_move {{{name}}} {pin} {{{net}}}")
+        removed = []
+        changed = True
+        while changed:
+            changed = False
+            for name, (master, pins) in list(netlist.cells.items()):
+                if name in self.driving and self.combinational(master) and not self.drives(name):
+                    netlist.remove(name)
+                    removed.append(name)
+                    changed = True
+        lines.extend(f"eco_remove {{{name}}}" for name in removed)
+        return lines, removed
 
 
 # -----------------------------------------------------------------------------
@@ -855,6 +1092,8 @@ def check(netlist, reference, seeds):
         "hits 0.8": lambda key: 0.8 if ".u_hit_queue.control" in key else 0.5,
         "hits 0.2": lambda key: 0.2 if ".u_hit_queue.control" in key else 0.5,
         "CTRL": control_bias,
+        "cross": search_bias("cross"),
+        "upper banks": upper_banks,
     }
     for seed in seeds:
         for label, bias in biases.items():
@@ -886,19 +1125,24 @@ def main():
     reference.index(functions)
 
     editor = top_edits(netlist, reference, seed=1)
-    failed = check(netlist, reference, seeds=[2, 3])
+    first_line = FirstLine(netlist, reference)
+    first_line.run()
+    grant_lines, removed = first_line.lines()
+    failed = check(netlist, reference, seeds=CHECK_SEEDS)
 
     kinds = {}
-    for name, master in editor.cells:
+    added = [(name, master) for name, master in editor.cells]
+    added += [(line.split()[1].strip("{}"), line.split()[2]) for line in grant_lines if line.startswith("eco_cell")]
+    for name, master in added:
         kind = re.sub(r"x\d+f?_ASAP7.*|xp\d+_ASAP7.*", "", master)
         kinds[kind] = kinds.get(kind, 0) + 1
-    lines = editor.edits.lines
+    lines = editor.edits.lines + grant_lines
     with open(args.out, "w") as out:
-        out.write(f"# Generated by eco/b0_top_edits.py from {os.path.basename(args.netlist)}: {editor.edits.added} cells\n")
+        out.write(f"# Generated by eco/b0_top_edits.py from {os.path.basename(args.netlist)}: {len(added)} cells\n")
         out.write("\n".join(lines) + "\n")
-    print(f"b0_top_edits: siskin_uoc: {editor.edits.added} cells added ("
+    print(f"b0_top_edits: siskin_uoc: {len(added)} cells added ("
           + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())) + f"), "
-          f"{sum(line.startswith('eco_move') for line in lines)} pins moved")
+          f"{sum(line.startswith('eco_move') for line in lines)} pins moved, {len(removed)} cells removed")
     if failed:
         sys.exit(f"b0_top_edits: {failed} ends differ from B0 or are missing")
 

@@ -448,12 +448,40 @@ fused-first selects 8 or more, and copies of the shared gates about 10)
 gives 30 to 35 cells. That is over the 26 that E7 leaves, and within the
 54 that E8 leaves.
 
+A third list builds the first line's signals rather than searching gate
+by gate. It finds each thread's hits, variants and second-line variant by
+signature, builds the absence of a fused hit, the fused-first hit of each
+bank in both polarities, the variant check and the window ends gated by
+it, and gives every gate input fed by the hit trees the fused-first hit,
+except in the hit queues. A classification over four word sets keeps 70 of
+178 such inputs on the raw hit (claims, read-address selects and
+second-line terms). Shared A0 gates get a copy, and a load moves to the
+copy only where no end that was right turns wrong. It adds 42 cells (12
+AND2, 6 OA21, 5 OAI21, 5 AO22, 4 AOI22, 2 XOR2, 2 OR2, 2 INV, AO21, AO33,
+BUF and the SDFH of the register bit, 10 of them copies of A0 gates) and
+removes 2, and it passed the check's eight sets of seeds 2 and 3 with no
+end differing. On sets of other seeds it differed at 1 to 3 ends in 9 of
+12 (``u_grant.resp_next_addr[48]``, ``read_valid[3]`` and
+``reserved_thread[1]``, thread 1's first line and crossing, each in 1 or 2
+of 1,024 words), so it is not B0. The check now runs six seeds, with
+crossing and upper-bank biases beside the four of before (``CHECK_SEEDS``,
+36 sets). On this list it finds no difference in the sets of seeds 2 and 3
+and 24 differing ends in those of seeds 31, 37, 41 and 53, and the script
+exits with that count, so ``make eco-b0-siskin_uoc`` stops there.
+
+Laid out once from that list (E10, 4 threads), the top's final report read
+-78.7 ps of setup at SS (TNS -1,492.4 ps), hold met at both corners, 0 A0
+cells moved, 104 and then 25 nets routed again, 1,186 cells swapped to SLVT
+and no router violation. The worst ends are those of E5b,
+``u_sequencer.ready`` of each thread (-78.7 and -64.9 ps) and thread 0's
+hit-queue control registers (-60.2 ps).
+
 6 What is open
 --------------
 
 - The top's edit list, which differs from B0 behind the grant's first line
-  (best 39 cells, with 2 to 6 ends differing in each set), and its setup at
-  SS. In A0 the hit reports reach the hit queues with 6.7 ps of slack (top
+  (42 cells, differing at 1 to 3 ends in 9 of 12 sets of new seeds), and its
+  setup at SS (-78.7 ps in E10). In A0 the hit reports reach the hit queues with 6.7 ps of slack (top
   run T31), not the 40 ps of ECO reserve that the plan holds on L2b, and the
   head-to-credit paths had little more. With E7's bank views and the SLVT
   round the old list's layout misses by 88.0 ps (E5b), and the top's part of

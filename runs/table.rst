@@ -389,4 +389,6 @@ E8   ``uoc_bank``     B0 final     met                   met            n/a     
                                                                                                       gates (24 cells, 11 moved)
 E9   ``uoc_bank``     B0 final     met                   met            n/a      0   14,204 (64%)     E8 with a buffer at the enable
                                                                                                       (25 cells, 9 moved)
+E10  ``siskin_uoc``   B0 trial     -78.7 / -1,492.4      met            n/a      0   114,644 (74%)    third list (42 cells, not B0 on
+                                                                                                      new seeds), E9's bank views
 ==== ================ ============ ===================== ============== ======== === ================ =================================
