@@ -86,6 +86,7 @@ proc eco_cell {name master_name pins} {
 proc eco_move {inst_name pin net_name} {
   set inst  [eco_find Inst $inst_name]
   set iterm [$inst findITerm $pin]
+  lappend ::eco_touched $inst
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     lappend ::eco_nets $old
@@ -147,6 +148,7 @@ set ::eco_cells   {}
 set ::eco_ports   {}
 set ::eco_removed {}
 set ::eco_changed {}
+set ::eco_touched {}
 
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -367,7 +369,64 @@ proc eco_moved {before} {
   close $channel
 }
 
-eco_legalize [concat $::eco_cells $::eco_changed]
+# The hit reports' drivers go to their pins. The flow left some output
+# buffers up to 120 um inside the bank, midway along the wire from their
+# logic, so that the top's load hung at the end of that wire's resistance.
+# A buffer whose net goes to the pin alone, and which stands further than
+# ECO_PORT_REACH from it, is put at the pin and legalized with the edits.
+# Nearer ones stay, since their logic is weak and would then drive the wire.
+proc eco_port_drivers {patterns reach} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set moved {}
+  foreach bterm [$block getBTerms] {
+    set name  [$bterm getName]
+    set named 0
+    foreach pattern $patterns {
+      set named [expr {$named || [string match $pattern $name]}]
+    }
+    if {[$bterm getIoType] ne "OUTPUT" || !$named} {
+      continue
+    }
+    set iterms [[$bterm getNet] getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set inst   [[lindex $iterms 0] getInst]
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set px  [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py  [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]
+    if {$distance <= $reach} {
+      continue
+    }
+    $inst setLocation \
+      [expr {min(max($px - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+      [expr {min(max($py - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend ::eco_nets [$iterm getNet]
+      }
+    }
+    lappend moved $inst
+    utl::info FLW 974 [format "%s: %s %s from %.1f um to its pin" $name [$inst getName] [$master getName] $distance]
+  }
+  return $moved
+}
+
+set ::eco_drivers {}
+if {[env_var_exists_and_non_empty ECO_PORT_DRIVERS]} {
+  set ::eco_drivers [eco_port_drivers $::env(ECO_PORT_DRIVERS) $::env(ECO_PORT_REACH)]
+}
+utl::info FLW 975 "[llength $::eco_drivers] output drivers brought to their pins"
+
+eco_legalize [concat $::eco_cells $::eco_changed $::eco_drivers]
 eco_moved $before
 eco_reroute $::eco_nets "edits"
 
@@ -379,12 +438,47 @@ set_propagated_clock [all_clocks]
 eco_extract
 eco_slack "B0 edits"
 
+# Registers that the new cells load take their SLVT twin in place with
+# ECO_LAUNCH_VT. The twin shares the footprint and pins, so the clock tree
+# keeps its sinks and wires.
+if {[env_var_exists_and_non_empty ECO_LAUNCH_VT] && $::env(ECO_LAUNCH_VT)} {
+  set launch_swapped 0
+  foreach inst $::eco_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set driver [$other getInst]
+        set master [[$driver getMaster] getName]
+        if {![$other isOutputSignal] || ![string match SDF* $master]
+            || ![regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL target]} {
+          continue
+        }
+        replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$target] 0]
+        incr launch_swapped
+      }
+    }
+  }
+  utl::info FLW 977 "$launch_swapped registers that the new cells load swapped to SLVT"
+  eco_slack "B0 registers"
+}
+
 # Round 2: only the new and changed cells are sized, with the fastest
 # threshold free, since the selects lie on the hit reports' path. With
 # ECO_SIZE_DRIVERS, so are the A0 gates that drive their inputs, which the
 # merged terms load.
 set_dont_use $::env(DONT_USE_CELLS)
-set sized [concat $::eco_cells $::eco_changed]
+set sized [concat $::eco_cells $::eco_changed $::eco_drivers]
+if {[env_var_exists_and_non_empty ECO_SIZE_LOADS] && $::env(ECO_SIZE_LOADS)} {
+  foreach inst [lsort -unique $::eco_touched] {
+    if {[lsearch -exact $sized $inst] < 0 && ![regexp {^(SDF|DFF|ICG|DHL|DLL|fakeram)} [[$inst getMaster] getName]]
+        && ![[$inst getMaster] isBlock]} {
+      lappend sized $inst
+    }
+  }
+}
 if {[info exists ::env(ECO_SIZE_DRIVERS)] && $::env(ECO_SIZE_DRIVERS)} {
   foreach inst [concat $::eco_cells $::eco_changed] {
     foreach iterm [$inst getITerms] {
@@ -402,42 +496,47 @@ if {[info exists ::env(ECO_SIZE_DRIVERS)] && $::env(ECO_SIZE_DRIVERS)} {
     }
   }
 }
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $sized $inst] < 0} {
-    $inst setDoNotTouch 1
+proc eco_size {sized route_label slack_label} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $sized $inst] < 0} {
+      $inst setDoNotTouch 1
+    }
   }
-}
-set masters [lmap inst $sized {[$inst getMaster] getName}]
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_pin_swap -skip_gate_cloning -verbose
-set resized {}
-set nets {}
-foreach inst $sized master $masters {
-  if {[[$inst getMaster] getName] ne $master} {
-    lappend resized $inst
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-        lappend nets [$iterm getNet]
+  set masters [lmap inst $sized {[$inst getMaster] getName}]
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_pin_swap -skip_gate_cloning -verbose
+  set resized {}
+  set nets {}
+  foreach inst $sized master $masters {
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend resized $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          lappend nets [$iterm getNet]
+        }
       }
     }
   }
-}
-set drivers 0
-foreach inst $resized {
-  if {[lsearch -exact [concat $::eco_cells $::eco_changed] $inst] < 0} {
-    incr drivers
+  set drivers 0
+  foreach inst $resized {
+    if {[lsearch -exact [concat $::eco_cells $::eco_changed] $inst] < 0} {
+      incr drivers
+    }
   }
+  utl::info FLW 970 "[llength $resized] cells resized, $drivers of them A0 drivers of the edits"
+  eco_legalize $resized
+  eco_moved $::before
+  eco_reroute $nets $route_label
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  eco_extract
+  eco_slack "B0 $slack_label"
 }
-utl::info FLW 970 "[llength $resized] cells resized, $drivers of them A0 drivers of the edits"
-eco_legalize $resized
-eco_moved $before
-eco_reroute $nets "sizing"
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-eco_extract
-eco_slack "B0 sized"
+
+eco_size $sized sizing sized
 
 # Round 3: cells on paths that still miss, A0's among them, swap to SLVT in
 # place. The flavours share their footprint and pins, so no cell moves and
@@ -495,6 +594,27 @@ dict for {name master} $swapped {
 }
 utl::info FLW 973 "[dict size $swapped] cells swapped to SLVT, $a0_swapped of them A0's"
 eco_slack "B0 swapped"
+
+# With ECO_SIZE_ROUNDS of 2 the same cells are sized again on the swapped
+# layout, whose worst paths have moved
+if {[env_var_exists_and_non_empty ECO_SIZE_ROUNDS] && $::env(ECO_SIZE_ROUNDS) > 1} {
+  eco_size $sized resizing resized
+}
+
+# Round 4: the hit reports, the ports of ECO_PORT_DRIVERS. A0's met their budget with about 85 ps to spare,
+# which the top's logic behind them uses, so cells on hit paths that miss
+# ECO_HIT_BUDGET swap to SLVT in place as in round 3. The level's own
+# budgets are read again after.
+if {[env_var_exists_and_non_empty ECO_HIT_BUDGET]} {
+  set_output_delay {*}[at_mean_arrival clk] -max $::env(ECO_HIT_BUDGET) [get_ports $::env(ECO_PORT_DRIVERS)]
+  eco_slack "B0 hit budget"
+  set hit_swapped [eco_vt_swap $::env(ECO_SETUP_MARGIN)]
+  utl::info FLW 976 "[dict size $hit_swapped] cells swapped to SLVT on the hit reports"
+  eco_slack "B0 hit reports"
+  read_sdc $::env(LEVEL_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  eco_slack "B0 final"
+}
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

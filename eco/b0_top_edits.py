@@ -712,6 +712,13 @@ class FirstLine:
         values = search.model.values
         return ~values[pins["QN"]] if "QN" in pins else values[pins["Q"]]
 
+    def inverted(self, base, net):
+        """A register's QN, or an inverter of its true net"""
+        pins = self.netlist.cells[register(self.netlist, base)][1]
+        if "QN" in pins:
+            return pins["QN"]
+        return self.cell(f"{re.sub(r'[^A-Za-z0-9]+', '_', base).strip('_')}_n", "INVx2" + FAST, {"A": net})["Y"]
+
     def find(self, values, what):
         index = signature_index(self.searches[0].model.values)
         nets = [net for net in index.get(values[0].tobytes(), []) if net in self.netlist.driver]
@@ -759,16 +766,25 @@ class FirstLine:
             fused_nets = [self.find([word["fused"][bank] for word in words], f"thread {thread} variant") for bank in range(BANKS)]
             second = self.find([word["second"] for word in words], f"thread {thread} second variant")
 
-            # No fused hit at the head, and each hit fused first
-            halves = [self.cell(f"t{thread}_no_fused_{half}", "AOI22x1" + FAST,
-                                {"A1": hit_nets[2 * half], "A2": fused_nets[2 * half],
-                                 "B1": hit_nets[2 * half + 1], "B2": fused_nets[2 * half + 1]})["Y"] for half in range(2)]
-            no_fused = self.cell(f"t{thread}_no_fused", "AND2x2" + FAST, {"A": halves[0], "B": halves[1]})["Y"]
+            # Each hit fused first, two gates from the registers. A bank's
+            # hit is first unless it is cracked and another bank's is fused,
+            # so the other banks' terms are taken at the registers' QN.
+            hit_n = [self.inverted(f"{queue}.control[{4 + bank}]", hit_nets[bank]) for bank in range(BANKS)]
+            fused_n = [self.inverted(f"{queue}.payload[{67 + 14 * bank}]", fused_nets[bank]) for bank in range(BANKS)]
+            others = []
+            for bank in range(BANKS):
+                pins = {}
+                for letter, other in zip("ABC", [other for other in range(BANKS) if other != bank]):
+                    pins[f"{letter}1"] = hit_n[other]
+                    pins[f"{letter}2"] = fused_n[other]
+                others.append(self.cell(f"t{thread}_b{bank}_others_cracked", "OA222x2" + FAST, pins)["Y"])
+            no_fused = self.cell(f"t{thread}_no_fused", "OA21x2" + FAST,
+                                 {"A1": hit_n[0], "A2": fused_n[0], "B": others[0]})["Y"]
             first = {}
             for bank in range(BANKS):
                 for sign, master in (("+", "OA21x2"), ("-", "OAI21x1")):
                     first[(bank, sign)] = self.cell(f"t{thread}_b{bank}_hit_first" + ("" if sign == "+" else "_n"), master + FAST,
-                                                    {"A1": fused_nets[bank], "A2": no_fused, "B": hit_nets[bank]})["Y"]
+                                                    {"A1": fused_nets[bank], "A2": others[bank], "B": hit_nets[bank]})["Y"]
 
             # The first line is fused when any hit is, so the variants agree
             # when no_fused differs from the second line's variant

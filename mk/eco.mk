@@ -25,6 +25,14 @@ ECO_SELECTS ?= merged
 # The merged terms load A0 gates, which the sizing round may then size too
 ECO_SIZE_DRIVERS = $(if $(filter merged,$(ECO_SELECTS)),1,0)
 
+# Output buffers of the hit reports further than this from their pin (um)
+# are put at it, and the hit paths are swapped to SLVT against the output
+# budget that A0's hit reports met with their margin (ps), which the top's
+# logic behind them uses (runs/b0_eco.rst, section 6)
+ECO_PORT_DRIVERS := hit_main* hit_probe*
+ECO_PORT_REACH   := 65
+ECO_HIT_BUDGET   := 235
+
 eco_start   = build/$(1)/orfs/results/asap7/$(1)/base
 eco_results = build/b0/$(1)/orfs/results/asap7/$(1)/base
 eco_dir     = build/b0/$(1)
@@ -39,7 +47,7 @@ define eco_rules
 
 $$(call eco_dir,$(1))/stamp/b0-edits: $$(call eco_start,$(1))/6_final.gds FORCE
 	$$(call route_threads)
-	$$(call write_stamp,$$@,build/$(1)/stamp/final $$(ECO_SCRIPTS) $$(call eco_sdc,$(1)) $$(call eco_start,$(1))/6_final.v $$(wildcard $$(call eco_dir,$(1))/synth/$(1).v),eco $$(FLOW_THREADS) $$(ECO_PIN_PITCH) $$(ECO_ANCHOR_FANOUT) $$(ECO_FUSED_FROM) $$(ECO_SELECTS))
+	$$(call write_stamp,$$@,build/$(1)/stamp/final $$(ECO_SCRIPTS) $$(call eco_sdc,$(1)) $$(call eco_start,$(1))/6_final.v $$(wildcard $$(call eco_dir,$(1))/synth/$(1).v),eco $$(FLOW_THREADS) $$(ECO_PIN_PITCH) $$(ECO_ANCHOR_FANOUT) $$(ECO_FUSED_FROM) $$(ECO_SELECTS) $$(ECO_PORT_DRIVERS) $$(ECO_PORT_REACH) $$(ECO_HIT_BUDGET))
 
 # The edits are checked against a synthesis of the B0 RTL, end by end
 $$(call eco_dir,$(1))/edits.tcl: $$(call eco_dir,$(1))/stamp/b0-edits $$(call eco_dir,$(1))/synth/$(1).v
@@ -62,10 +70,11 @@ $$(call eco_results,$(1))/6_final.gds: $$(call eco_dir,$(1))/edits.tcl
 	  run RUN_SCRIPT=$(CURDIR)/eco/b0_layout.tcl RUN_LOG_NAME_STEM=b0_eco \
 	  ECO_START_ODB=$(CURDIR)/$$(call eco_start,$(1))/6_final.odb ECO_EDITS=$(CURDIR)/$$(call eco_dir,$(1))/edits.tcl \
 	  ECO_PIN_PITCH=$(ECO_PIN_PITCH) ECO_ANCHOR_FANOUT=$(ECO_ANCHOR_FANOUT) ECO_SIZE_DRIVERS=$(ECO_SIZE_DRIVERS) \
+	  ECO_PORT_DRIVERS='$(ECO_PORT_DRIVERS)' ECO_PORT_REACH=$(ECO_PORT_REACH) ECO_HIT_BUDGET=$(ECO_HIT_BUDGET) \
 	  > $$(call eco_dir,$(1))/reports/eco.log 2>&1 || true
 	@grep -q '^\[INFO FLW-0971\]' $$(call eco_dir,$(1))/reports/eco.log \
 	  || { grep -E '^\[ERROR|^Error' $$(call eco_dir,$(1))/reports/eco.log; exit 1; }
-	@grep -E '^\[INFO FLW-09(63|64|67|68|69|70|72|73)' $$(call eco_dir,$(1))/reports/eco.log
+	@grep -E '^\[INFO FLW-09(63|64|67|68|69|70|72|73|75|76)' $$(call eco_dir,$(1))/reports/eco.log
 	cp $$(call eco_results,$(1))/6_1_fill.sdc $$(call eco_results,$(1))/6_final.sdc
 	cp $$(call eco_results,$(1))/b0_moved.txt $$(call eco_dir,$(1))/moved.txt
 	$$(call eco_orfs,$(1)) do-6_report > $$(call eco_dir,$(1))/reports/6_report.log 2>&1
@@ -114,6 +123,10 @@ ECO_TOP_REFERENCE := $(ECO_TOP_DIR)/synth/siskin_uoc.v
 ECO_TOP_SCRIPTS   := eco/b0_top_edits.py eco/b0_edits.py eco/b0_layout.tcl
 ECO_BANK_VIEWS    := build/b0/uoc_bank/abstract/final
 ECO_DELIVERY      := build/uoc_delivery/abstract/final
+
+# The first line's new gates load A0 inverters of the head's registers,
+# which the sizing round may size too
+ECO_TOP_SIZE_DRIVERS := 1
 ECO_TOP_VIEWS      = $(ECO_BANK_VIEWS)/uoc_bank.lef $(ECO_BANK_VIEWS)/uoc_bank_slow.lib $(ECO_BANK_VIEWS)/uoc_bank_fast.lib \
                      $(ECO_DELIVERY)/uoc_delivery.lef $(ECO_DELIVERY)/uoc_delivery_slow.lib $(ECO_DELIVERY)/uoc_delivery_fast.lib \
                      build/b0/uoc_bank/orfs/results/asap7/uoc_bank/base/6_final.gds \
@@ -137,7 +150,7 @@ $(ECO_TOP_REFERENCE): eco/b0.patch
 endif
 
 $(ECO_TOP_DIR)/stamp/b0-edits: $(call eco_start,siskin_uoc)/6_final.gds FORCE
-	$(call write_stamp,$@,build/siskin_uoc/stamp/final $(ECO_TOP_SCRIPTS) $(ECO_TOP_VIEWS) $(ECO_TOP_REFERENCE) $(call eco_start,siskin_uoc)/6_final.def,eco $(ECO_TOP_THREADS) $(ECO_PIN_PITCH) $(ECO_ANCHOR_FANOUT))
+	$(call write_stamp,$@,build/siskin_uoc/stamp/final $(ECO_TOP_SCRIPTS) $(ECO_TOP_VIEWS) $(ECO_TOP_REFERENCE) $(call eco_start,siskin_uoc)/6_final.def,eco $(ECO_TOP_THREADS) $(ECO_PIN_PITCH) $(ECO_ANCHOR_FANOUT) $(ECO_TOP_SIZE_DRIVERS))
 
 $(ECO_TOP_DIR)/edits.tcl: $(ECO_TOP_DIR)/stamp/b0-edits $(ECO_TOP_REFERENCE)
 	@mkdir -p $(ECO_TOP_DIR)/reports
@@ -154,7 +167,7 @@ $(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_DIR)/edits.tcl
 	$(eco_top_orfs) DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  run RUN_SCRIPT=$(CURDIR)/eco/b0_layout.tcl RUN_LOG_NAME_STEM=b0_eco \
 	  ECO_START_DEF=$(CURDIR)/$(call eco_start,siskin_uoc)/6_final.def ECO_EDITS=$(CURDIR)/$(ECO_TOP_DIR)/edits.tcl \
-	  ECO_PIN_PITCH=$(ECO_PIN_PITCH) ECO_ANCHOR_FANOUT=$(ECO_ANCHOR_FANOUT) > $(ECO_TOP_DIR)/reports/eco.log 2>&1 || true
+	  ECO_PIN_PITCH=$(ECO_PIN_PITCH) ECO_ANCHOR_FANOUT=$(ECO_ANCHOR_FANOUT) ECO_SIZE_DRIVERS=$(ECO_TOP_SIZE_DRIVERS) > $(ECO_TOP_DIR)/reports/eco.log 2>&1 || true
 	@grep -q '^\[INFO FLW-0971\]' $(ECO_TOP_DIR)/reports/eco.log \
 	  || { grep -E '^\[ERROR|^Error' $(ECO_TOP_DIR)/reports/eco.log; exit 1; }
 	@grep -E '^\[INFO FLW-09(63|64|67|68|69|70|72|73)' $(ECO_TOP_DIR)/reports/eco.log

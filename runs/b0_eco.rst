@@ -86,7 +86,10 @@ E7    E6 with the enable's own budget and a round of  -1.4            +3.1      
       SLVT swaps in place (192 A0 cells)
 E8    E7 with the select and the variant rule merged  +5.1            +3.0        11         0
       into A0 gates (24 cells, section 4)
-E9    E8 with a buffer at the enable's pin (25 cells)  +5.1            +3.1        9          0
+E9    E8 with a buffer at the enable's pin (25        +5.1            +3.1        9          0
+      cells)
+E11   E9 with 16 output buffers at their pins and     +5.2            +3.0        26         0
+      the hit paths in SLVT (section 6)
 ====  ==============================================  ==============  ==========  =========  ====
 
 In E1 the twelve variant gates were drawn towards the enable's pin, and the
@@ -476,24 +479,139 @@ and no router violation. The worst ends are those of E5b,
 ``u_sequencer.ready`` of each thread (-78.7 and -64.9 ps) and thread 0's
 hit-queue control registers (-60.2 ps).
 
-6 What is open
+6 Run E11, the hit reports at the top
+-------------------------------------
+
+E9's bank met its own budgets, but on A0's top database its hit reports
+reached the hit queues 78.1 ps late. The arc from ``clk`` to
+``u_bank3/hit_probe[12]`` in E9's slow view was 890.1 ps against 799.1 ps in
+A0's, and 60 of the 240 hit pins of the four banks had negative slack at the
+top. Part of the loss lay in the layout that E9 kept from A0. The hit pins
+sit together near the middle of the bank's north edge, and the flow's output
+buffers of 16 of them stood 71 to 120 um inside, midway along the wire from
+their logic. The top's load then hung behind about 100 um of M4 and M5
+(``output843`` drove 62.7 fF, and ``hit_probe[12]`` reached its pin with
+306 ps of slew), while the bank's own sign-off sets only 10 fF on its
+outputs. The select of B0 added the rest, about 75 ps on every hit field,
+which the bank's output budget of 150 ps allows but the top's logic behind
+the pins does not (section 5).
+
+Run E11 adds two steps to ``eco/b0_layout.tcl``, both for the ports of
+``ECO_PORT_DRIVERS`` (``hit_main*`` and ``hit_probe*``):
+
+- An output buffer whose net goes to its pin alone and which stands further
+  than ``ECO_PORT_REACH`` (65 um) from it is put at the pin and legalized
+  with the edits, and the sizing round may size it. Nearer drivers stay,
+  because their logic is weak and would then drive the wire itself. A first
+  try that moved every driver over 20 um (52 of them, inverters among them)
+  made 23 pins later at the top than E9 and left 23 under zero.
+- After the SLVT round of section 3, the hit ports take an output budget of
+  ``ECO_HIT_BUDGET`` (235 ps), which is what A0's hit reports met with their
+  margin, and the cells on hit paths that miss it are swapped to SLVT in
+  place by the same walk. The level's own constraints are then read again,
+  so the database and its constraints keep the 150 ps budget.
+
+The ECO's log reads::
+
+    [INFO FLW-0975] 16 output drivers brought to their pins
+    [INFO FLW-0967] 26 A0 cells moved, 6 of them changed
+    [INFO FLW-0973] 64 cells swapped to SLVT, 64 of them A0's
+    [INFO FLW-0969] B0 hit budget slow: setup -75.3 ps, hold 25.8 ps
+    [INFO FLW-0976] 109 cells swapped to SLVT on the hit reports
+    [INFO FLW-0969] B0 final slow: setup 5.2 ps, hold 25.8 ps
+
+The hit round stops at -42.5 ps against 235 ps, where every cell of the
+worst paths is SLVT. A budget of 270 ps swapped 132 cells and moved the
+top's worst pin by 0.3 ps, so 235 ps was kept. The table below times the
+four banks' hit pins on A0's top database and extraction (top run T31) with
+each bank's slow view, in ps at SS.
+
+========================================  =========  ================  ============
+Figure                                    A0 views   E9 views          E11 views
+========================================  =========  ================  ============
+Arc ``clk`` to ``u_bank3/hit_probe[12]``  799.1      890.1             793.9
+Load on that pin (fF)                     38.5       38.5              14.5
+Worst slack at a hit pin                  +2.8       -78.1             -9.8
+Hit pins under zero, of 240               0          60                2
+Mean arrival against A0's                 0          +85.4             +35.7
+Latest arrival against A0's               0          +121.3            +97.6
+Top's setup WNS / TNS                     +2.8 / 0   -78.1 / -3,448.3  -9.8 / -13.4
+========================================  =========  ================  ============
+
+The two pins left under zero are ``u_bank0/hit_main[22]`` and ``[9]`` into
+thread 1's hit queue payload, which the top's own SLVT round covers
+(section 6.1). E11's bank has 25 cells added, 3 removed, 21 changed and 26 A0 cells
+moved (104 for four copies), and 173 cells swapped to SLVT, which brings its
+SLVT share to 0.47% (``scripts/vt_share.py``).
+
+E11's record run of sign-off (``make signoff-b0-uoc_bank
+SIGNOFF_RECORD=1``, 1,288 s) passed, with 28 checks passed and its frozen
+check counting 25 cells added, 3 removed, 199 resized, 26 moved and 303
+nets routed again::
+
+    setup/func/SS         +7.1 ps   wr_data[219] to u_line_ram...g_macro[3]...u_macro/wd_in[27]
+    output_setup/func/SS  +71.3 ps  u_line_ram...g_macro[6]...u_macro/rd_out[31] to rd_data[247]
+    hold/func/FF          +1.9 ps
+    power                 47.8 mW, static drop 0.55%
+
+The hit reports are no longer the worst outputs, and the worst setup path
+is A0's own. RELEASE_LINE
+
+6.1 The top with E11's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third list of section 5 builds each thread's fused-first hits in three
+levels (AOI22, AND2, then OA21 or OAI21). It now builds them in two, as the
+hit of bank b gated by f or X, where X is an OA222 of the other three banks'
+``~h | ~f`` taken straight from the registers' QN. ``no_fused`` is one OA21
+of bank 0's term and bank 0's X. The function is the same, and the check of
+section 5 again finds the same 24 ends differing on seeds 31 to 53, so this
+list (44 cells) is still not B0. It was laid out with E11's bank views at 4
+threads, as E10 was, to see where the top's timing stands. Since
+``make eco-b0-siskin_uoc`` stops at the check, the layout and report steps
+of its recipe were run by hand on the script's list, each trial in a work
+area of its own. The results are
+given in the table below.
+
+===  ========================================  ================  ====  =======  =====  ===
+Run  Change                                    Setup SS (ps)     Hold  To SLVT  Moved  DRC
+===  ========================================  ================  ====  =======  =====  ===
+E10  third list, E9's views                    -78.7 / -1,492.4  met   1,186    0      0
+E12  first line in two levels, E11's views     -76.6 / -362.1    met   1,119    0      0
+E13  E12 with the A0 drivers of the new gates  -74.5 / -206.1    met   341      0      0
+     sized (``ECO_TOP_SIZE_DRIVERS``)
+===  ========================================  ================  ====  =======  =====  ===
+
+No bank-to-hit-queue path fails in E12 or E13. Every failing end starts at a
+head variant register of bank 0 or bank 3 (``payload[67]`` or
+``payload[109]`` of a hit queue) and ends at ``u_sequencer.ready``,
+``u_credit.grant_ok``, ``u_credit.leftover`` or ``credits[5]``, 8 ends in
+E13. The worst path of E13 reads, in ps at SS::
+
+    payload[67]/QN            SDFHx1_R     131.8   fanout 5, 5.9 fF
+    _3356_/Y                  INVx1_SL      53.0   fanout 5, 6.3 fF
+    eco_b0_t0_b0_hit_first_n  OAI21x1_SL    54.0   fanout 8, 14.1 fF
+    remap13823 ... u_sequencer.ready (A0's grant count and credit check)
+
+A0 met ``u_sequencer.ready`` with +83.1 ps (top run T31), so the first line
+costs about 160 ps here. The register's QN is 37 ps slower than in A0
+because the new gates load it, and the OAI21 has no stronger size. A
+round that also swapped the launching registers to SLVT reached -71.3 ps,
+but broke hold at SS (-13.7 ps) and was not kept.
+
+7 What is open
 --------------
 
 - The top's edit list, which differs from B0 behind the grant's first line
-  (42 cells, differing at 1 to 3 ends in 9 of 12 sets of new seeds), and its
-  setup at SS (-78.7 ps in E10). In A0 the hit reports reach the hit queues with 6.7 ps of slack (top
-  run T31), not the 40 ps of ECO reserve that the plan holds on L2b, and the
-  head-to-credit paths had little more. With E7's bank views and the SLVT
-  round the old list's layout misses by 88.0 ps (E5b), and the top's part of
-  the bank-to-hit-queue path alone takes 230 ps against the 150 ps that the
-  bank's output budget leaves it.
-- The budget as a whole. E7's 31 cells counted four times took 124 of the
-  150. E9's 25 leave the top 50, and its 36 moved cells are within the 400
-  allowed. No top list that matches B0 has been found.
+  (44 cells, differing at 1 to 3 ends in 16 of the 24 sets of seeds 31 to
+  53).
+- The top's setup at SS, -74.5 ps in E13, all of it on paths from the head's
+  variant registers through the first line into the grant's count and the
+  credit check (section 6.1). With E11's bank views no bank-to-hit-queue
+  path fails any more.
+- The budget as a whole. E11's 25 cells a bank leave the top 50, and the
+  list takes 44. E11's 26 moved cells a bank make 104 of the 400 allowed.
   ``make eco-budget`` fails while the top has no B0 sign-off report.
-- The top has not been laid out with E9's views. On A0's top database the
-  bank-to-hit-queue path reads -78.1 ps with them (section 5), and the top's
-  own sizing found nothing on that path in E5b.
 - The top's B0 sign-off, scan check and equivalence check were not run. The
   project's four-state run was not made on B0 netlists, since it needs the
   top's.

@@ -27,18 +27,18 @@ uoc_bank,synth_cells,35843
 uoc_bank,timed_endpoints,51122
 uoc_bank,wire_length_um,357236
 uoc_bank-b0-layout,bench_uops_per_cycle,10.67
-uoc_bank-b0-layout,cell_area_um2,8483.84
+uoc_bank-b0-layout,cell_area_um2,8483.82
 uoc_bank-b0-layout,core_area_um2,22168.6
 uoc_bank-b0-layout,die_area_um2,23587.2
 uoc_bank-b0-layout,excepted_endpoints,0
 uoc_bank-b0-layout,exceptions,1
-uoc_bank-b0-layout,hold_slack_ns,0.001421
+uoc_bank-b0-layout,hold_slack_ns,0.001907
 uoc_bank-b0-layout,period_ns,0.833
-uoc_bank-b0-layout,power_mw,47.8328
-uoc_bank-b0-layout,setup_slack_ns,0.005206
+uoc_bank-b0-layout,power_mw,47.8134
+uoc_bank-b0-layout,setup_slack_ns,0.007098
 uoc_bank-b0-layout,synth_cells,35931
 uoc_bank-b0-layout,timed_endpoints,51122
-uoc_bank-b0-layout,wire_length_um,358311
+uoc_bank-b0-layout,wire_length_um,355519
 uoc_delivery,bench_uops_per_cycle,10.67
 uoc_delivery,cell_area_um2,6717.87
 uoc_delivery,core_area_um2,15781.2

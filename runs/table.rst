@@ -391,4 +391,11 @@ E9   ``uoc_bank``     B0 final     met                   met            n/a     
                                                                                                       (25 cells, 9 moved)
 E10  ``siskin_uoc``   B0 trial     -78.7 / -1,492.4      met            n/a      0   114,644 (74%)    third list (42 cells, not B0 on
                                                                                                       new seeds), E9's bank views
+E11  ``uoc_bank``     B0 final     met                   met            n/a      0   14,204 (64%)     E9 with 16 output buffers at
+                                                                                                      their pins and the hit paths in
+                                                                                                      SLVT (25 cells, 26 moved)
+E12  ``siskin_uoc``   B0 trial     -76.6 / -362.1        met            n/a      0   114,644 (74%)    first line in two levels (44
+                                                                                                      cells, not B0), E11's views
+E13  ``siskin_uoc``   B0 trial     -74.5 / -206.1        met            n/a      0   114,644 (74%)    E12 with the new gates' A0
+                                                                                                      drivers sized
 ==== ================ ============ ===================== ============== ======== === ================ =================================
