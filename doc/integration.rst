@@ -419,9 +419,11 @@ list with its attempts.
   clock as their end (the register-port crossing), so its arcs may be
   tighter than the block's own timing.
 - Revision B0's bank partition is laid out by its ECO (25 cells added, 21
-  A0 gates given another master, 9 A0 cells moved, 134 cells swapped to
+  A0 gates given another master, 26 A0 cells moved, 173 cells swapped to
   SLVT in place, no router violation), and its release run of sign-off
-  passes (run E9). The top's
+  passes (run E11). Its hit reports' output buffers stand at their pins, so
+  their arcs depend on the chip's load alone and not on wire inside the
+  bank. The top's
   ECO was tried once, and its edit list does not yet match B0 behind the
   grant's first line. B0 is therefore handed off for the bank only, and the
   B0 top is not signed off (Revision B0 ECO run record).

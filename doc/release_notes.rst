@@ -66,6 +66,7 @@ A0         ``siskin_uoc``    top run T31        SIGNOFF FAIL, 27 passed, ir, lev
 B0         ``uoc_bank``      ECO run E6         SIGNOFF FAIL, 28 passed, slack failed           1,296
 B0         ``uoc_bank``      ECO run E7         SIGNOFF PASS, 29 checks passed                  1,283
 B0         ``uoc_bank``      ECO run E9         SIGNOFF PASS, 29 checks passed                  1,467
+B0         ``uoc_bank``      ECO run E11        SIGNOFF PASS, 29 checks passed                  1,237
 B0         ``uoc_delivery``  A0's               A0's run (B0 leaves the delivery unchanged)     none
 B0         ``siskin_uoc``    not built          not run                                         none
 =========  ================  =================  ==============================================  ===========
@@ -79,8 +80,12 @@ bank's enable a budget of its own and swaps 192 A0 cells to SLVT in place,
 and its frozen check counts 31 cells added, 9 removed, 192 resized and none
 moved. Run E9, made next at commit 6e0adb0, puts the select and the
 variant rule into A0 gates and takes 25 cells a bank, and its frozen check
-counts 25 cells added, 3 removed, 158 resized and 9 moved. E9 is the B0
-bank of ``make eco-b0-uoc_bank`` and of the hand-off. The A0 runs were made at commit 43d6e21, whose A0 sources,
+counts 25 cells added, 3 removed, 158 resized and 9 moved. Run E11, made
+at commit a803ba7, puts 16 of the hit reports' output buffers at their pins
+and swaps the hit paths to SLVT in place, so that the top's logic behind
+the hit reports keeps the time that A0 gave it, and its frozen check counts
+25 cells added, 3 removed, 199 resized and 26 moved. E11 is the B0 bank of
+``make eco-b0-uoc_bank`` and of the hand-off. The A0 runs were made at commit 43d6e21, whose A0 sources,
 layouts and configurations are those of the release, with the bench of
 that commit. The release's bench changes only B0's expectations, and passes
 the same twelve A0 runs (Revision B0 bench, function checks and
