@@ -442,7 +442,7 @@ eco_slack "B0 edits"
 # ECO_LAUNCH_VT. The twin shares the footprint and pins, so the clock tree
 # keeps its sinks and wires.
 if {[env_var_exists_and_non_empty ECO_LAUNCH_VT] && $::env(ECO_LAUNCH_VT)} {
-  set launch_swapped 0
+  set launch_swapped [dict create]
   foreach inst $::eco_cells {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -457,11 +457,11 @@ if {[env_var_exists_and_non_empty ECO_LAUNCH_VT] && $::env(ECO_LAUNCH_VT)} {
           continue
         }
         replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$target] 0]
-        incr launch_swapped
+        dict set launch_swapped [$driver getName] $master
       }
     }
   }
-  utl::info FLW 977 "$launch_swapped registers that the new cells load swapped to SLVT"
+  utl::info FLW 977 "[dict size $launch_swapped] registers that the new cells load swapped to SLVT"
   eco_slack "B0 registers"
 }
 

@@ -124,9 +124,16 @@ ECO_TOP_SCRIPTS   := eco/b0_top_edits.py eco/b0_edits.py eco/b0_layout.tcl
 ECO_BANK_VIEWS    := build/b0/uoc_bank/abstract/final
 ECO_DELIVERY      := build/uoc_delivery/abstract/final
 
-# The first line's new gates load A0 inverters of the head's registers,
-# which the sizing round may size too
+# The first line's new gates load A0 inverters of the head's registers and
+# the head's registers themselves. The sizing rounds may size the A0 gates
+# that drive or take the new nets, and run again after the SLVT round, and
+# the registers that the new gates load take their SLVT twin in place.
 ECO_TOP_SIZE_DRIVERS := 1
+ECO_TOP_SIZE_LOADS   := 1
+ECO_TOP_SIZE_ROUNDS  := 2
+ECO_TOP_LAUNCH_VT    := 1
+ECO_TOP_OPTIONS       = ECO_SIZE_DRIVERS=$(ECO_TOP_SIZE_DRIVERS) ECO_SIZE_LOADS=$(ECO_TOP_SIZE_LOADS) \
+                        ECO_SIZE_ROUNDS=$(ECO_TOP_SIZE_ROUNDS) ECO_LAUNCH_VT=$(ECO_TOP_LAUNCH_VT)
 ECO_TOP_VIEWS      = $(ECO_BANK_VIEWS)/uoc_bank.lef $(ECO_BANK_VIEWS)/uoc_bank_slow.lib $(ECO_BANK_VIEWS)/uoc_bank_fast.lib \
                      $(ECO_DELIVERY)/uoc_delivery.lef $(ECO_DELIVERY)/uoc_delivery_slow.lib $(ECO_DELIVERY)/uoc_delivery_fast.lib \
                      build/b0/uoc_bank/orfs/results/asap7/uoc_bank/base/6_final.gds \
@@ -150,7 +157,7 @@ $(ECO_TOP_REFERENCE): eco/b0.patch
 endif
 
 $(ECO_TOP_DIR)/stamp/b0-edits: $(call eco_start,siskin_uoc)/6_final.gds FORCE
-	$(call write_stamp,$@,build/siskin_uoc/stamp/final $(ECO_TOP_SCRIPTS) $(ECO_TOP_VIEWS) $(ECO_TOP_REFERENCE) $(call eco_start,siskin_uoc)/6_final.def,eco $(ECO_TOP_THREADS) $(ECO_PIN_PITCH) $(ECO_ANCHOR_FANOUT) $(ECO_TOP_SIZE_DRIVERS))
+	$(call write_stamp,$@,build/siskin_uoc/stamp/final $(ECO_TOP_SCRIPTS) $(ECO_TOP_VIEWS) $(ECO_TOP_REFERENCE) $(call eco_start,siskin_uoc)/6_final.def,eco $(ECO_TOP_THREADS) $(ECO_PIN_PITCH) $(ECO_ANCHOR_FANOUT) $(ECO_TOP_OPTIONS))
 
 $(ECO_TOP_DIR)/edits.tcl: $(ECO_TOP_DIR)/stamp/b0-edits $(ECO_TOP_REFERENCE)
 	@mkdir -p $(ECO_TOP_DIR)/reports
@@ -167,11 +174,12 @@ $(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_DIR)/edits.tcl
 	$(eco_top_orfs) DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  run RUN_SCRIPT=$(CURDIR)/eco/b0_layout.tcl RUN_LOG_NAME_STEM=b0_eco \
 	  ECO_START_DEF=$(CURDIR)/$(call eco_start,siskin_uoc)/6_final.def ECO_EDITS=$(CURDIR)/$(ECO_TOP_DIR)/edits.tcl \
-	  ECO_PIN_PITCH=$(ECO_PIN_PITCH) ECO_ANCHOR_FANOUT=$(ECO_ANCHOR_FANOUT) ECO_SIZE_DRIVERS=$(ECO_TOP_SIZE_DRIVERS) > $(ECO_TOP_DIR)/reports/eco.log 2>&1 || true
+	  ECO_PIN_PITCH=$(ECO_PIN_PITCH) ECO_ANCHOR_FANOUT=$(ECO_ANCHOR_FANOUT) $(ECO_TOP_OPTIONS) > $(ECO_TOP_DIR)/reports/eco.log 2>&1 || true
 	@grep -q '^\[INFO FLW-0971\]' $(ECO_TOP_DIR)/reports/eco.log \
 	  || { grep -E '^\[ERROR|^Error' $(ECO_TOP_DIR)/reports/eco.log; exit 1; }
-	@grep -E '^\[INFO FLW-09(63|64|67|68|69|70|72|73)' $(ECO_TOP_DIR)/reports/eco.log
+	@grep -E '^\[INFO FLW-09(63|64|67|68|69|70|72|73|77)' $(ECO_TOP_DIR)/reports/eco.log
 	cp $(ECO_TOP_RESULTS)/6_1_fill.sdc $(ECO_TOP_RESULTS)/6_final.sdc
+	cp $(ECO_TOP_RESULTS)/b0_moved.txt $(ECO_TOP_DIR)/moved.txt
 	$(eco_top_orfs) do-6_report > $(ECO_TOP_DIR)/reports/6_report.log 2>&1
 	$(eco_top_orfs) do-gds > $(ECO_TOP_DIR)/reports/gds.log 2>&1
 	$(eco_top_orfs) run RUN_SCRIPT=$(CURDIR)/$(ROUTE_REPORT) \

@@ -54,12 +54,18 @@ signoff-b0-uoc_bank: eco-b0-uoc_bank build/b0/signoff/uoc_bank.layout.toml
 	$(MAKE) --no-print-directory synth-uoc_bank REVISION=B0 FLOW_THREADS=$(FLOW_THREADS)
 	$(call signoff_whole,build/b0/signoff/uoc_bank.layout.toml,build/signoff/uoc_bank-b0,b0-uoc_bank)
 
-# The top's ECO is not built yet, so its sign-off cannot run and fails
+# The top's configuration is A0's with the B0 RTL, the B0 layouts of the
+# top and the bank and what the top's ECO keeps; the delivery is A0's
+build/b0/signoff/siskin_uoc.layout.toml: signoff/siskin_uoc.toml eco/siskin_uoc.b0.toml $(B0_CONFIG) $(ECO_TOP_DIR)/edits.tcl $(ECO_TOP_DIR)/moved.txt $(B0_STAMP)
+	python3 $(B0_CONFIG) --level siskin_uoc --rtl $(B0_RTL_DIR) --plusarg +revision=B0 --out $(B0_DIR) \
+	  --layout siskin_uoc uoc_bank --frozen eco/siskin_uoc.b0.toml --edits $(ECO_TOP_DIR)/edits.tcl \
+	  --moved $(ECO_TOP_DIR)/moved.txt
+
+$(ECO_TOP_DIR)/moved.txt: $(ECO_TOP_RESULTS)/6_final.gds
+
 .PHONY: signoff-b0-siskin_uoc
-signoff-b0-siskin_uoc:
-	@mkdir -p $(SIGNOFF_LOG_DIR)
-	@echo "b0-siskin_uoc: not run, the top's B0 ECO is not built (exit 1)" | tee -a $(SIGNOFF_LOG_DIR)/verdicts.txt
-	@exit 1
+signoff-b0-siskin_uoc: eco-b0-siskin_uoc build/b0/signoff/siskin_uoc.layout.toml
+	$(call signoff_whole,build/b0/signoff/siskin_uoc.layout.toml,build/signoff/siskin_uoc-b0,b0-siskin_uoc)
 
 # Cells added and moved over the whole design, each bank counted four times
 ECO_MAX_ADDED := 150
