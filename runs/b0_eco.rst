@@ -602,18 +602,61 @@ because the new gates load it, and the OAI21 has no stronger size. A
 round that also swapped the launching registers to SLVT reached -71.3 ps,
 but broke hold at SS (-13.7 ps) and was not kept.
 
+6.2 Closing the top's first line
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The head's variant registers are SDFHx1 cells with few loads in A0. The
+first line puts three or four new gates on each QN, and bank 0's inverted
+hit then waits for the register, A0's inverter of the variant and an
+OAI21, the largest OAI21 in the kit, into eight loads. Each step below was
+judged on a layout of E13's list with E11's views, the list edited by hand
+(E14 to E21) or made by the script (E22), with the setup figures of the
+ECO's own timing at SS. Hold was met in every run and no run left a
+router violation.
+
+===  ================================================================  ==============  =====
+Run  Change                                                            Setup SS (ps)   Cells
+===  ================================================================  ==============  =====
+E14  bank 0's inverted hit as an AO21 of the QNs and an inverter of X  -76.1 / -232.2  46
+E15  E14 with the registers that the new gates load in SLVT            -17.1 / -17.1   46
+E18  E15 with a copy of bank 0's AO21 for ``remap13823``               -10.5 / -10.5   47
+E19  E18 with the A0 loads of the new nets sized too                   -7.7 / -7.7     47
+E20  E19 with the registers swapped ahead of sizing                    -4.4 / -4.7     47
+E21  E20 with a second sizing round after the SLVT round               +0.1            47
+E22  the script's list, bank 0's loads split by name                   +2.9            48
+===  ================================================================  ==============  =====
+
+The changes kept are these. Bank 0's inverted hit of each thread is one
+AO21x2 of the registers' QN and an inverter of the other banks' term, and
+a copy takes the first half of its loads by name, since one gate drove
+eight (``SPLIT_LOADS``). Registers that the new gates load take their SLVT
+twin in place before sizing (``ECO_LAUNCH_VT``, 17 registers), since the
+twin keeps the footprint, the clock pin and the clock wires. The sizing
+round covers the A0 gates that drive or take the new nets
+(``ECO_SIZE_LOADS``), and runs again after the SLVT round
+(``ECO_SIZE_ROUNDS``). ``mk/eco.mk`` sets all of these for the top. Tried
+and not kept were the SLVT walk continued into every launching register
+(-71.3 ps, and hold at SS fell to -13.7 ps), gate cloning in the sizing
+round (no gate was cloned), and the capturing register in SLVT (no gain).
+
+E22's list adds 48 cells (10 AND2, 5 AO21, 5 AO22, AO33, BUF, 4 INV, 8
+OA21, 6 OA222, 3 OAI21, 2 OR2, SDFH and 2 XOR2) and still differs from B0
+at the same 24 ends as the lists before it. Its flow's final report reads
+0.0 ps at both corners with no slew, capacitance or fanout violation. The
+sign-off command's slack check alone (``--only slack`` on a configuration
+made by ``make signoff-b0-siskin_uoc``'s generator and pointed at E22's
+work area) reads +11.6 ps of setup at SS, from
+``g_thread[0].u_hit_queue.control[0]`` to ``u_sequencer.ready``, and +6.0
+ps of hold at FF. With the banks' 100 the budget stands at 148 of 150.
+
 7 What is open
 --------------
 
 - The top's edit list, which differs from B0 behind the grant's first line
-  (44 cells, differing at 1 to 3 ends in 16 of the 24 sets of seeds 31 to
-  53).
-- The top's setup at SS, -74.5 ps in E13, all of it on paths from the head's
-  variant registers through the first line into the grant's count and the
-  credit check (section 6.1). With E11's bank views no bank-to-hit-queue
-  path fails any more.
+  (48 cells, differing at 1 to 3 ends in 16 of the 24 sets of seeds 31 to
+  53). Its timing closes in E22 (section 6.2), which is not B0.
 - The budget as a whole. E11's 25 cells a bank leave the top 50, and the
-  list takes 44. E11's 26 moved cells a bank make 104 of the 400 allowed.
+  list takes 48. E11's 26 moved cells a bank make 104 of the 400 allowed.
   ``make eco-budget`` fails while the top has no B0 sign-off report.
 - The top's B0 sign-off, scan check and equivalence check were not run. The
   project's four-state run was not made on B0 netlists, since it needs the
