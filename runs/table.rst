@@ -398,7 +398,7 @@ E12  ``siskin_uoc``   B0 trial     -76.6 / -362.1        met            n/a     
                                                                                                       cells, not B0), E11's views
 E13  ``siskin_uoc``   B0 trial     -74.5 / -206.1        met            n/a      0   114,644 (74%)    E12 with the new gates' A0
                                                                                                       drivers sized
-E22  ``siskin_uoc``   B0 trial     met                   met            n/a      0   114,644 (74%)    bank 0's first line in one AO21,
+E22  ``siskin_uoc``   B0 trial     met                   met            n/a      0   114,646 (74%)    bank 0's first line in one AO21,
                                                                                                       registers in SLVT, two sizing
                                                                                                       rounds (48 cells, not B0)
 ==== ================ ============ ===================== ============== ======== === ================ =================================
