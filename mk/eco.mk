@@ -167,6 +167,22 @@ $(ECO_TOP_DIR)/edits.tcl: $(ECO_TOP_DIR)/stamp/b0-edits $(ECO_TOP_REFERENCE)
 	@grep -E '^b0_top_edits: (siskin_uoc|check)' $(ECO_TOP_DIR)/reports/edits.log
 	mv $@.new $@
 
+# The list applied to A0's final netlist, for equivalence checking against
+# the B0 RTL. The banks' boxes take B0's fused_hit_en pin.
+$(ECO_TOP_DIR)/edited.v: $(ECO_TOP_DIR)/edits.tcl
+	@mkdir -p $(ECO_TOP_DIR)/reports
+	python3 eco/b0_top_edits.py --netlist $(call eco_start,siskin_uoc)/6_final.v --reference $(ECO_TOP_REFERENCE) \
+	  --liberty $(EQUIV_LIBERTY) --boxes $(ECO_BANK_VIEWS)/uoc_bank_slow.lib $(ECO_DELIVERY)/uoc_delivery_slow.lib \
+	  --apply $< --netlist-out $@.new > $(ECO_TOP_DIR)/reports/netlist.log 2>&1 || { tail -20 $(ECO_TOP_DIR)/reports/netlist.log; exit 1; }
+	@grep -E '^b0_top_edits: (siskin_uoc|netlist)' $(ECO_TOP_DIR)/reports/netlist.log
+	mv $@.new $@
+
+# The check reads the B0 RTL, which a make of its own finds once it is there
+.PHONY: eco-equiv-b0-siskin_uoc
+eco-equiv-b0-siskin_uoc: $(ECO_TOP_DIR)/edited.v $(B0_STAMP)
+	$(MAKE) --no-print-directory equiv-siskin_uoc REVISION=B0 EQUIV_NETLIST_siskin_uoc=$(CURDIR)/$< \
+	  EQUIV_RUN_siskin_uoc=b0_siskin_uoc_list EQUIV_THREADS=$(ECO_TOP_THREADS)
+
 $(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_DIR)/edits.tcl
 	rm -rf $(ECO_TOP_DIR)/orfs
 	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_DIR)/reports
