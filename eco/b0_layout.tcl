@@ -16,6 +16,11 @@ if {[info exists ::env(ECO_START_DEF)]} {
     read_lef $lef
   }
   read_def $::env(ECO_START_DEF)
+
+  # A DEF holds no global connection rules, so the new cells' supply pins
+  # would stay on no net
+  add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
   if {[env_var_exists_and_non_empty PNR_LEVEL_TCL]} {
     source $::env(PNR_LEVEL_TCL)
   }
@@ -614,6 +619,19 @@ if {[env_var_exists_and_non_empty ECO_HIT_BUDGET]} {
   read_sdc $::env(LEVEL_SDC_FILE)
   set_propagated_clock [all_clocks]
   eco_slack "B0 final"
+}
+
+# Every cell's supply pins must be on their nets
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating > 0} {
+  utl::error FLW 978 "$floating supply pins are on no net"
 }
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
