@@ -48,3 +48,26 @@ $(foreach l,uoc_bank uoc_delivery siskin_uoc,$(eval $(call scan_rules,$(l))))
 
 .PHONY: scan-check
 scan-check: scan-check-uoc_bank scan-check-uoc_delivery scan-check-siskin_uoc
+
+# ------------------------------------------------------------------------------
+# Revision B0
+# ------------------------------------------------------------------------------
+
+# The B0 top keeps A0's chains, and the ECO's new registers join its chain
+# of clk, so that chain is longer by their count. The banks' B0 netlists
+# keep their A0 chains.
+B0_SCAN_DIR := build/b0/siskin_uoc/scan
+
+$(B0_SCAN_DIR)/scan_chains.rpt: build/siskin_uoc/scan/scan_chains.rpt $(ECO_TOP_DIR)/edits.tcl
+	@mkdir -p $(@D)
+	added=$$(grep -cE '^eco_cell .* SDF' $(ECO_TOP_DIR)/edits.tcl); \
+	awk -v added=$$added '$$4 == "clk" && $$1 ~ /^[0-9]+$$/ { $$5 += added; count++ } { print } \
+	  END { if (count != 1) exit 1 }' $< > $@.new
+	mv $@.new $@
+
+.PHONY: scan-check-b0-siskin_uoc
+scan-check-b0-siskin_uoc: $(B0_SCAN_DIR)/scan_chains.rpt $(ECO_TOP_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory scan-check-siskin_uoc SCAN_DIR_siskin_uoc=$(B0_SCAN_DIR) \
+	  SCAN_NETLIST_siskin_uoc=$(ECO_TOP_RESULTS)/6_final.v \
+	  SCAN_NETLIST_uoc_bank=build/b0/uoc_bank/orfs/results/asap7/uoc_bank/base/6_final.v
+
