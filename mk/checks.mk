@@ -214,3 +214,37 @@ ir-flat: $(addprefix $(IR_DIR)/,siskin_uoc.power uoc_bank.power uoc_bank.dump uo
 
 .PHONY: checks
 checks: xcheck vt-share util-check clock-tree flat-timing
+
+# ------------------------------------------------------------------------------
+# Revision B0
+# ------------------------------------------------------------------------------
+
+# B0's routed netlists and extractions: the banks' and the top's from their
+# ECOs, the delivery's A0's
+B0_FINAL := build/b0/final
+
+.PHONY: b0-final-views
+b0-final-views: build/uoc_delivery/final/uoc_delivery.v
+	@mkdir -p $(B0_FINAL)
+	for level in $(CHECKS_LEVELS); do \
+	  case $$level in \
+	    uoc_delivery) cp build/uoc_delivery/final/uoc_delivery.v build/uoc_delivery/final/uoc_delivery_*.spef $(B0_FINAL)/ ;; \
+	    *) test -f build/b0/$$level/orfs/results/asap7/$$level/base/6_final.v || { echo "checks-b0: no B0 layout of $$level"; exit 1; }; \
+	       cp build/b0/$$level/orfs/results/asap7/$$level/base/6_final.v $(B0_FINAL)/$$level.v; \
+	       for corner in $(CHECKS_CORNERS); do \
+	         cp build/b0/$$level/orfs/results/asap7/$$level/base/6_final.spef $(B0_FINAL)/$${level}_$$corner.spef; \
+	       done ;; \
+	  esac; \
+	done
+
+B0_CHECKS = CHECKS_DIR=build/b0/checks FLAT_NETLIST_FILE=$(B0_FINAL)/{level}.v FLAT_SPEF_FILE=$(B0_FINAL)/{level}_{corner}.spef \
+            XCHECK_RTL_DIR=$(B0_RTL_DIR) $(foreach l,$(CHECKS_LEVELS),XCHECK_NETLIST_$(l)=$(B0_FINAL)/$(l).v VT_FILE_$(l)=$(B0_FINAL)/$(l).v) \
+            VT_STAGE=final
+
+# Each check runs, whatever the verdicts before it
+.PHONY: checks-b0
+checks-b0: b0-final-views $(B0_STAMP)
+	@status=0; \
+	for target in xcheck-netlist vt-share clock-tree flat-timing; do \
+	  $(MAKE) --no-print-directory $$target $(B0_CHECKS) || status=1; \
+	done; exit $$status

@@ -92,7 +92,7 @@ signoff-a0:
 
 signoff-b0:
 	@status=0; \
-	for target in signoff-b0-uoc_bank signoff-b0-siskin_uoc eco-budget; do \
+	for target in signoff-b0-uoc_bank signoff-b0-siskin_uoc eco-budget checks-b0; do \
 	  $(MAKE) --no-print-directory $$target FLOW_THREADS=$(ROUTE_THREADS) || status=1; \
 	done; exit $$status
 
