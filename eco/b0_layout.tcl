@@ -501,8 +501,42 @@ if {[info exists ::env(ECO_SIZE_DRIVERS)] && $::env(ECO_SIZE_DRIVERS)} {
     }
   }
 }
+# The database instance of a timing cell's name, escaped or not
+proc eco_inst_named {name} {
+  set block [ord::get_db_block]
+  set plain [string map {\\ {}} $name]
+  foreach candidate [list $name $plain [string map {[ \\[ ] \\]} $plain]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
+# Cells that drive a net of the clock tree, which the frozen tree keeps
+proc eco_clock_cell {inst} {
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc eco_size {sized route_label slack_label} {
   set block [ord::get_db_block]
+  set kept {}
+  foreach inst $sized {
+    if {![eco_clock_cell $inst]} {
+      lappend kept $inst
+    }
+  }
+  set sized $kept
   foreach inst [$block getInsts] {
     if {[lsearch -exact $sized $inst] < 0} {
       $inst setDoNotTouch 1
@@ -566,7 +600,8 @@ proc eco_vt_swap {margin} {
           }
           break
         }
-        if {![regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL target]} {
+        if {![regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL target]
+            || [eco_clock_cell [eco_inst_named [get_full_name $cell]]]} {
           continue
         }
         set lib_cell [lindex [get_lib_cells -quiet */$target] 0]
