@@ -140,6 +140,16 @@ endef
 
 $(foreach l,$(LEVELS),$(eval $(call handoff_rules,$(l))))
 
+# B0 leaves the delivery as A0 made it, so B0's build area links A0's
+ifeq ($(REVISION),B0)
+build/b0/uoc_delivery:
+	@mkdir -p $(@D)
+	ln -sfn $(abspath build/uoc_delivery) $@
+
+$(call handoff_final,uoc_delivery).gds $(call handoff_view,uoc_delivery).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,uoc_delivery)_$(corner).lib): | build/b0/uoc_delivery
+endif
+
 # ------------------------------------------------------------------------------
 # Views of each level
 # ------------------------------------------------------------------------------
