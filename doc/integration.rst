@@ -21,8 +21,8 @@ Specification.
 This datasheet describes revision A0. Revision B0 is made from A0 by one
 functional ECO that keeps the top's pins (the Siskin-UOC Micro-op Cache
 Specification, section 12), and is handed off with views of its own. Of B0,
-only the bank partition is laid out and handed off, and it is signed off
-(section 10).
+the bank partition and the top are laid out by that ECO and handed off, and
+the bank is signed off. B0's delivery partition is A0's.
 
 The figures below come from the layouts of bank run 49, delivery run 38 and
 top run T31 of the layout runs table, from the sign-off runs of those
@@ -364,11 +364,15 @@ Chains       Instance        Clock        Flops
 15           top             ``reg_clk``  76
 ===========  ==============  ===========  ==========
 
-The chains hold 59,952 flops. No chain mixes clocks, so none has a lockup
+The chains of A0 hold 59,952 flops. No chain mixes clocks, so none has a lockup
 latch. Every scan flop has only an inverting output, so chains 2, 5, 8 and
 11, which are of odd length, return the complement of their input
 (Siskin-UOC scan chains, section 2). A full load takes 4,034 shifts. The
 reset synchronizers stay off the chains.
+
+In B0 the register bit ``CTRL.FUSED_HITS_CRACKED`` joins chain 14, behind
+``u_regs.fill_disable``, which is then 3,713 flops long. Chain 14 of B0 is
+therefore of odd length and returns the complement of its input.
 
 -------------
 10 Abstracts
@@ -423,7 +427,9 @@ list with its attempts.
   SLVT in place, no router violation), and its release run of sign-off
   passes (run E11). Its hit reports' output buffers stand at their pins, so
   their arcs depend on the chip's load alone and not on wire inside the
-  bank. The top's
-  ECO was tried once, and its edit list does not yet match B0 behind the
-  grant's first line. B0 is therefore handed off for the bank only, and the
-  B0 top is not signed off (Revision B0 ECO run record).
+  bank. B0's top is laid out by its ECO (run E23: 47 cells added, proved
+  equivalent to the B0 RTL, 3 A0 cells moved, 17 head registers and 118
+  cells swapped to SLVT in place). Its sign-off passes every check of its
+  own and fails on A0's items, the delivery's verdict through the levels
+  check, the drop under the command's model and the die-area goal
+  (Revision B0 ECO run record).

@@ -12,11 +12,12 @@ Siskin-UOC Release 1.0 Notes
 
 Release 1.0 of Siskin-UOC, the micro-op cache of a two-thread server core in
 ASAP7 at 1.2 GHz, is the commit that the README names. It holds revision A0,
-laid out at every level, and revision B0, whose bank partition is made from
-A0's routed bank by a scripted functional ECO. The design is not signed off
-as a whole: the bank partition of A0 passes the sign-off command's release
-run, and every other level and revision has open items, listed in section 4
-and in the sign-off's pending list with their attempts.
+laid out at every level, and revision B0, whose bank partition and top are
+made from A0's routed layouts by a scripted functional ECO. The design is
+not signed off as a whole: the bank partitions of A0 and B0 pass the
+sign-off command's release runs, and every other level and revision has
+open items, listed in section 4 and in the sign-off's pending list with
+their attempts.
 
 -----------
 2 Contents
@@ -35,10 +36,12 @@ Testbench, reference model              ``tb/``, ``model/``                     
 Constraints by mode                     ``constraints/``                                (source)
 A0 layouts of the three levels          ``flow/``, ``mk/flow.mk``, ``mk/route.mk``      ``make final-<level>``
 B0 bank layout by ECO                   ``eco/b0_edits.py``, ``eco/b0_layout.tcl``      ``make eco-b0-uoc_bank``
+B0 top layout by ECO                    ``eco/b0_top_edits.py``, ``eco/b0_layout.tcl``  ``make eco-b0-siskin_uoc``
 Hand-off views of A0, every level       ``mk/handoff.mk``                               ``make handoff``
-Hand-off views of B0, bank              ``mk/handoff.mk``                               ``make handoff-uoc_bank
-                                                                                        REVISION=B0``
-Sign-off configurations                 ``signoff/``, ``eco/uoc_bank.b0.toml``          (source, and
+Hand-off views of B0, bank and top      ``mk/handoff.mk``                               ``make handoff-uoc_bank
+                                                                                        REVISION=B0``, and
+                                                                                        ``handoff-siskin_uoc``
+Sign-off configurations                 ``signoff/``, ``eco/*.b0.toml``                 (source, and
                                                                                         ``scripts/revision_config.py``
                                                                                         for B0)
 Whole sign-off of both revisions        ``mk/signoff.mk``                               ``make signoff``
@@ -68,7 +71,9 @@ B0         ``uoc_bank``      ECO run E7         SIGNOFF PASS, 29 checks passed  
 B0         ``uoc_bank``      ECO run E9         SIGNOFF PASS, 29 checks passed                  1,467
 B0         ``uoc_bank``      ECO run E11        SIGNOFF PASS, 29 checks passed                  1,237
 B0         ``uoc_delivery``  A0's               A0's run (B0 leaves the delivery unchanged)     none
-B0         ``siskin_uoc``    not built          not run                                         none
+B0         ``siskin_uoc``    ECO run E23        running at this commit (ordinary run: SIGNOFF   4,141
+                                                FAIL, 27 passed, levels failed, ir and goals
+                                                open)
 =========  ================  =================  ==============================================  ===========
 
 A release run fails every item that is open, so the A0 delivery's and top's
@@ -85,7 +90,12 @@ at commit a803ba7, puts 16 of the hit reports' output buffers at their pins
 and swaps the hit paths to SLVT in place, so that the top's logic behind
 the hit reports keeps the time that A0 gave it, and its frozen check counts
 25 cells added, 3 removed, 199 resized and 26 moved. E11 is the B0 bank of
-``make eco-b0-uoc_bank`` and of the hand-off. The A0 runs were made at commit 43d6e21, whose A0 sources,
+``make eco-b0-uoc_bank`` and of the hand-off. Run E23, made at commit
+9b02aa0, is the B0 top: its edit list adds 47 cells and is proved
+equivalent to the B0 RTL, and the design's count is 147 cells added of 150
+and 107 moved of 400 (``make eco-budget``). Its ordinary sign-off run
+passed 27 checks and failed levels on the A0 delivery's report, with the
+drop and the die-area goal open as A0's. The A0 runs were made at commit 43d6e21, whose A0 sources,
 layouts and configurations are those of the release, with the bench of
 that commit. The release's bench changes only B0's expectations, and passes
 the same twelve A0 runs (Revision B0 bench, function checks and
@@ -107,10 +117,9 @@ The items below are open in this release.
 - A0 flat checks: hold at FF, -5.1 ps on 10 paths from ``fill_uop`` into the
   delivery, and the L3 registers up to 66.5 ps from the macro clock pins
   against 60 ps.
-- B0 top: no edit list yet matches B0 behind the grant's first line (the
-  latest adds 42 cells, within the 50 that the banks leave of the 150-cell
-  budget, and differs at 1 to 3 ends in about one word of a thousand), and
-  its trial layout misses setup by 78.7 ps at SS. The top's logic after a
-  bank's hit report takes 230 ps against the 150 ps that the bank's output
-  budget leaves it. B0's top layout, views and sign-off are not delivered.
+- B0 top: its sign-off fails on the A0 delivery's verdict through the
+  levels check, and keeps the drop and die-area items open as A0's; flat
+  setup on the flow's extraction reads -2.6 ps at SS where sign-off reads
+  +4.3 ps. B0 keeps A0's flat hold and L3 skew misses (-4.4 ps at FF, 67.2
+  ps at SS). B0's delivery is A0's, and its hand-off is A0's.
 - The power in ``shift`` has not been computed.

@@ -6,8 +6,8 @@ Revision B0 by gate edits on the routed bank
 ============================================
 
 Revision B0 is made from A0's final databases and never placed anew. The
-bank's ECO was built and run on A0 bank run 49. The top's ECO was tried once
-on A0 top run T31, and its edit list does not yet match B0 (section 5).
+bank's ECO was built and run on A0 bank run 49, and the top's on A0 top run
+T31 (sections 5 and 6.3).
 
 1 RTL recut for the budget
 --------------------------
@@ -649,15 +649,120 @@ work area) reads +11.6 ps of setup at SS, from
 ``g_thread[0].u_hit_queue.control[0]`` to ``u_sequencer.ready``, and +6.0
 ps of hold at FF. With the banks' 100 the budget stands at 148 of 150.
 
+6.3 The top's list made B0 (E23)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lists before failed the check only on rare words, in which one thread
+crosses into the next window while it wins the banks. The classification of
+the first-line leaves read four plans of words in which such crossings came
+up a few times in a thousand. Five plans now bias the words towards one
+thread's crossings, with the other thread's hits rare and the banks free
+(``cross 0``, ``cross 1``, and ``upper 0`` and ``upper 1`` with the hits in
+banks 2 and 3, seeds 59 to 73, none of them a seed of the check). They come
+first, and the classification reads the first 8 of the 17 plans. The check
+gained the ``cross 0`` and ``cross 1`` biases and now runs 48 sets. A
+second command of ``eco/b0_top_edits.py`` applies a list to A0's final
+netlist, with the banks' new pin, and ``make eco-equiv-b0-siskin_uoc``
+checks that netlist for equivalence against the B0 RTL.
+
+Both checks were seen to fail on wrong lists, as the table below shows.
+
+==========================================  =============================  ====================================
+List                                        Script's check                 Equivalence against the B0 RTL
+==========================================  =============================  ====================================
+E10's list (42 cells)                       24 ends in 15 of 24 new sets   not equivalent at
+                                                                           ``lookup_resp_next_addr[48]``
+A passing list with one move dropped        53 ends                        not equivalent at
+                                                                           ``u_delivery.rdd_second_valid[1]``
+E23's list (47 cells)                       0 ends in 48 sets              equivalent
+==========================================  =============================  ====================================
+
+E23's list, made by ``make eco-b0-siskin_uoc`` with the first line of
+section 6.2, adds 47 cells (10 AND2, 5 AO21, 4 AO22, AO33, BUF, 4 INV, 8
+OA21, 6 OA222, 3 OAI21, 2 OR2, SDFH and 2 XOR2), moves 98 pins and removes
+2 cells, so the design adds 147 cells of the 150 allowed. The equivalence
+check proves 6,569 points (1,183 outputs and 5,386 pins of the partitions,
+the banks' ``fused_hit_en`` among them), with the registers free and
+``scan_en`` at 0. A list of 41 cells with the first line in three levels
+was also proved equivalent, but its layout missed setup by 72.8 ps.
+
+E23's layout (4 threads, about one minute) reads, in the ECO's own timing::
+
+    [INFO FLW-0977] 17 registers that the new cells load swapped to SLVT
+    [INFO FLW-0969] B0 sized slow: setup -68.5 ps, hold 16.2 ps
+    [INFO FLW-0973] 121 cells swapped to SLVT, 118 of them A0's
+    [INFO FLW-0969] B0 swapped slow: setup -4.4 ps, hold 16.2 ps
+    [INFO FLW-0969] B0 resized slow: setup -2.6 ps, hold 16.2 ps
+
+Its final report reads -2.6 ps of setup at SS (one end), hold met, no
+slew, capacitance or fanout violation, 0 router violations and 3 A0 cells
+moved. The sign-off command's slack check alone reads +5.7 ps of setup at
+SS, from ``g_thread[0].u_hit_queue.control[0]`` to ``u_sequencer.ready``,
+and +6.0 ps of hold at FF.
+
+The first whole sign-off run of that layout was stopped, because its drop
+run could not count the current of the 47 new cells, whose supply pins were
+on no net. A DEF holds no global connection rules, so the layout script's
+``global_connect`` had tied nothing, and the fillers were left the same way
+(308,044 supply pins on no net in all, counted by the check below). The
+trials from E10 on had the same defect. The script now adds the level's
+rules for VDD and VSS after it reads a DEF, and it stops with FLW-0978 if
+any supply pin is left on no net. The layout made again with it reads
+the same timing, and no supply pin is on no net.
+
+The register bit joins the top's chain of ``clk`` behind
+``u_regs.fill_disable``. ``make scan-check-b0-siskin_uoc`` simulates the
+shift of the B0 top's final netlist with the B0 banks' final netlists and
+A0's chain report, whose chain of ``clk`` is made one register longer for
+the ECO's new register. All 16 chains pass (chain 14 at 3,713 registers).
+With A0's report unchanged the check fails, since the netlist holds 3,789
+scan registers and the chains 3,788. ``make eco-equiv-b0-siskin_uoc`` on
+the list again reads equivalent.
+
+A second whole run was stopped once its frozen check had failed, on three
+clock buffers (``clkbuf_0_clk``, ``clkbuf_1_0__f_clk``,
+``clkbuf_leaf_3_clk``) that the SLVT walk had swapped, and on the register
+bit, a new sink. The walk and the sizing rounds now leave every cell that
+drives a clock net alone, which swaps 118 cells where 121 were swapped
+before and changes neither the timing nor the bank's layout (the same DEF),
+and ``eco/siskin_uoc.b0.toml`` excepts the register bit as a new sink on the
+clock leaf of its neighbour.
+
+The third run (``make signoff-b0-siskin_uoc SIGNOFF_RECORD=1``, 4,141 s)
+ended as below. Every check of the ECO's own passed: equivalence with the
+B0 RTL's synthesis and the RTL check, frozen (the clock tree, the pins and
+the outline unchanged, placement within its excepted cells), bench,
+coverage, mutants, gate-level simulation, DRC, LVS, electrical and power
+(229.5 mW). Slack passed with +4.3 ps of setup and +5.7 ps of hold. The
+levels check fails on A0's delivery, whose report is FAIL, and the drop
+(5.07% on VDD and 4.06% on VSS at the delivery's node) and the die-area
+goal are open on A0's pending reasons::
+
+    SIGNOFF FAIL siskin_uoc-b0-layout (not signed off): 27 passed; failed: levels; open: ir, goals
+
+``make eco-budget`` then reads the bank's and the top's reports and passes::
+
+    uoc_bank            4     25     26        3      199
+    siskin_uoc          1     47      3        2      140
+    design                   147    107
+    eco_budget: PASS 147 added of 150, 107 moved of 400
+
+The top's hand-off views of B0 were built from E23
+(``make handoff-siskin_uoc REVISION=B0``, 13 files, manifest check 0
+failures), with the delivery's build area linked to A0's. A release run of
+the top (``make signoff-b0-siskin_uoc SIGNOFF_RELEASE=1``) followed, and its
+verdict is given in the release notes.
+
 7 What is open
 --------------
 
-- The top's edit list, which differs from B0 behind the grant's first line
-  (48 cells, differing at 1 to 3 ends in 16 of the 24 sets of seeds 31 to
-  53). Its timing closes in E22 (section 6.2), which is not B0.
-- The budget as a whole. E11's 25 cells a bank leave the top 50, and the
-  list takes 48. E11's 26 moved cells a bank make 104 of the 400 allowed.
-  ``make eco-budget`` fails while the top has no B0 sign-off report.
-- The top's B0 sign-off, scan check and equivalence check were not run. The
-  project's four-state run was not made on B0 netlists, since it needs the
-  top's.
+- The B0 top's flat timing on the flow's extraction, -2.6 ps of setup at SS
+  from ``g_thread[0].u_hit_queue.control[0]`` to ``u_sequencer.ready``,
+  where sign-off's own extraction reads +5.7 ps (``make checks-b0``). A
+  12 ps margin in the ECO left -1.6 ps.
+- A0's open items, which B0 keeps with A0's layouts: the delivery's setup
+  at sign-off and the levels check that reads it, the static drop under the
+  sign-off command's model, the die-area goal, flat hold on the fill inputs
+  (-4.4 ps at FF in B0) and the L3 skew (67.2 ps at SS in B0).
+- The project's drop analysis with each partition's grid (``make ir-flat``)
+  was not run on B0.

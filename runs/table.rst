@@ -401,4 +401,7 @@ E13  ``siskin_uoc``   B0 trial     -74.5 / -206.1        met            n/a     
 E22  ``siskin_uoc``   B0 trial     met                   met            n/a      0   114,646 (74%)    bank 0's first line in one AO21,
                                                                                                       registers in SLVT, two sizing
                                                                                                       rounds (48 cells, not B0)
+E23  ``siskin_uoc``   B0 final     -2.6 / -2.6           met            n/a      0   114,645 (74%)    E22's first line on the list that
+                                                                                                      is B0 (47 cells, proved
+                                                                                                      equivalent)
 ==== ================ ============ ===================== ============== ======== === ================ =================================
