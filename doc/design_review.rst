@@ -67,14 +67,16 @@ check is in the build and passes. The findings are listed below.
 |      | line was delivered repeats that line.          |          |                                                | ``make model``, both models pass.  |        |
 |      |                                                |          |                                                |                                    |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
-| R8   | In B0 a crossing could join a cracked first    | high     | In B0 a crossing joins a second line only of   | ``+test=fused`` and the B0 phases  | open   |
+| R8   | In B0 a crossing could join a cracked first    | high     | In B0 a crossing joins a second line only of   | ``+test=fused`` and the B0 phases  | closed |
 |      | line to a fused second line under one variant  |          | the first line's variant. See the              | of ``+test=regs`` on revision B0   |        |
 |      | bit, and eight micro-ops would reach the queue |          | specification, section 12, and the interface   | (``REVISION=B0``,                  |        |
 |      | in the wrong format.                           |          | specification, rule C1.                        | runs/b0_bench.rst): a crossing of  |        |
 |      |                                                |          |                                                | two variants never chains, and a   |        |
 |      |                                                |          |                                                | wrong design that chains them      |        |
-|      |                                                |          |                                                | fails. The bank's B0 layout by ECO |        |
-|      |                                                |          |                                                | is built, the top's is not.        |        |
+|      |                                                |          |                                                | fails. The bank's and the top's B0 |        |
+|      |                                                |          |                                                | layouts by ECO (runs E11 and E23)  |        |
+|      |                                                |          |                                                | pass sign-off's equivalence check  |        |
+|      |                                                |          |                                                | against the B0 RTL.                |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
 | R9   | The register port accepted a write while its   | medium   | ``reg_req`` is registered on ``reg_clk`` by a  | ``+test=reset_reg``, a write       | closed |
 |      | own domain was in reset. With only             |          | flop that ``reg_rst_n`` clears, and that flop  | request held through the reset     |        |
