@@ -71,9 +71,8 @@ B0         ``uoc_bank``      ECO run E7         SIGNOFF PASS, 29 checks passed  
 B0         ``uoc_bank``      ECO run E9         SIGNOFF PASS, 29 checks passed                  1,467
 B0         ``uoc_bank``      ECO run E11        SIGNOFF PASS, 29 checks passed                  1,237
 B0         ``uoc_delivery``  A0's               A0's run (B0 leaves the delivery unchanged)     none
-B0         ``siskin_uoc``    ECO run E23        running at this commit (ordinary run: SIGNOFF   4,141
-                                                FAIL, 27 passed, levels failed, ir and goals
-                                                open)
+B0         ``siskin_uoc``    ECO run E23        SIGNOFF FAIL, 28 passed, ir, levels and goals   4,158
+                                                failed
 =========  ================  =================  ==============================================  ===========
 
 A release run fails every item that is open, so the A0 delivery's and top's

@@ -749,9 +749,11 @@ goal are open on A0's pending reasons::
 
 The top's hand-off views of B0 were built from E23
 (``make handoff-siskin_uoc REVISION=B0``, 13 files, manifest check 0
-failures), with the delivery's build area linked to A0's. A release run of
-the top (``make signoff-b0-siskin_uoc SIGNOFF_RELEASE=1``) followed, and its
-verdict is given in the release notes.
+failures), with the delivery's build area linked to A0's. The release run
+that followed (``make signoff-b0-siskin_uoc SIGNOFF_RELEASE=1``, 4,158 s)
+ended SIGNOFF FAIL with 28 checks passed, the record check among them, and
+ir, levels and goals failed, the items that the ordinary run reports as
+failed or open and no other.
 
 7 What is open
 --------------
