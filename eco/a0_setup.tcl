@@ -1,6 +1,9 @@
 # ==============================================================================
-# a0_setup.tcl : setup repair of a routed A0 level on sign-off parasitics
+# a0_setup.tcl : setup repair of a routed A0 level on sign-off's extraction
 # ==============================================================================
+
+# The delivery's final stage runs it (mk/route.mk, setup_eco) on the repaired
+# route, with that route's slow-corner extraction made as sign-off makes it.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -18,8 +21,9 @@ file delete -force $drc_file
 # Parasitics and constraints
 # ------------------------------------------------------------------------------
 
-# The start is timed on sign-off's own extraction of it (ECO_START_SPEF),
-# since the router's extraction reads the fill paths some 7 ps faster. The
+# The start is timed on an extraction of it made as sign-off makes it
+# (ECO_START_SPEF), since the router's extraction reads the fill paths some
+# 7 ps faster. The
 # constraints follow the parasitics, and the parasitics are read again, so
 # that the port budgets count from the routed tree and the loads are timed.
 proc eco_read_spef {spef} {
@@ -360,6 +364,165 @@ foreach name [dict keys $late_inputs] {
 eco_slack "port buffers"
 
 # ------------------------------------------------------------------------------
+# Step 5: a later clock for a register that still fails
+# ------------------------------------------------------------------------------
+
+# A register that still captures a failing path gets a buffer between its
+# leaf net and its clock pin (ECO_SKEW_BUFFER), placed at the pin. Its clock
+# then comes one buffer later, which its capture gains and its launches
+# lose. The buffer is kept only where the capture meets the setup margin,
+# every path it launches keeps the margin, and hold at its data pins stays
+# above the hold margin or what it was; a register for which it does not
+# hold stops the run. The flow's run 39 moved 179 registers so, and the
+# mean arrival moved with them; a register or two leaves it where it is.
+# Every other clock net stays as it is (FLW-0985).
+proc eco_register_pins {name} {
+  set data {}
+  set launch {}
+  set clock {}
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    set lib_pin [get_property $pin lib_pin_name]
+    if {[get_property $pin direction] eq "output"} {
+      lappend launch $pin
+    } elseif {$lib_pin eq "CLK"} {
+      set clock $pin
+    } else {
+      lappend data $pin
+    }
+  }
+  list $data $launch $clock
+}
+
+# Worst slack in ps of the paths through or to the pins, 1e9 for none
+proc eco_worst {pins way} {
+  set worst 1e9
+  foreach pin $pins {
+    foreach end [find_timing_paths -path_delay $way -through $pin -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr {min($worst, 1e12 * [$end slack])}]
+    }
+  }
+  return $worst
+}
+
+set skew_buffers {}
+set skew_nets [dict create]
+set late_registers {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max 0 -sort_by_slack] {
+  set pin [$path_end pin]
+  if {![$pin is_top_level_port] && [dict exists $registers [get_full_name [$pin instance]]]} {
+    lappend late_registers [get_full_name [$pin instance]]
+  }
+}
+foreach name [lsort -unique $late_registers] {
+  lassign [eco_register_pins $name] data launch clock
+  if {$clock eq ""} {
+    utl::error FLW 990 "$name: no clock pin found"
+  }
+  set setup_before  [eco_worst $data max]
+  set launch_before [eco_worst $launch max]
+  set hold_before   [eco_worst $data min]
+  set iterm [[$block findInst $name] findITerm [get_property $clock lib_pin_name]]
+  set leaf  [[$iterm getNet] getName]
+  set box   [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set buffer [insert_buffer -buffer_cell $::env(ECO_SKEW_BUFFER) -load_pins [list $clock] -location [list $x $y] \
+    -buffer_name eco_a0_skew -net_name eco_a0_skew_net]
+  sta::worst_slack_cmd max
+  set setup_after  [eco_worst $data max]
+  set launch_after [eco_worst $launch max]
+  set hold_after   [eco_worst $data min]
+  set summary [format "%s: clock through %s on %s, capture %.1f to %.1f ps, launch %.1f to %.1f ps, hold %.1f to %.1f ps" \
+    $name [get_full_name $buffer] $leaf $setup_before $setup_after $launch_before $launch_after $hold_before $hold_after]
+  if {$setup_after < $margin || $launch_after < $margin
+      || ($hold_after < $::env(HOLD_SLACK_MARGIN) && $hold_after < $hold_before)} {
+    utl::error FLW 991 "$summary: the later clock does not serve"
+  }
+  utl::info FLW 992 $summary
+  lappend skew_buffers $name
+  dict set skew_nets $leaf 1
+}
+eco_slack "later clocks"
+
+# ------------------------------------------------------------------------------
+# Step 6: drive strengths on sign-off's parasitics
+# ------------------------------------------------------------------------------
+
+# The sizing of step 2 runs after the incremental router has started and
+# changed no cell in run 40, while an INVx2 there drove 20 fF at 117 ps of
+# slew into a stage register that then missed by 0.3 ps at sign-off. Each
+# gate on a path under the margin tries every other drive strength of its
+# function and threshold, timed on the parasitics read at the start. One is
+# kept where it raises the slack through the gate by more than 0.1 ps,
+# leaves the worst slack of the level as it was or better, and leaves hold
+# at the gate above the hold margin or what it was.
+proc eco_drive_options {master} {
+  if {![regexp {^(.+?)x[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master -> function vt]} {
+    return {}
+  }
+  set options {}
+  foreach cell [get_lib_cells -quiet */${function}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    if {$name ne $master && ![eco_barred $name] && [regexp "^${function}x\[0-9\]+f?_ASAP7_75t_${vt}\$" $name]} {
+      lappend options $name
+    }
+  }
+  lsort -unique $options
+}
+
+proc eco_drive_pass {margin registers} {
+  set changed {}
+  set seen [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $margin -sort_by_slack] {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port] || [sta::is_clock $pin] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set name [get_full_name [$pin instance]]
+      if {[dict exists $seen $name] || [dict exists $registers $name]} {
+        continue
+      }
+      dict set seen $name 1
+      set cell   [get_cells $name]
+      set master [get_property $cell ref_name]
+      set start  [eco_setup_slack $name]
+      set hold   [eco_hold_slack $name]
+      set worst  [sta::worst_slack_cmd max]
+      set best   $master
+      set best_slack $start
+      foreach option [eco_drive_options $master] {
+        replace_cell $cell $option
+        set slack [eco_setup_slack $name]
+        set after [eco_hold_slack $name]
+        if {$slack > $best_slack + 0.1 && [sta::worst_slack_cmd max] >= $worst
+            && ($after >= $::env(HOLD_SLACK_MARGIN) || $after >= $hold)} {
+          set best $option
+          set best_slack $slack
+        }
+      }
+      replace_cell $cell $best
+      if {$best ne $master} {
+        lappend changed $name
+        utl::info FLW 993 [format "%s: %s to %s, %.1f to %.1f ps" $name $master $best $start $best_slack]
+      }
+    }
+  }
+  return $changed
+}
+
+set driven {}
+for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
+  set names [eco_drive_pass $margin $registers]
+  lappend driven {*}$names
+  if {[llength $names] == 0} {
+    break
+  }
+}
+eco_slack "drive strengths"
+
+# ------------------------------------------------------------------------------
 # Hold
 # ------------------------------------------------------------------------------
 
@@ -441,6 +604,9 @@ foreach inst [$block getInsts] {
 foreach swap $pin_swaps {
   puts $channel "pins     [join $swap { }]"
 }
+foreach name $skew_buffers {
+  puts $channel "clock    $name"
+}
 close $channel
 
 # Nets whose pins changed, moved or are new lose their wires
@@ -456,7 +622,7 @@ foreach net [$block getNets] {
 }
 set touched_clocks {}
 foreach net $nets {
-  if {[dict exists $clock_nets [$net getName]]} {
+  if {[dict exists $clock_nets [$net getName]] && ![dict exists $skew_nets [$net getName]]} {
     lappend touched_clocks [$net getName]
   }
 }

@@ -208,76 +208,33 @@ $(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_DIR)/edits.tcl
 eco-b0-siskin_uoc: $(ECO_TOP_RESULTS)/6_final.gds
 
 # ------------------------------------------------------------------------------
-# A0 setup repair on sign-off parasitics
+# A level's final layout timed as sign-off times it
 # ------------------------------------------------------------------------------
 
-# Sign-off of the delivery's routed layout missed setup where the flow's
-# final report met (runs/route_delivery.rst, section 7). The repair starts
-# from the final database and sign-off's slow-corner extraction of it, so
-# the level's sign-off must have run, and its layout stands in
-# build/a0/<level>, laid out as build/<level>. It runs at 4 threads beside
-# sign-off runs, so it calls the flow itself.
-ECO_A0_LEVELS      := uoc_delivery
-ECO_A0_THREADS     := 4
-ECO_A0_VT_PASSES   := 3
-
-# An input port whose first cell is further away gets a buffer at its pin
-ECO_A0_PORT_REACH  := 20
-ECO_A0_PORT_BUFFER := BUFx12f_ASAP7_75t_SL
-
-# Corners and threads of the repaired layout's own timing
-ECO_A0_CORNERS        := SS FF
-ECO_A0_TIMING_THREADS := 2
-
-eco_a0_spef    = build/signoff/$(1)/parasitics/SS.spef
-eco_a0_results = build/a0/$(1)/orfs/results/asap7/$(1)/base
-eco_a0_dir     = build/a0/$(1)
-eco_a0_orfs    = $($(1)_ORFS) WORK_HOME=$(CURDIR)/build/a0/$(1)/orfs PARTITION_VIEWS=$(TREE_VIEWS) \
-                 NUM_CORES=$(ECO_A0_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+# The delivery's final stage repairs setup on its own extraction of the
+# routed layout (mk/route.mk, setup_eco). This times the final DEF the same
+# way at both corners: OpenROAD's extraction with the platform's via
+# resistances, then the constraints, one session for each corner.
+TIMING_FINAL_CORNERS := SS FF
+TIMING_FINAL_THREADS := 2
 
 # $(1) level
-define eco_a0_rules
+define timing_final_rules
 
-$$(call eco_a0_results,$(1))/6_final.gds: $$(call eco_start,$(1))/6_final.odb $$(call eco_a0_spef,$(1)) eco/a0_setup.tcl
-	rm -rf $$(call eco_a0_dir,$(1))/orfs
-	mkdir -p $$(call eco_a0_results,$(1)) $$(call eco_a0_dir,$(1))/reports
-	cp $$(call eco_start,$(1))/clock_period.txt $$(call eco_a0_results,$(1))/
-	$$(call eco_a0_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/eco/a0_setup.tcl RUN_LOG_NAME_STEM=a0_eco \
-	  ECO_START_ODB=$(CURDIR)/$$(call eco_start,$(1))/6_final.odb ECO_START_SPEF=$(CURDIR)/$$(call eco_a0_spef,$(1)) \
-	  ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) ECO_VT_PASSES=$$(ECO_A0_VT_PASSES) \
-	  ECO_PORT_REACH=$$(ECO_A0_PORT_REACH) ECO_PORT_BUFFER=$$(ECO_A0_PORT_BUFFER) \
-	  > $$(call eco_a0_dir,$(1))/reports/eco.log 2>&1 || true
-	@grep -q '^\[INFO FLW-0987\]' $$(call eco_a0_dir,$(1))/reports/eco.log \
-	  || { grep -E '^\[ERROR|^Error' $$(call eco_a0_dir,$(1))/reports/eco.log; exit 1; }
-	@grep -E '^\[INFO FLW-098[0-689]' $$(call eco_a0_dir,$(1))/reports/eco.log
-	cp build/a0/$(1)/orfs/reports/asap7/$(1)/base/a0_eco_changes.txt $$(call eco_a0_dir,$(1))/reports/
-	cp $$(call eco_a0_results,$(1))/6_1_fill.sdc $$(call eco_a0_results,$(1))/6_final.sdc
-	$$(call eco_a0_orfs,$(1)) do-6_report > $$(call eco_a0_dir,$(1))/reports/6_report.log 2>&1
-	$$(call eco_a0_orfs,$(1)) do-gds > $$(call eco_a0_dir,$(1))/reports/gds.log 2>&1
-	$$(call eco_a0_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$$(ROUTE_REPORT) \
-	  RUN_LOG_NAME_STEM=report_final REPORT_STAGE=final REPORT_ODB=6_final REPORT_SDC=6_final \
-	  REPORT_DRC=a0_eco_drc.rpt REPORT_FILE=$(CURDIR)/$$(call eco_a0_dir,$(1))/reports/final.rpt \
-	  > $$(call eco_a0_dir,$(1))/reports/final.log 2>&1
-	@grep -E '^(slack|ports|limits|overflow|drc|antenna|unrouted|wire|area|fill)' $$(call eco_a0_dir,$(1))/reports/final.rpt
-
-.PHONY: eco-a0-$(1)
-eco-a0-$(1): $$(call eco_a0_results,$(1))/6_final.gds
-
-# Timing of the repaired DEF as sign-off takes it: OpenROAD's extraction,
-# then the constraints, one session for each corner
-$$(call eco_a0_dir,$(1))/timing/SS.rpt: $$(call eco_a0_results,$(1))/6_final.gds scripts/extracted_timing.tcl $$(call sdc_of,$(1))
+build/$(1)/timing/SS.rpt: build/$(1)/orfs/results/asap7/$(1)/base/6_final.gds scripts/extracted_timing.tcl $$(call sdc_of,$(1))
 	@mkdir -p $$(@D)
-	for corner in $$(ECO_A0_CORNERS); do \
+	for corner in $$(TIMING_FINAL_CORNERS); do \
 	  PLATFORM_DIR=$$(FLOW_HOME)/platforms/asap7 TIMING_CORNER=$$$$corner TIMING_OUT=$(CURDIR)/$$(@D)/$$$$corner \
-	  TIMING_DEF=$(CURDIR)/$$(call eco_a0_results,$(1))/6_final.def TIMING_ROOT=$(CURDIR) TIMING_SDC=$$(call sdc_of,$(1)) \
-	  openroad -no_init -no_splash -threads $$(ECO_A0_TIMING_THREADS) -exit scripts/extracted_timing.tcl \
+	  TIMING_DEF=$(CURDIR)/build/$(1)/orfs/results/asap7/$(1)/base/6_final.def TIMING_ROOT=$(CURDIR) TIMING_SDC=$$(call sdc_of,$(1)) \
+	  openroad -no_init -no_splash -threads $$(TIMING_FINAL_THREADS) -exit scripts/extracted_timing.tcl \
 	    > $$(@D)/$$$$corner.log 2>&1 || { tail -n 5 $$(@D)/$$$$corner.log; exit 1; }; \
 	done
-	@for corner in $$(ECO_A0_CORNERS); do head -n 1 $$(@D)/$$$$corner.rpt; done
+	@for corner in $$(TIMING_FINAL_CORNERS); do head -n 1 $$(@D)/$$$$corner.rpt; done
 
-.PHONY: eco-a0-timing-$(1)
-eco-a0-timing-$(1): $$(call eco_a0_dir,$(1))/timing/SS.rpt
+.PHONY: timing-final-$(1)
+timing-final-$(1): build/$(1)/timing/SS.rpt
 
 endef
 
-$(foreach l,$(ECO_A0_LEVELS),$(eval $(call eco_a0_rules,$(l))))
+# mk/eco.mk is read before mk/flow.mk, so the levels are named here
+$(foreach l,uoc_bank uoc_delivery siskin_uoc,$(eval $(call timing_final_rules,$(l))))

@@ -31,6 +31,50 @@ define route_report
 endef
 
 # ------------------------------------------------------------------------------
+# Setup repair on the level's own extraction
+# ------------------------------------------------------------------------------
+
+# The delivery's fill inputs count their budgets from the mean clock arrival
+# taken late, and the routed repair's extraction reads their paths some 7 ps
+# faster than sign-off's (runs/route_delivery.rst sections 7 and 8). Its
+# final stage therefore writes the repaired route as DEF, extracts it in
+# OpenROAD as sign-off does (scripts/extracted_timing.tcl, slow corner; the
+# layout tool's own extraction guesses the metals' resistance) and repairs
+# what misses there (eco/a0_setup.tcl) before the final report and the GDS.
+uoc_delivery_SETUP_ECO := 1
+
+SETUP_ECO_VT_PASSES   := 3
+SETUP_ECO_PORT_REACH  := 20
+SETUP_ECO_PORT_BUFFER := BUFx12f_ASAP7_75t_SL
+SETUP_ECO_SKEW_BUFFER := BUFx2_ASAP7_75t_R
+SETUP_ECO_INPUTS      := eco/a0_setup.tcl scripts/extracted_timing.tcl
+SETUP_ECO_SETTINGS     = $(ECO_SETUP_MARGIN) $(SETUP_ECO_VT_PASSES) $(SETUP_ECO_PORT_REACH) \
+                         $(SETUP_ECO_PORT_BUFFER) $(SETUP_ECO_SKEW_BUFFER) $(FLOW_DONT_USE)
+
+# $(call setup_eco,LEVEL): the repaired route, 6_1_fill.odb, becomes the
+# repair's start and the repair writes 6_1_fill.odb and .sdc anew
+define setup_eco
+	mv $($(1)_RESULTS)/6_1_fill.odb $($(1)_RESULTS)/5_5_setup_start.odb
+	ODB_FILE=$(CURDIR)/$($(1)_RESULTS)/5_5_setup_start.odb DEF_FILE=$(CURDIR)/$($(1)_RESULTS)/5_5_setup_start.def \
+	  $(call pnr_batch,$(FLOW_HOME)/scripts/write_def.tcl,1) > $($(1)_DIR)/reports/setup_start_def.log
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TIMING_CORNER=SS TIMING_OUT=$(CURDIR)/$($(1)_DIR)/reports/setup_start_SS \
+	  TIMING_DEF=$(CURDIR)/$($(1)_RESULTS)/5_5_setup_start.def TIMING_ROOT=$(CURDIR) TIMING_SDC=$(call sdc_of,$(1)) \
+	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/extracted_timing.tcl \
+	  > $($(1)_DIR)/reports/setup_start_SS.log 2>&1
+	@head -n 1 $($(1)_DIR)/reports/setup_start_SS.rpt
+	$($(1)_ORFS) PARTITION_VIEWS=$(TREE_VIEWS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/eco/a0_setup.tcl \
+	  RUN_LOG_NAME_STEM=5_5_setup ECO_START_ODB=$(CURDIR)/$($(1)_RESULTS)/5_5_setup_start.odb \
+	  ECO_START_SPEF=$(CURDIR)/$($(1)_DIR)/reports/setup_start_SS.spef ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_VT_PASSES=$(SETUP_ECO_VT_PASSES) ECO_PORT_REACH=$(SETUP_ECO_PORT_REACH) \
+	  ECO_PORT_BUFFER=$(SETUP_ECO_PORT_BUFFER) ECO_SKEW_BUFFER=$(SETUP_ECO_SKEW_BUFFER) \
+	  > $($(1)_DIR)/reports/setup_eco.log 2>&1 || true
+	@grep -q '^\[INFO FLW-0987\]' $($(1)_DIR)/reports/setup_eco.log \
+	  || { grep -E '^\[ERROR|^Error' $($(1)_DIR)/reports/setup_eco.log; exit 1; }
+	@grep -E '^\[INFO FLW-09(8[0-689]|9[0-9])' $($(1)_DIR)/reports/setup_eco.log
+	cp build/$(1)/orfs/reports/asap7/$(1)/base/a0_eco_changes.txt $($(1)_DIR)/reports/setup_eco_changes.txt
+endef
+
+# ------------------------------------------------------------------------------
 # One level
 # ------------------------------------------------------------------------------
 
@@ -89,11 +133,12 @@ eco-$(1): $$($(1)_RESULTS)/5_4_eco.odb
 # fill the stock fill step only copies its input, here the repaired route.
 $$($(1)_DIR)/stamp/final: $$($(1)_RESULTS)/5_4_eco.odb FORCE
 	$$(call route_threads)
-	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/eco $$(filter-out %/final_picture.tcl,$$(wildcard flow/common/final_*.tcl)),final $$(FLOW_THREADS))
+	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/eco $$(filter-out %/final_picture.tcl,$$(wildcard flow/common/final_*.tcl)) $(if $($(1)_SETUP_ECO),$$(SETUP_ECO_INPUTS) $$(call sdc_of,$(1))),$$(strip final $$(FLOW_THREADS) $(if $($(1)_SETUP_ECO),$$(SETUP_ECO_SETTINGS))))
 
 $$($(1)_RESULTS)/6_final.gds: $$($(1)_DIR)/stamp/final
 	cp $$($(1)_RESULTS)/5_4_eco.odb $$($(1)_RESULTS)/6_1_fill.odb
 	cp $$($(1)_RESULTS)/5_4_eco.sdc $$($(1)_RESULTS)/6_1_fill.sdc
+$(if $($(1)_SETUP_ECO),$(call setup_eco,$(1)))
 	$$($(1)_ORFS) PARTITION_VIEWS=$(TREE_VIEWS) do-6_final.sdc do-6_report
 	$$($(1)_ORFS) PARTITION_VIEWS=$(TREE_VIEWS) do-gds
 	$$(call route_report,$(1),final,6_final,6_final)
