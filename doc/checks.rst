@@ -327,10 +327,15 @@ Top   Bank run    Insertion (ps)  Skew (ps)  L3 registers (ps)         Macro clo
 T29   47          521.2           116.7      489.7 to 511.3            404.5 to 521.2            FAIL, L3 106.8 ps
 T30   48          509.9           146.3      443.5 to 473.3            363.6 to 509.9            FAIL, skew, L3
 T31   49          506.2           82.0       439.7 to 463.0            471.3 to 506.2            FAIL, L3 66.5 ps
+T33   49          504.8           82.3       447.3 to 472.2            469.6 to 504.8            PASS, L3 57.5 ps
 ====  ==========  ==============  =========  ========================  ========================  =================
 
 At FF, T31 reads 302.4 ps of insertion, 73.5 ps of skew and 63.8 ps between
 the L3 registers (238.6 to 263.9 ps) and the macros (267.4 to 302.4 ps).
+T33, the top laid out again from its tree on delivery run 43's views, reads
+301.0 ps, 73.7 ps and 61.0 ps at FF (L3 registers 240.0 to 273.7 ps, macros
+265.8 to 301.0 ps), so the check fails at FF only (make clock-tree of this
+session's commit, both modes alike).
 The bank view of T30 and T31 states its latest clock path 15 ps early,
 which brought the top's registers earlier, toward the banks', for flat
 timing (section 6), and so away from the macros.
@@ -448,6 +453,8 @@ T31   slow    3.9             0.0             11.7           0.0            PASS
 T31   fast    143.6           0.0             -5.1           -67.7          FAIL
 T32   slow    -12.4           -12.4           17.2           0.0            FAIL
 T32   fast    132.3           0.0             -5.4           -65.4          FAIL
+T33   slow    -9.4            -9.4            -2.7           -2.7           FAIL
+T33   fast    134.2           0.0             -3.7           -9.2           FAIL
 ====  ======  ==============  ==============  =============  =============  ======
 
 The setup misses of T29 and T30 are the top's ``lookup_resp`` outputs: the
@@ -458,7 +465,13 @@ hold misses of T31 are 10 paths from the top's ``fill_uop`` inputs into the
 delivery's stage registers, which flat timing clocks at 274 to 276 ps
 against the flat mean of 212.5 ps; the top's hold repair reads the
 delivery's view at that pin. T32 kept 16 ps of hold margin in the top's
-repair against 6 and did not change those paths.
+repair against 6 and did not change those paths. T33 (delivery run 43)
+no longer misses on them. Its misses are the top's own ports: setup on
+``lookup_ready[0]`` from ``u_core_reset_sync.stage2`` (-9.4 ps) and hold
+from ``lookup_addr`` into the sequencers' ``l0_addr`` registers (5 paths at
+FF, the worst -3.7 ps). Flat timing counts their budgets from the flat mean
+arrival, 373.4 ps at SS, and the top's own sign-off from its registers'
+mean, which the flow's final report puts at 424.9 ps.
 
 7 Bad-input tests
 =================
@@ -605,7 +618,7 @@ notes on partitions were corrected, and both runs read the same 5.07% and
 4.06% at the same node.
 
 10 ECO budget
-============
+=============
 
 ``scripts/eco_budget.py`` sums the ``cells_added`` and ``cells_moved``
 figures of the B0 sign-off runs (the ``frozen`` check against A0's final

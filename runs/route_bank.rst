@@ -244,13 +244,13 @@ route (``grt_post.tcl``) now lifts the case analysis on ``scan_en`` for
 design repair only, and reads the constraints again before timing repair.
 The repair then found 142 slew violations and added 135 buffers on 128 nets.
 
-================================= ================ ================
-Sign-off, electrical              Run 18           Run 19
-================================= ================ ================
-Slew, ``func`` and ``shift`` at SS 46 pins over,    pass
-                                  360.8 ps
-Electrical items passed           11 of 13         13 of 13
-================================= ================ ================
+==================================== ================ ================
+Sign-off, electrical                 Run 18           Run 19
+==================================== ================ ================
+Slew, ``func`` and ``shift`` at SS   46 pins over,    pass
+                                     360.8 ps
+Electrical items passed              11 of 13         13 of 13
+==================================== ================ ================
 
 10 Port register clocks
 -----------------------

@@ -318,14 +318,83 @@ inverter pair, the inverters moved along the route, twice the M6 width on
 the three nets, and BUFx6f, BUFx10, BUFx16f and BUFx24 at the pin. The
 register that the budgets count from changes with small loads on the tree,
 by up to 3 ps here, so the figure can move by that much at sign-off.
-Sign-off has not been run on run 40, and equivalence, gate-level
-simulation, DRC, the typical corner and the shift mode are unchecked. Run
-40 is not taken, so run 38 stands: it still misses, and a new delivery
-layout changes the views that the top's tree and repair were built against,
-so the top would be laid out again from its clock tree.
+Sign-off was not run on run 40, which was not taken; runs 41 to 43
+(section 9) take its repair further, and run 43 replaces run 38.
 
-9 Open and not checked
-----------------------
+9 Runs 41 to 43: the repair in the final stage
+----------------------------------------------
+
+Runs 41 and 42 added two steps to run 40's repair, each after the buffers
+at late inputs, and ran it from run 38's final database in a work area of
+their own. Run 43 is the same repair as a step of the delivery's final
+stage (``mk/route.mk``, ``setup_eco``), which now writes the repaired route
+as DEF, extracts it in OpenROAD with the platform's via resistances as
+sign-off does, and repairs on that extraction before the final report and
+the GDS. That extraction of run 38's route read -11.9 ps on 22 endpoints
+and -59.2 ps in all, sign-off's figures on run 38; the layout tool's own
+extraction, which guesses the metals' resistance from their sizes, read
+-7.8 ps and was not used. So sign-off's own parasitics are no longer an
+input of the layout, and ``make`` builds it from committed files alone.
+
+**Later clock (run 41).** A register that still captures a failing path
+gets a ``BUFx2_ASAP7_75t_R`` between its leaf net and its clock pin, placed
+at the pin. It is kept only where the capture meets the 5 ps margin, every
+path it launches keeps the margin, and hold at its data pins stays over the
+6 ps hold margin or what it was; otherwise the run stops (FLW-0991). Only
+``fill_ready`` qualified: capture -3.0 to +19.2 ps, launch 122.2 to 95.5 ps,
+hold 29.9 to 16.0 ps, in the session at the slow corner. Its leaf net
+(``clknet_leaf_62_clk``) is the one clock net routed again; every other one
+still stops the run (FLW-0985). ``fill_ready`` then stood 20.8 ps from the
+mean arrival at the slow corner, of the 41.7 ps that the port skew allows.
+Timed as sign-off times it (``make timing-final-uoc_delivery``) run 41
+missed by 0.3 ps at ``g_byte[7].stage_byte[1]`` from ``fill_uop[57]``: the
+leaf's new route moved the register that the budgets count from to
+``g_byte[6].line_byte[1]`` at 289.5 ps, 3.0 ps later, and an INVx2 drove
+20 fF there at 117 ps of slew.
+
+**Drive strengths (run 42).** The sizing of step 2 runs after the
+incremental router has started and changed no cell in run 40. Each gate on
+a path under the margin now tries every other drive strength of its
+function and threshold on the parasitics read at the start, and one is
+kept where it raises the slack through the gate by more than 0.1 ps, leaves
+the level's worst slack as it was or better, and leaves hold at the gate
+over the hold margin or what it was. The inverter pair on ``fill_uop[57]``
+went from INVx3 and INVx2 to INVx11 each.
+
+============================ ============== ============== ==============
+Figure (OpenROAD, as         Run 38         Run 41         Run 43
+sign-off times it)
+============================ ============== ============== ==============
+Setup at SS (ps)             -11.9          -0.3           +3.9
+Endpoints under 0 at SS      22             1              0
+Hold at SS (ps)              20.1           17.0           11.5
+Setup at FF (ps)             70.3           76.6           77.8
+Hold at FF (ps)              4.2            4.0            5.2
+============================ ============== ============== ==============
+
+Run 42, in the work area at four threads, read the same slow-corner
+figures as run 43 and 4.0 ps of hold at FF. Run 43, at eight threads:
+319 gates and capture registers to SLVT, 2 cells resized, 17 added (16
+input buffers and the clock buffer), 1 moved by legalization, two pin
+swaps, 40 nets routed again, 0 router violations, 0 antennas, no limit
+broken, worst port register 20.8 ps from the mean of 41.7 ps
+(``build/uoc_delivery/reports/setup_eco_changes.txt`` lists each change).
+Its budgets count from ``g_thread[0].u_packer.g_byte[5].out_byte[7]`` at
+289.3 ps, and the worst path is ``fill_uop[46]`` into
+``g_byte[5].stage_byte[6]`` at +3.9 ps. The views written from it are the
+same, byte for byte, when written again. Its views changed the top's
+inputs, so the top was laid out again from its clock tree (T33).
+
+Sign-off of run 43 (``make signoff-a0-uoc_delivery SIGNOFF_RECORD=1``,
+1,605 s, excerpt in ``runs/signoff/uoc_delivery.txt``) ended SIGNOFF PASS
+with 26 checks passed: setup +3.9 ps at SS, hold +5.2 ps at FF, 25.0 mW,
+equivalence, gate-level simulation, mutants, DRC and LVS among them. Its
+first try failed only because ``uoc_delivery:slack`` still stood in
+``signoff/pending`` with nothing under it; the row was removed and the run
+made again.
+
+10 Open and not checked
+-----------------------
 
 The strip starts at 36.5% utilization against the 60% of the plan
 (``check-floorplan-uoc_delivery`` fails and is listed as pending). Strips of

@@ -54,15 +54,15 @@ uoc_bank-b0-layout,synth_cells,35931
 uoc_bank-b0-layout,timed_endpoints,51122
 uoc_bank-b0-layout,wire_length_um,355519
 uoc_delivery,bench_uops_per_cycle,10.67
-uoc_delivery,cell_area_um2,6717.87
+uoc_delivery,cell_area_um2,6722.39
 uoc_delivery,core_area_um2,15781.2
 uoc_delivery,die_area_um2,16070.4
 uoc_delivery,excepted_endpoints,0
 uoc_delivery,exceptions,1
-uoc_delivery,hold_slack_ns,0.004242
+uoc_delivery,hold_slack_ns,0.005188
 uoc_delivery,period_ns,0.833
-uoc_delivery,power_mw,25.0053
-uoc_delivery,setup_slack_ns,-0.011858
+uoc_delivery,power_mw,25.0353
+uoc_delivery,setup_slack_ns,0.003857
 uoc_delivery,synth_cells,32939
 uoc_delivery,timed_endpoints,34264
-uoc_delivery,wire_length_um,497366
+uoc_delivery,wire_length_um,497391

@@ -303,6 +303,12 @@ Run  Level            Stage        Setup WNS / TNS       Hold WNS       Overflow
                                                                                                       registers (not taken)
 40   ``uoc_delivery`` final        0.0 / 0.0             0.0 / 0.0      n/a      0   6,764 (43%)      setup repair of 38 on sign-off's
                                                                                                       parasitics, -2.2 ps in OpenROAD
+41   ``uoc_delivery`` final        -0.3 / -0.3           0.0 / 0.0      n/a      0   n/a              40 with a later clock on
+                                                                                                      fill_ready, in OpenROAD
+42   ``uoc_delivery`` final        +3.9 / 0.0            0.0 / 0.0      n/a      0   n/a              41 with drive strengths on the
+                                                                                                      sign-off extraction, in OpenROAD
+43   ``uoc_delivery`` final        +3.9 / 0.0            0.0 / 0.0      936      0   6,764 (43%)      42 as the final stage's step on
+                                                                                                      its own extraction, in OpenROAD
 T28  ``siskin_uoc``   grt          n/a                   n/a            n/a      n/a n/a              stopped, no access to 322 fill
                                                                                                       pins of the delivery
 T29  ``siskin_uoc``   final        0.0 / 0.0             0.0 / 0.0      3        0   114,744 (74%)    bank 47, delivery 38
@@ -313,6 +319,10 @@ T31  ``siskin_uoc``   route        -48.9 / -653          0.0 / 0.0      5       
 T31  ``siskin_uoc``   final        0.0 / 0.0             0.0 / 0.0      5        0   114,639 (74%)    as above
 T32  ``siskin_uoc``   final        0.0 / 0.0             0.0 / 0.0      0        0   114,655 (74%)    as T31, hold margin 16 ps (not
                                                                                                       taken)
+T33  ``siskin_uoc``   cts          -48.5 / -545          0.0 / 0.0      n/a      n/a 114,440 (73%)    bank 49, delivery 43
+T33  ``siskin_uoc``   grt          -22.7 / -44           0.0 / 0.0      2        n/a 114,797 (74%)    as above
+T33  ``siskin_uoc``   route        -26.3 / -382          0.0 / 0.0      2        0   114,797 (74%)    as above
+T33  ``siskin_uoc``   final        0.0 / 0.0             0.0 / 0.0      2        0   114,797 (74%)    as above
 ==== ================ ============ ===================== ============== ======== === ================ =================================
 
 The delivery's attempts at 74 rows (runs/delivery_60.rst) ran at four

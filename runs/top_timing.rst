@@ -331,9 +331,9 @@ Run    Change                                           Clock tree   Global     
                                                         (ps)         route (ps)   route (ps)   (ps)
 =====  ===============================================  ===========  ===========  ===========  ===========  ================================
 T23    the bank's repair times its ``hit_`` outputs     -44.2        -49.8        -73.4        -22.1        ``scan_out[13]``, then the hit
-       against 230 ps in place of 150 (bank run 35)                                            queues' ``payload``
+       against 230 ps in place of 150 (bank run 35)                                                         queues' ``payload``
 T24    the repair removes hold buffers on paths that    -43.6        -22.3        -31.4        -29.8        ``u_bank0/hit_main`` to the hit
-       miss setup, at every level                                                              queue's ``control[15]``
+       miss setup, at every level                                                                           queue's ``control[15]``
 T25    SLVT cells free for the top's repair             -45.3        -24.5        -39.9        -7.6         ``u_sequencer.l0_addr``
 T26    the bank's view caps its ``clk`` slew at 25 ps   -48.2        -45.1        -53.7        -0.4         ``scan_out[13]``
        in place of 20 (bank run 38)
