@@ -205,6 +205,12 @@ Level                                    Cells    RVT      LVT     SLVT   SLVT %
 Overall (4 banks, 1 delivery partition)  254,993  212,489  41,906  598    0.23
 =======================================  =======  =======  ======  =====  ======
 
+On delivery run 43 and top run T33 (``make vt-share VT_STAGE=final``) it
+gave the delivery 43,822 cells with 478 SLVT (1.09%), the top's own 35,201
+cells with 52 SLVT (0.15%), the bank as above, and 0.21% overall, and
+passed. The four-state netlist run (``make xcheck``) passed on the final
+netlists of bank run 49, delivery run 43 and top run T33.
+
 4 Utilization by region
 =======================
 
@@ -616,6 +622,27 @@ delivery's entry was misread, and it failed on that. Sign-off's drop check was r
 same version of the command (1.6d, ``--only ir``), the second time after its
 notes on partitions were corrected, and both runs read the same 5.07% and
 4.06% at the same node.
+
+On the layouts of bank run 49, delivery run 43 and top run T33, with the
+powers of their own sign-off runs (bank 47.8 mW, delivery 25.0 mW, the top
+230.2 mW less 216.3 mW of partitions), ``make ir-flat`` gave the following
+(34 s), and passed.
+
+==============  =============  =============  ======  ===========================================
+Cells           VDD            VSS            Limit   Worst cell (VDD)
+==============  =============  =============  ======  ===========================================
+top's own       0.64% (4.46)   0.57% (3.98)   1.0%    ``clkbuf_leaf_30_clk``, (260.7, 151.2)
+``u_bank0``     0.71% (4.95)   0.72% (5.01)   2.0%    ``clkbuf_leaf_15_clk``
+``u_bank1``     0.71% (5.00)   0.66% (4.65)   2.0%    ``clkbuf_leaf_11_clk``
+``u_bank2``     0.68% (4.77)   0.67% (4.72)   2.0%    ``clkbuf_leaf_8_clk``
+``u_bank3``     0.71% (4.99)   0.71% (4.98)   2.0%    ``clkbuf_leaf_15_clk``
+``u_delivery``  0.56% (3.93)   0.52% (3.64)   2.0%    ``clkbuf_leaf_122_clk``
+==============  =============  =============  ======  ===========================================
+
+Sign-off's whole run of T33 read 5.08% on VDD and 4.07% on VSS at the same
+node of ``u_delivery``. Before T33 was laid out, the drop
+check alone was run again on T31 (``--only ir``, signoff 1.6d) and read
+5.07% and 4.06%, as before.
 
 10 ECO budget
 =============

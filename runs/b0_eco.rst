@@ -755,6 +755,43 @@ ended SIGNOFF FAIL with 28 checks passed, the record check among them, and
 ir, levels and goals failed, the items that the ordinary run reports as
 failed or open and no other.
 
+6.4 The top's ECO again on A0's final top (E24)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Delivery run 43 changed the delivery's views, so A0's top was laid out
+again from its clock tree (T33), and the B0 bank's layout and the top's ECO
+were made again from the new A0 final databases with ``make
+eco-b0-uoc_bank eco-views-b0-uoc_bank eco-b0-siskin_uoc FLOW_THREADS=8``
+(1,594 s, most of it the edit search). The bank's ECO read the same as E11
+(64 and 109 cells swapped to SLVT, +5.2 ps in its own timing). The top's
+edit search on T33's netlist gave a list of 47 cells (10 AND2, 5 AO21, 4
+AO22, AO33, BUF, 4 INV, 8 OA21, 6 OA222, 3 OAI21, 2 OR2, SDFH and 2 XOR2)
+that moves 98 pins and removes 3 cells, with 0 ends differing in the 48
+sets of its check, and ``make eco-equiv-b0-siskin_uoc`` proved the edited
+netlist equivalent to the B0 RTL. The layout reads, in the ECO's own
+timing::
+
+    [INFO FLW-0977] 19 registers that the new cells load swapped to SLVT
+    [INFO FLW-0970] 22 cells resized, 11 of them A0 drivers of the edits
+    [INFO FLW-0969] B0 sized slow: setup -97.4 ps, hold 17.6 ps
+    [INFO FLW-0973] 334 cells swapped to SLVT, 334 of them A0's
+    [INFO FLW-0969] B0 swapped slow: setup 5.4 ps, hold 17.6 ps
+    [INFO FLW-0969] B0 resized slow: setup 5.4 ps, hold 17.6 ps
+
+Its final report meets setup and hold at both corners, with no slew,
+capacitance or fanout violation, 0 router violations, no antenna and no
+unrouted net, and 4 A0 cells moved (``u_grant._1239_``, ``_1280_``,
+``_1282_`` and ``_1295_``). ``make scan-check-b0-siskin_uoc`` passes on 16
+chains. ``make checks-b0`` on bank E11, delivery run 43 and top E24 passes
+the four-state run and the SLVT share (0.68% overall, 1.27% in the top's
+own cells); the clock tree's L3 registers stand 57.5 ps from the macro
+clock pins at SS and 61.0 ps at FF against 60 ps, and flat timing misses
+only A0's port paths, -9.9 ps of setup on ``lookup_ready[0]`` and -3.8 ps
+of hold at FF on ``lookup_addr`` into the sequencers. E23's miss on
+``u_sequencer.ready`` is gone. The B0 hand-off of the bank and the top was
+built again (``make handoff-uoc_bank handoff-siskin_uoc REVISION=B0``, 13
+files each, manifest check 0 failures).
+
 7 What is open
 --------------
 

@@ -359,7 +359,13 @@ skew. T28 placed the delivery 5.13 um above the die's edge, 6 nm off the
 top's M4 tracks at its west-edge pins. T32 kept 16 ps of hold margin in the
 top's repair against 6: flat timing then missed hold by 5.4 ps at the same
 fill inputs into the delivery (5.1 ps in T31) and setup by 12.4 ps (met by
-3.9 ps in T31), so T31 stands.
+3.9 ps in T31), so T31 stood until delivery run 43. Runs 41 and 42 were
+made in a work area of their own and timed in OpenROAD as sign-off times
+the final DEF, and run 43 is the delivery's final stage with the same
+repair (runs/route_delivery.rst, section 9). T33 is T31's floorplan and
+placement with the clock tree and every later stage made again on run 43's
+views (``make final-siskin_uoc FLOW_THREADS=8``, 104 s from the tree), and
+a clean clone laid out every level again with the same final reports.
 
 T9's ready and issue registers in the grant region took the grant's pop off
 their path but put the lookup pins' accept on it, and were taken back in T10.

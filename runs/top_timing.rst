@@ -376,7 +376,22 @@ place of 21.6 um. The flow's analysis then read 2.03% and 2.26%, still over
 the limit, and the layout came out at -22.1 ps in the final report, so it was
 not taken.
 
-7 Not checked
+7 The top on delivery run 43's views (T33)
+------------------------------------------
+
+Delivery run 43 repaired the delivery's fill inputs in its final stage,
+which changed the delivery's views, so the top's clock tree and every later
+stage were made again on them (T33). The tree stage read -48.5 ps at SS
+(T31: -66.9), global route -22.7 ps with 2 gcell edges short (T31: -67.1
+and 5), detailed route -26.3 ps, and the repair after routing met setup
+and hold at both corners with 0 router violations. Sign-off of T33
+(``make signoff-a0-siskin_uoc SIGNOFF_RECORD=1``, 4,504 s) read +7.1 ps of
+setup, +7.0 ps of hold and 230.2 mW, and its levels check passed on the
+bank's and the delivery's reports; it ended SIGNOFF OPEN with 27 checks
+passed, open on the drop under the command's model and the die-area goal.
+The project's flat checks on it are in doc/checks.rst, sections 5 and 6.
+
+8 Not checked
 -------------
 
 Runs T1 to T17 read the partitions' views from their clock-tree stage, and
