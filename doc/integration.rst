@@ -24,8 +24,8 @@ Specification, section 12), and is handed off with views of its own. Of B0,
 the bank partition and the top are laid out by that ECO and handed off, and
 the bank is signed off. B0's delivery partition is A0's.
 
-The figures below come from the layouts of bank run 49, delivery run 38 and
-top run T31 of the layout runs table, from the sign-off runs of those
+The figures below come from the layouts of bank run 49, delivery run 43 and
+top run T33 of the layout runs table, from the sign-off runs of those
 layouts, and from the hand-off views built from them.
 
 --------------
@@ -193,17 +193,17 @@ tree must balance against.
 =======  ===========  ========  ================  ==================
 Corner   Clock        Pin (fF)  Latest path (ps)  Earliest path (ps)
 =======  ===========  ========  ================  ==================
-slow     ``clk``      2.30      456.0             366.2
-typical  ``clk``      2.46      336.5             260.7
-fast     ``clk``      2.72      268.0             201.8
-slow     ``reg_clk``  3.51      58.6              52.4
-typical  ``reg_clk``  3.68      42.2              37.7
-fast     ``reg_clk``  3.94      33.1              29.5
+slow     ``clk``      2.38      454.5             364.7
+typical  ``clk``      2.54      335.0             259.3
+fast     ``clk``      2.80      266.7             200.2
+slow     ``reg_clk``  3.59      58.1              52.4
+typical  ``reg_clk``  3.76      41.6              37.7
+fast     ``reg_clk``  4.02      32.6              29.5
 =======  ===========  ========  ================  ==================
 
-Flat timing of top run T31 found an insertion delay of 506.2 ps at SS and
-302.4 ps at FF, against a limit of 650 ps, and a skew of 82.0 ps and
-73.5 ps, against 120 ps.
+Flat timing of top run T33 found an insertion delay of 504.8 ps at SS and
+301.0 ps at FF, against a limit of 650 ps, and a skew of 82.3 ps and
+73.7 ps, against 120 ps.
 
 ---------
 6 Resets
@@ -272,18 +272,18 @@ core reset sets the reset values.
 8.1 Power
 ~~~~~~~~~
 
-Sign-off of top run T31 computed the power in ``func`` at the typical corner
+Sign-off of top run T33 computed the power in ``func`` at the typical corner
 on the dual-thread hit workload, with the figures below. Each partition
 counts with its own run's figure.
 
 =================================  ========  ======================================
 Part                               Power     Source
 =================================  ========  ======================================
-Top's own cells                    13.2 mW   top run T31
-``u_delivery``                     25.0 mW   delivery run 38
+Top's own cells                    13.9 mW   top run T33
+``u_delivery``                     25.0 mW   delivery run 43
 ``u_bank0`` to ``u_bank3``         47.8 mW   bank run 49, each
                                    each
-Total as signed off                229.5 mW  top run T31
+Total as signed off                230.2 mW  top run T33
 =================================  ========  ======================================
 
 The specification counts 2.0 mW for each of the 32 data macros, 64 mW in all,
@@ -298,7 +298,7 @@ above the block, so the chip's M9 straps must lie over them. The pins are
 listed below with the grid inside the top.
 
 ==========  =================================================================
-Layer       Top grid (top run T31)
+Layer       Top grid (top run T33)
 ==========  =================================================================
 M9          pins, straps of 1.6 um every 21.6 um (pairs 1.6 um apart) over
             the full height, 26 VDD and 26 VSS shapes, the first VSS strap at
@@ -327,12 +327,12 @@ and comes on top of the block's. The measured drops are listed below.
 ====================  ================  ================  ==========================
 Level                 VDD               VSS               Source
 ====================  ================  ================  ==========================
-``siskin_uoc``, own   0.60% (4.21 mV)   0.54% (3.75 mV)   ``make ir-flat``, T31
+``siskin_uoc``, own   0.64% (4.46 mV)   0.57% (3.98 mV)   ``make ir-flat``, T33
 cells
-Partitions in the     0.72% at most     0.72% at most     ``make ir-flat``, T31
+Partitions in the     0.71% at most     0.72% at most     ``make ir-flat``, T33
 top
-``siskin_uoc``        5.07% (35.5 mV)   4.06% (28.4 mV)   sign-off of top run T31
-``uoc_delivery``      0.42% at most     0.42% at most     sign-off of delivery run 38
+``siskin_uoc``        5.08% (35.5 mV)   4.07% (28.5 mV)   sign-off of top run T33
+``uoc_delivery``      0.42% at most     0.42% at most     sign-off of delivery run 43
 ``uoc_bank``          0.55% at most     0.55% at most     sign-off of bank run 49
 ====================  ================  ================  ==========================
 
@@ -348,7 +348,8 @@ partition's power (the project's checks, section 9).
 
 In ``shift`` ``scan_en`` is held at 1 and both clocks run at 100 MHz. The
 16 chains stitched in the layouts are listed below, from the chain reports
-of bank run 49, delivery run 38 and top run T31.
+of bank run 49, delivery run 43 and top run T33 (the chains were stitched
+at placement, which runs 43 and T33 kept).
 
 ===========  ==============  ===========  ==========
 Chains       Instance        Clock        Flops
@@ -402,20 +403,20 @@ and the delivery over M7.
 The following is not closed in A0. Each stands in the sign-off's pending
 list with its attempts.
 
-- The delivery misses setup at sign-off by 11.9 ps at SS on 22 endpoints,
-  from ``fill_valid`` to ``u_line_builder.fill_ready`` (delivery run 38).
-  Its final report meets.
 - The delivery strip starts at 36.5% utilization against 60%, and the die
   area (156,487 um2) is over its goal of 143,200 um2, which assumes the
   delivery at 60%.
-- Sign-off's drop run of the top reads 5.07% on VDD and 4.06% on VSS, with
-  each partition's power at one node; the project's own analysis reads
-  0.60% and 0.54% for the top's cells (section 8.3).
-- Flat timing of the routed levels misses hold by 5.1 ps at FF on 10 paths
-  from ``fill_uop`` into the delivery's stage registers (top run T31).
-  Setup is met by 3.9 ps, and ``shift`` passes.
-- The top's L3 registers lie up to 66.5 ps from the banks' macro clock pins
-  at SS against 60 ps (63.8 ps at FF).
+- Sign-off's drop run of the top reads 5.08% on VDD and 4.07% on VSS, with each partition's power
+  at one node; the project's own analysis reads 0.64% and 0.57% for the top's
+  cells (section 8.3).
+- Flat timing of the routed levels (top run T33) misses setup by 9.4 ps at
+  SS on ``lookup_ready[0]`` and hold by 3.7 ps at FF on 5 paths from
+  ``lookup_addr`` into the sequencers: flat timing counts these ports'
+  budgets from the whole block's mean clock arrival, about 51 ps earlier
+  than the top's own registers' mean, from which the top's sign-off counts
+  them. ``shift`` passes.
+- The top's L3 registers lie up to 61.0 ps from the banks' macro clock pins
+  at FF against 60 ps (57.5 ps at SS).
 - The power in ``shift`` has not been computed.
 - The three SPEF files of each level carry one extraction, because the kit
   has one set of RC rules.
@@ -427,9 +428,9 @@ list with its attempts.
   SLVT in place, no router violation), and its release run of sign-off
   passes (run E11). Its hit reports' output buffers stand at their pins, so
   their arcs depend on the chip's load alone and not on wire inside the
-  bank. B0's top is laid out by its ECO (run E23: 47 cells added, proved
-  equivalent to the B0 RTL, 3 A0 cells moved, 17 head registers and 118
-  cells swapped to SLVT in place). Its sign-off passes every check of its
-  own and fails on A0's items, the delivery's verdict through the levels
-  check, the drop under the command's model and the die-area goal
+  bank. B0's top is laid out by its ECO on top run T33 (run E24: 47 cells
+  added, proved equivalent to the B0 RTL, 4 A0 cells moved, 19 registers
+  and 334 cells swapped to SLVT in place). Its sign-off passes 28 checks, the levels check
+  among them, and is open only on A0's items, the drop under the command's
+  model and the die-area goal
   (Revision B0 ECO run record).

@@ -15,9 +15,9 @@ ASAP7 at 1.2 GHz, is the commit that the README names. It holds revision A0,
 laid out at every level, and revision B0, whose bank partition and top are
 made from A0's routed layouts by a scripted functional ECO. The design is
 not signed off as a whole: the bank partitions of A0 and B0 pass the
-sign-off command's release runs, and every other level and revision has
-open items, listed in section 4 and in the sign-off's pending list with
-their attempts.
+sign-off command's release runs, A0's delivery partition passes its
+sign-off run, and the tops of both revisions have open items, listed in
+section 4 and in the sign-off's pending list with their attempts.
 
 -----------
 2 Contents
@@ -34,7 +34,9 @@ B0 RTL change                           ``eco/b0.patch`` on the A0 RTL          
 Testbench, reference model              ``tb/``, ``model/``                             ``make test``, ``make test
                                                                                         REVISION=B0``
 Constraints by mode                     ``constraints/``                                (source)
-A0 layouts of the three levels          ``flow/``, ``mk/flow.mk``, ``mk/route.mk``      ``make final-<level>``
+A0 layouts of the three levels          ``flow/``, ``mk/flow.mk``, ``mk/route.mk``,     ``make final-<level>``
+                                        ``eco/a0_setup.tcl`` (the delivery's final
+                                        stage)
 B0 bank layout by ECO                   ``eco/b0_edits.py``, ``eco/b0_layout.tcl``      ``make eco-b0-uoc_bank``
 B0 top layout by ECO                    ``eco/b0_top_edits.py``, ``eco/b0_layout.tcl``  ``make eco-b0-siskin_uoc``
 Hand-off views of A0, every level       ``mk/handoff.mk``                               ``make handoff``
@@ -57,7 +59,10 @@ the constraints of both modes, with a manifest of their checksums that
 3 Sign-off verdicts
 ---------------------
 
-The verdicts of the sign-off command's release runs are listed below.
+The verdicts of the sign-off command's release runs are listed below,
+with the ordinary runs (``--record``) that the last layouts of the
+delivery and of both tops have had. Each time is that of the whole run
+with -j 6.
 
 =========  ================  =================  ==============================================  ===========
 Revision   Level             Layout             Release run                                     Time (s)
@@ -66,6 +71,11 @@ A0         ``uoc_bank``      bank run 49        SIGNOFF PASS, 28 checks passed  
 A0         ``uoc_delivery``  delivery run 38    SIGNOFF FAIL, 26 passed, slack failed           1,598
 A0         ``siskin_uoc``    top run T31        SIGNOFF FAIL, 27 passed, ir, levels and goals   4,481
                                                 failed
+A0         ``uoc_bank``      bank run 49        SIGNOFF PASS, 28 checks passed (again, its      1,397
+                                                GDS written anew)
+A0         ``uoc_delivery``  delivery run 43    ordinary run: SIGNOFF PASS, 26 checks passed    1,605
+A0         ``siskin_uoc``    top run T33        ordinary: SIGNOFF OPEN, 27 passed, ir and        4,504
+                                                goals open
 B0         ``uoc_bank``      ECO run E6         SIGNOFF FAIL, 28 passed, slack failed           1,296
 B0         ``uoc_bank``      ECO run E7         SIGNOFF PASS, 29 checks passed                  1,283
 B0         ``uoc_bank``      ECO run E9         SIGNOFF PASS, 29 checks passed                  1,467
@@ -73,6 +83,10 @@ B0         ``uoc_bank``      ECO run E11        SIGNOFF PASS, 29 checks passed  
 B0         ``uoc_delivery``  A0's               A0's run (B0 leaves the delivery unchanged)     none
 B0         ``siskin_uoc``    ECO run E23        SIGNOFF FAIL, 28 passed, ir, levels and goals   4,158
                                                 failed
+B0         ``uoc_bank``      ECO run E11        SIGNOFF PASS, 29 checks passed (again, its      1,370
+                                                GDS written anew)
+B0         ``siskin_uoc``    ECO run E24        ordinary: SIGNOFF OPEN, 28 passed, ir and        4,483
+                                                goals open
 =========  ================  =================  ==============================================  ===========
 
 A release run fails every item that is open, so the A0 delivery's and top's
@@ -94,11 +108,24 @@ the hit reports keeps the time that A0 gave it, and its frozen check counts
 equivalent to the B0 RTL, and the design's count is 147 cells added of 150
 and 107 moved of 400 (``make eco-budget``). Its ordinary sign-off run
 passed 27 checks and failed levels on the A0 delivery's report, with the
-drop and the die-area goal open as A0's. The A0 runs were made at commit 43d6e21, whose A0 sources,
-layouts and configurations are those of the release, with the bench of
+drop and the die-area goal open as A0's. The first A0 runs were made at commit 43d6e21, with the bench of
 that commit. The release's bench changes only B0's expectations, and passes
 the same twelve A0 runs (Revision B0 bench, function checks and
 equivalence).
+
+Delivery run 43, made at commit 355ff61, repairs setup in the delivery's
+final stage on an extraction made as sign-off makes it, and passes its
+sign-off run with 26 checks (setup +3.9 ps, hold +5.2 ps). Its views took
+the top through its clock tree and routing again (T33), and the B0 bank's
+ECO and the top's were made again from the new A0 databases (E11 again,
+with the same figures, and E24). The bank's layout and E11's were written
+anew with the same content but new GDS files, so their release runs were
+made again and pass. T33's ordinary sign-off run passes 27 checks, the
+levels check among them, and is open only on the drop under the command's
+model and the die-area goal. E24's ordinary run passes 28 checks, levels, frozen and
+equivalence among them, and is open on the same two items; ``make
+eco-budget`` counts 147 cells added of 150 and 108 moved of 400. The release runs of the delivery
+and of both tops were not made on these layouts.
 
 ------------
 4 Open items
@@ -106,19 +133,19 @@ equivalence).
 
 The items below are open in this release.
 
-- A0 delivery: setup at sign-off, -11.9 ps at SS on 22 of 15,520
-  endpoints from ``fill_valid`` to ``u_line_builder.fill_ready``, and its
-  strip at 36.5% starting utilization against 60%.
-- A0 top: sign-off's static drop of 5.07% on VDD and 4.06% on VSS, read at
+- A0 delivery: its strip at 36.5% starting utilization against 60%.
+- A0 top: sign-off's static drop of 5.08% on VDD and 4.07% on VSS, read at
   the delivery's single node (a limit of the command's model, with the
-  project's own analysis passing), the die-area goal (156,487 against
-  143,200 um2) and, through its levels check, the delivery's verdict.
-- A0 flat checks: hold at FF, -5.1 ps on 10 paths from ``fill_uop`` into the
-  delivery, and the L3 registers up to 66.5 ps from the macro clock pins
-  against 60 ps.
-- B0 top: its sign-off fails on the A0 delivery's verdict through the
-  levels check, and keeps the drop and die-area items open as A0's; flat
-  setup on the flow's extraction reads -2.6 ps at SS where sign-off reads
-  +4.3 ps. B0 keeps A0's flat hold and L3 skew misses (-4.4 ps at FF, 67.2
-  ps at SS). B0's delivery is A0's, and its hand-off is A0's.
+  project's own analysis passing at 0.64% and 0.57%), and the die-area
+  goal (156,487 against 143,200 um2).
+- A0 flat checks: setup -9.4 ps at SS on ``lookup_ready[0]`` and hold
+  -3.7 ps at FF on 5 paths from ``lookup_addr``, whose budgets flat timing
+  counts from the whole block's mean clock arrival, and the L3 registers
+  61.0 ps from the macro clock pins at FF against 60 ps (57.5 ps at SS).
+- B0 top: its sign-off is open on the drop under the command's model and
+  the die-area goal, as A0's. B0 keeps A0's flat port misses and L3 skew at
+  FF (-9.9 ps and -3.8 ps, 61.0 ps). B0's delivery is A0's, and its
+  hand-off is A0's.
+- Release runs of the A0 delivery (run 43) and of both tops (T33, E24)
+  were not made.
 - The power in ``shift`` has not been computed.

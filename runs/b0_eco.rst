@@ -792,16 +792,35 @@ of hold at FF on ``lookup_addr`` into the sequencers. E23's miss on
 built again (``make handoff-uoc_bank handoff-siskin_uoc REVISION=B0``, 13
 files each, manifest check 0 failures).
 
+The bank's layout was written anew with the same content, and its GDS with
+it, so its release run was made again (``make signoff-b0-uoc_bank
+SIGNOFF_RELEASE=1``, 1,370 s): SIGNOFF PASS, 29 checks. The top's ordinary
+run (``make signoff-b0-siskin_uoc SIGNOFF_RECORD=1``, 4,483 s) passed 28
+checks, frozen (7 placement changes and the register bit excepted),
+equivalence, levels, slack (+7.3 ps of setup, +5.9 ps of hold), bench,
+mutants, gate-level simulation, DRC and LVS among them, and is open only on
+A0's two items::
+
+    SIGNOFF OPEN siskin_uoc-b0-layout (not signed off): 28 passed; open: ir, goals
+
+``make eco-budget`` then reads::
+
+    uoc_bank            4     25     26        3      199
+    siskin_uoc          1     47      4        3      363
+    design                   147    108
+    eco_budget: PASS 147 added of 150, 108 moved of 400
+
+The top's release run was not made on E24.
+
 7 What is open
 --------------
 
-- The B0 top's flat timing on the flow's extraction, -2.6 ps of setup at SS
-  from ``g_thread[0].u_hit_queue.control[0]`` to ``u_sequencer.ready``,
-  where sign-off's own extraction reads +5.7 ps (``make checks-b0``). A
-  12 ps margin in the ECO left -1.6 ps.
-- A0's open items, which B0 keeps with A0's layouts: the delivery's setup
-  at sign-off and the levels check that reads it, the static drop under the
-  sign-off command's model, the die-area goal, flat hold on the fill inputs
-  (-4.4 ps at FF in B0) and the L3 skew (67.2 ps at SS in B0).
+- The top's two sign-off items, which B0 keeps with A0's grid and outline:
+  the static drop under the sign-off command's model of a hardened
+  partition (a tool row, with the project's own analysis passing on A0),
+  and the die-area goal.
+- A0's flat port misses and L3 skew at FF, which B0 keeps with A0's frozen
+  tree (``make checks-b0``: -9.9 ps of setup on ``lookup_ready[0]``,
+  -3.8 ps of hold at FF on ``lookup_addr``, 61.0 ps at FF).
 - The project's drop analysis with each partition's grid (``make ir-flat``)
-  was not run on B0.
+  was not run on B0, and the top's release run was not made on E24.

@@ -14,19 +14,19 @@ siskin_uoc,synth_cells,24189
 siskin_uoc,timed_endpoints,28314
 siskin_uoc,wire_length_um,728073
 siskin_uoc-b0-layout,bench_uops_per_cycle,10.67
-siskin_uoc-b0-layout,cell_area_um2,4030.85
+siskin_uoc-b0-layout,cell_area_um2,4188.72
 siskin_uoc-b0-layout,core_area_um2,155943
 siskin_uoc-b0-layout,die_area_um2,156487
 siskin_uoc-b0-layout,excepted_endpoints,428
 siskin_uoc-b0-layout,exceptions,7
-siskin_uoc-b0-layout,hold_slack_ns,0.005663
+siskin_uoc-b0-layout,hold_slack_ns,0.005916
 siskin_uoc-b0-layout,max_delays_ns,18.4161
 siskin_uoc-b0-layout,period_ns,0.833
-siskin_uoc-b0-layout,power_mw,229.538
-siskin_uoc-b0-layout,setup_slack_ns,0.004314
+siskin_uoc-b0-layout,power_mw,230.214
+siskin_uoc-b0-layout,setup_slack_ns,0.007295
 siskin_uoc-b0-layout,synth_cells,24043
 siskin_uoc-b0-layout,timed_endpoints,28326
-siskin_uoc-b0-layout,wire_length_um,731121
+siskin_uoc-b0-layout,wire_length_um,729703
 uoc_bank,bench_uops_per_cycle,10.67
 uoc_bank,cell_area_um2,8480.18
 uoc_bank,core_area_um2,22168.6

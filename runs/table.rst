@@ -420,4 +420,7 @@ E22  ``siskin_uoc``   B0 trial     met                   met            n/a     
 E23  ``siskin_uoc``   B0 final     -2.6 / -2.6           met            n/a      0   114,645 (74%)    E22's first line on the list that
                                                                                                       is B0 (47 cells, proved
                                                                                                       equivalent)
+E24  ``siskin_uoc``   B0 final     met                   met            n/a      0   114,803 (74%)    E23's ECO on A0's top T33 (47
+                                                                                                      cells, proved equivalent, 4 A0
+                                                                                                      cells moved)
 ==== ================ ============ ===================== ============== ======== === ================ =================================
