@@ -16,7 +16,7 @@ laid out at every level, and revision B0, whose bank partition and top are
 made from A0's routed layouts by a scripted functional ECO. The design is
 not signed off as a whole: the bank partitions of A0 and B0 pass the
 sign-off command's release runs, A0's delivery partition passes its
-sign-off run, and the tops of both revisions have open items, listed in
+release run, and the tops of both revisions have open items, listed in
 section 4 and in the sign-off's pending list with their attempts.
 
 -----------
@@ -74,6 +74,7 @@ A0         ``siskin_uoc``    top run T31        SIGNOFF FAIL, 27 passed, ir, lev
 A0         ``uoc_bank``      bank run 49        SIGNOFF PASS, 28 checks passed (again, its      1,397
                                                 GDS written anew)
 A0         ``uoc_delivery``  delivery run 43    ordinary run: SIGNOFF PASS, 26 checks passed    1,605
+A0         ``uoc_delivery``  delivery run 43    SIGNOFF PASS, 27 checks passed                  1,520
 A0         ``siskin_uoc``    top run T33        ordinary: SIGNOFF OPEN, 27 passed, ir and        4,504
                                                 goals open
 B0         ``uoc_bank``      ECO run E6         SIGNOFF FAIL, 28 passed, slack failed           1,296
@@ -124,8 +125,9 @@ made again and pass. T33's ordinary sign-off run passes 27 checks, the
 levels check among them, and is open only on the drop under the command's
 model and the die-area goal. E24's ordinary run passes 28 checks, levels, frozen and
 equivalence among them, and is open on the same two items; ``make
-eco-budget`` counts 147 cells added of 150 and 108 moved of 400. The release runs of the delivery
-and of both tops were not made on these layouts.
+eco-budget`` counts 147 cells added of 150 and 108 moved of 400. The delivery's release run of
+run 43 passes with 27 checks; the release runs of both tops were not made
+on these layouts.
 
 ------------
 4 Open items
@@ -146,6 +148,5 @@ The items below are open in this release.
   the die-area goal, as A0's. B0 keeps A0's flat port misses and L3 skew at
   FF (-9.9 ps and -3.8 ps, 61.0 ps). B0's delivery is A0's, and its
   hand-off is A0's.
-- Release runs of the A0 delivery (run 43) and of both tops (T33, E24)
-  were not made.
+- Release runs of both tops (T33, E24) were not made.
 - The power in ``shift`` has not been computed.

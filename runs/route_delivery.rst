@@ -391,7 +391,9 @@ with 26 checks passed: setup +3.9 ps at SS, hold +5.2 ps at FF, 25.0 mW,
 equivalence, gate-level simulation, mutants, DRC and LVS among them. Its
 first try failed only because ``uoc_delivery:slack`` still stood in
 ``signoff/pending`` with nothing under it; the row was removed and the run
-made again.
+made again. Its release run (``make signoff-a0-uoc_delivery
+SIGNOFF_RELEASE=1``, 1,520 s) ended SIGNOFF PASS with 27 checks, the record
+check among them.
 
 10 Open and not checked
 -----------------------
