@@ -167,6 +167,12 @@ if {![llength $l3_pins] || ![dict size $l3_arrivals] || ![llength $macro_arrival
     exit 1
 }
 set l3_times [dict values $l3_arrivals]
+set report [open $out_dir/${name}_l3.rpt w]
+puts $report [format "%-12s %s" "arrival ps" "L3 register"]
+foreach {instance arrival} [lsort -stride 2 -index 1 -real [concat {*}$l3_arrivals]] {
+    puts $report [format "%12.1f %s" $arrival $instance]
+}
+close $report
 set l3_skew [tcl::mathfunc::max \
     [expr {[tcl::mathfunc::max {*}$l3_times] - [tcl::mathfunc::min {*}$macro_arrivals]}] \
     [expr {[tcl::mathfunc::max {*}$macro_arrivals] - [tcl::mathfunc::min {*}$l3_times]}]]
