@@ -51,6 +51,47 @@ SETUP_ECO_INPUTS      := eco/a0_setup.tcl scripts/extracted_timing.tcl
 SETUP_ECO_SETTINGS     = $(ECO_SETUP_MARGIN) $(SETUP_ECO_VT_PASSES) $(SETUP_ECO_PORT_REACH) \
                          $(SETUP_ECO_PORT_BUFFER) $(SETUP_ECO_SKEW_BUFFER) $(FLOW_DONT_USE)
 
+# The flat view of all levels reads two things that the top's own timing
+# cannot: the L3 registers against the banks' macro clock pins, and the
+# lookup ports against budgets counted from the whole block's mean clock
+# arrival. The top's final stage resizes the leaves of its earliest L3
+# registers and repairs the lookup ports against budgets that allow for
+# the flat view (eco/a0_ports.tcl). On T33 the latest macro clock pin stood
+# at 301.0 ps at FF, so no L3 register may arrive before 241.0 ps, and 243.0
+# keeps 2 ps in hand. Flat timing read lookup_ready[0] 42.4 ps worse at SS
+# than the top, and lookup_addr[43] 11.0 ps worse at FF and 20.3 ps at SS,
+# and the budgets below keep about 5 ps over that. The tree's own leaves
+# reach 62.4 ps of slew at SS, which sign-off reads as at most 43.4 ps at
+# typical against its 60 ps.
+siskin_uoc_PORT_ECO := 1
+
+PORT_ECO_L3_EARLIEST := 243.0
+PORT_ECO_LEAF_SLEW   := 65
+PORT_ECO_LEAF_SIZES  := BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
+                        BUFx5_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx4_ASAP7_75t_R
+PORT_ECO_OUTPUTS     := lookup_ready* 470
+PORT_ECO_INPUTS      := lookup_valid* -16 lookup_addr* -16 lookup_isa_mode* -16 lookup_fused* -16
+PORT_ECO_INPUTS_FILES := eco/a0_ports.tcl
+PORT_ECO_SETTINGS     = $(ECO_SETUP_MARGIN) $(PORT_ECO_L3_EARLIEST) $(PORT_ECO_LEAF_SLEW) $(PORT_ECO_LEAF_SIZES) \
+                        $(PORT_ECO_OUTPUTS) $(PORT_ECO_INPUTS) $(FLOW_DONT_USE)
+
+# $(call port_eco,LEVEL): the repaired route, 6_1_fill.odb, becomes the
+# repair's start and the repair writes 6_1_fill.odb anew; the constraints
+# stay those of the repaired route
+define port_eco
+	mv $($(1)_RESULTS)/6_1_fill.odb $($(1)_RESULTS)/5_6_ports_start.odb
+	$($(1)_ORFS) PARTITION_VIEWS=$(TREE_VIEWS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/eco/a0_ports.tcl \
+	  RUN_LOG_NAME_STEM=5_6_ports ECO_START_ODB=$(CURDIR)/$($(1)_RESULTS)/5_6_ports_start.odb \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) PORT_ECO_L3_EARLIEST=$(PORT_ECO_L3_EARLIEST) \
+	  PORT_ECO_LEAF_SLEW=$(PORT_ECO_LEAF_SLEW) 'PORT_ECO_LEAF_SIZES=$(PORT_ECO_LEAF_SIZES)' \
+	  'PORT_ECO_OUTPUTS=$(PORT_ECO_OUTPUTS)' 'PORT_ECO_INPUTS=$(PORT_ECO_INPUTS)' \
+	  > $($(1)_DIR)/reports/port_eco.log 2>&1 || true
+	@grep -q '^\[INFO FLW-0972\]' $($(1)_DIR)/reports/port_eco.log \
+	  || { grep -E '^\[ERROR|^Error' $($(1)_DIR)/reports/port_eco.log; exit 1; }
+	@grep -E '^\[(INFO|WARNING) FLW-09(6[0-9]|7[01])' $($(1)_DIR)/reports/port_eco.log
+	cp build/$(1)/orfs/reports/asap7/$(1)/base/a0_ports_changes.txt $($(1)_DIR)/reports/port_eco_changes.txt
+endef
+
 # $(call setup_eco,LEVEL): the repaired route, 6_1_fill.odb, becomes the
 # repair's start and the repair writes 6_1_fill.odb and .sdc anew
 define setup_eco
@@ -133,12 +174,13 @@ eco-$(1): $$($(1)_RESULTS)/5_4_eco.odb
 # fill the stock fill step only copies its input, here the repaired route.
 $$($(1)_DIR)/stamp/final: $$($(1)_RESULTS)/5_4_eco.odb FORCE
 	$$(call route_threads)
-	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/eco $$(filter-out %/final_picture.tcl,$$(wildcard flow/common/final_*.tcl)) $(if $($(1)_SETUP_ECO),$$(SETUP_ECO_INPUTS) $$(call sdc_of,$(1))),$$(strip final $$(FLOW_THREADS) $(if $($(1)_SETUP_ECO),$$(SETUP_ECO_SETTINGS))))
+	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/eco $$(filter-out %/final_picture.tcl,$$(wildcard flow/common/final_*.tcl)) $(if $($(1)_SETUP_ECO),$$(SETUP_ECO_INPUTS) $$(call sdc_of,$(1))) $(if $($(1)_PORT_ECO),$$(PORT_ECO_INPUTS_FILES)),$$(strip final $$(FLOW_THREADS) $(if $($(1)_SETUP_ECO),$$(SETUP_ECO_SETTINGS)) $(if $($(1)_PORT_ECO),$$(PORT_ECO_SETTINGS))))
 
 $$($(1)_RESULTS)/6_final.gds: $$($(1)_DIR)/stamp/final
 	cp $$($(1)_RESULTS)/5_4_eco.odb $$($(1)_RESULTS)/6_1_fill.odb
 	cp $$($(1)_RESULTS)/5_4_eco.sdc $$($(1)_RESULTS)/6_1_fill.sdc
 $(if $($(1)_SETUP_ECO),$(call setup_eco,$(1)))
+$(if $($(1)_PORT_ECO),$(call port_eco,$(1)))
 	$$($(1)_ORFS) PARTITION_VIEWS=$(TREE_VIEWS) do-6_final.sdc do-6_report
 	$$($(1)_ORFS) PARTITION_VIEWS=$(TREE_VIEWS) do-gds
 	$$(call route_report,$(1),final,6_final,6_final)
