@@ -171,19 +171,22 @@ IR_VOLTS      := 0.7
 IR_TOP_LIMIT  := 1.0
 IR_ALL_LIMIT  := 2.0
 IR_MACRO_MW   := fakeram_256x64 2.0
-ir_results     = build/$(1)/orfs/results/asap7/$(1)/base
+IR_B0_LEVELS  ?=
+ir_b0          = $(if $(filter $(1),$(IR_B0_LEVELS)),$(2))
+ir_results     = build/$(call ir_b0,$(1),b0/)$(1)/orfs/results/asap7/$(1)/base
+ir_views       = $(wildcard $(foreach p,$(PARTITIONS),build/$(call ir_b0,$(p),b0/)$(p)/abstract/final/$(p)_typical.lib))
 ir_partition   = $(1) $(IR_DIR)/$(1).dump $(IR_DIR)/$(1).power $(call ir_figure,$(1),all)
 IR_PARTITIONS  = $(call ir_partition,uoc_bank) $(call ir_partition,uoc_delivery)
 ir_figure      = $(shell python3 -c 'import json,sys; f=json.load(open(sys.argv[1]))["figures"]; \
                    print(f["power_mw"] - (f.get("macro_power_mw", 0) if sys.argv[2] == "own" else 0))' \
-                   build/signoff/$(1)/report.json $(2))
+                   build/signoff/$(1)$(call ir_b0,$(1),-b0)/report.json $(2))
 
 # $(1) level
 define ir_level_rules
 $(IR_DIR)/$(1).power: $(call ir_results,$(1))/6_final.odb
 	@mkdir -p $$(@D)
 	IR_DB=$$< IR_SPEF=$(call ir_results,$(1))/6_final.spef IR_PERIOD_PS=833 \
-	IR_EXTRA_LIBS='$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $$(wildcard build/*/abstract/final/*_typical.lib)' \
+	IR_EXTRA_LIBS='$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $$(ir_views)' \
 	IR_POWER_FILE=$$@ $$(call checks_timer,scripts/ir_power.tcl,$$(CHECKS_THREADS)) > $(IR_DIR)/$(1)_power.log 2>&1
 
 $(IR_DIR)/$(1).dump: $(call ir_results,$(1))/6_final.odb
@@ -207,6 +210,12 @@ ir-flat: $(addprefix $(IR_DIR)/,siskin_uoc.power uoc_bank.power uoc_bank.dump uo
 	[ $$status -eq 0 ] && python3 scripts/ir_summary.py --volts $(IR_VOLTS) --top-limit $(IR_TOP_LIMIT) \
 	  --total-limit $(IR_ALL_LIMIT) --partitions u_bank0,u_bank1,u_bank2,u_bank3,u_delivery \
 	  VDD=$(IR_DIR)/VDD.voltage.csv VSS=$(IR_DIR)/VSS.voltage.csv
+
+# B0 changes the bank and the top, whose layouts stand under build/b0 and
+# whose sign-off reports carry the -b0 names; the delivery is A0's
+.PHONY: ir-flat-b0
+ir-flat-b0:
+	$(MAKE) --no-print-directory ir-flat IR_B0_LEVELS='uoc_bank siskin_uoc' CHECKS_DIR=build/b0/checks
 
 # ------------------------------------------------------------------------------
 # All
