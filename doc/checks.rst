@@ -209,7 +209,9 @@ On delivery run 43 and top run T33 (``make vt-share VT_STAGE=final``) it
 gave the delivery 43,822 cells with 478 SLVT (1.09%), the top's own 35,201
 cells with 52 SLVT (0.15%), the bank as above, and 0.21% overall, and
 passed. The four-state netlist run (``make xcheck``) passed on the final
-netlists of bank run 49, delivery run 43 and top run T33.
+netlists of bank run 49, delivery run 43 and top run T33. On T34, whose
+final stage adds 366 hold buffers, the top's own cells are 35,567 with 54
+SLVT (0.15%), and the share is 0.21% overall.
 
 4 Utilization by region
 =======================
@@ -334,6 +336,7 @@ T29   47          521.2           116.7      489.7 to 511.3            404.5 to 
 T30   48          509.9           146.3      443.5 to 473.3            363.6 to 509.9            FAIL, skew, L3
 T31   49          506.2           82.0       439.7 to 463.0            471.3 to 506.2            FAIL, L3 66.5 ps
 T33   49          504.8           82.3       447.3 to 472.2            469.6 to 504.8            PASS, L3 57.5 ps
+T34   49          504.8           82.3       448.8 to 472.2            469.6 to 504.8            PASS, L3 56.0 ps
 ====  ==========  ==============  =========  ========================  ========================  =================
 
 At FF, T31 reads 302.4 ps of insertion, 73.5 ps of skew and 63.8 ps between
@@ -341,7 +344,13 @@ the L3 registers (238.6 to 263.9 ps) and the macros (267.4 to 302.4 ps).
 T33, the top laid out again from its tree on delivery run 43's views, reads
 301.0 ps, 73.7 ps and 61.0 ps at FF (L3 registers 240.0 to 273.7 ps, macros
 265.8 to 301.0 ps), so the check fails at FF only (make clock-tree of this
-session's commit, both modes alike).
+session's commit, both modes alike). The L3 report of that run put the 14
+earliest L3 registers, 240.0 to 242.2 ps at FF, on three leaves of thread
+0's hit queue. T34 gives those leaves BUFx8 in place of BUFx12 in the top's
+final stage (runs/top_timing.rst, section 8) and reads 57.9 ps at FF (L3
+registers 243.1 to 273.8 ps, macros 265.8 to 301.0 ps), so the check passes
+at both corners and in both modes (``make clock-tree`` on bank run 49,
+delivery run 43 and T34).
 The bank view of T30 and T31 states its latest clock path 15 ps early,
 which brought the top's registers earlier, toward the banks', for flat
 timing (section 6), and so away from the macros.
@@ -461,6 +470,8 @@ T32   slow    -12.4           -12.4           17.2           0.0            FAIL
 T32   fast    132.3           0.0             -5.4           -65.4          FAIL
 T33   slow    -9.4            -9.4            -2.7           -2.7           FAIL
 T33   fast    134.2           0.0             -3.7           -9.2           FAIL
+T34   slow    6.5             0.0             22.5           0.0            PASS
+T34   fast    142.5           0.0             4.0            0.0            PASS
 ====  ======  ==============  ==============  =============  =============  ======
 
 The setup misses of T29 and T30 are the top's ``lookup_resp`` outputs: the
@@ -477,7 +488,11 @@ no longer misses on them. Its misses are the top's own ports: setup on
 from ``lookup_addr`` into the sequencers' ``l0_addr`` registers (5 paths at
 FF, the worst -3.7 ps). Flat timing counts their budgets from the flat mean
 arrival, 373.4 ps at SS, and the top's own sign-off from its registers'
-mean, which the flow's final report puts at 424.9 ps.
+mean, which the flow's final report puts at 424.9 ps. T34 repairs those
+ports in the top's final stage against budgets that allow for the
+difference (runs/top_timing.rst, section 8), and the check passes at both
+corners and in both modes (``make final-views flat-timing`` on bank run 49,
+delivery run 43 and T34).
 
 7 Bad-input tests
 =================
@@ -642,7 +657,13 @@ top's own       0.64% (4.46)   0.57% (3.98)   1.0%    ``clkbuf_leaf_30_clk``, (2
 Sign-off's whole run of T33 read 5.08% on VDD and 4.07% on VSS at the same
 node of ``u_delivery``. Before T33 was laid out, the drop
 check alone was run again on T31 (``--only ir``, signoff 1.6d) and read
-5.07% and 4.06%, as before.
+5.07% and 4.06%, as before. T33's release run
+(``make signoff-a0-siskin_uoc SIGNOFF_RELEASE=1``, signoff 1.6d) read
+5.0763% and 4.0681% at the same node, and so did T34's.
+
+On T34, with the power of its release run (230.2 mW, the top's own cells
+13.9 mW), ``make ir-flat`` (19 s) read the figures of the table above but
+for the top's own cells on VDD, 4.47 mV against 4.46, and passed.
 
 10 ECO budget
 =============

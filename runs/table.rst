@@ -323,6 +323,8 @@ T33  ``siskin_uoc``   cts          -48.5 / -545          0.0 / 0.0      n/a     
 T33  ``siskin_uoc``   grt          -22.7 / -44           0.0 / 0.0      2        n/a 114,797 (74%)    as above
 T33  ``siskin_uoc``   route        -26.3 / -382          0.0 / 0.0      2        0   114,797 (74%)    as above
 T33  ``siskin_uoc``   final        0.0 / 0.0             0.0 / 0.0      2        0   114,797 (74%)    as above
+T34  ``siskin_uoc``   final        0.0 / 0.0             0.0 / 0.0      2        0   114,826 (74%)    T33 with L3 leaves and lookup
+                                                                                                      ports repaired for flat view
 ==== ================ ============ ===================== ============== ======== === ================ =================================
 
 The delivery's attempts at 74 rows (runs/delivery_60.rst) ran at four

@@ -391,7 +391,76 @@ bank's and the delivery's reports; it ended SIGNOFF OPEN with 27 checks
 passed, open on the drop under the command's model and the die-area goal.
 The project's flat checks on it are in doc/checks.rst, sections 5 and 6.
 
-8 Not checked
+8 Flat-view repair in the final stage (T34)
+-------------------------------------------
+
+T33 met the top's own timing, but the project's flat checks, which see the
+banks' and the delivery's registers, missed on two things that the top's
+timing through the partitions' views cannot see. The flat timing check
+counts the port budgets from the mean clock arrival of every register of the
+block, 373.4 ps at SS, while the top counts them from its own registers',
+424.9 ps in the final report. It read ``lookup_ready[0]`` 42.4 ps worse at SS
+than the top (-9.4 ps against +33.0 ps) and ``lookup_addr[43]`` 11.0 ps
+worse at FF and 20.3 ps worse at SS (-3.7 ps against +7.3 ps, and -2.7 ps
+against +17.6 ps). The clock-tree check found the earliest L3 registers at
+240.0 ps at FF, 61.0 ps before the latest macro clock pin of the banks
+(301.0 ps). Its new L3 report (``<corner>_<mode>_l3.rpt``) showed that the
+14 earliest, at 240.0 to 242.2 ps, sit on three leaves of thread 0's hit
+queue (``clkbuf_leaf_38_clk``, ``_39_`` and ``_49_``).
+
+The top's final stage now runs ``eco/a0_ports.tcl`` on the repaired route
+(``mk/route.mk``, ``port_eco``). It first gives each leaf that clocks an L3
+register before 243.0 ps at FF the strongest buffer that brings its L3
+registers to that time while its registers keep the setup and hold margins
+and its sinks stay under 65 ps of slew at SS. The sizes are tried in turn,
+because a smaller buffer loads its parent less and can come out earlier.
+It then times the lookup ports against budgets that allow for the flat
+view (470 ps on ``lookup_ready``, a hold budget of -16 ps on the lookup
+inputs), repairs setup by sizing and hold by buffers, legalizes only the
+new and resized cells and routes again only the nets they touch. The
+constraints kept with the database stay the top's own. The stage read, on
+T33's repaired route (``make final-siskin_uoc FLOW_THREADS=8``, 46 s)::
+
+    [INFO FLW-0964] clkbuf_leaf_49_clk: BUFx12_ASAP7_75t_R to BUFx8_ASAP7_75t_R, earliest L3 240.0 to 243.2 ps, setup 55.8, hold 9.5, slew 62.3 ps
+    [INFO FLW-0964] clkbuf_leaf_38_clk: BUFx12_ASAP7_75t_R to BUFx8_ASAP7_75t_R, earliest L3 240.1 to 243.1 ps, setup 73.0, hold 11.0, slew 60.4 ps
+    [INFO FLW-0964] clkbuf_leaf_39_clk: BUFx12_ASAP7_75t_R to BUFx8_ASAP7_75t_R, earliest L3 240.5 to 243.5 ps, setup 67.3, hold 7.5, slew 59.4 ps
+    [INFO FLW-0960] flat budgets slow: setup -17.0 ps (TNS -17.0 ps), hold 1.6 ps
+    [INFO FLW-0960] flat budgets fast: setup 107.6 ps (TNS 0.0 ps), hold -8.7 ps
+    [INFO FLW-0968] 366 cells added, 50 resized, 0 moved
+    [INFO FLW-0970] 676 nets routed again
+    [INFO FLW-0960] routed, own budgets slow: setup 5.1 ps (TNS 0.0 ps), hold 25.9 ps
+    [INFO FLW-0960] routed, own budgets fast: setup 159.0 ps (TNS 0.0 ps), hold 8.5 ps
+
+The 366 added cells are hold buffers (295 BUFx2 and 71 BUFx4) on 83 lookup
+input paths into the sequencers. A leaf of BUFx12 read 1.1 ps earlier as
+BUFx10, so the first pass, which stopped at the first size within the
+margins, made leaf 49 earlier. The slew bound of 65 ps at SS stands on
+T33's own tree, whose leaves reach 62.4 ps at SS and which sign-off reads
+as at most 43.4 ps at typical against its limit of 60 ps.
+
+On T34 with bank run 49 and delivery run 43, ``make final-views flat-timing
+clock-tree`` passes at both corners and in both modes. The two layouts
+compare as follows.
+
+======================================  ==================  ==================
+Figure                                  T33                 T34
+======================================  ==================  ==================
+Flat setup WNS at SS                    -9.4 ps             +6.5 ps
+Flat hold WNS at FF / SS                -3.7 / -2.7 ps      +4.0 / +22.5 ps
+L3 to macro clock pins at FF / SS       61.0 / 57.5 ps      57.9 / 56.0 ps
+Sign-off setup / hold                   +7.1 / +7.0 ps      +7.1 / +8.4 ps
+Sign-off power                          230.2 mW            230.2 mW
+Cell area (sign-off)                    4,182.8 um2         4,212.4 um2
+======================================  ==================  ==================
+
+The release runs of both (``make signoff-a0-siskin_uoc SIGNOFF_RELEASE=1``,
+4,559 s on T33 and 4,529 s on T34) passed 28 checks, levels and record
+among them, and failed only the drop under the command's model (5.08% on
+VDD and 4.07% on VSS at the delivery's node) and the die-area goal, the
+two items that are open. The sign-off command's clock-pin slew read
+43.4 ps at typical on both.
+
+9 Not checked
 -------------
 
 Runs T1 to T17 read the partitions' views from their clock-tree stage, and
