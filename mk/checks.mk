@@ -145,7 +145,7 @@ define timing_runs
 	    FLAT_NETLIST_FILE='$(FLAT_NETLIST_FILE)' FLAT_SPEF_FILE='$(FLAT_SPEF_FILE)' \
 	    CHECKS_SPEF_NEEDED=$(CHECKS_SPEF_NEEDED) CHECKS_CLOCK_TREE=$(CHECKS_CLOCK_TREE) \
 	    $(call checks_timer,$(1),$(CHECKS_THREADS)) > $(2)/$${corner}_$$mode.log 2>&1 || status=1; \
-	    grep -E '^(flat timing|clock tree|  [a-zA-Z])' $(2)/$${corner}_$$mode.log || tail -5 $(2)/$${corner}_$$mode.log; \
+	    grep -E '^(flat timing|clock tree|shift power|  [a-zA-Z])' $(2)/$${corner}_$$mode.log || tail -5 $(2)/$${corner}_$$mode.log; \
 	  done; \
 	done; \
 	exit $$status
@@ -158,6 +158,17 @@ flat-timing:
 .PHONY: clock-tree
 clock-tree:
 	$(call timing_runs,scripts/clock_tree.tcl,$(CHECKS_DIR)/clock_tree)
+
+# Power in scan shift at the typical corner, on the flow's extraction (the
+# kit has one set of RC rules, so the slow corner's file serves)
+.PHONY: shift-power
+shift-power:
+	$(MAKE) --no-print-directory timing_runs_shift_power CHECKS_CORNERS=typical CHECKS_MODES=shift \
+	  FLAT_SPEF_FILE='$(or $(FLAT_SPEF_FILE),build/{level}/final/{level}_slow.spef)'
+
+.PHONY: timing_runs_shift_power
+timing_runs_shift_power:
+	$(call timing_runs,scripts/shift_power.tcl,$(CHECKS_DIR)/shift_power)
 
 # ------------------------------------------------------------------------------
 # Static drop with the partitions' own grids
@@ -249,6 +260,12 @@ b0-final-views: build/uoc_delivery/final/uoc_delivery.v
 B0_CHECKS = CHECKS_DIR=build/b0/checks FLAT_NETLIST_FILE=$(B0_FINAL)/{level}.v FLAT_SPEF_FILE=$(B0_FINAL)/{level}_{corner}.spef \
             XCHECK_RTL_DIR=$(B0_RTL_DIR) $(foreach l,$(CHECKS_LEVELS),XCHECK_NETLIST_$(l)=$(B0_FINAL)/$(l).v VT_FILE_$(l)=$(B0_FINAL)/$(l).v) \
             VT_STAGE=final
+
+# Power in scan shift of the B0 layouts
+.PHONY: shift-power-b0
+shift-power-b0: b0-final-views
+	$(MAKE) --no-print-directory shift-power CHECKS_DIR=build/b0/checks \
+	  FLAT_NETLIST_FILE='$(B0_FINAL)/{level}.v' FLAT_SPEF_FILE='$(B0_FINAL)/{level}_slow.spef'
 
 # Each check runs, whatever the verdicts before it
 .PHONY: checks-b0

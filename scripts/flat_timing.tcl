@@ -41,8 +41,8 @@ if {![info exists ::check_name]} {
 ################################################################################
 
 # Every threshold flavour is read, as repair may use any of them. The data
-# macros have a typical view only, which serves both corners.
-set pvt [dict get {slow SS fast FF} $corner]
+# macros have a typical view only, which serves every corner.
+set pvt [dict get {slow SS fast FF typical TT} $corner]
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach group {AO INVBUF OA SEQ SIMPLE} {
     foreach flavour {RVT LVT SLVT} {
