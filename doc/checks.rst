@@ -54,6 +54,9 @@ ECO budget             ``eco-budget``          at most 150 cells added and 400  
 Static drop, flat      ``ir-flat``             top's own cells at most 1.0% of     a drop is over on either rail, a
                                                VDD, each partition's cells at      level's power or cells are missing,
                                                most 2.0% per rail                  or the drop run stops
+Power in scan shift    ``shift-power``         none (a figure for the chip's test  a netlist or SPEF is missing, no
+                                               power)                              register is found or no power is
+                                                                                   computed
 =====================  ======================  ==================================  ==================================
 
 ``make checks`` runs all of them. The channel width between the partition
@@ -687,7 +690,35 @@ is missing::
     design                   124      0
     eco_budget: FAIL siskin_uoc: no figures in build/signoff/siskin_uoc-b0/report.json
 
-11 Not run
+11 Power in scan shift
+======================
+
+``scripts/shift_power.tcl`` reads the flat design as the flat timing check
+does, at the typical corner with the constraints of ``shift`` (both clocks
+at 100 MHz, ``scan_en`` at 1), on the flow's extraction. Shift moves random
+patterns down every chain, so the output of every register is given an
+activity of 0.5 (a transition in half of its clock's cycles) with the scan
+inputs, every other input is held, and the timer carries the activity
+through the logic. The figure is an estimate: no pattern set was
+simulated. ``make shift-power`` on bank run 49, delivery run 43 and top
+run T34 (13 s) gave the following for 62,008 register outputs.
+
+=============  ==========  ==========  =========  =========
+Group          Internal    Switching   Leakage    Total
+=============  ==========  ==========  =========  =========
+Sequential     9.81 mW     2.48 mW     0.02 mW    12.32 mW
+Combinational  6.35 mW     8.83 mW     0.05 mW    15.24 mW
+Clock          1.30 mW     2.45 mW     0.00 mW    3.75 mW
+Macro          8.65 mW     0.08 mW     4.12 mW    12.86 mW
+Total          26.11 mW    13.85 mW    4.21 mW    44.17 mW
+=============  ==========  ==========  =========  =========
+
+``make shift-power-b0`` on bank E11, delivery run 43 and top E25 read
+44.23 mW for 62,009 register outputs. With a netlist path that names no
+file the target failed (``shift power: FAIL, no netlist
+/nonexistent/uoc_bank.v``).
+
+12 Not run
 ==========
 
 The clock tree check measures ``clk`` only, which is the clock that the

@@ -106,16 +106,16 @@ check is in the build and passes. The findings are listed below.
 |      |                                                |          |                                                | 75% full at 172 rows (bank run     |        |
 |      |                                                |          |                                                | 49).                               |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
-| R13  | The one-cycle L3 path did not close. 310 um of | high     | Per-bank request bits are registered in L2 so  | Routed timing at SS. Bank run 49   | open   |
+| R13  | The one-cycle L3 path did not close. 310 um of | high     | Per-bank request bits are registered in L2 so  | Routed timing at SS. Bank run 49   | closed |
 |      | wire (177 ps), 16 loaded stages (400 ps) and   |          | that L3 has about 12 stages, the macro row in  | meets its final report with the    |        |
 |      | 100 ps of clock-to-output make 887 ps against  |          | the middle cuts the wire to about 210 um, the  | tag file under the control pins,   |        |
-|      | the 833 ps period.                             |          | skew between L3 registers and macro clock pins | top run T31 meets its final        |        |
-|      |                                                |          | is held to 60 ps, and SLVT is used where       | report, and flat timing of the     |        |
-|      |                                                |          | repair needs it. See the specification,        | routed levels meets setup (+3.9    |        |
-|      |                                                |          | sections 4.3, 7.1 and 11.1.                    | ps). The L3 registers lie up to    |        |
-|      |                                                |          |                                                | 66.5 ps from the macro clock pins  |        |
-|      |                                                |          |                                                | at SS against 60 ps (``make        |        |
-|      |                                                |          |                                                | clock-tree``, listed open).        |        |
+|      | the 833 ps period.                             |          | skew between L3 registers and macro clock pins | top run T34 meets sign-off (+7.1   |        |
+|      |                                                |          | is held to 60 ps, and SLVT is used where       | ps), and flat timing of the routed |        |
+|      |                                                |          | repair needs it. See the specification,        | levels meets setup (+6.5 ps). The  |        |
+|      |                                                |          | sections 4.3, 7.1 and 11.1.                    | L3 registers lie within 56.0 ps of |        |
+|      |                                                |          |                                                | the macro clock pins at SS and     |        |
+|      |                                                |          |                                                | 57.9 ps at FF (``make              |        |
+|      |                                                |          |                                                | clock-tree``, T34).                |        |
 +------+------------------------------------------------+----------+------------------------------------------------+------------------------------------+--------+
 | R14  | One ICGx1 per tag entry drives 57 flops (26    | medium   | The wrapper uses ICGx4, and the tree builder   | Routed clock trees. The bank's     | closed |
 |      | fF) with 364 ps of slew at SS, above the       |          | buffers each gated net for 60 ps of clock-pin  | sign-off clocks check passes,      |        |

@@ -25,7 +25,7 @@ the bank partition and the top are laid out by that ECO and handed off, and
 the bank is signed off. B0's delivery partition is A0's.
 
 The figures below come from the layouts of bank run 49, delivery run 43 and
-top run T33 of the layout runs table, from the sign-off runs of those
+top run T34 of the layout runs table, from the sign-off runs of those
 layouts, and from the hand-off views built from them.
 
 --------------
@@ -167,6 +167,13 @@ Each input is timed with a ``BUFx4_ASAP7_75t_R`` driver and each output
 with 10 fF, and the Liberty views leave the driver out. The resets take no
 budget (section 6).
 
+Flat timing, which sees the banks' and the delivery's registers as well,
+puts the mean clock arrival of the whole block about 51 ps at SS ahead of
+that of the top's own registers. The top's final stage repairs the lookup
+ports against budgets that allow for the difference, and flat timing of
+top run T34 meets every port budget at both corners (setup +6.5 ps at SS,
+hold +4.0 ps at FF).
+
 ---------
 5 Clocks
 ---------
@@ -201,9 +208,10 @@ typical  ``reg_clk``  3.76      41.6              37.7
 fast     ``reg_clk``  4.02      32.6              29.5
 =======  ===========  ========  ================  ==================
 
-Flat timing of top run T33 found an insertion delay of 504.8 ps at SS and
+Flat timing of top run T34 found an insertion delay of 504.8 ps at SS and
 301.0 ps at FF, against a limit of 650 ps, and a skew of 82.3 ps and
-73.7 ps, against 120 ps.
+73.7 ps, against 120 ps. The top's L3 registers stand within 56.0 ps of the
+banks' macro clock pins at SS and 57.9 ps at FF, against 60 ps.
 
 ---------
 6 Resets
@@ -272,23 +280,40 @@ core reset sets the reset values.
 8.1 Power
 ~~~~~~~~~
 
-Sign-off of top run T33 computed the power in ``func`` at the typical corner
+Sign-off of top run T34 computed the power in ``func`` at the typical corner
 on the dual-thread hit workload, with the figures below. Each partition
 counts with its own run's figure.
 
 =================================  ========  ======================================
 Part                               Power     Source
 =================================  ========  ======================================
-Top's own cells                    13.9 mW   top run T33
+Top's own cells                    13.9 mW   top run T34
 ``u_delivery``                     25.0 mW   delivery run 43
 ``u_bank0`` to ``u_bank3``         47.8 mW   bank run 49, each
                                    each
-Total as signed off                230.2 mW  top run T33
+Total as signed off                230.2 mW  top run T34
 =================================  ========  ======================================
 
 The specification counts 2.0 mW for each of the 32 data macros, 64 mW in all,
 which is an estimate (the Siskin-UOC Micro-op Cache Specification, section
-11.4). The power in ``shift`` has not been computed.
+11.4).
+
+In ``shift``, with both clocks at 100 MHz, the power is estimated at the
+typical corner from an activity of 0.5 at every register output and scan
+input, since shift moves random patterns down every chain, with every other
+input held (``make shift-power``, no pattern set simulated). The estimate
+is listed below.
+
+=================================  ========  ======================================
+Part                               Power     Source
+=================================  ========  ======================================
+Registers                          12.3 mW   top run T34, flat
+Other logic                        15.2 mW   top run T34, flat
+Clock tree                         3.7 mW    top run T34, flat
+Data macros, 32                    12.9 mW   top run T34, flat
+Total in ``shift``                 44.2 mW   top run T34, flat
+=================================  ========  ======================================
+
 
 8.2 Grid
 ~~~~~~~~
@@ -298,7 +323,7 @@ above the block, so the chip's M9 straps must lie over them. The pins are
 listed below with the grid inside the top.
 
 ==========  =================================================================
-Layer       Top grid (top run T33)
+Layer       Top grid (top run T34)
 ==========  =================================================================
 M9          pins, straps of 1.6 um every 21.6 um (pairs 1.6 um apart) over
             the full height, 26 VDD and 26 VSS shapes, the first VSS strap at
@@ -327,11 +352,11 @@ and comes on top of the block's. The measured drops are listed below.
 ====================  ================  ================  ==========================
 Level                 VDD               VSS               Source
 ====================  ================  ================  ==========================
-``siskin_uoc``, own   0.64% (4.46 mV)   0.57% (3.98 mV)   ``make ir-flat``, T33
+``siskin_uoc``, own   0.64% (4.47 mV)   0.57% (3.98 mV)   ``make ir-flat``, T34
 cells
-Partitions in the     0.71% at most     0.72% at most     ``make ir-flat``, T33
+Partitions in the     0.71% at most     0.72% at most     ``make ir-flat``, T34
 top
-``siskin_uoc``        5.08% (35.5 mV)   4.07% (28.5 mV)   sign-off of top run T33
+``siskin_uoc``        5.08% (35.5 mV)   4.07% (28.5 mV)   sign-off of top run T34
 ``uoc_delivery``      0.42% at most     0.42% at most     sign-off of delivery run 43
 ``uoc_bank``          0.55% at most     0.55% at most     sign-off of bank run 49
 ====================  ================  ================  ==========================
@@ -348,8 +373,8 @@ partition's power (the project's checks, section 9).
 
 In ``shift`` ``scan_en`` is held at 1 and both clocks run at 100 MHz. The
 16 chains stitched in the layouts are listed below, from the chain reports
-of bank run 49, delivery run 43 and top run T33 (the chains were stitched
-at placement, which runs 43 and T33 kept).
+of bank run 49, delivery run 43 and top run T34 (the chains were stitched
+at placement, which runs 43 and T34 kept).
 
 ===========  ==============  ===========  ==========
 Chains       Instance        Clock        Flops
@@ -409,15 +434,7 @@ list with its attempts.
 - Sign-off's drop run of the top reads 5.08% on VDD and 4.07% on VSS, with each partition's power
   at one node; the project's own analysis reads 0.64% and 0.57% for the top's
   cells (section 8.3).
-- Flat timing of the routed levels (top run T33) misses setup by 9.4 ps at
-  SS on ``lookup_ready[0]`` and hold by 3.7 ps at FF on 5 paths from
-  ``lookup_addr`` into the sequencers: flat timing counts these ports'
-  budgets from the whole block's mean clock arrival, about 51 ps earlier
-  than the top's own registers' mean, from which the top's sign-off counts
-  them. ``shift`` passes.
-- The top's L3 registers lie up to 61.0 ps from the banks' macro clock pins
-  at FF against 60 ps (57.5 ps at SS).
-- The power in ``shift`` has not been computed.
+- The power in ``shift`` is a vectorless estimate (section 8.1).
 - The three SPEF files of each level carry one extraction, because the kit
   has one set of RC rules.
 - The top's timing model leaves out the constraints' exceptions that name a
@@ -428,9 +445,9 @@ list with its attempts.
   SLVT in place, no router violation), and its release run of sign-off
   passes (run E11). Its hit reports' output buffers stand at their pins, so
   their arcs depend on the chip's load alone and not on wire inside the
-  bank. B0's top is laid out by its ECO on top run T33 (run E24: 47 cells
+  bank. B0's top is laid out by its ECO on top run T34 (run E25: 47 cells
   added, proved equivalent to the B0 RTL, 4 A0 cells moved, 19 registers
-  and 334 cells swapped to SLVT in place). Its sign-off passes 28 checks, the levels check
-  among them, and is open only on A0's items, the drop under the command's
-  model and the die-area goal
+  and 357 cells swapped to SLVT in place). Its release run passes 29
+  checks, the levels check among them, and fails only on A0's items, the
+  drop under the command's model and the die-area goal
   (Revision B0 ECO run record).

@@ -36,7 +36,8 @@ Testbench, reference model              ``tb/``, ``model/``                     
 Constraints by mode                     ``constraints/``                                (source)
 A0 layouts of the three levels          ``flow/``, ``mk/flow.mk``, ``mk/route.mk``,     ``make final-<level>``
                                         ``eco/a0_setup.tcl`` (the delivery's final
-                                        stage)
+                                        stage), ``eco/a0_ports.tcl`` (the
+                                        top's)
 B0 bank layout by ECO                   ``eco/b0_edits.py``, ``eco/b0_layout.tcl``      ``make eco-b0-uoc_bank``
 B0 top layout by ECO                    ``eco/b0_top_edits.py``, ``eco/b0_layout.tcl``  ``make eco-b0-siskin_uoc``
 Hand-off views of A0, every level       ``mk/handoff.mk``                               ``make handoff``
@@ -88,6 +89,9 @@ B0         ``uoc_bank``      ECO run E11        SIGNOFF PASS, 29 checks passed (
                                                 GDS written anew)
 B0         ``siskin_uoc``    ECO run E24        ordinary: SIGNOFF OPEN, 28 passed, ir and        4,483
                                                 goals open
+A0         ``siskin_uoc``    top run T33        SIGNOFF FAIL, 28 passed, ir and goals failed    4,559
+A0         ``siskin_uoc``    top run T34        SIGNOFF FAIL, 28 passed, ir and goals failed    4,529
+B0         ``siskin_uoc``    ECO run E25        SIGNOFF FAIL, 29 passed, ir and goals failed    4,092
 =========  ================  =================  ==============================================  ===========
 
 A release run fails every item that is open, so the A0 delivery's and top's
@@ -126,8 +130,23 @@ levels check among them, and is open only on the drop under the command's
 model and the die-area goal. E24's ordinary run passes 28 checks, levels, frozen and
 equivalence among them, and is open on the same two items; ``make
 eco-budget`` counts 147 cells added of 150 and 108 moved of 400. The delivery's release run of
-run 43 passes with 27 checks; the release runs of both tops were not made
-on these layouts.
+run 43 passes with 27 checks.
+
+T33's release run, made at commit 9a43450 with the layouts above, passed
+28 checks, the record check among them, and failed only the drop under the
+command's model and the die-area goal. T34, made at commit 685f215, adds a
+last step to the top's final stage (``eco/a0_ports.tcl``) that resizes the
+clock leaves of the earliest L3 registers and repairs the lookup ports
+against budgets that allow for the flat view, so that the project's flat
+timing and clock-tree checks pass. Its release run passes the same 28
+checks (setup +7.1 ps, hold +8.4 ps, 230.2 mW) and fails the same two
+items. The B0 top was made again on it (E25, the same 47 cells), and its
+release run passes 29 checks, frozen, equivalence, levels and record among
+them (setup +6.6 ps, hold +8.4 ps), and fails the same two items. ``make
+eco-budget`` counts 147 cells added of 150 and 108 moved of 400. The
+project's flat timing, clock-tree, four-state and SLVT checks pass on both
+tops (``make checks``, ``make checks-b0``), and so does the drop analysis
+with each partition's grid (``make ir-flat``, ``make ir-flat-b0``).
 
 ------------
 4 Open items
@@ -140,13 +159,8 @@ The items below are open in this release.
   the delivery's single node (a limit of the command's model, with the
   project's own analysis passing at 0.64% and 0.57%), and the die-area
   goal (156,487 against 143,200 um2).
-- A0 flat checks: setup -9.4 ps at SS on ``lookup_ready[0]`` and hold
-  -3.7 ps at FF on 5 paths from ``lookup_addr``, whose budgets flat timing
-  counts from the whole block's mean clock arrival, and the L3 registers
-  61.0 ps from the macro clock pins at FF against 60 ps (57.5 ps at SS).
 - B0 top: its sign-off is open on the drop under the command's model and
-  the die-area goal, as A0's. B0 keeps A0's flat port misses and L3 skew at
-  FF (-9.9 ps and -3.8 ps, 61.0 ps). B0's delivery is A0's, and its
-  hand-off is A0's.
-- Release runs of both tops (T33, E24) were not made.
-- The power in ``shift`` has not been computed.
+  the die-area goal, as A0's. B0's delivery is A0's, and its hand-off is
+  A0's.
+- The power in ``shift`` is a vectorless estimate (44.2 mW at typical), not
+  a simulated pattern set.

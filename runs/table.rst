@@ -425,4 +425,7 @@ E23  ``siskin_uoc``   B0 final     -2.6 / -2.6           met            n/a     
 E24  ``siskin_uoc``   B0 final     met                   met            n/a      0   114,803 (74%)    E23's ECO on A0's top T33 (47
                                                                                                       cells, proved equivalent, 4 A0
                                                                                                       cells moved)
+E25  ``siskin_uoc``   B0 final     met                   met            n/a      0   114,832 (74%)    the same ECO on A0's top T34 (47
+                                                                                                      cells, proved equivalent, 4 A0
+                                                                                                      cells moved, 357 to SLVT)
 ==== ================ ============ ===================== ============== ======== === ================ =================================
