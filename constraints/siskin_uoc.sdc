@@ -143,9 +143,11 @@ set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] [expr {0.7 * $re
 # Register port crossing
 ################################################################################
 
-# clk and reg_clk are asynchronous. Request and acknowledge pass through
-# synchronizers, and the handshake holds address, data and read data, so each
-# direction is bounded to one clk period instead of being timed.
+# clk and reg_clk are asynchronous. The request, the clk side's view of it
+# and the answer pass through synchronizers. Address and data are held from
+# the rise of the request until the clk side has seen it fall, and the read
+# data from the request's first access until it falls, so each direction is
+# bounded to one clk period instead of being timed.
 set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]     $clk_period
 set_max_delay -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks reg_clk] $clk_period
 

@@ -69,6 +69,7 @@
       "+test=frames",
       "+test=credits",
       "+test=reset_core",
+      "+test=reset_transfer",
       "+test=reset_reg",
       "+test=reset_both",
       "+test=regs",

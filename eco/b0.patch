@@ -130,19 +130,21 @@
    // ---------------------------------------------------------------------------
    // State
    // ---------------------------------------------------------------------------
-@@ -142,6 +148,7 @@
+@@ -142,6 +148,8 @@
  
    logic [THREADS-1:0][BANKS-1:0]                  main_hit;
    logic [THREADS-1:0][BANKS-1:0]                  probe_hit;
 +  logic [THREADS-1:0][BANKS-1:0]                  main_fused;
++  logic [THREADS-1:0][BANKS-1:0]                  probe_fused;
    logic [THREADS-1:0][BANKS-1:0]                  first_main;
    logic [THREADS-1:0][BANKS-1:0]                  first_probe;
    logic [THREADS-1:0][BANKS-1:0]                  claim;
-@@ -181,18 +188,22 @@
+@@ -181,18 +189,26 @@
      for (genvar b = 0; b < BANKS; b++) begin : g_bank
        assign main_hit[t][b]    = main[b][HIT_BIT];
        assign probe_hit[t][b]   = probe[b][HIT_BIT];
 +      assign main_fused[t][b]  = main[b][VARIANT_BIT];
++      assign probe_fused[t][b] = probe[b][VARIANT_BIT];
        assign ends_window[b]    = main[b][END_W-1];
        assign read_addr[t][b]   = main_hit[t][b] ? line_address(main[b][WAY_LSB +: WAY_W], head_set[t]) : line_address(probe[b][WAY_LSB +: WAY_W], head_set_next[t]);
      end
@@ -157,9 +159,12 @@
      // Crossing into the next window
 -    assign cross_wanted[t] = grant_ok[t] & head_chain[t] & probe_any & |(first_main[t] & ends_window);
 +    // The second line is the lowest bank's, and a crossing takes it only if
-+    // it has the first line's variant. Otherwise it waits for its own lookup.
++    // it has the first line's variant and is the line that the next lookup
++    // would get by itself: a fused line, or a cracked one while no bank's
++    // probe report is fused. Otherwise the next lookup is made by itself.
 +    assign cross_wanted[t] = grant_ok[t] & head_chain[t] & probe_any & |(first_main[t] & ends_window) &
-+                             (first_variant[t] == second_variant[t]);
++                             (first_variant[t] == second_variant[t]) &
++                             (second_variant[t] | ~|(probe_hit[t] & probe_fused[t]));
  
      // Claims are taken from the raw hit bits, so that neither the lowest-bank
      // select nor the end offset is on the path to the macro pins. A bank is

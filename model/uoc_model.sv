@@ -162,9 +162,8 @@ package uoc_model_pkg;
     // Line ids that a grant could deliver from the reports made under the
     // values in allowed (bit 0 for 0, bit 1 for 1); 0 stands for a miss. A
     // bank's report has bit 15 set for a cracked line that a fused lookup
-    // matches under CTRL.FUSED_HITS_CRACKED. The main line takes any other
-    // bank's line first, and the probe takes the lowest bank whatever its
-    // variant. A loose report lists lines that may be present, bit 15
+    // matches under CTRL.FUSED_HITS_CRACKED. The main line and the probe
+    // alike take any other bank's line first. A loose report lists lines that may be present, bit 15
     // marking those that certainly are; any of them may be delivered, and a
     // miss unless one is certain.
     function void outcomes(ref int result[$], input bit loose, input bit [1:0] allowed, input bit fused_first);
@@ -1452,8 +1451,8 @@ package uoc_model_pkg;
     // A hit that runs to its window end may take the thread's next lookup
     // with it, decided at this grant from the probe of the next set. The
     // probe was compared under the same value of the bit as the first line,
-    // its line is the lowest bank's whatever the variant, and it is taken
-    // only when it has the variant of the first.
+    // its line is chosen as a lookup of its own would choose it, and it is
+    // taken only when it has the variant of the first.
     function void absorb_next(uoc_lookup entry, bit to_window_end, bit first_variant);
       uoc_set    set;
       uoc_lookup next;
@@ -1472,7 +1471,7 @@ package uoc_model_pkg;
         if (to_window_end && next != null && scenario.track.exists(key)) begin
           if (next.prev_seq == entry.seq && next.follows_prev && scenario.track[key].linked &&
               !scenario.track[key].poisoned) begin
-            scenario.track[key].outcomes(options, scenario.loose, entry.enables, 0);
+            scenario.track[key].outcomes(options, scenario.loose, entry.enables, 1);
             foreach (options[k]) begin
               uoc_scenario branch;
               int       g;

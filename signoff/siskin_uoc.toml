@@ -64,15 +64,15 @@ reason = "both resets are asserted asynchronously and released through a synchro
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg_port.request", "u_reg_port.done"]
-reason = "four-phase request and acknowledge of the register port, each synchronized in the other domain"
+from   = ["u_reg_port.request", "u_reg_port.u_request_sync.stage2", "u_reg_port.done"]
+reason = "four-phase request of the register port, the clk side's view of it and its answer, each synchronized in the other domain"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_reg_port.access_write", "u_reg_port.access_addr", "u_reg_port.access_data"]
-reason = "held on reg_clk while the request is up, and read on clk only in the access cycle that the synchronized request starts"
+reason = "taken on reg_clk only as the request rises, which waits until the clk side has seen the previous request fall, and read on clk only while the synchronized request is up"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_reg_port.held_data"]
-reason = "written on clk only in the access cycle, and taken into reg_rdata on reg_clk when the synchronized acknowledge rises"
+reason = "written on clk only at the first access of a request and held until it falls, and taken into reg_rdata on reg_clk once per request when the synchronized answer is first seen"

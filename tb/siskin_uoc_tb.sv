@@ -16,6 +16,8 @@ module siskin_uoc_tb;
 
   localparam real REG_PERIOD_NS = 10.0;
   localparam int  CORE_RESET_CYCLES = 16;
+  localparam int  RESET_TRANSFER_LENGTHS[2] = '{24, 32};
+  localparam int  TRANSFER_SWEEP    = 84;
   localparam int  REG_RESET_CYCLES  = 4;
   localparam int  WATCHDOG_CYCLES   = 60000;
 
@@ -223,6 +225,9 @@ module siskin_uoc_tb;
   int              reg_reset_edges = 0;
   int              serial      = 0;
   int              stall_limit = 600;
+  // The sweep of core resets through a register transfer runs about 110
+  // transfers of 80 to 100 cycles each, so it has twice the others' limit
+  int              watchdog_cycles = WATCHDOG_CYCLES;
   int              trace_from  = 0;
   int              trace_to    = -1;
 
@@ -289,8 +294,8 @@ module siskin_uoc_tb;
 
     cycle++;
     model.cycle = cycle;
-    if (cycle > WATCHDOG_CYCLES) begin
-      bench_fail($sformatf("watchdog: test '%s' still running after %0d cycles", test_name, WATCHDOG_CYCLES));
+    if (cycle > watchdog_cycles) begin
+      bench_fail($sformatf("watchdog: test '%s' still running after %0d cycles", test_name, watchdog_cycles));
     end
     accepted       = lookup_valid & lookup_ready;
     fill_accepted  = fill_valid && fill_ready;
@@ -1844,6 +1849,70 @@ module siskin_uoc_tb;
     end
   endtask
 
+  // A core reset of the given length that falls the given number of clk
+  // cycles after reg_req rises for a SCRATCH transfer, then transfers that
+  // check their own acknowledge and data at once: a write of a new word, a
+  // read of it, and a second write and read (interface, rules C15 and
+  // C16). A write acknowledged before its own access, or a read answered
+  // with the data of another access, reads back the wrong word.
+  task automatic core_reset_in_transfer(int offset, int length, bit write, int serial_word);
+    bit [31:0] rdata;
+    bit [31:0] word;
+    bit        completed;
+    model.context_text = $sformatf("core reset of %0d cycles %0d cycles into a SCRATCH %s", length, offset,
+                                   write ? "write" : "read");
+    fork
+      reg_access(write, REG_SCRATCH, 32'h5A00_0000 | 32'(serial_word), rdata, completed);
+      begin
+        wait (reg_req === 1'b1);
+        repeat (offset) @(negedge clk);
+        pulse_core_reset(length);
+      end
+    join
+    if (!completed) bench_fail("SCRATCH transfer under a core reset did not complete");
+    word = 32'hC300_0000 | 32'(serial_word << 4);
+    reg_write_word(REG_SCRATCH, word);
+    reg_check(REG_SCRATCH, word);
+    reg_write_word(REG_SCRATCH, ~word);
+    reg_check(REG_SCRATCH, ~word);
+  endtask
+
+  task automatic test_reset_transfer();
+    int points;
+    int start;
+    int length;
+    points = 0;
+    reg_write_word(REG_SCRATCH, 32'h0000_1111);
+    // A plain transfer's length, which the sweep below must cover
+    fork
+      reg_check(REG_SCRATCH, 32'h0000_1111);
+      begin
+        wait (reg_req === 1'b1);
+        start = cycle;
+        wait (reg_req === 1'b0);
+        wait (reg_ack === 1'b0);
+        length = cycle - start;
+      end
+    join
+    $display("note reset_transfer: a SCRATCH read takes %0d clk cycles from reg_req to the fall of reg_ack", length);
+    if (length >= TRANSFER_SWEEP) bench_fail($sformatf("a transfer takes %0d cycles, more than the %0d of the sweep", length, TRANSFER_SWEEP));
+    // Every clk cycle of a transfer at the minimum length, then the longer
+    // resets over the cycles in which the answer is on its way
+    for (int offset = 0; offset < TRANSFER_SWEEP; offset++) begin
+      core_reset_in_transfer(offset, CORE_RESET_CYCLES, offset % 4 == 3, points++);
+    end
+    foreach (RESET_TRANSFER_LENGTHS[i]) begin
+      for (int offset = 14; offset <= 40; offset += 2) begin
+        core_reset_in_transfer(offset, RESET_TRANSFER_LENGTHS[i], offset % 4 == 2, points++);
+      end
+    end
+    $display("note reset_transfer: %0d core resets inside register transfers, %0d cycles", points, cycle);
+    background_lines(36'h000F8);
+    settle();
+    background_lookups(36'h000F8, 40);
+    settle();
+  endtask
+
   task automatic test_reset_reg();
     bit [31:0] rdata;
     model.context_text = "register port reset with the request held";
@@ -1920,6 +1989,28 @@ module siskin_uoc_tb;
     end
     look(0, address(36'h000F0, 1, 0), 2'd1, 1'b0);
     settle();
+
+    // A reset in every cycle of a SCRATCH read, and after it transfers that
+    // check their own acknowledge and data at once (rule C17)
+    reg_write_word(REG_SCRATCH, 32'h0000_2222);
+    for (int k = 0; k < 12; k++) begin
+      bit [31:0] word;
+      bit        completed;
+      model.context_text = $sformatf("register port reset %0d cycles into a SCRATCH read", k);
+      fork
+        reg_access(1'b0, REG_SCRATCH, '0, rdata, completed);
+        begin
+          repeat (k) @(posedge reg_clk);
+          pulse_reg_reset();
+        end
+      join
+      word = 32'hA500_0000 | 32'(k << 8);
+      reg_write_word(REG_SCRATCH, word);
+      reg_check(REG_SCRATCH, word);
+      reg_write_word(REG_SCRATCH, ~word);
+      reg_check(REG_SCRATCH, ~word);
+      reg_check(REG_ID, ID_VALUE);
+    end
 
     // The domain is still in reset at the second edge after the release, so
     // a write held then and cut off by a new reset is never performed.
@@ -2215,11 +2306,14 @@ module siskin_uoc_tb;
     reg_write_word(REG_CTRL, 32'h0);
 
     // Crossings: the first line ends its window, and the second, at offset
-    // 0 of the next window, is the probe's line of the lowest bank whatever
-    // its variant. It is chained only when it has the first line's variant.
-    // Pairs 6 and 7 share a bank, where the second line takes a reservation.
-    // In pairs 4, 8 and 9 the second set holds both variants, so that a
-    // probe that prefers either variant chains a line that it must not.
+    // 0 of the next window, is the probe's line of the lowest bank. It is
+    // chained only when it has the first line's variant and is the line
+    // that a lookup of the second address alone would get. Pairs 6 and 7
+    // share a bank, where the second line takes a reservation. In pairs 4,
+    // 8 and 9 the second set holds both variants in two banks, the cracked
+    // line in the lower bank in pairs 4 and 8, so that a crossing that
+    // chains the lowest bank's line by its variant alone answers the second
+    // lookup with a cracked line where it gets the fused one alone (pair 4).
     model.context_text = "crossings of lines of either variant";
     page = 36'h00151;
     for (int p = 0; p < 10; p++) begin
@@ -2257,8 +2351,8 @@ module siskin_uoc_tb;
     // forbids; 0 for none. In A0 the bit reads 0, a fused lookup misses every
     // cracked line, and pair 8 chains its fused second line.
     if (model.revision_b0) begin
-      allowed = '{0, 7, 0, 7, 7, 6, 0, 7, 0, 0};
-      barred  = '{'{7, 0}, '{0, 0}, '{7, 0}, '{0, 0}, '{8, 0}, '{0, 0}, '{7, 0}, '{0, 0}, '{7, 6}, '{7, 5}};
+      allowed = '{0, 7, 0, 7, 0, 6, 0, 7, 0, 0};
+      barred  = '{'{7, 0}, '{0, 0}, '{7, 0}, '{0, 0}, '{7, 8}, '{0, 0}, '{7, 0}, '{0, 0}, '{6, 7}, '{7, 5}};
     end else begin
       allowed = '{0, 0, 0, 7, 0, 6, 0, 7, 7, 0};
       barred  = '{'{7, 0}, '{7, 0}, '{7, 0}, '{0, 0}, '{8, 7}, '{0, 0}, '{7, 0}, '{0, 0}, '{6, 0}, '{7, 5}};
@@ -2346,6 +2440,7 @@ module siskin_uoc_tb;
 
   initial begin
     #1;
+    if (test_name == "reset_transfer") watchdog_cycles = 2 * WATCHDOG_CYCLES;
     if (test_name != "reset_both") start_run();
     case (test_name)
       "workload":   test_workload();
@@ -2357,6 +2452,7 @@ module siskin_uoc_tb;
       "reset_core": test_reset_core();
       "reset_reg":  test_reset_reg();
       "reset_both": test_reset_both();
+      "reset_transfer": test_reset_transfer();
       "regs":       test_regs();
       "fused":      test_fused();
       "random":     test_random();
