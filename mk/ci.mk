@@ -36,18 +36,37 @@ signoff-early-%: build/%/placed.def
 # ------------------------------------------------------------------------------
 
 # The function checks must pass. A flow or layout target that fails is
-# tolerated only while signoff/pending lists it by name with its reason.
+# tolerated only while signoff/pending lists it by name with its reason, or,
+# for a target that lists its failed items (check-floorplan-LEVEL writes
+# build/LEVEL/check-floorplan-LEVEL.failed), while pending lists each failed
+# item as TARGET:ITEM (scripts/ci_open.py).
 .PHONY: ci
-ci:
+ci: ci-open-check
 	@status=0; \
 	$(MAKE) --no-print-directory --keep-going signoff-function || status=1; \
 	for target in $(CI_FLOW_TARGETS); do \
 	  if $(MAKE) --no-print-directory $$target FLOW_THREADS=$(THREADS); then \
 	    echo "ci: $$target passed"; \
-	  elif grep -q "^$$target[[:space:]]" signoff/pending; then \
+	  elif python3 scripts/ci_open.py --pending signoff/pending --target $$target \
+	         --failed build/$${target#check-floorplan-}/$$target.failed; then \
 	    echo "ci: $$target failed and is listed as open in signoff/pending"; \
 	  else \
 	    echo "ci: $$target failed and is not listed"; status=1; \
 	  fi; \
 	done; \
 	exit $$status
+
+# The excuse is seen to refuse a failed item that pending does not list, a
+# target with no list, and an empty list, and to take a listed item
+CI_OPEN_CASES := tests/cases/ci_open
+.PHONY: ci-open-check
+ci-open-check:
+	python3 scripts/ci_open.py --pending $(CI_OPEN_CASES)/pending --target check-floorplan-uoc_delivery \
+	  --failed $(CI_OPEN_CASES)/utilization.failed
+	! python3 scripts/ci_open.py --pending $(CI_OPEN_CASES)/pending --target check-floorplan-uoc_delivery \
+	  --failed $(CI_OPEN_CASES)/pin_sides.failed
+	! python3 scripts/ci_open.py --pending $(CI_OPEN_CASES)/pending --target check-floorplan-uoc_delivery \
+	  --failed $(CI_OPEN_CASES)/empty.failed
+	! python3 scripts/ci_open.py --pending $(CI_OPEN_CASES)/pending --target check-floorplan-uoc_delivery \
+	  --failed $(CI_OPEN_CASES)/missing.failed
+	@echo "ci-open-check: PASS"

@@ -166,7 +166,8 @@ check-layout-$(1): $$($(1)_DIR)/cts.def
 .PHONY: check-floorplan-$(1)
 check-floorplan-$(1): $$($(1)_DIR)/placed.def
 	python3 scripts/check_floorplan.py --level $(1) --config flow/$(1)/config.mk \
-	  --floorplan $$($(1)_DIR)/floorplan.def --placed $$($(1)_DIR)/placed.def
+	  --floorplan $$($(1)_DIR)/floorplan.def --placed $$($(1)_DIR)/placed.def \
+	  --failed $$($(1)_DIR)/check-floorplan-$(1).failed
 
 endef
 

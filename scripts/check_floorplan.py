@@ -93,13 +93,19 @@ def read_def(path):
 # ------------------------------------------------------------------------------
 
 class Report:
+    """Each check prints its line; a failed one is also kept under its item
+    name (its words joined by hyphens), so that a pending row can name one
+    item of the check and no other."""
+
     def __init__(self):
         self.failures = 0
+        self.failed = []
 
     def check(self, name, passed, figure):
         print(f"{'PASS' if passed else 'FAIL'}  {name:34s} {figure}")
         if not passed:
             self.failures += 1
+            self.failed.append("-".join(name.split()))
 
 
 def bit_index(name):
@@ -321,7 +327,12 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--failed", help="file to list the failed items in, one a line")
     args = parser.parse_args()
+    if args.failed:
+        # A run that stops early leaves no list, so no item is excused
+        if os.path.exists(args.failed):
+            os.remove(args.failed)
 
     lefs = list(args.lef)
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -346,6 +357,9 @@ def main():
         report, placed, sizes)
 
     print(f"{'FAIL' if report.failures else 'PASS'}: {report.failures} checks failed")
+    if args.failed:
+        with open(args.failed, "w") as handle:
+            handle.writelines(f"{item}\n" for item in report.failed)
     return 1 if report.failures else 0
 
 
