@@ -102,9 +102,10 @@ foreach net [get_nets -quiet -of_objects [get_fanin -to [all_registers -clock_pi
 
 # The L3 registers launch into the banks' mem_ pins, and the plan holds them
 # within 60 ps of the banks' macro clock pins. The macros' arrivals lie inside
-# the bank views, so the earliest arrival that an L3 register may have at the
-# fast corner is a setting (PORT_ECO_L3_EARLIEST), taken from the flat clock
-# tree check. A leaf that clocks an L3 register earlier is given the
+# the bank views, so the earliest arrival that an L3 register may have at
+# each corner is a setting (PORT_ECO_L3_EARLIEST, pairs of corner and
+# arrival in ps), taken from the flat clock tree check. A leaf that clocks
+# an L3 register earlier at either corner is given the
 # strongest buffer of PORT_ECO_LEAF_SIZES that brings its L3 registers to that
 # time, as long as its registers keep the setup and hold margins and its
 # sinks' slew stays under PORT_ECO_LEAF_SLEW at the slow corner. The sizes
@@ -118,10 +119,14 @@ proc ports_late_arrival {pin scene} {
   return $late
 }
 
+# How far the leaf's earliest L3 register stands after its target, the
+# least over the corners (negative while it is early)
 proc ports_leaf_figures {leaf l3_pins} {
   set earliest 1e9
-  foreach pin $l3_pins {
-    set earliest [expr {min($earliest, [ports_late_arrival $pin fast])}]
+  foreach {corner target} $::env(PORT_ECO_L3_EARLIEST) {
+    foreach pin $l3_pins {
+      set earliest [expr {min($earliest, [ports_late_arrival $pin $corner] - $target)}]
+    }
   }
   set setup 1e9
   set hold  1e9
@@ -158,7 +163,7 @@ if {[dict size $l3_pins] == 0} {
   utl::error FLW 962 "no L3 register found behind the banks' mem_ pins"
 }
 
-set target    $::env(PORT_ECO_L3_EARLIEST)
+set target    0.0
 set slew_cap  $::env(PORT_ECO_LEAF_SLEW)
 set resized_leaves {}
 set leaf_nets [dict create]
@@ -175,7 +180,7 @@ dict for {leaf pins} $l3_pins {
     lassign [ports_leaf_figures $leaf $pins] new_earliest new_setup new_hold new_slew
     set fits [expr {$new_setup >= min($setup, $margin) && $new_hold >= min($hold, $hold_margin)
                     && $new_slew <= max($slew, $slew_cap)}]
-    utl::info FLW 973 [format "%s as %s: earliest L3 %.1f ps, setup %.1f, hold %.1f, slew %.1f ps%s" \
+    utl::info FLW 973 [format "%s as %s: earliest L3 %+.1f ps from its target, setup %.1f, hold %.1f, slew %.1f ps%s" \
       $leaf $size $new_earliest $new_setup $new_hold $new_slew [expr {$fits ? "" : ", outside the margins"}]]
     if {$fits && $new_earliest > $best} {
       set chosen $size
@@ -187,12 +192,12 @@ dict for {leaf pins} $l3_pins {
   }
   if {$chosen eq ""} {
     replace_cell [get_cells $leaf] $master
-    utl::warn FLW 963 [format "%s: L3 at %.1f ps, no smaller buffer brings it later within the margins" $leaf $earliest]
+    utl::warn FLW 963 [format "%s: L3 %+.1f ps from its target, no other buffer brings it later within the margins" $leaf $earliest]
     continue
   }
   replace_cell [get_cells $leaf] $chosen
   lassign [ports_leaf_figures $leaf $pins] new_earliest new_setup new_hold new_slew
-  utl::info FLW 964 [format "%s: %s to %s, earliest L3 %.1f to %.1f ps, setup %.1f, hold %.1f, slew %.1f ps" \
+  utl::info FLW 964 [format "%s: %s to %s, earliest L3 %+.1f to %+.1f ps from its target, setup %.1f, hold %.1f, slew %.1f ps" \
     $leaf $master $chosen $earliest $new_earliest $new_setup $new_hold $new_slew]
   lappend resized_leaves $leaf
   foreach pin [list $leaf/A $leaf/Y] {

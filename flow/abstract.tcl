@@ -52,13 +52,17 @@ write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME
 # Clock pin of the tree view
 # ------------------------------------------------------------------------------
 
-# The top's tree builder reads only the latest clock path of a view
-# (max_clock_tree_path), and leaves the top's registers about its skew
-# allowance earlier than that. A partition that sets VIEW_CLOCK_PATH_MARGIN
-# has its latest path raised by that much, so that the top's registers land
-# on the partition's own clock arrivals. VIEW_CLOCK_MAX_SLEW caps the slew
-# at its clock pin, so that every copy sees the same edge and latency.
-proc edit_clock_pin {view margin max_slew} {
+# The view above states the layout as built, and is the one that the top's
+# later stages, sign-off and the hand-off read. The top's clock-tree stage
+# alone reads a copy, the tree view (<name>_<corner>_tree.lib), whose clock
+# pin may be edited. The top's tree builder reads only the latest clock path
+# of a view (max_clock_tree_path), and leaves the top's registers about its
+# skew allowance earlier than that. A partition that sets
+# VIEW_CLOCK_PATH_MARGIN has the latest path of its tree view moved by that
+# much, so that the top's registers land on the partition's own clock
+# arrivals. VIEW_CLOCK_MAX_SLEW caps the slew at the clock pin of the tree
+# view, so that the tree builder gives every copy the same edge and latency.
+proc edit_clock_pin {view tree_view margin max_slew} {
   set file [open $view]
   set text [read $file]
   close $file
@@ -86,12 +90,15 @@ proc edit_clock_pin {view margin max_slew} {
     }
   }
 
-  set file [open $view w]
+  set file [open $tree_view w]
   puts -nonewline $file $text
   close $file
-  utl::info FLW 952 "clk of $view: latest path +[expr {$margin eq "" ? 0 : $margin}] ps, slew limit [expr {$max_slew eq "" ? "kept" : $max_slew}]"
+  utl::info FLW 952 "clk of $tree_view: latest path +[expr {$margin eq "" ? 0 : $margin}] ps, slew limit [expr {$max_slew eq "" ? "kept" : $max_slew}]"
 }
 
+set tree_view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_${corner}_tree.lib
 if {$tree_built} {
-  edit_clock_pin $view [env_var_or_empty VIEW_CLOCK_PATH_MARGIN] [env_var_or_empty VIEW_CLOCK_MAX_SLEW]
+  edit_clock_pin $view $tree_view [env_var_or_empty VIEW_CLOCK_PATH_MARGIN] [env_var_or_empty VIEW_CLOCK_MAX_SLEW]
+} else {
+  file copy -force $view $tree_view
 }

@@ -213,7 +213,7 @@ ir-flat: $(addprefix $(IR_DIR)/,siskin_uoc.power uoc_bank.power uoc_bank.dump uo
 	  IR_TOP_DB=$(call ir_results,siskin_uoc)/6_final.odb IR_TOP_POWER=$(IR_DIR)/siskin_uoc.power \
 	  IR_TOP_MW=$(call ir_figure,siskin_uoc,own) IR_MACRO_MW='$(IR_MACRO_MW)' \
 	  IR_PARTITIONS='$(IR_PARTITIONS)' \
-	  IR_NET=$$net IR_VOLTS=$(IR_VOLTS) IR_LAYER_TCL=flow/siskin_uoc/final_pre.tcl \
+	  IR_NET=$$net IR_VOLTS=$(IR_VOLTS) \
 	  IR_VOLTAGE_FILE=$(IR_DIR)/$$net.voltage.csv \
 	  $(call checks_timer,scripts/ir_flat.tcl,$(CHECKS_THREADS)) > $(IR_DIR)/$$net.log 2>&1 || status=1; \
 	  grep -E 'FLW-097|Total power|Worstcase IR drop|Percentage drop|ERROR' $(IR_DIR)/$$net.log; \

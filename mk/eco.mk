@@ -39,7 +39,7 @@ eco_dir     = build/b0/$(1)
 
 # The level's flow settings, in the B0 work area, with B0's constraints
 eco_sdc  = eco/$(1).b0.sdc
-eco_orfs = $($(1)_ORFS) WORK_HOME=$(CURDIR)/build/b0/$(1)/orfs PARTITION_VIEWS=$(TREE_VIEWS) \
+eco_orfs = $($(1)_ORFS) WORK_HOME=$(CURDIR)/build/b0/$(1)/orfs PARTITION_VIEWS=$(ROUTED_VIEWS) \
            SDC_FILE=$(CURDIR)/$(call eco_sdc,$(1))
 
 # $(1) level
@@ -142,7 +142,7 @@ ECO_TOP_VIEWS      = $(ECO_BANK_VIEWS)/uoc_bank.lef $(ECO_BANK_VIEWS)/uoc_bank_s
 # The partitions' views of B0 in place of the top's own settings. The LEFs
 # of the other thresholds, which the platform adds to the level's list, are
 # given again, since the list from the command line replaces it.
-eco_top_orfs = $(siskin_uoc_ORFS) WORK_HOME=$(CURDIR)/$(ECO_TOP_DIR)/orfs PARTITION_VIEWS=$(TREE_VIEWS) \
+eco_top_orfs = $(siskin_uoc_ORFS) WORK_HOME=$(CURDIR)/$(ECO_TOP_DIR)/orfs PARTITION_VIEWS=$(ROUTED_VIEWS) \
   NUM_CORES=$(ECO_TOP_THREADS) \
   ADDITIONAL_LEFS='$$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                    $(abspath $(ECO_BANK_VIEWS)/uoc_bank.lef $(ECO_DELIVERY)/uoc_delivery.lef)' \
@@ -156,7 +156,7 @@ $(ECO_TOP_REFERENCE): eco/b0.patch
 	$(MAKE) --no-print-directory synth-siskin_uoc REVISION=B0
 endif
 
-$(ECO_TOP_DIR)/stamp/b0-edits: $(call eco_start,siskin_uoc)/6_final.gds FORCE
+$(ECO_TOP_DIR)/stamp/b0-edits: $(call eco_start,siskin_uoc)/6_final.gds $(ECO_TOP_REFERENCE) FORCE
 	$(call write_stamp,$@,build/siskin_uoc/stamp/final $(ECO_TOP_SCRIPTS) $(ECO_TOP_VIEWS) $(ECO_TOP_REFERENCE) $(call eco_start,siskin_uoc)/6_final.def,eco $(ECO_TOP_THREADS) $(ECO_PIN_PITCH) $(ECO_ANCHOR_FANOUT) $(ECO_TOP_OPTIONS))
 
 $(ECO_TOP_DIR)/edits.tcl: $(ECO_TOP_DIR)/stamp/b0-edits $(ECO_TOP_REFERENCE)

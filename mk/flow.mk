@@ -8,10 +8,33 @@ PARTITIONS   := uoc_bank uoc_delivery
 FLOW_LEVELS  := $(PARTITIONS) siskin_uoc
 FLOW_THREADS ?= 3
 
-# The partitions' views that the top's clock tree and every later stage of
-# the top read: those of the partitions' routed layouts, since a top
-# balanced to their clock-tree views leaves their routed latency out
-TREE_VIEWS   := final
+# The partitions' views that the top's clock-tree stage reads (TREE_VIEWS)
+# and those that every later stage of the top reads (ROUTED_VIEWS): both
+# from the partitions' routed layouts, since a top balanced to their
+# clock-tree views leaves their routed latency out. The tree views may have
+# an edited clock pin (flow/abstract.tcl); the routed views state the
+# layouts as built.
+TREE_VIEWS   := tree
+ROUTED_VIEWS := final
+
+# Clock pin of a partition's tree view (flow/abstract.tcl), in ps.
+# The tree view caps the slew at clk, so that the top drives every copy with
+# the same edge. At a cap of 20 ps the top's leaf buffer at each bank pin
+# gave 22 to 23 ps (top runs T22 to T24), over the view's own limit. The bank
+# is timed with a BUFx4 at clk, about 50 ps at SS, so 25 ps is well inside
+# what it was signed off with, and still makes the tree give each pin a
+# buffer of its own. The view used to state its latest clock path 30 ps
+# late, so that the top's L3 registers, which the top's tree builder leaves
+# about its skew allowance ahead of that path, came onto macros clocked
+# ahead of the bank's registers. The macros now hang on register leaves,
+# and with that margin the top's registers stood 116 ps after the banks' in
+# flat timing (top run T29). At 15 ps early the top's registers came 58 ps
+# earlier than at +30 in a trial of the tree alone (the floorplan runs at
+# 60%, section 3), and on top run T36 the earliest L3 registers stood 62.0
+# ps ahead of the latest macro clock pin at SS and 60.7 ps at FF, over the
+# 60 ps of the plan, so the view now states the path 12 ps early.
+TREE_VIEW_uoc_bank     := VIEW_CLOCK_PATH_MARGIN=-12 VIEW_CLOCK_MAX_SLEW=25
+TREE_VIEW_uoc_delivery :=
 RTL_DIR      ?= rtl
 ORFS_MAKE    := $(FLOW_HOME)/Makefile
 
@@ -176,9 +199,12 @@ endef
 # ------------------------------------------------------------------------------
 
 # The top's floorplan and placement read views of the partitions' repaired
-# placements (build/<level>/abstract/place), its clock tree and every later
-# stage those of their routed layouts (abstract/final, TREE_VIEWS); the
-# views of their trees (abstract/cts) stay for looking ahead. All are written
+# placements (build/<level>/abstract/place). Its clock-tree stage reads the
+# tree views of their routed layouts (abstract/tree, TREE_VIEWS), whose
+# clock pin may be edited for the tree builder (flow/abstract.tcl), and
+# every later stage, sign-off and the hand-off the views of the routed
+# layouts as built (abstract/final, ROUTED_VIEWS). The views of their trees
+# (abstract/cts) stay for looking ahead. All are written
 # after the chains are stitched, each corner's Liberty in a session of its
 # own, since a session with several corners gives the fast view the slow
 # clock-to-output. The typical view is for sign-off's typical corner.
@@ -197,18 +223,22 @@ ABSTRACT_STAMP_final  := final
 define abstract_rules
 
 $$($(1)_DIR)/stamp/abstract-$(2): build/$(1)/$(ABSTRACT_INPUT_$(2)) FORCE
-	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/$(ABSTRACT_STAMP_$(2)) flow/abstract.tcl,abstract $(2) $(ABSTRACT_CORNERS))
+	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/$(ABSTRACT_STAMP_$(2)) flow/abstract.tcl,abstract $(2) $(ABSTRACT_CORNERS) $(TREE_VIEW_$(1)))
 
 build/$(1)/abstract/$(2)/$(1).lef: $$($(1)_DIR)/stamp/abstract-$(2)
 	for corner in $(ABSTRACT_CORNERS); do \
-	  WRITE_TIMING_VIEW=1 $$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
+	  WRITE_TIMING_VIEW=1 $$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl $(TREE_VIEW_$(1)) \
 	    RUN_LOG_NAME_STEM=abstract_$(2)_$$$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE_$(2)) \
 	    CORNERS=$$$$corner 'TYPICAL_LIB_FILES=$$$$(TC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' || exit 1; \
 	done
 	@mkdir -p $$(@D)
 	cp $$($(1)_RESULTS)/$(1).lef $(foreach c,$(ABSTRACT_CORNERS),$$($(1)_RESULTS)/$(1)_$(c).lib) $$(@D)/
+	$(if $(filter final,$(2)),@mkdir -p build/$(1)/abstract/tree; \
+	  cp $$($(1)_RESULTS)/$(1).lef build/$(1)/abstract/tree/; \
+	  $(foreach c,$(ABSTRACT_CORNERS),cp $$($(1)_RESULTS)/$(1)_$(c)_tree.lib build/$(1)/abstract/tree/$(1)_$(c).lib;))
 
 $(foreach c,$(ABSTRACT_CORNERS),build/$(1)/abstract/$(2)/$(1)_$(c).lib): build/$(1)/abstract/$(2)/$(1).lef
+$(if $(filter final,$(2)),$(foreach c,$(ABSTRACT_CORNERS),build/$(1)/abstract/tree/$(1)_$(c).lib) build/$(1)/abstract/tree/$(1).lef: build/$(1)/abstract/$(2)/$(1).lef)
 
 .PHONY: abstract-$(2)-$(1)
 abstract-$(2)-$(1): build/$(1)/abstract/$(2)/$(1).lef
@@ -216,13 +246,14 @@ abstract-$(2)-$(1): build/$(1)/abstract/$(2)/$(1).lef
 endef
 
 siskin_uoc_FLOORPLAN_INPUTS := $(foreach p,$(PARTITIONS),$(addprefix build/$(p)/abstract/place/$(p),.lef _slow.lib _fast.lib))
-siskin_uoc_CTS_INPUTS       := $(foreach p,$(PARTITIONS),$(addprefix build/$(p)/abstract/$(TREE_VIEWS)/$(p),.lef $(foreach c,$(ABSTRACT_CORNERS),_$(c).lib)))
+siskin_uoc_CTS_INPUTS       := $(foreach p,$(PARTITIONS),$(addprefix build/$(p)/abstract/$(TREE_VIEWS)/$(p),.lef $(foreach c,$(ABSTRACT_CORNERS),_$(c).lib)) \
+                                 $(addprefix build/$(p)/abstract/$(ROUTED_VIEWS)/$(p),.lef $(foreach c,$(ABSTRACT_CORNERS),_$(c).lib)))
 
 $(foreach l,$(FLOW_LEVELS),$(eval $(call level_rules,$(l))))
 $(foreach p,$(PARTITIONS),$(foreach s,place cts final,$(eval $(call abstract_rules,$(p),$(s)))))
 
 .PHONY: $(foreach p,$(PARTITIONS),abstract-$(p))
-$(foreach p,$(PARTITIONS),abstract-$(p)): abstract-%: abstract-place-% abstract-$(TREE_VIEWS)-%
+$(foreach p,$(PARTITIONS),abstract-$(p)): abstract-%: abstract-place-% abstract-$(ROUTED_VIEWS)-%
 
 build/siskin_uoc/stamp/floorplan: $(foreach p,$(PARTITIONS),build/$(p)/abstract/place/$(p).lef)
 build/siskin_uoc/stamp/cts: $(foreach p,$(PARTITIONS),build/$(p)/abstract/$(TREE_VIEWS)/$(p).lef)

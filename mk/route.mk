@@ -19,7 +19,7 @@ ROUTE_REPORT := flow/common/route_report.tcl
 # the repair has run.
 # $(call route_report_run,LEVEL,STAGE,ODB,SDC)
 route_report_run = mkdir -p build/$(1)/reports && \
-  $($(1)_ORFS) PARTITION_VIEWS=$(TREE_VIEWS) run RUN_SCRIPT=$(CURDIR)/$(ROUTE_REPORT) \
+  $($(1)_ORFS) PARTITION_VIEWS=$(ROUTED_VIEWS) run RUN_SCRIPT=$(CURDIR)/$(ROUTE_REPORT) \
   RUN_LOG_NAME_STEM=report_$(2) REPORT_STAGE=$(2) REPORT_ODB=$(3) REPORT_SDC=$(4) \
   REPORT_DRC=$(if $(filter eco final,$(2)),5_4_eco_drc.rpt,5_route_drc.rpt) \
   REPORT_FILE=$(CURDIR)/build/$(1)/reports/$(2).rpt > build/$(1)/reports/$(2).log 2>&1 && \
@@ -58,18 +58,21 @@ SETUP_ECO_SETTINGS     = $(ECO_SETUP_MARGIN) $(SETUP_ECO_VT_PASSES) $(SETUP_ECO_
 # registers and repairs the lookup ports against budgets that allow for
 # the flat view (eco/a0_ports.tcl). On T33 the latest macro clock pin stood
 # at 301.0 ps at FF, so no L3 register may arrive before 241.0 ps, and 243.0
-# keeps 2 ps in hand. Flat timing read lookup_ready[0] 42.4 ps worse at SS
+# keeps 2 ps in hand. On T37 the latest macro clock pins stood at 500.7 ps
+# at SS and 299.7 ps at FF, and the earliest L3 registers at 439.4 ps (the
+# pseudo-LRU's victim registers) and 240.4 ps, so the targets are 442.7 and
+# 241.7 ps, 2 ps in hand at each. Flat timing read lookup_ready[0] 42.4 ps worse at SS
 # than the top, and lookup_addr[43] 11.0 ps worse at FF and 20.3 ps at SS,
 # and the budgets below keep about 5 ps over that. The tree's own leaves
 # reach 62.4 ps of slew at SS, which sign-off reads as at most 43.4 ps at
 # typical against its 60 ps.
 siskin_uoc_PORT_ECO := 1
 
-PORT_ECO_L3_EARLIEST := 243.0
+PORT_ECO_L3_EARLIEST := fast 241.7 slow 442.7
 PORT_ECO_LEAF_SLEW   := 65
 PORT_ECO_LEAF_SIZES  := BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
                         BUFx5_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx4_ASAP7_75t_R
-PORT_ECO_OUTPUTS     := lookup_ready* 470
+PORT_ECO_OUTPUTS     := lookup_ready* 470 fill_ready 465 inval_ready 465
 PORT_ECO_INPUTS      := lookup_valid* -16 lookup_addr* -16 lookup_isa_mode* -16 lookup_fused* -16
 PORT_ECO_INPUTS_FILES := eco/a0_ports.tcl
 PORT_ECO_SETTINGS     = $(ECO_SETUP_MARGIN) $(PORT_ECO_L3_EARLIEST) $(PORT_ECO_LEAF_SLEW) $(PORT_ECO_LEAF_SIZES) \
@@ -80,9 +83,9 @@ PORT_ECO_SETTINGS     = $(ECO_SETUP_MARGIN) $(PORT_ECO_L3_EARLIEST) $(PORT_ECO_L
 # stay those of the repaired route
 define port_eco
 	mv $($(1)_RESULTS)/6_1_fill.odb $($(1)_RESULTS)/5_6_ports_start.odb
-	$($(1)_ORFS) PARTITION_VIEWS=$(TREE_VIEWS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/eco/a0_ports.tcl \
+	$($(1)_ORFS) PARTITION_VIEWS=$(ROUTED_VIEWS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/eco/a0_ports.tcl \
 	  RUN_LOG_NAME_STEM=5_6_ports ECO_START_ODB=$(CURDIR)/$($(1)_RESULTS)/5_6_ports_start.odb \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) PORT_ECO_L3_EARLIEST=$(PORT_ECO_L3_EARLIEST) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) 'PORT_ECO_L3_EARLIEST=$(PORT_ECO_L3_EARLIEST)' \
 	  PORT_ECO_LEAF_SLEW=$(PORT_ECO_LEAF_SLEW) 'PORT_ECO_LEAF_SIZES=$(PORT_ECO_LEAF_SIZES)' \
 	  'PORT_ECO_OUTPUTS=$(PORT_ECO_OUTPUTS)' 'PORT_ECO_INPUTS=$(PORT_ECO_INPUTS)' \
 	  > $($(1)_DIR)/reports/port_eco.log 2>&1 || true
@@ -103,7 +106,7 @@ define setup_eco
 	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit scripts/extracted_timing.tcl \
 	  > $($(1)_DIR)/reports/setup_start_SS.log 2>&1
 	@head -n 1 $($(1)_DIR)/reports/setup_start_SS.rpt
-	$($(1)_ORFS) PARTITION_VIEWS=$(TREE_VIEWS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/eco/a0_setup.tcl \
+	$($(1)_ORFS) PARTITION_VIEWS=$(ROUTED_VIEWS) DONT_USE_CELLS='$(FLOW_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/eco/a0_setup.tcl \
 	  RUN_LOG_NAME_STEM=5_5_setup ECO_START_ODB=$(CURDIR)/$($(1)_RESULTS)/5_5_setup_start.odb \
 	  ECO_START_SPEF=$(CURDIR)/$($(1)_DIR)/reports/setup_start_SS.spef ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_VT_PASSES=$(SETUP_ECO_VT_PASSES) ECO_PORT_REACH=$(SETUP_ECO_PORT_REACH) \
@@ -130,7 +133,7 @@ $$($(1)_DIR)/stamp/grt: $$($(1)_DIR)/cts.def FORCE
 
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_DIR)/stamp/grt
 	rm -f $$($(1)_RESULTS)/5_* $$($(1)_RESULTS)/6_*
-	$$($(1)_ORFS) PARTITION_VIEWS=$(TREE_VIEWS) do-5_1_grt \
+	$$($(1)_ORFS) PARTITION_VIEWS=$(ROUTED_VIEWS) do-5_1_grt \
 	  || { $$(call route_report_run,$(1),grt,5_1_grt-failed,4_cts); exit 1; }
 	$$(call route_report,$(1),grt,5_1_grt,5_1_grt)
 
@@ -143,7 +146,7 @@ $$($(1)_DIR)/stamp/route: $$($(1)_RESULTS)/5_1_grt.odb FORCE
 	$$(call write_stamp,$$@,$$($(1)_DIR)/stamp/grt $$(wildcard flow/common/route_pre.tcl flow/common/route_post.tcl),route $$(FLOW_THREADS))
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_DIR)/stamp/route
-	$$($(1)_ORFS) PARTITION_VIEWS=$(TREE_VIEWS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$($(1)_ORFS) PARTITION_VIEWS=$(ROUTED_VIEWS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$$(call route_report,$(1),route,5_route,5_route)
 
 .PHONY: route-$(1)
@@ -159,7 +162,7 @@ $$($(1)_DIR)/stamp/eco: $$($(1)_RESULTS)/5_route.odb FORCE
 $$($(1)_RESULTS)/5_4_eco.odb: $$($(1)_DIR)/stamp/eco
 	rm -f $$($(1)_RESULTS)/5_4_* $$($(1)_RESULTS)/6_*
 	@mkdir -p build/$(1)/reports
-	$$($(1)_ORFS) PARTITION_VIEWS=$(TREE_VIEWS) DONT_USE_CELLS='$$(FLOW_DONT_USE)' \
+	$$($(1)_ORFS) PARTITION_VIEWS=$(ROUTED_VIEWS) DONT_USE_CELLS='$$(FLOW_DONT_USE)' \
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_ROUNDS=$$(or $$($(1)_ECO_ROUNDS),$$(ECO_ROUNDS)) ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) \
 	  ECO_OUTPUT_BUDGETS='$$($(1)_ECO_OUTPUT_BUDGETS)' > build/$(1)/reports/eco.log 2>&1 \
@@ -181,8 +184,8 @@ $$($(1)_RESULTS)/6_final.gds: $$($(1)_DIR)/stamp/final
 	cp $$($(1)_RESULTS)/5_4_eco.sdc $$($(1)_RESULTS)/6_1_fill.sdc
 $(if $($(1)_SETUP_ECO),$(call setup_eco,$(1)))
 $(if $($(1)_PORT_ECO),$(call port_eco,$(1)))
-	$$($(1)_ORFS) PARTITION_VIEWS=$(TREE_VIEWS) do-6_final.sdc do-6_report
-	$$($(1)_ORFS) PARTITION_VIEWS=$(TREE_VIEWS) do-gds
+	$$($(1)_ORFS) PARTITION_VIEWS=$(ROUTED_VIEWS) do-6_final.sdc do-6_report
+	$$($(1)_ORFS) PARTITION_VIEWS=$(ROUTED_VIEWS) do-gds
 	$$(call route_report,$(1),final,6_final,6_final)
 
 $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.v: $$($(1)_RESULTS)/6_final.gds
@@ -224,7 +227,7 @@ PICTURE_RESOLUTION := 0.25
 uoc_bank_PICTURE_LEFS     := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 uoc_delivery_PICTURE_LEFS :=
 siskin_uoc_PICTURE_LEFS   := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
-                             $(foreach p,$(PARTITIONS),build/$(p)/abstract/$(TREE_VIEWS)/$(p).lef)
+                             $(foreach p,$(PARTITIONS),build/$(p)/abstract/$(ROUTED_VIEWS)/$(p).lef)
 
 $(foreach l,$(FLOW_LEVELS),$(eval $(call route_rules,$(l))))
 

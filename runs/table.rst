@@ -11,7 +11,8 @@ corners, and area is the placer's design area with its utilization over the
 core. Overflow is the count of gcell edges left short of tracks after global
 routing, and DRC the router's violations after detailed routing. The RTL
 state names the commit and the working-tree files that differed from it
-when synthesis read them.
+when synthesis read them. n/r marks a figure that was not recorded before the next
+run replaced its report.
 
 1 Runs before the 60% floorplan
 -------------------------------
@@ -325,6 +326,25 @@ T33  ``siskin_uoc``   route        -26.3 / -382          0.0 / 0.0      2       
 T33  ``siskin_uoc``   final        0.0 / 0.0             0.0 / 0.0      2        0   114,797 (74%)    as above
 T34  ``siskin_uoc``   final        0.0 / 0.0             0.0 / 0.0      2        0   114,826 (74%)    T33 with L3 leaves and lookup
                                                                                                       ports repaired for flat view
+T35  ``siskin_uoc``   cts          -49.1 / -948          0.0 / 0.0      n/a      n/a 114,422 (73%)    849c2e5: mended register port,
+                                                                                                      grid ending on M7, views as built
+T35  ``siskin_uoc``   grt          -25.1 / -64           0.0 / 0.0      n/r      n/a 114,890 (74%)    as above
+T35  ``siskin_uoc``   route        -42.6 / -225          0.0 / 0.0      n/r      0   114,890 (74%)    as above
+T35  ``siskin_uoc``   final        0.0 / 0.0             0.0 / 0.0      n/r      0   114,913 (74%)    as above (flat setup -21.5)
+T36  ``siskin_uoc``   cts          -7.1 / -7             0.0 / 0.0      n/a      n/a n/r              T35 with the fill and south reset
+                                                                                                      synchronizers beside their pins
+T36  ``siskin_uoc``   route        -29.2 / -239          0.0 / 0.0      n/r      0   n/r              as above
+T36  ``siskin_uoc``   final        0.0 / 0.0             0.0 / 0.0      n/r      0   n/r              as above (L3 62.0 ps at SS)
+T37  ``siskin_uoc``   cts          -8.5 / -16            0.0 / 0.0      n/a      n/a n/r              T36 with the bank's tree view 12
+                                                                                                      ps early
+T37  ``siskin_uoc``   final        0.0 / 0.0             0.0 / 0.0      n/r      0   n/r              as above (flat -4.4 at inval_ready)
+T38  ``siskin_uoc``   cts          0.0 / 0.0             0.0 / 0.0      n/a      n/a 114,472 (73%)    T37 with the core reset
+                                                                                                      synchronizer east of the fetch
+                                                                                                      region
+T38  ``siskin_uoc``   grt          -21.8 / -170          0.0 / 0.0      4        n/a 114,650 (74%)    as above
+T38  ``siskin_uoc``   route        -15.9 / -93           0.0 / 0.0      4        0   114,650 (74%)    as above
+T38  ``siskin_uoc``   final        0.0 / 0.0             0.0 / 0.0      4        0   114,668 (74%)    as above (flat and clock tree
+                                                                                                      pass)
 ==== ================ ============ ===================== ============== ======== === ================ =================================
 
 The delivery's attempts at 74 rows (runs/delivery_60.rst) ran at four

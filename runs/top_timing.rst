@@ -460,8 +460,87 @@ VDD and 4.07% on VSS at the delivery's node) and the die-area goal, the
 two items that are open. The sign-off command's clock-pin slew read
 43.4 ps at typical on both.
 
-9 Not checked
--------------
+9 Register port, M7 grid and views as built (T35 to T38)
+--------------------------------------------------------
+
+T35 is the first top run on the mended register port (commit 849c2e5), with
+the grid ending on M7 straps, which are now the supply pins, and with the
+partitions' views as built for every stage after the clock tree; the tree
+stage reads tree copies of the bank's views with the edited clock pin.
+Each run below is ``make final-siskin_uoc FLOW_THREADS=8`` followed by
+``make final-views flat-timing clock-tree vt-share VT_STAGE=final``. The
+figures of T35 to T37 were read from their logs before the next run
+replaced the reports; the reports of T38 stand in the build.
+
+======  ===============================================  =========================  ===========================================
+Run     Change                                           Flat timing (SS / FF)      L3 to macro clock pins (SS / FF)
+======  ===============================================  =========================  ===========================================
+T35     register port, M7 grid, views as built           setup -21.5 ps at          61.5 / 50.6 ps
+                                                         ``fill_ready``, -12.5 and
+                                                         -4.4 ps at
+                                                         ``lookup_resp_next_addr``
+T36     fill and south reset synchronizers held beside   setup +8.2 ps, hold        62.6 / 60.7 ps, then 62.0 / 60.7 ps with
+        their pins; ``fill_ready`` budget 465 ps in the  +2.8 ps                    L3 targets of 438.5 ps at SS and 238.9 ps
+        final stage                                                                 at FF (8 leaves resized)
+T37     bank's tree view: latest path 12 ps early, not   setup -5.3 ps, then        61.2 / 59.3 ps, then 54.5 / 59.3 ps with
+        15                                               -4.4 ps at                 targets of 442.7 and 241.7 ps; a budget of
+                                                         ``inval_ready``            482 ps on ``inval_ready`` left it at -4.4
+T38     core reset synchronizer held east of the fetch   setup +7.1 ps, hold        57.0 / 59.6 ps, PASS
+        region                                           +5.9 ps, PASS
+======  ===============================================  =========================  ===========================================
+
+What each change answered:
+
+- T35's worst flat path ran from ``u_fill_reset_sync`` at x = 521 um, in
+  the east column where the placer had put all three reset
+  synchronizers, through ten INVx8 to ``fill_ready`` at the west edge. The
+  other two misses were output buffers of the grant's response registers
+  driving 95 ps of wire over the banks to the north edge. The floorplan now
+  holds the fill synchronizer in the west column level with ``fill_ready``
+  and the south one under the ``uop_`` pins (``flow/siskin_uoc/floorplan.tcl``),
+  which also moved the response paths: T36 met flat setup with no budget on
+  them.
+- The L3 registers ran up to 62.6 ps ahead of the banks' latest macro clock
+  pin at SS, where T34 had 56.0, and the final stage's leaf step looked at
+  FF only. The step now takes a target at each corner
+  (``PORT_ECO_L3_EARLIEST``), but on T36 most early leaves could not be
+  made later within the setup, hold and slew margins. Moving the bank's
+  tree view from 15 to 12 ps early (T37) moved the earliest L3 register
+  from 433.9 to 439.4 ps at SS and the latest macro pin from 496.5 to
+  500.7 ps, and with the targets from T37 the leaf step brought the spread
+  to 54.5 ps at SS.
+- T37's flat miss was ``inval_ready``, gated by the core synchronizer,
+  which the placer had put at x = 199 um, 340 um from the pin. Sizing
+  alone, at any budget, left it 4.4 ps short, since the wire dominates.
+  T38 holds the synchronizer 65 to 115 um east of the middle, between its
+  north and east pins.
+- A first final stage of T36 with a 470 ps budget on every
+  ``lookup_resp_`` output and a 470.5 ps target at SS resized 392 cells,
+  moved 19 and stopped on its own guard (FLW-0969), since the
+  legalization had moved pins of four clock leaves. The budget was
+  dropped, and the targets were taken from the run's own flat check.
+
+T38 by stage (slow corner, ps)::
+
+    cts    setup 0.0 / 0.0     area 114,472 um2
+    grt    setup -21.8 / -170.1
+    route  setup -15.9 / -92.8, 0 router violations
+    final  setup 0.0 / 0.0     area 114,668 um2 (74%), 0 router violations, 0 antenna nets
+
+Its final stage resized 10 of the 27 leaves that clock L3 registers, added
+214 hold buffers and resized 102 cells, and routed 501 nets again::
+
+    [INFO FLW-0960] flat budgets slow: setup -22.6 ps (TNS -22.6 ps), hold 15.4 ps
+    [INFO FLW-0960] repaired, flat budgets slow: setup 4.2 ps (TNS 0.0 ps), hold 34.1 ps
+    [INFO FLW-0960] routed, own budgets slow: setup 4.9 ps (TNS 0.0 ps), hold 34.1 ps
+    [INFO FLW-0960] routed, own budgets fast: setup 184.1 ps (TNS 0.0 ps), hold 9.1 ps
+
+The bank's routed DEF after its settings file lost the tree-view lines is
+the same, byte for byte, as before (SHA-256 8285e6ff...), so its sign-off
+figures stand on the same layout.
+
+10 Not checked
+--------------
 
 Runs T1 to T17 read the partitions' views from their clock-tree stage, and
 T18 to T21 read routed views written without their extraction, so the

@@ -164,8 +164,6 @@ foreach {name watts} $::copied {
   set_pdnsim_inst_power -inst $name -power $watts
 }
 
-# The layers' resistance as the final report takes it
-source $::env(IR_LAYER_TCL)
 set_pdnsim_net_voltage -net VDD -voltage $::env(IR_VOLTS)
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 

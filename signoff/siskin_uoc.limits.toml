@@ -11,7 +11,10 @@ cells = 40000
 ir_drop_pct = 1.0
 
 [routing]
-top_layer = "M7"
+# The top level keeps to M1-M7, its supply grid and pins included; M8 and up
+# belong to the core above it.
+top_layer        = "M7"
+top_supply_layer = "M7"
 
 # Clocks
 [[timing.clock]]

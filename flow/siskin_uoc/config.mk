@@ -133,9 +133,5 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Final report and GDS
 # ------------------------------------------------------------------------------
 
-# The platform gives M8 and M9 no resistance, and the drop analysis of the
-# final report stops on the straps there until the hook sets it.
-export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_pre.tcl
-
 # The partitions' cells in the merged GDS are their own routed layouts
 export ADDITIONAL_GDS = $(foreach level,uoc_bank uoc_delivery,$(PROJECT_DIR)/build/$(level)/orfs/results/asap7/$(level)/base/6_final.gds)

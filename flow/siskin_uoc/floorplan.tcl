@@ -124,6 +124,37 @@ top_region $block fetch {g_thread*u_sequencer.*} \
   [expr {$middle - $fetch_half}] $north_y [expr {$middle + $fetch_half}] $north_y2
 top_region $block register_port {u_inval_ctrl.* u_reg_port.* u_regs.*} \
   [expr {$core_x2 - 100.0}] $north_y $core_x2 $north_y2
+
+# The fill and south reset synchronizers gate fill_ready on the west edge and
+# uop_valid and uop_count on the south edge. Left free, the placer put both
+# in the east column, and fill_ready's gate then ran 520 um of wire from its
+# synchronizer and missed setup by 21.5 ps in flat timing (top run T35).
+# Each is held beside its pins: the fill synchronizer in the west column
+# level with fill_ready, the south one in the south margin under the uop_
+# pins. The core synchronizer gates lookup_ready and lookup_resp_valid, 280
+# to 302 um along the north edge, and inval_ready at its east end. Left
+# free, it stood at x = 199 um, and inval_ready missed setup by 4.4 ps in
+# flat timing (T37), so it is held in the north strip east of the fetch
+# region, 65 to 115 um past the middle.
+proc port_centre {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 915 "port $name is missing"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]
+}
+set core_x1 [expr {[$core xMin] / double($dbu)}]
+set core_y1 [expr {[$core yMin] / double($dbu)}]
+lassign [port_centre $block fill_ready] - fill_y
+top_region $block fill_reset {u_fill_reset_sync.*} \
+  $core_x1 [expr {$fill_y - 6.0}] [expr {$strip_x1(u_delivery) - 1.0}] [expr {$fill_y + 6.0}]
+top_region $block core_reset {u_core_reset_sync.*} \
+  [expr {$middle + 65.0}] $north_y [expr {$middle + 115.0}] $north_y2
+lassign [port_centre $block uop_valid[0]] uop_x -
+top_region $block south_reset {u_south_reset_sync.*} \
+  [expr {$uop_x - 10.0}] $core_y1 [expr {$uop_x + 10.0}] [expr {$strip_y1(u_delivery) - 0.27}]
 set grant_y   [expr {($strip_y2(u_bank2) + $strip_y1(u_bank1)) / 2.0}]
 set plru_area 2300.0
 set plru_x1   [expr {$strip_x2(u_bank1) + 1.0}]

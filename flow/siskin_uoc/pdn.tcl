@@ -1,5 +1,5 @@
 # ==============================================================================
-# pdn.tcl : top power grid, M1 to an M8 and M9 mesh
+# pdn.tcl : top power grid, M1 to M7 straps
 # ==============================================================================
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
@@ -12,8 +12,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core
 # ------------------------------------------------------------------------------
 
-# The M9 straps are the pins, standing for the parent's straps above them
-define_pdn_grid -name core -voltage_domains CORE -pins M9
+# The M7 straps are the pins, standing for the parent's straps above them.
+# The top keeps its grid within its routing layers, and M8 and up are the
+# parent's.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -108,17 +110,13 @@ add_pdn_stripe -grid core -layer M3 -width 0.090 -spacing 0.090 -pitch 5.400 \
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 \
   -offset [strap_offset $block $dbu M6 y 5.400 0.288 0.096]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch 10.800 -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.600 -offset 4.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.600 -offset 4.000
 
-# Via arrays above M6 get wider cut pitches, since the default ones break
-# the via spacing rules of V6 and V8.
+# The M6 to M7 via arrays get a wider cut pitch, since the default one
+# breaks the via spacing rule of V6.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M3 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ------------------------------------------------------------------------------
 # Partitions

@@ -113,21 +113,8 @@ export CTS_MACRO_CLOCK_STAGES = 1
 # partition alone, so repair keeps that much in hand.
 export HOLD_SLACK_MARGIN      = 6
 
-# The tree view caps the slew at clk, so that the top drives every copy with
-# the same edge. At a cap of 20 ps the top's leaf buffer at each bank pin
-# gave 22 to 23 ps (top runs T22 to T24), over the view's own limit. The bank
-# is timed with a BUFx4 at clk, about 50 ps at SS, so 25 ps is well inside
-# what it was signed off with, and still makes the tree give each pin a
-# buffer of its own. The view used to state its latest clock path 30 ps
-# late, so that the top's L3 registers, which the top's tree builder leaves
-# about its skew allowance ahead of that path, came onto macros clocked
-# ahead of the bank's registers. The macros now hang on register leaves,
-# and with that margin the top's registers stood 116 ps after the banks' in
-# flat timing (top run T29). The view now states the path 15 ps early,
-# which brought the top's registers 58 ps earlier than at +30 in a trial of
-# the tree alone (the floorplan runs at 60%, section 3).
-export VIEW_CLOCK_PATH_MARGIN = -15
-export VIEW_CLOCK_MAX_SLEW    = 25
+# The clock pin of the bank's tree view, which only the top's clock-tree
+# stage reads, is set with the top's tree (mk/flow.mk, TREE_VIEW_uoc_bank).
 
 # ------------------------------------------------------------------------------
 # Routing
