@@ -604,8 +604,9 @@ times each level alone at the typical corner with a vectorless activity
 (inputs toggle in a tenth of the cycles), and the cells of each level are
 scaled so that they sum to that level's power in its own sign-off report,
 the macros at the 2.0 mW each that the specification gives and the top at
-its power less that of its partitions. The top's M9 straps are the
-sources, and the M8 and M9 resistance is that of the top's final report.
+its power less that of its partitions. The top's straps on its top
+supply layer are the sources (M9 up to top run T34, M7 from T35 on, where
+the grid ends on M7).
 ``scripts/ir_summary.py`` reads both rails' voltage files and takes the
 worst drop of the top's own cells, which the top's grid alone feeds, and of
 each partition's cells, which the top's and their own grids feed together.

@@ -182,11 +182,11 @@ middle of each strip's north edge.
 The grid has M1 and M2 rails, M3 straps in pairs every 5.4 um, M6 straps
 that cross the banks' M5 supply pins (in pairs that the grid script centres
 in the widest gap between the partitions' edges, taken modulo their 5.4 um
-pitch, so that no strap covers an edge's pins), M7 straps that cross the
-delivery's M6 supply pins, and an M8 and M9 mesh of 1.6 um straps every
-21.6 um. The M9 straps are the top's supply pins. Vias from M6 to M7 and
-from M8 to M9 use a wider cut pitch (0.078 and 0.114 um) than the default
-arrays, which break the via spacing rules.
+pitch, so that no strap covers an edge's pins), and M7 straps that cross the
+delivery's M6 supply pins. The M7 straps are the top's supply pins, so the
+grid stays within the top's routing layers, and M8 and up are left to the
+chip. Vias from M6 to M7 use a wider cut pitch (0.078 um) than the default
+arrays, which break the via spacing rule.
 
 Signals route on M2 to M5 in a bank, M2 to M6 in the delivery and M2 to M7
 at the top.
@@ -213,9 +213,12 @@ partitions' views are written from their own trees without derates, since
 the top applies its own. The tree reaches a bank's pin no earlier than about
 120 to 150 ps at the slow corner, and it leaves the top's registers about
 its skew allowance ahead of a bank's latest path. The bank's tree view
-therefore states that path 30 ps late, and caps the slew at its ``clk`` pin
-at 25 ps, so that every copy is driven with the same edge. Both are set in
-the bank's layout settings and applied when the view is written. The budget is
+therefore states that path 15 ps early, which brings the top's L3
+registers onto the bank's own arrivals, and caps the slew at its ``clk``
+pin at 25 ps, so that every copy is driven with the same edge. Both are set
+in the bank's layout settings and applied to a copy of each view, the tree
+view, which only the top's clock-tree stage reads. The top's later stages,
+sign-off and the hand-off read the views as built. The budget is
 held across the hierarchy as follows.
 
 ================================================ ============

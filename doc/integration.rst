@@ -56,7 +56,12 @@ A manifest of the three level manifests stands one folder up, and
 suffice to place and time the block in the chip. The partitions' files serve flat work below the
 top (flat netlist and timing, and layout checks inside the partitions), and
 their LEF and Liberty are those that the top was timed and signed off
-against.
+against. They state the routed partitions as built. The top's clock-tree
+stage alone read tree copies of the bank's views, whose clock pin states
+the latest clock path 15 ps earlier than the routed bank's and a 25 ps slew
+limit, so that the tree builder places the top's L3 registers on the bank's
+own clock arrivals (the Siskin-UOC floorplan, section 6); those copies are
+not handed off.
 
 The corners are listed below. Setup is signed off at the slow corner and
 hold at the slow and the fast corner (the Siskin-UOC Micro-op Cache
@@ -93,7 +98,7 @@ with its own. Times are in ps.
 -------------------
 
 The top's abstract is a block of 559.440 x 279.720 um with 1,730 signal pins
-and its supply pins on M9. Coordinates are pin centres from the lower left
+and its supply pins on M7. Coordinates are pin centres from the lower left
 corner, taken along the edge (x on the north and south edges, y on the east
 and west edges). The pin groups are listed below.
 
@@ -265,8 +270,9 @@ Address  Name         Access  Reset        Meaning
 In B0, ``CTRL.FUSED_HITS_CRACKED`` is a ``clk`` flop that the core reset
 clears. With it set, a fused lookup also matches a cracked line of the same
 address and mode, and a fused hit wins over a cracked one, inside a bank and
-across banks. A crossing then chains a second line only of the first
-line's variant. Each lookup sees one value of the bit, the one that it
+across banks. A crossing chains a second line only when it has the first
+line's variant and is the line that the next lookup would get alone. Each
+lookup sees one value of the bit, the one that it
 holds at the lookup's tag read. A lookup accepted one edge before the
 write's access edge, or later, sees the written value (the Siskin-UOC
 Interface Specification, rule C18). Software tells
@@ -318,19 +324,18 @@ Total in ``shift``                 44.2 mW   top run T34, flat
 8.2 Grid
 ~~~~~~~~
 
-The top's supply pins are its M9 straps, which stand for the chip's straps
-above the block, so the chip's M9 straps must lie over them. The pins are
-listed below with the grid inside the top.
+The top's supply pins are its M7 straps, which stand for the chip's straps
+above the block, so the chip joins them from M8 with straps across them.
+The top's grid and pins use M1 to M7 only, and M8 and up are the chip's.
+The pins are listed below with the grid inside the top.
 
 ==========  =================================================================
-Layer       Top grid (top run T34)
+Layer       Top grid (top run T38)
 ==========  =================================================================
-M9          pins, straps of 1.6 um every 21.6 um (pairs 1.6 um apart) over
-            the full height, 26 VDD and 26 VSS shapes, the first VSS strap at
-            x = 3.632 um and the first VDD strap at x = 6.832 um
-M8          straps of 1.6 um every 21.6 um
-M7          straps of 0.544 um every 10.8 um, which cross the delivery's M6
-            supply pins
+M7          pins, straps of 0.544 um every 10.8 um (pairs 0.16 um apart)
+            over the full height, 52 VDD and 52 VSS shapes, the first VSS
+            strap at x = 2.432 um and the first VDD strap at x = 3.136 um;
+            they cross the delivery's M6 supply pins
 M6          pairs of 0.288 um every 5.4 um, which cross the banks' M5 supply
             pins and keep clear of the partitions' edges
 M3          pairs of 0.09 um every 5.4 um, clear of the partitions' edges
@@ -345,7 +350,7 @@ M5 ring, 91 VDD and 91 VSS shapes), and the delivery's are its M6 straps
 ~~~~~~~~~~~
 
 Static drop is limited to 2% per rail inside the block, 1.0% at the top and
-1.0% in each partition. It is measured from ideal supplies at the top's M9
+1.0% in each partition. It is measured from ideal supplies at the top's M7
 pins, so any drop in the chip's grid up to those pins is the chip's share
 and comes on top of the block's. The measured drops are listed below.
 
@@ -411,13 +416,14 @@ abstracts are listed below.
 =================  ==================  ===========  ===========  ======================
 Level              Size (um)           Signal pins  Supply pins  Blocked layers
 =================  ==================  ===========  ===========  ======================
-``siskin_uoc``     559.440 x 279.720   M4, M5       M9           M1 to M9
+``siskin_uoc``     559.440 x 279.720   M4, M5       M7           M1 to M7
 ``uoc_bank``       480.000 x 49.140    M5           M5           M1 to M5
 ``uoc_delivery``   480.000 x 33.480    M5           M6           M1 to M6
 =================  ==================  ===========  ===========  ======================
 
 The blockages also cover the threshold-voltage layers of the cells used.
-Since M9 is the kit's top layer, the chip routes no signal over the block.
+The top blocks M1 to M7, so the chip may route signals over the block on M8
+and M9 away from its own supply straps.
 Inside the top, signals run on M2 to M7 and reach the banks over M6 and M7
 and the delivery over M7.
 

@@ -125,7 +125,8 @@ may appear in either order in time.
 
 **L7** A lookup accepted at edge 0 is answered after edge 4 at the earliest,
 and on a hit its first micro-op is on the ``uop_`` pins after edge 6 at the
-earliest. When neither it nor an earlier lookup of its thread waits for a
+earliest, unless it is answered from a crossing (rule C1), whose micro-ops
+follow those of H. When neither it nor an earlier lookup of its thread waits for a
 bank, and its thread keeps at least 16 credits, its first micro-op is on the
 pins after edge 7 at the latest, so that the queue takes it within eight
 cycles.
@@ -162,10 +163,12 @@ next cycle, together with that cycle's grants (the specification, section
 **F1** A beat is accepted at a rising edge of ``clk`` at which ``fill_valid``
 and ``fill_ready`` are both 1. ``fill_ready`` is driven from a register. It is
 0 in reset (rule RS1), for one cycle after every accepted last beat, and in
-every cycle in which a complete line of either thread waits for its write. It
-rises again one edge after the edge at which the line's write is granted,
-which is the sixth edge after the last beat at the earliest (the
-specification, section 4.6).
+every cycle in which a complete line of either thread waits for its write,
+and 1 in every other cycle. It rises again one edge after the edge at which
+the line's write is granted, which is the sixth edge after the last beat at
+the earliest (the specification, section 4.6), or at edge c+3 when an
+invalidation or a flush accepted at edge c drops the waiting line (rule C7).
+A beat that has not been accepted may be changed or withdrawn.
 
 **F2** A beat belongs to thread ``fill_thread``. Each thread has at most one
 open frame, and rules F3 to F7 apply to the beats of each thread separately.
@@ -211,7 +214,7 @@ the set already holds the same line.
 **V1** An invalidation is accepted at a rising edge of ``clk`` at which
 ``inval_valid`` and ``inval_ready`` are both 1. ``inval_ready`` is driven from
 a register. It is 0 in reset (rule RS1) and in the cycle in which a FLUSH
-write is issued, and 1 otherwise. One invalidation can be accepted per
+write with bit 0 set is issued, and 1 otherwise. One invalidation can be accepted per
 cycle.
 
 **V2** The instruction cache raises ``inval_valid`` for a page only when the
@@ -254,7 +257,7 @@ an address not listed returns 0. Only the core reset sets the reset values.
 =======  ===========  ======  ===========  ==============================================
 Address  Name         Access  Reset        Meaning
 =======  ===========  ======  ===========  ==============================================
-0x00     ID           RO      0x55C0_0A00  block identifier, revision A0
+0x00     ID           RO      0x55C0_0A00  block identifier, the same in A0 and B0
 0x01     CTRL         RW      0x0000_0000  bit 0 FILL_DISABLE drops every fill frame
                                            while set, bit 1 FUSED_HITS_CRACKED lets a
                                            fused lookup hit a cracked line (B0 only,
@@ -373,8 +376,8 @@ micro-ops delivered for a hit are those written with the tag that matched.
 
 **C5** Fill against a lookup of the same line. A lookup accepted at or after
 the first edge at which ``fill_ready`` is 1 following the last beat of a good
-frame finds the frame's line, unless the line has since been replaced or
-invalidated. A lookup accepted earlier may hit or miss it.
+frame finds the frame's line, or a matching line of lower global way number
+(rule L3), unless the line has since been replaced or invalidated. A lookup accepted earlier may hit or miss it.
 
 **C6** Invalidation against lookups. For an invalidation accepted at edge c,
 a lookup accepted after c does not hit a line of the page that was valid at
@@ -424,7 +427,8 @@ are served in the order in which their frames closed.
 pseudo-LRU victim of its set (the specification, section 4.8), whether or not
 another way is empty. Updates of one cycle to one set are applied in the order
 thread 0 first line, thread 0 second line, thread 1 first line, thread 1
-second line, fill, and take effect one cycle after the grant. The victim of a
+second line, fill, and take effect one cycle after the grant. Only the lines
+delivered update the trees, and an idle read does not. The victim of a
 write granted at edge g is read from the trees as they stand after edge g-2,
 so the lines granted at edges g-2 and g-1 do not move it.
 After a core reset every tree of set s is in a fixed state. The bank tree
@@ -459,8 +463,8 @@ the next transfer is normal. If ``reg_req`` is still 1 when the core leaves
 reset, the access is performed then, a second time if it was also performed
 before the reset. A write performed only before the reset is undone by it. A
 read returns the value at an access before the reset, the value at the access
-after it, or 0. ``reg_ack`` can fall and rise again while ``reg_req`` is still
-1.
+after it, or 0. ``reg_ack`` rises once in the transfer, after its own access,
+and stays 1 until ``reg_req`` falls.
 
 **C17** Register-port reset during a transfer. ``reg_ack`` is 0 from the
 first ``reg_clk`` edge of the reset. The access is performed or not,
@@ -487,10 +491,11 @@ With the bit set, a fused lookup chooses among its matches as follows.
   fused matching way, or its lowest matching way when no fused line matches.
 * The first line X1 comes from the lowest bank whose main report is fused,
   or from the lowest bank that hit when none is.
-* X2 of a crossing (C1) is the probe report of the lowest bank that hit,
-  whatever its variant. N is answered from the crossing only when X2 has the
-  variant of X1, and otherwise N is looked up by itself and answered by the
-  two rules above.
+* X2 of a crossing (C1) is the probe report of the lowest bank that hit.
+  N is answered from the crossing only when X2 has the variant of X1 and is
+  the line that N's own lookup would get, a fused line or a cracked one
+  while no bank's probe report is fused. Otherwise N is looked up by itself
+  and answered by the two rules above.
 
 With the bit clear every match has the lookup's own variant, and each of
 these choices is the lowest global way, as in revision A0.

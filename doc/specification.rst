@@ -316,8 +316,7 @@ credits and subtracts the micro-ops granted. ``uop_credit`` is registered at
 the south edge before it is counted, so credits returned in one cycle are
 added in the next. The registered credit flag is set when the count after this
 cycle's update is at least 16, the most that one cycle can grant to a thread
-(two lines of eight). A cheaper flag that assumes a granted cycle took the
-full 16 is allowed, since it only stops the thread earlier. A reserved second
+(two lines of eight). A reserved second
 line is covered by the flag checked for its first line, because the two lines
 hold at most 16 micro-ops.
 
@@ -662,9 +661,8 @@ register pins at the north end of the east edge.
 
 Signals route on M1 to M5 in a bank, M1 to M6 in the delivery partition and
 M1 to M7 at the top. The bank grid ends on M5 straps with its pins on M5, and
-the delivery grid on M6. The top adds M6 and M7 straps over the banks and an
-M8 and M9 mesh, fed at points that stand for the straps of the parent's M9
-rather than over its whole top layer.
+the delivery grid on M6. The top adds M6 and M7 straps over the banks, and
+its M7 straps are its supply pins, so its grid stays within M1 to M7.
 
 -----------
 8 Clocking
@@ -701,13 +699,24 @@ typical. A bank has
 192 gates at three ways and 128 at two.
 
 The control registers are clocked by ``clk``. The register port crosses by a
-four-phase request and acknowledge. ``reg_req`` is registered on ``reg_clk``
-by a flop that ``reg_rst_n`` clears, together with address, write bit and
-data, and that flop is synchronized into ``clk`` by ``uoc_sync``. The
-acknowledge is synchronized back into ``reg_clk`` the same way. Address, data
-and read data cross without synchronizers, because the handshake holds them
-stable whenever the other side samples them. ``reg_ack`` and ``reg_rdata`` are
-driven by ``reg_clk`` flops.
+four-phase request and acknowledge (``uoc_reg_port``). ``reg_req`` is
+registered on ``reg_clk`` by a flop that ``reg_rst_n`` clears, and that flop
+is synchronized into ``clk`` by ``uoc_sync``. Two levels return to
+``reg_clk`` through synchronizers of their own: the ``clk`` side's view of
+the request, and ``done``, the answer. Address, write bit and data are
+captured as the request flop rises, and it rises only while both returning
+levels are 0, that is once the ``clk`` side has seen the previous request
+fall. The ``clk`` side performs the access while it sees the request and
+``done`` is 0, loads the held read data at the request's first access only,
+and raises ``done``. The ``reg_clk`` side takes the held data into
+``reg_rdata`` at the first edge at which it sees ``done``, raises ``reg_ack``
+then, and holds it until ``reg_req`` falls. Address, data and read data
+cross without synchronizers, because these rules hold them stable whenever
+the other side samples them, and they take no reset. The request's
+synchronizer on ``clk``, the flag of the held data and the returning
+synchronizers take no reset, so that they keep the state of a transfer
+through the other domain's reset. ``reg_ack`` and ``reg_rdata`` are driven
+by ``reg_clk`` flops.
 
 --------
 9 Resets
@@ -751,16 +760,19 @@ micro-ops not yet delivered are lost, and open frames are dropped. The line
 stores keep their contents, but no line is valid. While the core is in reset,
 no port behind it accepts a transfer, and no register access is performed.
 The register side waits and performs the access after the core leaves reset
-if the request is still held. The fetch unit, the decoders and the micro-op
+if the request is still held, a second time if it was performed before the
+reset, in which case the held read data of the first access stand. The
+fetch unit, the decoders and the micro-op
 queue must be reset with ``rst_n``, because the credits restart at 64.
 
 9.2 Register-port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A register-port reset holds ``reg_ack`` at 0 and clears the request flop, so
-the ``clk`` side performs nothing and drops its acknowledge. The cache,
-CTRL and the counters keep their state. An access that the ``clk`` side had
-already performed stands.
+the ``clk`` side performs nothing and drops its answer. A request held
+through the reset is taken again once the ``clk`` side has seen the request
+fall. The cache, CTRL and the counters keep their state. An access that the
+``clk`` side had already performed stands.
 
 9.3 Minimum lengths
 ~~~~~~~~~~~~~~~~~~~
@@ -976,9 +988,13 @@ and they choose among the matches as follows.
    match of lowest global way number, or the cracked match of lowest global
    way number when no fused line matches.
 3. The second line of a crossing is the probe report of the lowest bank
-   that hit, whatever its variant. The crossing takes it only when its
-   variant equals that of the first line. Otherwise H is delivered alone and
-   N waits for its own lookup, which follows rules 1 and 2.
+   that hit. The crossing takes it only when its variant equals that of the
+   first line and it is the line that N's own lookup would get by rules 1
+   and 2: a fused line, or a cracked line while no bank's probe report is
+   fused. Otherwise H is delivered alone and N waits for its own lookup.
+   A second line chosen fused first, as the first line is, would change
+   the select of every second-line field, where this check changes only the
+   crossing's term.
 
 With the bit clear every match has the lookup's own variant, so the
 fused-first selects and the variant check change nothing and B0 behaves as
@@ -990,10 +1006,10 @@ Matching lines                                      Line delivered
 fused and cracked in one bank, cracked way lower    the fused line
 cracked in a lower bank, fused in a higher bank     the fused line
 cracked lines alone                                 the cracked line of lowest global way
-X1 cracked, probe: cracked in the lowest bank       X2 is the cracked line, and the crossing
+X1 cracked, probe: cracked lines alone              X2 is the cracked line, and the crossing
                                                     may chain it
-X1 fused, probe: cracked in the lowest bank and     no crossing, and N is answered from its
-fused in a higher bank                              own lookup with the fused line
+X1 cracked or fused, probe: cracked in the lowest   no crossing, and N is answered from its
+bank and fused in a higher bank                     own lookup with the fused line
 ==================================================  ==========================================
 
 12.2 Register bit
@@ -1066,10 +1082,10 @@ before. The design follows each of them.
    each other at consecutive edges.
 6. A response and its micro-ops are paired in order, whichever comes first,
    and a miss carries none.
-7. The instruction cache offers an invalidation only while no decoder is
-   inside a frame and no beat is on the port (rule V2). A frame whose first
-   beat the builder takes after the top accepted the invalidation is new
-   code.
+7. The port rule for invalidations is V2 of the interface, and frames open
+   at an invalidation follow its rule C7. The messages model offers
+   invalidations only between frames. A frame whose first beat the builder
+   takes after the top accepted the invalidation is new code.
 8. A write grant sent to the builder before an invalidation reaches it
    before the drop.
 
