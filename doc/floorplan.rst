@@ -213,7 +213,7 @@ partitions' views are written from their own trees without derates, since
 the top applies its own. The tree reaches a bank's pin no earlier than about
 120 to 150 ps at the slow corner, and it leaves the top's registers about
 its skew allowance ahead of a bank's latest path. The bank's tree view
-therefore states that path 15 ps early, which brings the top's L3
+therefore states that path 12 ps early, which brings the top's L3
 registers onto the bank's own arrivals, and caps the slew at its ``clk``
 pin at 25 ps, so that every copy is driven with the same edge. Both are set
 in the bank's layout settings and applied to a copy of each view, the tree

@@ -58,7 +58,7 @@ top (flat netlist and timing, and layout checks inside the partitions), and
 their LEF and Liberty are those that the top was timed and signed off
 against. They state the routed partitions as built. The top's clock-tree
 stage alone read tree copies of the bank's views, whose clock pin states
-the latest clock path 15 ps earlier than the routed bank's and a 25 ps slew
+the latest clock path 12 ps earlier than the routed bank's and a 25 ps slew
 limit, so that the tree builder places the top's L3 registers on the bank's
 own clock arrivals (the Siskin-UOC floorplan, section 6); those copies are
 not handed off.
