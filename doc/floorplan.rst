@@ -216,8 +216,8 @@ its skew allowance ahead of a bank's latest path. The bank's tree view
 therefore states that path 12 ps early, which brings the top's L3
 registers onto the bank's own arrivals, and caps the slew at its ``clk``
 pin at 25 ps, so that every copy is driven with the same edge. Both are set
-in the bank's layout settings and applied to a copy of each view, the tree
-view, which only the top's clock-tree stage reads. The top's later stages,
+with the top's tree (``TREE_VIEW_uoc_bank``) and applied to a copy of each
+view, the tree view, which only the top's clock-tree stage reads. The top's later stages,
 sign-off and the hand-off read the views as built. The budget is
 held across the hierarchy as follows.
 
