@@ -17,7 +17,7 @@ module siskin_uoc_tb;
   localparam real REG_PERIOD_NS = 10.0;
   localparam int  CORE_RESET_CYCLES = 16;
   localparam int  RESET_TRANSFER_LENGTHS[2] = '{24, 32};
-  localparam int  TRANSFER_SWEEP    = 84;
+  localparam int  TRANSFER_SWEEP    = 132;
   localparam int  REG_RESET_CYCLES  = 4;
   localparam int  WATCHDOG_CYCLES   = 60000;
 
@@ -225,8 +225,8 @@ module siskin_uoc_tb;
   int              reg_reset_edges = 0;
   int              serial      = 0;
   int              stall_limit = 600;
-  // The sweep of core resets through a register transfer runs about 110
-  // transfers of 80 to 100 cycles each, so it has twice the others' limit
+  // The sweep of core resets through a register transfer runs 160 resets,
+  // each with four transfers, so it has twice the others' limit
   int              watchdog_cycles = WATCHDOG_CYCLES;
   int              trace_from  = 0;
   int              trace_to    = -1;
