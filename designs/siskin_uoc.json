@@ -69,7 +69,6 @@
       "+test=frames",
       "+test=credits",
       "+test=reset_core",
-      "+test=reset_transfer",
       "+test=reset_reg",
       "+test=reset_both",
       "+test=regs",

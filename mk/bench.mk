@@ -9,7 +9,7 @@ BENCH_JOBS       ?= 4
 BENCH_BUILD_JOBS ?= 2
 
 # The same runs as the sign-off configuration of the top
-BENCH_RUNS := workload crossing fills races frames credits reset_core reset_transfer reset_reg reset_both regs random sweep
+BENCH_RUNS := workload crossing fills races frames credits reset_core reset_reg reset_both regs random sweep
 
 # The package comes first, since every unit imports it
 BENCH_RTL_DIR   = $(or $(RTL_DIR),rtl)

@@ -225,8 +225,9 @@ module siskin_uoc_tb;
   int              reg_reset_edges = 0;
   int              serial      = 0;
   int              stall_limit = 600;
-  // The sweep of core resets through a register transfer runs 160 resets,
-  // each with four transfers, so it has twice the others' limit
+  // The sweep of core resets through a register transfer, which ends the
+  // reset_core run, makes 160 resets, each with four transfers, so that run
+  // has three times the others' limit
   int              watchdog_cycles = WATCHDOG_CYCLES;
   int              trace_from  = 0;
   int              trace_to    = -1;
@@ -1847,6 +1848,7 @@ module siskin_uoc_tb;
       background_lookups(page, 60);
       settle();
     end
+    test_reset_transfer();
   endtask
 
   // A core reset of the given length that falls the given number of clk
@@ -2440,7 +2442,7 @@ module siskin_uoc_tb;
 
   initial begin
     #1;
-    if (test_name == "reset_transfer") watchdog_cycles = 2 * WATCHDOG_CYCLES;
+    if (test_name == "reset_core" || test_name == "reset_transfer") watchdog_cycles = 3 * WATCHDOG_CYCLES;
     if (test_name != "reset_both") start_run();
     case (test_name)
       "workload":   test_workload();
