@@ -214,7 +214,10 @@ cells with 52 SLVT (0.15%), the bank as above, and 0.21% overall, and
 passed. The four-state netlist run (``make xcheck``) passed on the final
 netlists of bank run 49, delivery run 43 and top run T33. On T34, whose
 final stage adds 366 hold buffers, the top's own cells are 35,567 with 54
-SLVT (0.15%), and the share is 0.21% overall.
+SLVT (0.15%), and the share is 0.21% overall. On top run T38 the top's own
+cells are 33,179 with 87 SLVT (0.26%), the delivery and the bank as above,
+and the share is 0.23% overall (PASS); the four-state run passes on the
+final netlists of bank run 49, delivery run 43 and T38.
 
 4 Utilization by region
 =======================
@@ -340,6 +343,7 @@ T30   48          509.9           146.3      443.5 to 473.3            363.6 to 
 T31   49          506.2           82.0       439.7 to 463.0            471.3 to 506.2            FAIL, L3 66.5 ps
 T33   49          504.8           82.3       447.3 to 472.2            469.6 to 504.8            PASS, L3 57.5 ps
 T34   49          504.8           82.3       448.8 to 472.2            469.6 to 504.8            PASS, L3 56.0 ps
+T38   49          498.4           81.6       441.4 to 453.9            464.0 to 498.4            PASS, L3 57.0 ps
 ====  ==========  ==============  =========  ========================  ========================  =================
 
 At FF, T31 reads 302.4 ps of insertion, 73.5 ps of skew and 63.8 ps between
@@ -353,7 +357,11 @@ earliest L3 registers, 240.0 to 242.2 ps at FF, on three leaves of thread
 final stage (runs/top_timing.rst, section 8) and reads 57.9 ps at FF (L3
 registers 243.1 to 273.8 ps, macros 265.8 to 301.0 ps), so the check passes
 at both corners and in both modes (``make clock-tree`` on bank run 49,
-delivery run 43 and T34).
+delivery run 43 and T34). T38, the top laid out again on the mended
+register port with its grid ending on M7 (runs/top_timing.rst, section
+9), reads 57.0 ps at SS and 59.6 ps at FF (L3 registers 239.3 to 254.4
+ps, macros 264.0 to 298.8 ps at FF), and passes at both corners and in
+both modes.
 The bank view of T30 and T31 states its latest clock path 15 ps early,
 which brought the top's registers earlier, toward the banks', for flat
 timing (section 6), and so away from the macros.
@@ -475,6 +483,8 @@ T33   slow    -9.4            -9.4            -2.7           -2.7           FAIL
 T33   fast    134.2           0.0             -3.7           -9.2           FAIL
 T34   slow    6.5             0.0             22.5           0.0            PASS
 T34   fast    142.5           0.0             4.0            0.0            PASS
+T38   slow    7.1             0.0             13.1           0.0            PASS
+T38   fast    178.7           0.0             5.9            0.0            PASS
 ====  ======  ==============  ==============  =============  =============  ======
 
 The setup misses of T29 and T30 are the top's ``lookup_resp`` outputs: the
@@ -495,7 +505,11 @@ mean, which the flow's final report puts at 424.9 ps. T34 repairs those
 ports in the top's final stage against budgets that allow for the
 difference (runs/top_timing.rst, section 8), and the check passes at both
 corners and in both modes (``make final-views flat-timing`` on bank run 49,
-delivery run 43 and T34).
+delivery run 43 and T34). On T35 the flat check missed ``fill_ready`` by 21.5 ps, from a
+reset synchronizer that the placer had put 520 um from its pin, and on T37
+``inval_ready`` by 4.4 ps for the same cause; T38 holds the three reset
+synchronizers beside their pins and passes at both corners and in both
+modes.
 
 7 Bad-input tests
 =================

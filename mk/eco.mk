@@ -156,8 +156,15 @@ $(ECO_TOP_REFERENCE): eco/b0.patch
 	$(MAKE) --no-print-directory synth-siskin_uoc REVISION=B0
 endif
 
+# The edit list is searched again when its own inputs change, and the layout
+# is made again when the list, its script, the views or its settings do
+ECO_TOP_EDIT_SCRIPTS := eco/b0_top_edits.py eco/b0_edits.py
+
 $(ECO_TOP_DIR)/stamp/b0-edits: $(call eco_start,siskin_uoc)/6_final.gds $(ECO_TOP_REFERENCE) FORCE
-	$(call write_stamp,$@,build/siskin_uoc/stamp/final $(ECO_TOP_SCRIPTS) $(ECO_TOP_VIEWS) $(ECO_TOP_REFERENCE) $(call eco_start,siskin_uoc)/6_final.def,eco $(ECO_TOP_THREADS) $(ECO_PIN_PITCH) $(ECO_ANCHOR_FANOUT) $(ECO_TOP_OPTIONS))
+	$(call write_stamp,$@,build/siskin_uoc/stamp/final $(ECO_TOP_EDIT_SCRIPTS) $(ECO_BANK_VIEWS)/uoc_bank_slow.lib $(ECO_DELIVERY)/uoc_delivery_slow.lib $(ECO_TOP_REFERENCE) $(call eco_start,siskin_uoc)/6_final.def,edits)
+
+$(ECO_TOP_DIR)/stamp/b0-layout: $(ECO_TOP_DIR)/edits.tcl FORCE
+	$(call write_stamp,$@,$(ECO_TOP_DIR)/edits.tcl $(ECO_TOP_SCRIPTS) $(ECO_TOP_VIEWS) $(call eco_start,siskin_uoc)/6_final.def,eco $(ECO_TOP_THREADS) $(ECO_PIN_PITCH) $(ECO_ANCHOR_FANOUT) $(ECO_TOP_OPTIONS))
 
 $(ECO_TOP_DIR)/edits.tcl: $(ECO_TOP_DIR)/stamp/b0-edits $(ECO_TOP_REFERENCE)
 	@mkdir -p $(ECO_TOP_DIR)/reports
@@ -183,7 +190,7 @@ eco-equiv-b0-siskin_uoc: $(ECO_TOP_DIR)/edited.v $(B0_STAMP)
 	$(MAKE) --no-print-directory equiv-siskin_uoc REVISION=B0 EQUIV_NETLIST_siskin_uoc=$(CURDIR)/$< \
 	  EQUIV_RUN_siskin_uoc=b0_siskin_uoc_list EQUIV_THREADS=$(ECO_TOP_THREADS)
 
-$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_DIR)/edits.tcl
+$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_DIR)/stamp/b0-layout
 	rm -rf $(ECO_TOP_DIR)/orfs
 	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_DIR)/reports
 	cp $(call eco_start,siskin_uoc)/clock_period.txt $(ECO_TOP_RESULTS)/

@@ -448,4 +448,8 @@ E24  ``siskin_uoc``   B0 final     met                   met            n/a     
 E25  ``siskin_uoc``   B0 final     met                   met            n/a      0   114,832 (74%)    the same ECO on A0's top T34 (47
                                                                                                       cells, proved equivalent, 4 A0
                                                                                                       cells moved, 357 to SLVT)
+E26  ``siskin_uoc``   B0 final     -14.4 / n/r           met            n/a      0   n/r              the mended crossing rule on A0's
+                                                                                                      T38 (50 cells, proved
+                                                                                                      equivalent, 13 A0 cells moved,
+                                                                                                      230 to SLVT)
 ==== ================ ============ ===================== ============== ======== === ================ =================================
