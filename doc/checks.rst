@@ -683,6 +683,14 @@ On T34, with the power of its release run (230.2 mW, the top's own cells
 13.9 mW), ``make ir-flat`` (19 s) read the figures of the table above but
 for the top's own cells on VDD, 4.47 mV against 4.46, and passed.
 
+On T38, whose grid ends on M7 with its 52 VDD and 52 VSS straps there as
+the supply pins, with the power of its release run (229.7 mW, the top's own
+cells 13.4 mW), ``make ir-flat`` (26 s) read the top's own cells 0.48% on
+VDD (3.34 mV, ``clkbuf_6_4__f_clk``) and 0.43% on VSS (3.00 mV), and each
+partition's cells at most 0.49% on VDD and 0.50% on VSS, and passed.
+Sign-off's drop run of T38 read 3.02% on VDD and 2.40% on VSS, again at
+``u_delivery``'s single node (279.72, 18.99).
+
 10 ECO budget
 =============
 
@@ -716,20 +724,20 @@ activity of 0.5 (a transition in half of its clock's cycles) with the scan
 inputs, every other input is held, and the timer carries the activity
 through the logic. The figure is an estimate: no pattern set was
 simulated. ``make shift-power`` on bank run 49, delivery run 43 and top
-run T34 (13 s) gave the following for 62,008 register outputs.
+run T38 (26 s) gave the following for 62,011 register outputs.
 
 =============  ==========  ==========  =========  =========
 Group          Internal    Switching   Leakage    Total
 =============  ==========  ==========  =========  =========
-Sequential     9.81 mW     2.48 mW     0.02 mW    12.32 mW
-Combinational  6.35 mW     8.83 mW     0.05 mW    15.24 mW
-Clock          1.30 mW     2.45 mW     0.00 mW    3.75 mW
+Sequential     9.82 mW     2.47 mW     0.02 mW    12.32 mW
+Combinational  6.30 mW     8.78 mW     0.06 mW    15.14 mW
+Clock          1.30 mW     2.45 mW     0.00 mW    3.76 mW
 Macro          8.65 mW     0.08 mW     4.12 mW    12.86 mW
-Total          26.11 mW    13.85 mW    4.21 mW    44.17 mW
+Total          26.07 mW    13.79 mW    4.21 mW    44.07 mW
 =============  ==========  ==========  =========  =========
 
-``make shift-power-b0`` on bank E11, delivery run 43 and top E25 read
-44.23 mW for 62,009 register outputs. With a netlist path that names no
+``make shift-power-b0`` on bank E11, delivery run 43 and top E26 read
+44.13 mW for 62,012 register outputs. With a netlist path that names no
 file the target failed (``shift power: FAIL, no netlist
 /nonexistent/uoc_bank.v``).
 

@@ -25,7 +25,7 @@ the bank partition and the top are laid out by that ECO and handed off, and
 the bank is signed off. B0's delivery partition is A0's.
 
 The figures below come from the layouts of bank run 49, delivery run 43 and
-top run T34 of the layout runs table, from the sign-off runs of those
+top run T38 of the layout runs table, from the sign-off runs of those
 layouts, and from the hand-off views built from them.
 
 --------------
@@ -176,8 +176,9 @@ Flat timing, which sees the banks' and the delivery's registers as well,
 puts the mean clock arrival of the whole block about 51 ps at SS ahead of
 that of the top's own registers. The top's final stage repairs the lookup
 ports against budgets that allow for the difference, and flat timing of
-top run T34 meets every port budget at both corners (setup +6.5 ps at SS,
-hold +4.0 ps at FF).
+top run T38 meets every port budget at both corners (setup +7.1 ps at SS,
+hold +5.9 ps at FF; estimates where they cross the line macros, whose
+Liberty has a typical view only).
 
 ---------
 5 Clocks
@@ -213,10 +214,10 @@ typical  ``reg_clk``  3.76      41.6              37.7
 fast     ``reg_clk``  4.02      32.6              29.5
 =======  ===========  ========  ================  ==================
 
-Flat timing of top run T34 found an insertion delay of 504.8 ps at SS and
-301.0 ps at FF, against a limit of 650 ps, and a skew of 82.3 ps and
-73.7 ps, against 120 ps. The top's L3 registers stand within 56.0 ps of the
-banks' macro clock pins at SS and 57.9 ps at FF, against 60 ps.
+Flat timing of top run T38 found an insertion delay of 498.4 ps at SS and
+298.8 ps at FF, against a limit of 650 ps, and a skew of 81.6 ps and
+73.3 ps, against 120 ps. The top's L3 registers stand within 57.0 ps of the
+banks' macro clock pins at SS and 59.6 ps at FF, against 60 ps.
 
 ---------
 6 Resets
@@ -286,18 +287,18 @@ core reset sets the reset values.
 8.1 Power
 ~~~~~~~~~
 
-Sign-off of top run T34 computed the power in ``func`` at the typical corner
+Sign-off of top run T38 computed the power in ``func`` at the typical corner
 on the dual-thread hit workload, with the figures below. Each partition
 counts with its own run's figure.
 
 =================================  ========  ======================================
 Part                               Power     Source
 =================================  ========  ======================================
-Top's own cells                    13.9 mW   top run T34
+Top's own cells                    13.4 mW   top run T38
 ``u_delivery``                     25.0 mW   delivery run 43
 ``u_bank0`` to ``u_bank3``         47.8 mW   bank run 49, each
                                    each
-Total as signed off                230.2 mW  top run T34
+Total as signed off                229.7 mW  top run T38
 =================================  ========  ======================================
 
 The specification counts 2.0 mW for each of the 32 data macros, 64 mW in all,
@@ -313,11 +314,11 @@ is listed below.
 =================================  ========  ======================================
 Part                               Power     Source
 =================================  ========  ======================================
-Registers                          12.3 mW   top run T34, flat
-Other logic                        15.2 mW   top run T34, flat
-Clock tree                         3.7 mW    top run T34, flat
-Data macros, 32                    12.9 mW   top run T34, flat
-Total in ``shift``                 44.2 mW   top run T34, flat
+Registers                          12.3 mW   top run T38, flat
+Other logic                        15.1 mW   top run T38, flat
+Clock tree                         3.8 mW    top run T38, flat
+Data macros, 32                    12.9 mW   top run T38, flat
+Total in ``shift``                 44.1 mW   top run T38, flat
 =================================  ========  ======================================
 
 
@@ -357,11 +358,11 @@ and comes on top of the block's. The measured drops are listed below.
 ====================  ================  ================  ==========================
 Level                 VDD               VSS               Source
 ====================  ================  ================  ==========================
-``siskin_uoc``, own   0.64% (4.47 mV)   0.57% (3.98 mV)   ``make ir-flat``, T34
+``siskin_uoc``, own   0.48% (3.34 mV)   0.43% (3.00 mV)   ``make ir-flat``, T38
 cells
-Partitions in the     0.71% at most     0.72% at most     ``make ir-flat``, T34
+Partitions in the     0.49% at most     0.50% at most     ``make ir-flat``, T38
 top
-``siskin_uoc``        5.08% (35.5 mV)   4.07% (28.5 mV)   sign-off of top run T34
+``siskin_uoc``        3.02% (21.1 mV)   2.40% (16.8 mV)   sign-off of top run T38
 ``uoc_delivery``      0.42% at most     0.42% at most     sign-off of delivery run 43
 ``uoc_bank``          0.55% at most     0.55% at most     sign-off of bank run 49
 ====================  ================  ================  ==========================
@@ -378,8 +379,8 @@ partition's power (the project's checks, section 9).
 
 In ``shift`` ``scan_en`` is held at 1 and both clocks run at 100 MHz. The
 16 chains stitched in the layouts are listed below, from the chain reports
-of bank run 49, delivery run 43 and top run T34 (the chains were stitched
-at placement, which runs 43 and T34 kept).
+of bank run 49, delivery run 43 and top run T38 (the chains were stitched
+at placement, which runs 43 and T38 kept).
 
 ===========  ==============  ===========  ==========
 Chains       Instance        Clock        Flops
@@ -391,19 +392,19 @@ Chains       Instance        Clock        Flops
 2, 5, 8, 11  ``u_bank0`` to  ``clk``      4,033 each
              ``u_bank3``
 12, 13       ``u_delivery``  ``clk``      3,880 each
-14           top             ``clk``      3,712
-15           top             ``reg_clk``  76
+14           top             ``clk``      3,713
+15           top             ``reg_clk``  78
 ===========  ==============  ===========  ==========
 
-The chains of A0 hold 59,952 flops. No chain mixes clocks, so none has a lockup
-latch. Every scan flop has only an inverting output, so chains 2, 5, 8 and
-11, which are of odd length, return the complement of their input
+The chains of A0 hold 59,955 flops. No chain mixes clocks, so none has a lockup
+latch. Every scan flop has only an inverting output, so chains 2, 5, 8, 11
+and 14, which are of odd length, return the complement of their input
 (Siskin-UOC scan chains, section 2). A full load takes 4,034 shifts. The
 reset synchronizers stay off the chains.
 
 In B0 the register bit ``CTRL.FUSED_HITS_CRACKED`` joins chain 14, behind
-``u_regs.fill_disable``, which is then 3,713 flops long. Chain 14 of B0 is
-therefore of odd length and returns the complement of its input.
+``u_regs.fill_disable``, which is then 3,714 flops long. Chain 14 of B0 is
+therefore of even length and returns its input.
 
 -------------
 10 Abstracts
@@ -451,9 +452,9 @@ list with its attempts.
   SLVT in place, no router violation), and its release run of sign-off
   passes (run E11). Its hit reports' output buffers stand at their pins, so
   their arcs depend on the chip's load alone and not on wire inside the
-  bank. B0's top is laid out by its ECO on top run T34 (run E25: 47 cells
-  added, proved equivalent to the B0 RTL, 4 A0 cells moved, 19 registers
-  and 357 cells swapped to SLVT in place). Its release run passes 29
-  checks, the levels check among them, and fails only on A0's items, the
-  drop under the command's model and the die-area goal
-  (Revision B0 ECO run record).
+  bank. B0's top is laid out by its ECO on top run T38 (run E26: 50 cells
+  added, proved equivalent to the B0 RTL, 13 A0 cells moved, 30 registers
+  and 230 cells swapped to SLVT in place). Its setup misses by 14.4 ps at
+  SS on the crossing's path through the B0 check, in the ECO's own timing
+  and in flat timing, and its L3 registers stand 61.9 ps from the macro
+  clock pins at FF, so its timing is open (Revision B0 ECO run record).

@@ -1,18 +1,18 @@
 name,figure,value
 siskin_uoc,bench_uops_per_cycle,10.67
-siskin_uoc,cell_area_um2,4182.78
+siskin_uoc,cell_area_um2,4053.63
 siskin_uoc,core_area_um2,155943
 siskin_uoc,die_area_um2,156487
-siskin_uoc,excepted_endpoints,424
+siskin_uoc,excepted_endpoints,428
 siskin_uoc,exceptions,7
-siskin_uoc,hold_slack_ns,0.007003
+siskin_uoc,hold_slack_ns,0.009193
 siskin_uoc,max_delays_ns,18.4161
 siskin_uoc,period_ns,0.833
-siskin_uoc,power_mw,230.198
-siskin_uoc,setup_slack_ns,0.007104
-siskin_uoc,synth_cells,24189
-siskin_uoc,timed_endpoints,28314
-siskin_uoc,wire_length_um,728073
+siskin_uoc,power_mw,229.728
+siskin_uoc,setup_slack_ns,0.001313
+siskin_uoc,synth_cells,24152
+siskin_uoc,timed_endpoints,28326
+siskin_uoc,wire_length_um,721283
 siskin_uoc-b0-layout,bench_uops_per_cycle,10.67
 siskin_uoc-b0-layout,cell_area_um2,4188.72
 siskin_uoc-b0-layout,core_area_um2,155943

@@ -536,8 +536,19 @@ Its final stage resized 10 of the 27 leaves that clock L3 registers, added
     [INFO FLW-0960] routed, own budgets fast: setup 184.1 ps (TNS 0.0 ps), hold 9.1 ps
 
 The bank's routed DEF after its settings file lost the tree-view lines is
-the same, byte for byte, as before (SHA-256 8285e6ff...), so its sign-off
-figures stand on the same layout.
+the same, byte for byte, as before (SHA-256 8285e6ff...), and its release
+run on this release's sources passed with the same figures (1,789 s), as
+did the delivery's (2,210 s).
+
+The release run of T38 (``make signoff-a0-siskin_uoc SIGNOFF_RELEASE=1``,
+4,897 s) passed 27 checks, slack among them (setup +1.3 ps at SS, hold
++9.2 ps at FF), with 229.7 mW of power and 4,053.6 um2 of cell area, and
+failed the drop under the command's model (3.02% on VDD and 2.40% on VSS at
+the delivery's node, now fed from the M7 pins), the die-area goal and the
+record check, whose file held T33's figures (cell area 4,182.8 um2, 424
+excepted endpoints against 428). A first release run stopped on the design
+check, which allows at most 12 bench runs, while the core-reset sweep was a
+thirteenth run; it now ends ``reset_core``.
 
 10 Not checked
 --------------
