@@ -454,7 +454,9 @@ list with its attempts.
   their arcs depend on the chip's load alone and not on wire inside the
   bank. B0's top is laid out by its ECO on top run T38 (run E26: 50 cells
   added, proved equivalent to the B0 RTL, 13 A0 cells moved, 30 registers
-  and 230 cells swapped to SLVT in place). Its setup misses by 14.4 ps at
-  SS on the crossing's path through the B0 check, in the ECO's own timing
-  and in flat timing, and its L3 registers stand 61.9 ps from the macro
-  clock pins at FF, so its timing is open (Revision B0 ECO run record).
+  and 230 cells swapped to SLVT in place). Its setup misses by 13.3 ps at
+  SS at sign-off on the crossing's path through the B0 check, its L3
+  registers stand 61.9 ps from the macro clock pins at FF, and with 3
+  buffers of the layout's sizing round it adds 153 cells of the 150
+  allowed, so its timing and its budget are open (Revision B0 ECO run
+  record).

@@ -75,7 +75,8 @@ A0         ``siskin_uoc``    top run T38        SIGNOFF FAIL, 27 passed, ir, goa
                                                 of the checks whose figures moved)
 B0         ``uoc_bank``      ECO run E11        SIGNOFF PASS, 29 checks passed                  1,579
 B0         ``uoc_delivery``  A0's               A0's run (B0 leaves the delivery unchanged)     none
-B0         ``siskin_uoc``    ECO run E26        run after the commit that the README names      n/r
+B0         ``siskin_uoc``    ECO run E26        SIGNOFF FAIL, 27 passed, ir, slack, goals and   5,184
+                                                record failed
 =========  ================  =================  ==============================================  ===========
 
 ------------------------
@@ -117,9 +118,11 @@ The items below are open in this release.
   at the delivery's single node (a limit of the command's model, with the
   project's own analysis passing at 0.48% and 0.43%), and the die-area goal (156,487
   against 143,200 um2).
-- B0 top: setup misses by 14.4 ps at SS in the ECO's timing and in flat
-  timing, on the crossing's path through the new check, and the flat clock
-  check reads the L3 registers 61.9 ps from the macro clock pins at FF
+- B0 top: setup misses by 13.3 ps at SS at sign-off (14.4 ps in the ECO's
+  timing and in flat timing), on the crossing's path through the new
+  check, the flat clock check reads the L3 registers 61.9 ps from the
+  macro clock pins at FF, and the ECO adds 153 cells of the 150 allowed,
+  50 of its edit list and 3 buffers of its layout's sizing round
   (runs/b0_eco.rst, section 6.6); its sign-off is also open on the drop
   under the command's model and the die-area goal, as A0's. B0's delivery
   is A0's, and its hand-off is A0's.
