@@ -793,24 +793,14 @@ release, two edges after the pin rises.
 | Synchronous reset edge, which clears every         | 1             | 1                 |
 | pipeline stage at once, so no stage needs draining |               |                   |
 +----------------------------------------------------+---------------+-------------------+
-| Handshake, acknowledge low held for one            | 12            | 0                 |
-| ``reg_clk`` period so that the other side samples  |               |                   |
-| it                                                 |               |                   |
+| Register-port handshake, whose synchronizers and   | 0             | 0                 |
+| held data take no reset, so that neither reset     |               |                   |
+| holds a level for the other domain (section 8)     |               |                   |
 +----------------------------------------------------+---------------+-------------------+
-| Handshake, ``clk`` side sees the request fall and  | 0             | 1                 |
-| drops its acknowledge (three ``clk`` cycles)       |               |                   |
-+----------------------------------------------------+---------------+-------------------+
-| Handshake, acknowledge low through the two-stage   | 0             | 2                 |
-| synchronizer before release                        |               |                   |
-+----------------------------------------------------+---------------+-------------------+
-| Margin                                             | 1             | 0                 |
+| Margin                                             | 13            | 3                 |
 +----------------------------------------------------+---------------+-------------------+
 | Minimum length                                     | 16            | 4                 |
 +----------------------------------------------------+---------------+-------------------+
-
-A shorter core reset would clear the logic but could leave the register side
-unaware that an acknowledge fell. A shorter register-port reset could let the
-released domain sample an acknowledge of the interrupted transfer.
 
 -----------------
 10 Modes and test
