@@ -144,10 +144,17 @@ proc eco_remove {inst_name} {
   odb::dbInst_destroy $inst
 }
 
+# A new cell to be placed at the driver of the given net
+proc eco_place_by {inst_name net_name} {
+  eco_find Inst $inst_name
+  dict set ::eco_place_by $inst_name $net_name
+}
+
 # ------------------------------------------------------------------------------
 # Edits
 # ------------------------------------------------------------------------------
 
+set ::eco_place_by [dict create]
 set ::eco_nets    {}
 set ::eco_cells   {}
 set ::eco_ports   {}
@@ -258,12 +265,96 @@ proc eco_anchor {inst strict} {
   return [list [expr {round([tcl::mathop::+ {*}$xs] / double($n))}] [expr {round([tcl::mathop::+ {*}$ys] / double($n))}]]
 }
 
+# A cell that the list places by a net (eco_place_by) stands at that net's
+# driver, since the net arrives late and its other inputs early
+proc eco_driver_location {inst} {
+  set name [dict get $::eco_place_by [$inst getName]]
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 981 "no net $name to place [$inst getName] by"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] getPlacementStatus] ne "NONE"} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  error "the driver of $name is not placed"
+}
+
+# A new cell named in ECO_PLACE_AT_LOADS stands at the middle of its loads,
+# such as the inverter that drives the banks' pins, which lie in a column
+# far from the register before it
+proc eco_loads_location {inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      set peer [$other getInst]
+      if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE"} {
+        continue
+      }
+      if {[[$peer getMaster] isBlock]} {
+        set box [$other getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      } else {
+        lassign [$peer getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {[llength $xs] == 0} {
+    error "[$inst getName] has no placed load"
+  }
+  set n [llength $xs]
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double($n))}] [expr {round([tcl::mathop::+ {*}$ys] / double($n))}]]
+}
+# A new cell named in ECO_PLACE_BETWEEN stands half way between the driver
+# of its input and the middle of its loads, as a repeater on a long wire
+proc eco_between_location {inst} {
+  lassign [eco_loads_location $inst] load_x load_y
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal] && [[$other getInst] getPlacementStatus] ne "NONE"} {
+        lassign [[$other getInst] getLocation] x y
+        return [list [expr {($x + $load_x) / 2}] [expr {($y + $load_y) / 2}]]
+      }
+    }
+  }
+  error "the driver before [$inst getName] is not placed"
+}
+foreach option {ECO_PLACE_AT_LOADS ECO_PLACE_BETWEEN} variable {at_loads between} {
+  set $variable {}
+  if {[env_var_exists_and_non_empty $option]} {
+    set $variable $::env($option)
+    foreach name $::env($option) {
+      eco_find Inst $name
+    }
+  }
+}
+
 # A new cell fed only by other new cells is placed after them
 set pending $::eco_cells
 for {set pass 0} {$pass < 6 && [llength $pending] > 0} {incr pass} {
   set later {}
   foreach inst $pending {
-    if {[catch {eco_anchor $inst [expr {$pass < 4}]} location]} {
+    if {[dict exists $::eco_place_by [$inst getName]]} {
+      set failed [catch {eco_driver_location $inst} location]
+    } elseif {[lsearch -exact $at_loads [$inst getName]] >= 0} {
+      set failed [catch {eco_loads_location $inst} location]
+    } elseif {[lsearch -exact $between [$inst getName]] >= 0} {
+      set failed [catch {eco_between_location $inst} location]
+    } else {
+      set failed [catch {eco_anchor $inst [expr {$pass < 4}]} location]
+    }
+    if {$failed} {
       lappend later $inst
       continue
     }
@@ -484,21 +575,29 @@ if {[env_var_exists_and_non_empty ECO_SIZE_LOADS] && $::env(ECO_SIZE_LOADS)} {
     }
   }
 }
+# ECO_SIZE_DRIVERS levels of A0 gates before the new and changed cells,
+# up to the registers, join the round
 if {[info exists ::env(ECO_SIZE_DRIVERS)] && $::env(ECO_SIZE_DRIVERS)} {
-  foreach inst [concat $::eco_cells $::eco_changed] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL"} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set driver [$other getInst]
-        if {[$other isOutputSignal] && [lsearch -exact $sized $driver] < 0
-            && ![regexp {^(SDF|DFF|ICG|DHL|DLL|fakeram)} [[$driver getMaster] getName]]} {
-          lappend sized $driver
+  set front [concat $::eco_cells $::eco_changed]
+  for {set level 0} {$level < $::env(ECO_SIZE_DRIVERS)} {incr level} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set driver [$other getInst]
+          if {[$other isOutputSignal] && [lsearch -exact $sized $driver] < 0
+              && ![regexp {^(SDF|DFF|ICG|DHL|DLL|fakeram)} [[$driver getMaster] getName]]} {
+            lappend sized $driver
+            lappend next $driver
+          }
         }
       }
     }
+    set front $next
   }
 }
 # The database instance of a timing cell's name, escaped or not
@@ -544,8 +643,47 @@ proc eco_size {sized route_label slack_label} {
   }
   set masters [lmap inst $sized {[$inst getMaster] getName}]
   remove_fillers
+  set present [dict create]
+  foreach inst [$block getInsts] {
+    dict set present [$inst getName] 1
+  }
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_pin_swap -skip_gate_cloning -verbose
+
+  # The round is meant to size cells only, but -skip_buffering has let it
+  # insert buffers, which the ECO's cell budget counts. They are taken out
+  # again, and the round may leave no cell that it added.
+  set inserted {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $present [$inst getName]]} {
+      lappend inserted $inst
+    }
+  }
+  set touched {}
+  if {[llength $inserted]} {
+    set names {}
+    foreach inst $inserted {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        utl::error FLW 979 "the sizing round added [$inst getName] ([[$inst getMaster] getName]), which is no buffer"
+      }
+      lappend names [$inst getName]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          lappend touched [[$other getInst] getName]
+        }
+      }
+    }
+    remove_buffers {*}$names
+    utl::info FLW 980 "[llength $names] buffers that the sizing round inserted taken out: [join $names]"
+  }
+  set added [expr {[llength [$block getInsts]] - [dict size $present]}]
+  if {$added != 0} {
+    utl::error FLW 979 "the sizing round changed the cell count by $added"
+  }
   set resized {}
   set nets {}
   foreach inst $sized master $masters {
@@ -555,6 +693,18 @@ proc eco_size {sized route_label slack_label} {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
           lappend nets [$iterm getNet]
         }
+      }
+    }
+  }
+  # The nets of the cells beside a buffer taken out are routed again too
+  foreach name [lsort -unique $touched] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend nets [$iterm getNet]
       }
     }
   }

@@ -126,14 +126,21 @@ ECO_DELIVERY      := build/uoc_delivery/abstract/final
 
 # The first line's new gates load A0 inverters of the head's registers and
 # the head's registers themselves. The sizing rounds may size the A0 gates
-# that drive or take the new nets, and run again after the SLVT round, and
-# the registers that the new gates load take their SLVT twin in place.
-ECO_TOP_SIZE_DRIVERS := 1
+# that take the new nets and three levels of those that drive them (the
+# second line's select, whose output the crossing's gates read), and run
+# again after the SLVT round, and the registers that the new gates load
+# take their SLVT twin in place.
+ECO_TOP_SIZE_DRIVERS := 3
 ECO_TOP_SIZE_LOADS   := 1
 ECO_TOP_SIZE_ROUNDS  := 2
 ECO_TOP_LAUNCH_VT    := 1
+# The inverter that drives the banks' fused_hit_en pins stands among them,
+# and its repeater half way from the register.
+ECO_TOP_PLACE_AT_LOADS := eco_b0_fused_hit_en
+ECO_TOP_PLACE_BETWEEN  := eco_b0_fused_hit_en_repeater
 ECO_TOP_OPTIONS       = ECO_SIZE_DRIVERS=$(ECO_TOP_SIZE_DRIVERS) ECO_SIZE_LOADS=$(ECO_TOP_SIZE_LOADS) \
-                        ECO_SIZE_ROUNDS=$(ECO_TOP_SIZE_ROUNDS) ECO_LAUNCH_VT=$(ECO_TOP_LAUNCH_VT)
+                        ECO_SIZE_ROUNDS=$(ECO_TOP_SIZE_ROUNDS) ECO_LAUNCH_VT=$(ECO_TOP_LAUNCH_VT) \
+                        ECO_PLACE_AT_LOADS=$(ECO_TOP_PLACE_AT_LOADS) ECO_PLACE_BETWEEN=$(ECO_TOP_PLACE_BETWEEN)
 ECO_TOP_VIEWS      = $(ECO_BANK_VIEWS)/uoc_bank.lef $(ECO_BANK_VIEWS)/uoc_bank_slow.lib $(ECO_BANK_VIEWS)/uoc_bank_fast.lib \
                      $(ECO_DELIVERY)/uoc_delivery.lef $(ECO_DELIVERY)/uoc_delivery_slow.lib $(ECO_DELIVERY)/uoc_delivery_fast.lib \
                      build/b0/uoc_bank/orfs/results/asap7/uoc_bank/base/6_final.gds \
