@@ -438,9 +438,9 @@ list with its attempts.
 - The delivery strip starts at 36.5% utilization against 60%, and the die
   area (156,487 um2) is over its goal of 143,200 um2, which assumes the
   delivery at 60%.
-- Sign-off's drop run of the top reads 5.08% on VDD and 4.07% on VSS, with each partition's power
-  at one node; the project's own analysis reads 0.64% and 0.57% for the top's
-  cells (section 8.3).
+- Sign-off's drop run of the top reads 3.02% on VDD and 2.40% on VSS, with
+  each partition's power at one node; the project's own analysis reads
+  0.48% and 0.43% for the top's cells (section 8.3).
 - The power in ``shift`` is a vectorless estimate (section 8.1).
 - The three SPEF files of each level carry one extraction, because the kit
   has one set of RC rules.
