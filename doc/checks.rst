@@ -736,7 +736,7 @@ Macro          8.65 mW     0.08 mW     4.12 mW    12.86 mW
 Total          26.07 mW    13.79 mW    4.21 mW    44.07 mW
 =============  ==========  ==========  =========  =========
 
-``make shift-power-b0`` on bank E11, delivery run 43 and top E26 read
+``make shift-power-b0`` on bank E11, delivery run 43 and top E37 read
 44.13 mW for 62,012 register outputs. With a netlist path that names no
 file the target failed (``shift power: FAIL, no netlist
 /nonexistent/uoc_bank.v``).

@@ -21,8 +21,9 @@ Specification.
 This datasheet describes revision A0. Revision B0 is made from A0 by one
 functional ECO that keeps the top's pins (the Siskin-UOC Micro-op Cache
 Specification, section 12), and is handed off with views of its own. Of B0,
-the bank partition and the top are laid out by that ECO and handed off, and
-the bank is signed off. B0's delivery partition is A0's.
+the bank partition and the top are laid out by that ECO and handed off, the
+bank is signed off, and the top's sign-off fails only on the two items that
+are open for A0's top (section 11). B0's delivery partition is A0's.
 
 The figures below come from the layouts of bank run 49, delivery run 43 and
 top run T38 of the layout runs table, from the sign-off runs of those
@@ -452,11 +453,11 @@ list with its attempts.
   SLVT in place, no router violation), and its release run of sign-off
   passes (run E11). Its hit reports' output buffers stand at their pins, so
   their arcs depend on the chip's load alone and not on wire inside the
-  bank. B0's top is laid out by its ECO on top run T38 (run E26: 50 cells
-  added, proved equivalent to the B0 RTL, 13 A0 cells moved, 30 registers
-  and 230 cells swapped to SLVT in place). Its setup misses by 13.3 ps at
-  SS at sign-off on the crossing's path through the B0 check, its L3
-  registers stand 61.9 ps from the macro clock pins at FF, and with 3
-  buffers of the layout's sizing round it adds 153 cells of the 150
-  allowed, so its timing and its budget are open (Revision B0 ECO run
-  record).
+  bank. B0's top is laid out by its ECO on top run T38 (run E37: 50 cells
+  added, proved equivalent to the B0 RTL, 2 A0 cells moved, 34 registers
+  and 366 cells swapped to SLVT in place). It meets setup (+1.6 ps at SS)
+  and hold (+8.3 ps at FF) at sign-off, its L3 registers stand within 59.4
+  ps of the macro clock pins at both corners, and with the banks the ECO
+  adds 150 cells of the 150 allowed (Revision B0 ECO run record). Its
+  ``fused_hit_en`` net runs from the register bit through a repeater to an
+  inverter among the four banks' pins.

@@ -14,19 +14,19 @@ siskin_uoc,synth_cells,24152
 siskin_uoc,timed_endpoints,28326
 siskin_uoc,wire_length_um,721283
 siskin_uoc-b0-layout,bench_uops_per_cycle,10.67
-siskin_uoc-b0-layout,cell_area_um2,4061.55
+siskin_uoc-b0-layout,cell_area_um2,4060.37
 siskin_uoc-b0-layout,core_area_um2,155943
 siskin_uoc-b0-layout,die_area_um2,156487
 siskin_uoc-b0-layout,excepted_endpoints,432
 siskin_uoc-b0-layout,exceptions,7
-siskin_uoc-b0-layout,hold_slack_ns,0.006658
+siskin_uoc-b0-layout,hold_slack_ns,0.008281
 siskin_uoc-b0-layout,max_delays_ns,18.4161
 siskin_uoc-b0-layout,period_ns,0.833
-siskin_uoc-b0-layout,power_mw,229.744
-siskin_uoc-b0-layout,setup_slack_ns,-0.013287
+siskin_uoc-b0-layout,power_mw,229.749
+siskin_uoc-b0-layout,setup_slack_ns,0.001607
 siskin_uoc-b0-layout,synth_cells,24168
 siskin_uoc-b0-layout,timed_endpoints,28338
-siskin_uoc-b0-layout,wire_length_um,724021
+siskin_uoc-b0-layout,wire_length_um,723521
 uoc_bank,bench_uops_per_cycle,10.67
 uoc_bank,cell_area_um2,8480.18
 uoc_bank,core_area_um2,22168.6
