@@ -37,9 +37,9 @@ WAYS_PER_BANK     Ways   Micro-ops  Macros per bank  Macro
 ================  =====  =========  ===============  ===============
 
 Delivery peaks at 16 micro-ops per cycle, eight for each thread. The
-dual-thread hit workload must sustain at least 10 micro-ops per cycle, and a
-lookup must reach the micro-op queue within eight cycles when no bank
-conflict delays it. The pipeline of section 4 takes seven.
+dual-thread hit workload (section 3.4) must sustain at least 10 micro-ops per
+cycle, and a lookup must reach the micro-op queue within eight cycles when no
+bank conflict delays it. The pipeline of section 4 takes seven.
 
 The logic is placed in three hardened levels. The bank partition is placed
 four times, the delivery partition once, and the top holds the lookup
@@ -162,7 +162,34 @@ bank read of the lookup it answers but not its response cycle. For windows of
 16 micro-ops held in lines of 8, 5 and 3, each thread receives 16 micro-ops
 in three cycles, 5.3 per cycle, and both threads together 10.7. Bank
 conflicts may then cost no more than about 6% of the cycles if the sustained
-figure of 10 is to be held. The workload run of the testbench measures it.
+figure of 10 is to be held.
+
+The workload run of the testbench measures the figure, and the figure of 10
+applies to that run's placement. Each thread's code is 16 windows in
+consecutive sets, thread 0's in sets 0 to 15 of one page (mode 1, not fused)
+and thread 1's in sets 32 to 47 of another page (mode 2, fused). Each window
+holds lines of 8, 5 and 3 micro-ops, the last ending at the window end. The
+code is filled once after a core reset. Both threads then look up their code
+in a loop from its first window, one lookup per cycle whenever
+``lookup_ready`` allows, and the micro-op queue frees up to eight entries per
+cycle and returns their credits in the next cycle. Micro-ops are counted over
+2,000 cycles after 100 cycles of warm-up.
+
+Other placements of the two codes can lose more cycles to bank conflicts
+between the threads (section 4.3), and the figure of 10 is not required of
+them. ``make workload-placements`` runs the same workload with both first
+sets and thread 1's lead (the number of lookups by which its loop starts
+ahead) drawn at random for seeds 1 to 200, and gave the figures below on the
+RTL of release 1.2, the same in revisions A0 and B0. No lookup missed in any
+of these runs, so the loss is in cycles in which a head waits for its bank.
+
+=====================  ==========  =====  ======  ========
+Placement              Runs        Mean   Lowest  Below 10
+=====================  ==========  =====  ======  ========
+Workload run           1           10.67  10.67   0
+16 windows, random     200         10.49  9.31    9
+4 windows, random      200         10.60  9.14    13
+=====================  ==========  =====  ======  ========
 
 ----------
 4 Pipeline

@@ -57,3 +57,19 @@ bench-run-%: $(BENCH_EXE)
 	    grep -A 12 'BENCH FAIL' $(BENCH_DIR)/verilator/$*.log | head -n 20 | sed 's/^/$*: /' || true; \
 	    echo "$*: FAILED, see $(BENCH_DIR)/verilator/$*.log"; exit 1; \
 	  fi
+
+# ------------------------------------------------------------------------------
+# Placement study of the dual-thread hit workload
+# ------------------------------------------------------------------------------
+
+# The workload run with both codes' first sets and thread 1's lead drawn from
+# each seed (specification, section 3.4). It judges nothing against the
+# figure of 10; it fails only if a run fails or prints no placement or figure.
+PLACEMENT_RUNS    ?= 200
+PLACEMENT_WINDOWS ?= 4 16
+
+.PHONY: workload-placements
+workload-placements: $(BENCH_EXE)
+	python3 scripts/workload_placements.py --bench $(BENCH_EXE) --windows $(PLACEMENT_WINDOWS) \
+	  --runs $(PLACEMENT_RUNS) --jobs $(BENCH_JOBS) --csv $(BENCH_DIR)/workload_placements.csv \
+	  -- $(BENCH_REVISION_ARGS) +period_ns=$(BENCH_PERIOD_NS)

@@ -940,16 +940,17 @@ module siskin_uoc_tb;
   // Dual-thread hit workload
   // ---------------------------------------------------------------------------
 
-  // Each thread runs its own code of 16 windows, each window three lines of
-  // 8, 5 and 3 micro-ops, the last running to the window end.
-  task automatic build_workload_code(int thread, bit [PAGE_W-1:0] page, int first_set, bit [MODE_W-1:0] mode,
-                                     bit fused);
+  // Each thread runs its own code of 'windows' windows in consecutive sets
+  // from 'first_set' (wrapping past set 63), each window three lines of 8, 5
+  // and 3 micro-ops, the last running to the window end.
+  task automatic build_workload_code(int thread, bit [PAGE_W-1:0] page, int first_set, int windows,
+                                     bit [MODE_W-1:0] mode, bit fused);
     fetch[thread].code = {};
-    for (int w = 0; w < 16; w++) begin
+    for (int w = 0; w < windows; w++) begin
       bit [ADDR_W-1:0] base;
       int              first_end;
       int              second_end;
-      base       = address(page, first_set + w, 0);
+      base       = address(page, (first_set + w) % SETS, 0);
       first_end  = 16 + 4 * (w % 4);
       second_end = 36 + 4 * (w % 5);
       build(thread, base, mode, fused, 8, first_end);
@@ -961,21 +962,46 @@ module siskin_uoc_tb;
     end
   endtask
 
+  // The workload run's placement is thread 0's code at sets 0 to 15 and
+  // thread 1's at sets 32 to 47, both loops starting at their first window.
+  // Plusargs place the codes elsewhere for the placement study
+  // (scripts/workload_placements.py): +workload_windows=N,
+  // +workload_set0=S, +workload_set1=S, +workload_lead=L (thread 1 starts L
+  // lookups ahead), or +workload_random, which draws both first sets and the
+  // lead from the seed.
   task automatic test_workload();
     longint start_uops;
     int     start_cycle;
     real    rate;
+    int     windows = 16;
+    int     first_set[THREADS] = '{0, 32};
+    int     lead = 0;
+
+    void'($value$plusargs("workload_windows=%d", windows));
+    void'($value$plusargs("workload_set0=%d", first_set[0]));
+    void'($value$plusargs("workload_set1=%d", first_set[1]));
+    void'($value$plusargs("workload_lead=%d", lead));
+    if ($test$plusargs("workload_random")) begin
+      foreach (first_set[t]) first_set[t] = rng.below(SETS);
+      lead = rng.below(3 * windows);
+    end
+    if (windows < 1 || windows > SETS) bench_fail($sformatf("workload_windows=%0d is outside 1 to %0d", windows, SETS));
+    foreach (first_set[t])
+      if (first_set[t] < 0 || first_set[t] >= SETS)
+        bench_fail($sformatf("workload_set%0d=%0d is outside 0 to %0d", t, first_set[t], SETS - 1));
+    if (lead < 0) bench_fail($sformatf("workload_lead=%0d is negative", lead));
+    $display("MEASURE workload_placement windows %0d set0 %0d set1 %0d lead %0d",
+             windows, first_set[0], first_set[1], lead);
 
     model.context_text = "building the workload's code";
-    build_workload_code(0, 36'h00100, 0, 2'd1, 1'b0);
-    build_workload_code(1, 36'h00200, 32, 2'd2, 1'b1);
+    build_workload_code(0, 36'h00100, first_set[0], windows, 2'd1, 1'b0);
+    build_workload_code(1, 36'h00200, first_set[1], windows, 2'd2, 1'b1);
     settle();
 
     model.context_text = "dual-thread hit workload";
-    foreach (fetch[t]) begin
-      fetch[t].code_pc = 0;
-      fetch[t].looping    = 1;
-    end
+    foreach (fetch[t]) fetch[t].looping = 1;
+    fetch[0].code_pc = 0;
+    fetch[1].code_pc = lead % fetch[1].code.size();
     cycles(100);
     start_uops  = uops_total();
     start_cycle = cycle;
