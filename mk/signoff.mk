@@ -92,7 +92,7 @@ signoff-a0:
 
 signoff-b0:
 	@status=0; \
-	for target in signoff-b0-uoc_bank signoff-b0-siskin_uoc eco-budget checks-b0; do \
+	for target in signoff-b0-uoc_bank signoff-b0-siskin_uoc eco-budget checks-b0 scan-check-b0-siskin_uoc ir-flat-b0 shift-power-b0; do \
 	  $(MAKE) --no-print-directory $$target FLOW_THREADS=$(ROUTE_THREADS) || status=1; \
 	done; exit $$status
 
@@ -101,5 +101,5 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-a0 || status=1; \
 	$(MAKE) --no-print-directory signoff-b0 || status=1; \
-	$(MAKE) --no-print-directory checks ir-flat CHECKS_THREADS=4 FLOW_THREADS=$(ROUTE_THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks ir-flat scan-check shift-power CHECKS_THREADS=4 FLOW_THREADS=$(ROUTE_THREADS) || status=1; \
 	echo "signoff: verdicts"; cat $(SIGNOFF_LOG_DIR)/verdicts.txt; exit $$status
