@@ -227,7 +227,8 @@ module siskin_uoc_tb;
   int              stall_limit = 600;
   // The sweep of core resets through a register transfer, which ends the
   // reset_core run, makes 160 resets, each with four transfers, so that run
-  // has three times the others' limit
+  // has three times the others' limit. The sweep run, which ends with the
+  // pseudo-LRU steps, has twice the limit.
   int              watchdog_cycles = WATCHDOG_CYCLES;
   int              trace_from  = 0;
   int              trace_to    = -1;
@@ -782,6 +783,280 @@ module siskin_uoc_tb;
     pulse_core_reset();
     cycles(4);
     sweep_check(written);
+
+    // Every record's update of every bank-tree bit, on the emptied cache
+    tree_records();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Pseudo-LRU update of every record
+  // ---------------------------------------------------------------------------
+
+  // Each step has one record of every set hit a chosen bank, then writes
+  // three lines into the set. With the tree exact, the first write lands in
+  // the other half, the second in the accessed half, in the bank beside the
+  // one hit, and the third in the other half again, so the three victims
+  // read every bank-tree bit that the hit and the first write changed. The
+  // lines displaced in the model's tree must then miss: a write that landed
+  // anywhere else left one of them in place.
+  localparam bit [PAGE_W-1:0] TREE_PAGE = 36'h0_7E00_0000;
+
+  int tree_serial = 0;
+
+  function automatic string record_text(int record);
+    string line;
+    line = record % 2 == 1 ? "second" : "first";
+    return $sformatf("thread %0d %s lines", record / 2, line);
+  endfunction
+
+  // Even sets first, so that two lookups in a row never fall in adjacent
+  // windows
+  function automatic int tree_set(int index);
+    return index < SETS / 2 ? 2 * index : 2 * (index - SETS / 2) + 1;
+  endfunction
+
+  // Lines start at offset 0 and end short of the window end, so that only
+  // the bridge lines of a crossing chain into the next window.
+  function automatic void tree_line(int set);
+    int count;
+    tree_serial++;
+    count = 1 + tree_serial % 7;
+    build(set % 2, address(TREE_PAGE + 36'(tree_serial), set, 0), 2'(tree_serial), 1'b0, count, 8 + 4 * count);
+  endfunction
+
+  function automatic bit tree_ready(plru_t state, int bank, bit bank2_way0);
+    if (victim_of(state) / WAYS_PER_BANK != bank) return 1'b0;
+    return !bank2_way0 || state.way_val[2][0];
+  endfunction
+
+  // Way hit in the bank. A thread 0 first line in bank 1 hits the way that
+  // disagrees with bank 0's first way bit, and a thread 1 second line in
+  // bank 3 the way that disagrees with bank 2's second way bit: a record that
+  // also wrote the other bank's bit would flip it, and the second write, which
+  // lands in that bank, shows it.
+  function automatic int tree_way(plru_t state, int record, int bank, int set);
+    if (record == 0 && bank == 1) return state.way_val[0][0] ? 1 + set % 2 : 0;
+    if (record == 3 && bank == 3) return state.way_val[2][1] ? 2 * (set % 2) : 1;
+    return (set + record) % WAYS_PER_BANK;
+  endfunction
+
+  task automatic tree_fill();
+    bit [WAYS-1:0] targets[SETS];
+    foreach (targets[s]) targets[s] = '1;
+    for (int round = 0; round < 200; round++) begin
+      bit finished;
+      finished = 1'b1;
+      for (int i = 0; i < SETS; i++) begin
+        uoc_scenario scenario;
+        int          set;
+        int          victim;
+        int          path[$];
+        set = tree_set(i);
+        if (targets[set] == '0) continue;
+        finished = 1'b0;
+        scenario = sweep_state(set);
+        victim   = victim_of(scenario.plru);
+        if (targets[set][victim]) begin
+          tree_line(set);
+          targets[set][victim] = 1'b0;
+        end else begin
+          steer(scenario, targets[set], path);
+          if (path.size() == 0) bench_fail($sformatf("set %0d: no run of hits reaches a target way", set));
+          foreach (path[p]) begin
+            key_t key;
+            key = scenario.key_at[path[p]];
+            look((set + round) % 2, line_address(set, key), key.mode, key.variant);
+          end
+        end
+      end
+      settle();
+      if (finished) return;
+    end
+    bench_fail("the pseudo-LRU fill does not reach every way");
+  endtask
+
+  // Two hits of the other thread aim the victim of each set at the bank to
+  // be hit, one in the bank beside it and one in the other half, and for
+  // bank 3 the first is way 0 of bank 2. They write the root and the pair bit
+  // afresh, so that neither can already hold, from an earlier lost update,
+  // the value that the record under test is to write.
+  task automatic tree_aim(int sets[$], int bank, int thread);
+    foreach (sets[i]) begin
+      uoc_scenario scenario;
+      int          ways[2];
+      scenario = sweep_state(sets[i]);
+      ways[0]  = (bank ^ 1) * WAYS_PER_BANK + (bank == 3 ? 0 : sets[i] % WAYS_PER_BANK);
+      ways[1]  = ((bank < 2 ? 2 : 0) + sets[i] % 2) * WAYS_PER_BANK + sets[i] / 2 % WAYS_PER_BANK;
+      foreach (ways[k]) begin
+        key_t key;
+        key = scenario.key_at[ways[k]];
+        look(thread, line_address(sets[i], key), key.mode, key.variant);
+      end
+    end
+    settle();
+    foreach (sets[i]) begin
+      uoc_scenario scenario;
+      scenario = sweep_state(sets[i]);
+      if (!tree_ready(scenario.plru, bank, bank == 3)) begin
+        bench_fail($sformatf("set %0d: the hits do not aim the tree at bank %0d", sets[i], bank));
+      end
+    end
+  endtask
+
+  // A bridge line of one micro-op in the set below runs to the window end
+  // with the second line's page, mode and variant, so that a lookup of it
+  // followed by the second line makes a crossing. It lies in another bank
+  // than the second line, so the two are read in one cycle.
+  task automatic tree_bridges(int sets[$], key_t second_key[SETS], int bank);
+    bit pending[SETS];
+    foreach (sets[i]) pending[sets[i]] = 1'b1;
+    for (int round = 0; round < 8; round++) begin
+      bit placed;
+      placed = 1'b1;
+      foreach (sets[i]) begin
+        uoc_scenario scenario;
+        int          below;
+        int          path[$];
+        bit [WAYS-1:0] other_banks;
+        below = sets[i] - 1;
+        if (!pending[sets[i]]) continue;
+        scenario = sweep_state(below);
+        foreach (scenario.valid[g]) begin
+          if (scenario.valid[g] && scenario.key_at[g] == second_key[sets[i]] &&
+              g / WAYS_PER_BANK != bank) pending[sets[i]] = 1'b0;
+        end
+        if (!pending[sets[i]]) continue;
+        placed = 1'b0;
+        other_banks = '1;
+        for (int w = 0; w < WAYS_PER_BANK; w++) other_banks[bank * WAYS_PER_BANK + w] = 1'b0;
+        if (other_banks[victim_of(scenario.plru)]) begin
+          build(below % 2, line_address(below, second_key[sets[i]]), second_key[sets[i]].mode,
+                second_key[sets[i]].variant, 1, 64);
+        end else begin
+          steer(scenario, other_banks, path);
+          if (path.size() == 0) bench_fail($sformatf("set %0d: no run of hits moves the victim off bank %0d", below, bank));
+          foreach (path[p]) begin
+            key_t key;
+            key = scenario.key_at[path[p]];
+            look(below % 2, line_address(below, key), key.mode, key.variant);
+          end
+        end
+      end
+      settle();
+      if (placed) return;
+    end
+    bench_fail("the bridge lines of the crossings are not placed");
+  endtask
+
+  // One record hits the chosen bank of each set; the writes and the check
+  // of the displaced lines follow. Second lines are taken by crossings from
+  // the set below, so their steps test sets of one parity at a time, and
+  // set 0 has none, since no lookup chains out of set 63.
+  task automatic tree_step(int record, int half, int parity);
+    int          bank;
+    int          thread;
+    bit          second;
+    int          sets[$];
+    key_t        hit_key[SETS];
+    int          hit_count[SETS];
+    key_t        before_key[SETS][WAYS];
+    int          before_id[SETS][WAYS];
+
+    bank   = half == 0 ? 1 : 3;
+    thread = record / 2;
+    second = record % 2 == 1;
+    model.context_text = $sformatf("pseudo-LRU: %s hit bank %0d%s", record_text(record), bank,
+                                   second ? $sformatf(", sets of parity %0d", parity) : "");
+    sets = {};
+    for (int i = 0; i < SETS; i++) begin
+      int set;
+      set = tree_set(i);
+      if (!second || (set % 2 == parity && set != 0)) sets.push_back(set);
+    end
+
+    // Victim in the bank to be hit
+    tree_aim(sets, bank, 1 - thread);
+    foreach (sets[i]) begin
+      uoc_scenario scenario;
+      int          way;
+      scenario = sweep_state(sets[i]);
+      way      = bank * WAYS_PER_BANK + tree_way(scenario.plru, record, bank, sets[i]);
+      if (!scenario.valid[way] || scenario.key_at[way].offset != '0) begin
+        bench_fail($sformatf("set %0d: way %0d holds no line at offset 0", sets[i], way));
+      end
+      hit_key[sets[i]]   = scenario.key_at[way];
+      hit_count[sets[i]] = model.lines[scenario.id_at[way]].count;
+    end
+
+    // The hits
+    if (second) begin
+      tree_bridges(sets, hit_key, bank);
+      foreach (sets[i]) begin
+        int counts[$];
+        uop_counts[thread] = {};
+        look(thread, line_address(sets[i] - 1, hit_key[sets[i]]), hit_key[sets[i]].mode, hit_key[sets[i]].variant);
+        look(thread, line_address(sets[i], hit_key[sets[i]]), hit_key[sets[i]].mode, hit_key[sets[i]].variant);
+        settle();
+        counts = uop_counts[thread];
+        if (!carried(counts, 1 + hit_count[sets[i]])) begin
+          bench_fail($sformatf("set %0d: the lookups of thread %0d did not make a crossing of %0d micro-ops",
+                               sets[i], thread, 1 + hit_count[sets[i]]));
+        end
+      end
+    end else begin
+      foreach (sets[i]) look(thread, line_address(sets[i], hit_key[sets[i]]), hit_key[sets[i]].mode, hit_key[sets[i]].variant);
+      settle();
+    end
+
+    // Three writes into every set
+    foreach (sets[i]) begin
+      uoc_scenario scenario;
+      scenario = sweep_state(sets[i]);
+      foreach (scenario.valid[g]) begin
+        before_key[sets[i]][g] = scenario.key_at[g];
+        before_id[sets[i]][g]  = scenario.valid[g] ? scenario.id_at[g] : 0;
+      end
+    end
+    for (int n = 0; n < 3; n++) foreach (sets[i]) tree_line(sets[i]);
+    settle();
+
+    // Displaced lines miss, one in the bank beside the hit and two in the
+    // other half
+    foreach (sets[i]) begin
+      uoc_scenario scenario;
+      int          near;
+      int          far;
+      scenario = sweep_state(sets[i]);
+      near = 0;
+      far  = 0;
+      foreach (scenario.valid[g]) begin
+        if (before_id[sets[i]][g] == 0 || scenario.id_at[g] == before_id[sets[i]][g]) continue;
+        if (g / WAYS_PER_BANK == (bank ^ 1)) near++;
+        else if (g / WAYS_PER_BANK / 2 != half) far++;
+        look((sets[i] + g) % 2, line_address(sets[i], before_key[sets[i]][g]), before_key[sets[i]][g].mode,
+             before_key[sets[i]][g].variant);
+      end
+      if (near != 1 || far != 2) begin
+        bench_fail($sformatf("set %0d: the writes displaced %0d lines beside bank %0d and %0d in the other half, not 1 and 2",
+                             sets[i], near, bank, far));
+      end
+    end
+    settle();
+  endtask
+
+  task automatic tree_records();
+    model.context_text = "pseudo-LRU: every way of every set";
+    tree_fill();
+    for (int record = 0; record < 2 * THREADS; record++) begin
+      for (int half = 0; half < 2; half++) begin
+        if (record % 2 == 0) begin
+          tree_step(record, half, 0);
+        end else begin
+          tree_step(record, half, 1);
+          tree_step(record, half, 0);
+        end
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2443,6 +2718,7 @@ module siskin_uoc_tb;
   initial begin
     #1;
     if (test_name == "reset_core" || test_name == "reset_transfer") watchdog_cycles = 3 * WATCHDOG_CYCLES;
+    if (test_name == "sweep") watchdog_cycles = 2 * WATCHDOG_CYCLES;
     if (test_name != "reset_both") start_run();
     case (test_name)
       "workload":   test_workload();
