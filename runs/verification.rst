@@ -158,6 +158,79 @@ a98bfeb) is caught by the existing step of the reset_reg run that resets the
 port again just after the second edge of its release (``CTRL read 00000001,
 expected one of 00000000``).
 
+3.5 Pseudo-LRU update of every record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cause. Top survivors 22, 23 and 100 (section 4.3) lose or add one write of
+one tree bit. The interface specification (rule C12) makes the victim exact:
+a write granted at edge g takes the victim of the trees as they stand after
+edge g-2. The model follows that exactly only while the lookups and writes of
+a set are settled apart. Where they overlap, ``victims`` also accepts the
+victim of every state that leaves out a trailing run of lookup updates of the
+last ``VICTIM_LAG`` cycles, in any cycle of the write's window, and a set
+with more than 128 states is followed without its trees (one set in the fills
+run and six in the races run). A victim one update away from the exact one
+then passes. The sweep, which keeps every tree exact, makes no crossing, so
+the records of second lines (1 and 3) never write a tree there, and its
+steering hits passed with the first way bit of bank 0 in set 43 written by
+every first line of thread 0.
+
+Fix. The sweep run now ends, after its core reset, with a phase that fills
+every way of every set with lines at offset 0 and then takes each record in
+turn: thread 0 first lines, thread 0 second lines, thread 1 first lines and
+thread 1 second lines, each against bank 1 and against bank 3. In each step
+two hits of the other thread aim the victim of every set at that bank, one in
+the bank beside it and one in the other half, the record hits a line there,
+and three lines are written into the set. The aiming hits write the root and
+the pair bit afresh. A shortest run of steering hits would not do: a bit that
+an earlier lost update left wrong may already hold the value that the record
+is to write, and the loss does not show. With the trees exact the first
+write lands in the other half, the second in the bank beside the one hit and
+the third in the other half again, so the three victims read the root and
+pair bits that the hit and the first write changed. The bench checks that the
+model's tree gives those banks, and every line that the writes displaced is
+then looked up and must miss; a write that landed anywhere else left one of
+them in place. Second lines come from crossings out of a one-micro-op bridge
+line in the set below, in another bank, and each crossing is confirmed by a
+cycle that carries both lines. Those steps take the sets of one parity at a
+time, and set 0 has none, since set 63 is not probed. The hit way is chosen
+so that a thread 0 first line in bank 1 disagrees with bank 0's first way
+bit, and a thread 1 second line in bank 3 with bank 2's second way bit. The
+model is not changed: in these steps its window holds one victim.
+
+The faults were switched on by plusargs in a copy of ``uoc_plru.sv`` built
+with the bench of each side: survivor 22 as the lower pair bit of set 43 for
+thread 0's second line, survivor 23 as the inverted ``second_writes`` bit 14
+(record 3, thread 1's second line, bank 2) in every set and in one set, and
+survivor 100 (101 in the A0 run) as ``first_writes`` bit 0 held at 1 in
+every set and in one set. The bench before the phase passed all twelve runs
+with survivor 22, with survivor 23 in every set and in set 43, and with
+survivor 100 in set 43. It failed with survivor 100 in every set (fills and
+random runs) and in set 0 (fills run), so those two copies are not the
+survivor as drawn. With the phase the sweep run failed on survivor 22
+(cycle 54122, thread 0 second lines against bank 1), on survivor 100 in
+every set and in set 43 (cycles 50588 and 50663, thread 0 first lines against
+bank 1) and on survivor 23 in every set (cycle 67586, thread 1 second lines
+against bank 3), for example::
+
+    BENCH FAIL at cycle 50663 (42201.862 ns): thread 1: lookup 20311 of thread 1 (addr 07e0000f6ac0, mode 2, cracked, accepted at cycle 50658)
+      seen: hit, cracked, 2 micro-ops, next 07e0000f6ad0
+      allowed in the lookup's window:
+        miss
+      test step: pseudo-LRU: thread 0 first lines hit bank 1
+
+Survivor 23 in set 43 alone still passed the sweep run. Why the steps miss
+it in some odd sets is open.
+
+A copy of the bench with the phase also reachable as a run of its own
+(``+test=trees``, the same tasks without the sweep before them) was run
+against the copies of every set, four at a time within seven minutes.
+Survivor 100 failed in all 64 sets. Survivor 23 failed in 52 sets and passed
+in set 0, which no second line reaches, and in the 11 sets 1, 7, ..., 61 (set
+number 1 mod 6). The lost bank-tree update of survivor 22 was run as every
+record, set and bit for sets 0 to 37 and 43 (589 copies): all failed except
+the six of second lines in set 0, which cannot occur.
+
 4 Survivors left
 ----------------
 
@@ -240,6 +313,18 @@ twelve runs took 21.2 s, one after another on a shared machine, against
 grew from 0.5 s to 0.7 s. The sign-off bench check of the delivery, four runs
 at a time, measured 25.5 s (``rtl_simulation_s``) and passed every run.
 
+Survivor 4 was run again as a copy of ``uoc_packer.sv`` in which the select
+of position 6 from first-line slot 2 is held at 0 in thread 1 of
+``dut.u_delivery`` only, with a print at the first edge at which the select
+would have loaded 1. The bench before section 3.5 and the bench with it both
+passed all twelve runs on that copy, and the print never appeared. The
+leftover of a split crossing granted at edge c is packed at c+2, and the grant
+pops the absorbed head at c+1 without a bank (``pop`` and ``rdd_first_valid``
+in ``uoc_grant.sv``), so the packing at c+3 has no line and the leftover
+drains before the thread's next line arrives. No stimulus at the top's pins
+reaches the case; the phase at the partition's ports reaches it in the
+bench's own copy of the delivery.
+
 4.3 Pseudo-LRU and hit queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -260,7 +345,8 @@ neither survivor is tied to the RTL change between the two runs. A phase that
 writes without steering right after crossings of each thread, and one that
 holds a hit of each bank at each queue position of each thread, would reach
 them. Crossings of every line pair after the complementary refill were tried
-and did not catch 22, 23 or 109, so they were left out.
+and did not catch 22, 23 or 109, so they were left out. The phase of section
+3.5 now catches 22, 23 and 100; 97 and 109 were not run against it.
 
 5 Run time
 ----------
@@ -280,7 +366,9 @@ credits       1.3       sweep         7.7
 ============  ========  ============  ========
 
 They total 18.5 s against the limit of 40 s, and took 28.4 s on cores shared
-with other work. Against the bench of ff0fe79 the sweep grew from about 5 s
+with other work. With the phase of section 3.5 the sweep run took 13.6 s in
+``make test`` and 14.1 s in ``make test REVISION=B0``, two runs at a time on
+cores shared with builds, and every run passed in both revisions. Against the bench of ff0fe79 the sweep grew from about 5 s
 and the credits run from about 0.4 s. The bench check gives
 ``bench_uops_per_cycle=10.67``.
 
