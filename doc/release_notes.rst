@@ -113,3 +113,23 @@ The items below are open in this release.
   figures are estimates.
 - The power in ``shift`` is a vectorless estimate (44.1 mW at typical),
   not a simulated pattern set.
+- A0 and B0 top: one mutant of the sign-off's draw survives, a select of
+  thread 1's packer that no stimulus at the top's pins reaches by the
+  grant's rules as read (runs/verification.rst, section 4.2).
+
+------------------------------
+6 Changes after the release
+------------------------------
+
+The design sources and layouts are unchanged. The commits after the
+release change the following.
+
+- Testbench: the sweep run ends with a pseudo-LRU phase that checks each
+  record's update of the trees, which catches three of the top's former
+  survivors (mutants 29 of 30 and control 20 of 20 in both revisions). The
+  workload run takes its placement from plusargs, and
+  ``make workload-placements`` runs it over random placements.
+- Specification, section 3.4: the figure of 10 applies to the workload
+  run's placement, and the figures of random placements are given.
+- ``make signoff`` also runs the scan shift checks, B0's drop with the
+  partitions' grids and the power in shift.

@@ -55,6 +55,8 @@ Level              Run                  RTL            Mutants     Control     L
 ``uoc_delivery``   packer phase         f90f4f3        30 of 30    20 of 20    100%    100%
 ``uoc_bank``       bench checks         f90f4f3        29 of 30    20 of 20    100%    100%
 ``siskin_uoc``     sign-off, run T26    f90f4f3        27 of 30    17 of 20    100%    100%
+``siskin_uoc``     pseudo-LRU phase     f5971a8        29 of 30    20 of 20    100%    100%
+``siskin_uoc``     same, B0             f5971a8        29 of 30    20 of 20    100%    100%
 =================  ===================  =============  ==========  ==========  ======  ========
 
 Line and branch coverage was complete at every level from the first run
@@ -65,7 +67,14 @@ The bank's last row comes from ``signoff run signoff/uoc_bank.toml --only
 bench,coverage,mutants``, since the bench changed while the bank's whole
 sign-off of run 38 ran (it gave the same figures). The top's last row comes
 from its whole sign-off. Neither coverage check left a line or branch
-uncovered.
+uncovered. The rows of f5971a8, with the pseudo-LRU phase of section 3.5, come
+from ``signoff run signoff/siskin_uoc.toml --only
+lock,design,bench,coverage,mutants,gatesim -j 6`` and the same on B0's top
+configuration, both passing every check (mutants 655 s and 679 s, bench
+``rtl_simulation_s`` 34.1 s and 33.7 s, the two runs side by side). Top
+survivors 22, 23 and 101 (100 in the B0 draw's numbering of section 3.5)
+are now caught by the sweep run in both revisions, and the packer select of
+section 4.2 is the one survivor left.
 
 3 New test phases
 -----------------
@@ -321,9 +330,10 @@ passed all twelve runs on that copy, and the print never appeared. The
 leftover of a split crossing granted at edge c is packed at c+2, and the grant
 pops the absorbed head at c+1 without a bank (``pop`` and ``rdd_first_valid``
 in ``uoc_grant.sv``), so the packing at c+3 has no line and the leftover
-drains before the thread's next line arrives. No stimulus at the top's pins
-reaches the case; the phase at the partition's ports reaches it in the
-bench's own copy of the delivery.
+drains before the thread's next line arrives. By that reading of the grant,
+which no formal run has confirmed, no stimulus at the top's pins reaches the
+case, and the top's bench checks nothing inside the design, so the mutant
+stays a survivor at the top in both revisions.
 
 4.3 Pseudo-LRU and hit queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -346,7 +356,9 @@ writes without steering right after crossings of each thread, and one that
 holds a hit of each bank at each queue position of each thread, would reach
 them. Crossings of every line pair after the complementary refill were tried
 and did not catch 22, 23 or 109, so they were left out. The phase of section
-3.5 now catches 22, 23 and 100; 97 and 109 were not run against it.
+3.5 catches 22, 23 and 100 as the sign-off draws them (section 2); of the
+plusarg copies, survivor 23 in set 0 and in the sets 1 mod 6 still passes
+it. 97 and 109 were not run against it.
 
 5 Run time
 ----------
