@@ -162,7 +162,7 @@ clock-tree:
 # Power in scan shift at the typical corner, on the flow's extraction (the
 # kit has one set of RC rules, so the slow corner's file serves)
 .PHONY: shift-power
-shift-power:
+shift-power: $(if $(FLAT_SPEF_FILE),,final-views)
 	$(MAKE) --no-print-directory timing_runs_shift_power CHECKS_CORNERS=typical CHECKS_MODES=shift \
 	  FLAT_SPEF_FILE='$(or $(FLAT_SPEF_FILE),build/{level}/final/{level}_slow.spef)'
 
