@@ -907,12 +907,21 @@ module siskin_uoc_tb;
   // with the second line's page, mode and variant, so that a lookup of it
   // followed by the second line makes a crossing. It lies in another bank
   // than the second line, so the two are read in one cycle.
+  //
+  // The line that each bridge displaced is looked up and must miss. Without
+  // this, a bridge that a wrong way bit sent into the other of ways 1 and 2
+  // leaves the two ways' lines swapped against the model and that bit
+  // inverted, a state that no later victim or lookup tells apart.
   task automatic tree_bridges(int sets[$], key_t second_key[SETS], int bank);
-    bit pending[SETS];
+    bit   pending[SETS];
+    key_t before_key[SETS][WAYS];
+    int   before_id[SETS][WAYS];
     foreach (sets[i]) pending[sets[i]] = 1'b1;
     for (int round = 0; round < 8; round++) begin
       bit placed;
+      int built[$];
       placed = 1'b1;
+      built  = {};
       foreach (sets[i]) begin
         uoc_scenario scenario;
         int          below;
@@ -930,6 +939,11 @@ module siskin_uoc_tb;
         other_banks = '1;
         for (int w = 0; w < WAYS_PER_BANK; w++) other_banks[bank * WAYS_PER_BANK + w] = 1'b0;
         if (other_banks[victim_of(scenario.plru)]) begin
+          foreach (scenario.valid[g]) begin
+            before_key[below][g] = scenario.key_at[g];
+            before_id[below][g]  = scenario.valid[g] ? scenario.id_at[g] : 0;
+          end
+          built.push_back(below);
           build(below % 2, line_address(below, second_key[sets[i]]), second_key[sets[i]].mode,
                 second_key[sets[i]].variant, 1, 64);
         end else begin
@@ -943,6 +957,22 @@ module siskin_uoc_tb;
         end
       end
       settle();
+
+      // Line displaced by each bridge
+      foreach (built[i]) begin
+        uoc_scenario scenario;
+        int          displaced;
+        scenario  = sweep_state(built[i]);
+        displaced = 0;
+        foreach (scenario.valid[g]) begin
+          if (before_id[built[i]][g] == 0 || scenario.id_at[g] == before_id[built[i]][g]) continue;
+          displaced++;
+          look((built[i] + g) % 2, line_address(built[i], before_key[built[i]][g]), before_key[built[i]][g].mode,
+               before_key[built[i]][g].variant);
+        end
+        if (displaced != 1) bench_fail($sformatf("set %0d: the bridge line displaced %0d lines, not 1", built[i], displaced));
+      end
+      if (built.size() != 0) settle();
       if (placed) return;
     end
     bench_fail("the bridge lines of the crossings are not placed");
