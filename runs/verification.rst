@@ -228,8 +228,7 @@ against bank 3), for example::
         miss
       test step: pseudo-LRU: thread 0 first lines hit bank 1
 
-Survivor 23 in set 43 alone still passed the sweep run. Why the steps miss
-it in some odd sets is open.
+Survivor 23 in set 43 alone still passed the sweep run.
 
 A copy of the bench with the phase also reachable as a run of its own
 (``+test=trees``, the same tasks without the sweep before them) was run
@@ -239,6 +238,65 @@ in set 0, which no second line reaches, and in the 11 sets 1, 7, ..., 61 (set
 number 1 mod 6). The lost bank-tree update of survivor 22 was run as every
 record, set and bit for sets 0 to 37 and 43 (589 copies): all failed except
 the six of second lines in set 0, which cannot occur.
+
+Cause of the passes in the sets 1 mod 6. A copy of the mutant with a print
+of every tree update of the faulty set was run in sets 1 and 7, and the two
+followed the same course. In the step of thread 1's second lines against
+bank 1, the odd sets come first, and there the record hits way 1 of bank 1,
+since the way is the set number mod 3. The fault writes bank 2's second way
+bit to 1 and the model keeps 0, but bank 2's first way bit is 0, so the
+write that lands in bank 2 takes way 0 and does not read the bit. In the same
+record's step over the even sets the set holds the bridge line of the set
+above, and that line lands in bank 2, whose first way bit is now 1: in way 2
+of the design and in way 1 of the model. No lookup followed a bridge write,
+so the design kept the line of way 1 and the model that of way 2. In the step
+against bank 3 the second write then goes into way 1 of the design and way 2
+of the model. Both end up holding the same lines, those of ways 1 and 2
+swapped and the bit inverted, which no later victim or lookup tells apart,
+and the one line that the step looks up for bank 2, the one the model's
+second write displaced, misses in the design because the bridge had already
+displaced it.
+
+Fix. After each round of bridge writes settles, the line that each bridge
+displaced in the model is looked up and must miss, and the round fails
+unless the model shows exactly one displaced line per bridge. In sets 1 and
+7 that lookup hits, and the trees run fails in the step of thread 1's second
+lines against bank 1 over the even sets (cycles 22237 and 22240)::
+
+    BENCH FAIL at cycle 22240 (18525.503 ns): thread 0: lookup 3406 of thread 0 (addr 07e00061e1c0, mode 2, cracked, accepted at cycle 22235)
+      seen: hit, cracked, 6 micro-ops, next 07e00061e1e0
+      allowed in the lookup's window:
+        miss
+      test step: pseudo-LRU: thread 1 second lines hit bank 1, sets of parity 0
+
+With the check the trees run failed on survivor 23 in 63 of the 64 one-set
+copies, and in the copy of every set at cycle 22237. Set 0 passes, as
+before. The eleven sets 1 mod 6 fail at cycles 22237 to 22267 in the step
+above, and the other 52 sets in the steps against bank 3, as they did
+before. In the sweep run of a copy of the bench with the check, built on the
+fault copies of ``uoc_plru.sv``, survivor 23 in set 43 now fails (cycle
+64924), and the copies that failed it before still do: survivor 22 (cycle
+54157), survivor 23 in every set (64903) and survivor 100 in every set and in
+set 43 (50588 and 50663). With no fault switched on, the copy passes.
+
+The lost bank-tree update was then run in the 375 copies left, every record
+(0 to 4) and bit (0 to 2) of sets 38 to 42 and 44 to 63, with the plusargs
+``+mutant=2 +mutant_record=R +mutant_set=S +mutant_bit=K``. Against the
+sweep run of the bench before the check, built in a copy of the tree that
+differs from efbb7c3 only in the workload run's placement plusargs and the
+trees entry, all 375 failed: 225 in the sweep before the phase (100 while
+every way of every set is filled, 100 while every entry is overwritten and
+25 in the refill after the invalidations) and 150 in the phase's steps of
+second lines. Against the trees run of the bench with the check all 375
+failed as well, 100 while the phase fills every way and 275 in its steps.
+The 699 copies that had failed the trees run before (583 of the lost update,
+64 of survivor 100 and 52 of survivor 23) all still fail it, and the six
+lost-update copies of second lines in set 0 still pass. Of the 960
+lost-update copies, those six are the only ones that pass. The lost-update
+copies were not run against the sweep run of the bench with the check.
+Some of the trees runs used a build of the bench without compiler
+optimization, which builds in under two minutes instead of about twenty and
+runs about three times slower.
 
 4 Survivors left
 ----------------
@@ -357,8 +415,9 @@ holds a hit of each bank at each queue position of each thread, would reach
 them. Crossings of every line pair after the complementary refill were tried
 and did not catch 22, 23 or 109, so they were left out. The phase of section
 3.5 catches 22, 23 and 100 as the sign-off draws them (section 2); of the
-plusarg copies, survivor 23 in set 0 and in the sets 1 mod 6 still passes
-it. 97 and 109 were not run against it.
+plusarg copies, only survivor 23 in set 0, which no second line reaches,
+still passes it now that bridge writes are checked. 97 and 109 were not run
+against it.
 
 5 Run time
 ----------
@@ -383,6 +442,14 @@ with other work. With the phase of section 3.5 the sweep run took 13.6 s in
 cores shared with builds, and every run passed in both revisions. Against the bench of ff0fe79 the sweep grew from about 5 s
 and the credits run from about 0.4 s. The bench check gives
 ``bench_uops_per_cycle=10.67``.
+
+With the check of bridge writes (section 3.5) the sweep run makes 251 more
+lookups (23,643), all misses. Run after the builds, on cores shared with
+mutant runs, it took 11.5 s in A0, against 11.4 s for the bench before the
+check (the fault copy with no fault switched on) started at the same time,
+and 11.8 s in B0. ``make test`` took 21 min 9 s and
+``make test REVISION=B0`` 21 min 29 s, builds included, side by side on
+cores shared with mutant runs, and every run passed in both.
 
 6 CI
 ----
