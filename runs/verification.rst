@@ -274,8 +274,9 @@ copies, and in the copy of every set at cycle 22237. Set 0 passes, as
 before. The eleven sets 1 mod 6 fail at cycles 22237 to 22267 in the step
 above, and the other 52 sets in the steps against bank 3, as they did
 before. In the sweep run of a copy of the bench with the check, built on the
-fault copies of ``uoc_plru.sv``, survivor 23 in set 43 now fails (cycle
-64924), and the copies that failed it before still do: survivor 22 (cycle
+fault copies of ``uoc_plru.sv``, survivor 23 now fails in each of the
+eleven sets 1 mod 6 (cycles 64903 to 64933, set 43 at 64924) and passes in
+set 0, and the copies that failed it before still do: survivor 22 (cycle
 54157), survivor 23 in every set (64903) and survivor 100 in every set and in
 set 43 (50588 and 50663). With no fault switched on, the copy passes.
 
