@@ -57,6 +57,8 @@ Level              Run                  RTL            Mutants     Control     L
 ``siskin_uoc``     sign-off, run T26    f90f4f3        27 of 30    17 of 20    100%    100%
 ``siskin_uoc``     pseudo-LRU phase     f5971a8        29 of 30    20 of 20    100%    100%
 ``siskin_uoc``     same, B0             f5971a8        29 of 30    20 of 20    100%    100%
+``siskin_uoc``     bridge check         682a6b6        29 of 30    20 of 20    100%    100%
+``siskin_uoc``     same, B0             682a6b6        29 of 30    20 of 20    100%    100%
 =================  ===================  =============  ==========  ==========  ======  ========
 
 Line and branch coverage was complete at every level from the first run
@@ -74,7 +76,10 @@ configuration, both passing every check (mutants 655 s and 679 s, bench
 ``rtl_simulation_s`` 34.1 s and 33.7 s, the two runs side by side). Top
 survivors 22, 23 and 101 (100 in the B0 draw's numbering of section 3.5)
 are now caught by the sweep run in both revisions, and the packer select of
-section 4.2 is the one survivor left.
+section 4.2 is the one survivor left. With the check of bridge writes of
+section 3.5 (682a6b6) the same two runs again passed every check with the
+same survivor (mutants 679 s and 702 s, ``rtl_simulation_s`` 31.9 s and
+36.2 s).
 
 3 New test phases
 -----------------
@@ -228,7 +233,8 @@ against bank 3), for example::
         miss
       test step: pseudo-LRU: thread 0 first lines hit bank 1
 
-Survivor 23 in set 43 alone still passed the sweep run.
+Survivor 23 in set 43 alone still passed the sweep run of that first form
+of the phase.
 
 A copy of the bench with the phase also reachable as a run of its own
 (``+test=trees``, the same tasks without the sweep before them) was run
