@@ -71,7 +71,7 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",
-      "+test=regs",
+      "+test=regs +counters",
       "+test=random",
       "+test=sweep"
     ]

@@ -8,8 +8,10 @@ BENCH_PERIOD_NS  := 0.833
 BENCH_JOBS       ?= 4
 BENCH_BUILD_JOBS ?= 2
 
-# The same runs as the sign-off configuration of the top
+# The same runs as the sign-off configuration of the top, with the same
+# plusargs: the top's regs run also takes every counter through its carry.
 BENCH_RUNS := workload crossing fills races frames credits reset_core reset_reg reset_both regs random sweep
+BENCH_RUN_ARGS_regs := +counters
 
 # The package comes first, since every unit imports it
 BENCH_RTL_DIR   = $(or $(RTL_DIR),rtl)
@@ -49,7 +51,7 @@ test: $(BENCH_EXE)
 bench-runs: $(addprefix bench-run-,$(BENCH_RUNS))
 
 bench-run-%: $(BENCH_EXE)
-	@$(BENCH_EXE) +test=$* $(BENCH_REVISION_ARGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/verilator/$*.log 2>&1 && status=0 || status=$$?; \
+	@$(BENCH_EXE) +test=$* $(BENCH_RUN_ARGS_$*) $(BENCH_REVISION_ARGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/verilator/$*.log 2>&1 && status=0 || status=$$?; \
 	  grep -E '^(FIGURE|MEASURE|note|summary)' $(BENCH_DIR)/verilator/$*.log | sed 's/^/$*: /' || true; \
 	  if [ $$status -eq 0 ] && $(call bench_verdict,$(BENCH_DIR)/verilator/$*.log); then \
 	    echo "$*: BENCH PASS"; \

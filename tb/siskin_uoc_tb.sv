@@ -228,7 +228,8 @@ module siskin_uoc_tb;
   // The sweep of core resets through a register transfer, which ends the
   // reset_core run, makes 160 resets, each with four transfers, so that run
   // has three times the others' limit. The sweep run, which ends with the
-  // pseudo-LRU steps, has twice the limit.
+  // pseudo-LRU steps, has twice the limit, and the regs run with the counter
+  // carry (+counters), whose loops take about 131,000 cycles, four times.
   int              watchdog_cycles = WATCHDOG_CYCLES;
   int              trace_from  = 0;
   int              trace_to    = -1;
@@ -321,6 +322,12 @@ module siskin_uoc_tb;
     if (core_in_reset) core_in_reset = 1'b0;
 
     if (!judging) begin
+      step_drivers(accepted, fill_accepted, inval_accepted);
+      return;
+    end
+
+    if (counting) begin
+      count_edge(accepted);
       step_drivers(accepted, fill_accepted, inval_accepted);
       return;
     end
@@ -2179,7 +2186,64 @@ module siskin_uoc_tb;
       background_lookups(page, 60);
       settle();
     end
+    reset_trees(0);
+    reset_trees(1);
     test_reset_transfer();
+  endtask
+
+  // A core reset returns every pseudo-LRU tree to its reset state
+  // (specification, sections 4.8 and 9.1): the bank tree of set s points at
+  // bank s mod 4 and each way tree at way 0. Twelve lines written into every
+  // set from there, with no lookup between them, land in way 0, way 1 and
+  // way 0 again of each bank, so that the third line of a bank displaces its
+  // first. Lines 0 to 3 of every set must then miss and lines 4 to 11 hit.
+  // The last write of each bank is to way 0, so every way tree's first bit
+  // points away from way 0 when the second round's reset comes; a tree that
+  // kept it would place that round's first line of the bank in way 1, and
+  // its third line in way 2, and the first line would still hit.
+  localparam bit [PAGE_W-1:0] RESET_TREE_PAGE = 36'h0_7D00_0000;
+  localparam int              RESET_TREE_LINES = 12;
+
+  task automatic reset_trees(int round);
+    longint hits_before;
+    longint misses_before;
+    model.context_text = $sformatf("pseudo-LRU reset state, round %0d", round);
+    settle();
+    pulse_core_reset();
+    cycles(12);
+    for (int n = 0; n < RESET_TREE_LINES; n++) begin
+      for (int i = 0; i < SETS; i++) begin
+        int set;
+        set = tree_set(i);
+        build(set % 2, address(RESET_TREE_PAGE + 36'(RESET_TREE_LINES * round + n), set, 0), 2'(n), 1'b0,
+              1 + (set + n) % 4, 24);
+      end
+      settle();
+    end
+    // The model's trees from the reset state must agree.
+    for (int s = 0; s < SETS; s++) begin
+      uoc_scenario scenario;
+      scenario = sweep_state(s);
+      for (int b = 0; b < BANKS; b++) begin
+        if (!scenario.plru.way_val[b][0]) bench_fail($sformatf("set %0d: the model's way tree of bank %0d does not point away from way 0", s, b));
+      end
+    end
+    hits_before   = model.hits[0] + model.hits[1];
+    misses_before = model.misses[0] + model.misses[1];
+    for (int n = 0; n < RESET_TREE_LINES; n++) begin
+      for (int i = 0; i < SETS; i++) begin
+        int set;
+        set = tree_set(i);
+        look((set + n) % 2, address(RESET_TREE_PAGE + 36'(RESET_TREE_LINES * round + n), set, 0), 2'(n), 1'b0);
+      end
+      settle();
+    end
+    if (model.misses[0] + model.misses[1] - misses_before != 4 * SETS ||
+        model.hits[0] + model.hits[1] - hits_before != (RESET_TREE_LINES - 4) * SETS) begin
+      bench_fail($sformatf("after the reset, %0d lookups missed and %0d hit, expected %0d and %0d",
+                           model.misses[0] + model.misses[1] - misses_before,
+                           model.hits[0] + model.hits[1] - hits_before, 4 * SETS, (RESET_TREE_LINES - 4) * SETS));
+    end
   endtask
 
   // A core reset of the given length that falls the given number of clk
@@ -2516,7 +2580,156 @@ module siskin_uoc_tb;
       settle();
     end
 
+    // The carry of every counter, in the top's configuration only
+    if ($test$plusargs("counters")) begin
+      counter_carry(1'b1);
+      counter_carry(1'b0);
+    end
+
     test_fused();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Counter carry
+  // ---------------------------------------------------------------------------
+
+  // The counters are 32 bits wide and wrap only at 2^32 (interface, rule P4).
+  // Both threads loop over lines that hit, or over lookups that miss, until
+  // each count is a few short of 0xFFFF; single lookups then bring both
+  // counts to 0xFFFF, 0x1_0000 and 0x1_0001, and each counter, read at a
+  // settled point, must equal the count of responses seen at the pins.
+  // A carry into bit 16 taken one response early reads 0x1_FFFF at 0xFFFF,
+  // and one taken late or not at all reads 0x0 at 0x1_0000.
+  //
+  // The model about doubles the time of the loops' 131,000 cycles, so the
+  // loops are judged by the bench alone (count_edge): every response must be
+  // of the loop's kind, a hit must report the line's two micro-ops, every
+  // lookup must be answered, and the micro-ops delivered must add up; their
+  // contents are not compared. The model is told the counts afterwards, and
+  // the single lookups around the carry and the reads are judged by the
+  // model as in every other run.
+  localparam int CARRY_MARGIN = 48;
+  localparam int CARRY_COUNT  = 2;
+
+  bit counting = 1'b0;
+  bit counting_hits;
+  int counting_accepted[THREADS];
+  int counting_answered[THREADS];
+  int counting_uops[THREADS];
+  int counting_wait;
+
+  task automatic count_edge(bit [THREADS-1:0] accepted);
+    bit waiting;
+    check_known();
+    waiting = 1'b0;
+    for (int t = 0; t < THREADS; t++) begin
+      int count;
+      if (lookup_resp_valid[t]) begin
+        if (lookup_resp_hit[t] != counting_hits ||
+            int'(lookup_resp_count[5*t +: 5]) != (counting_hits ? CARRY_COUNT : 0)) begin
+          bench_fail($sformatf("thread %0d: counter loop answered hit %0d with count %0d, expected hit %0d",
+                               t, lookup_resp_hit[t], lookup_resp_count[5*t +: 5], counting_hits));
+        end
+        counting_answered[t]++;
+        counting_wait = 0;
+      end
+      count = int'(uop_count[COUNT_W*t +: COUNT_W]);
+      if (uop_valid[t] != (count != 0)) begin
+        bench_fail($sformatf("thread %0d: uop_valid %0d with uop_count %0d", t, uop_valid[t], count));
+      end
+      if (count > SLOTS) bench_fail($sformatf("thread %0d: uop_count %0d", t, count));
+      counting_uops[t] += count;
+      queue[t].step(count);
+      if (queue[t].overflow) begin
+        bench_fail($sformatf("thread %0d: micro-op queue overflow, %0d entries held in a queue of %0d",
+                             t, queue[t].occupancy, QUEUE_ENTRIES));
+      end
+      if (accepted[t]) counting_accepted[t]++;
+      if (counting_answered[t] < counting_accepted[t]) waiting = 1'b1;
+    end
+    if (waiting) counting_wait++;
+    if (counting_wait > stall_limit) bench_fail($sformatf("counter loop: no response for %0d cycles", counting_wait));
+  endtask
+
+  function automatic int counted(bit hits, int thread);
+    return hits ? model.hits[thread] : model.misses[thread];
+  endfunction
+
+  task automatic counter_carry(bit hits);
+    bit [PAGE_W-1:0] page;
+    string           name;
+    int              waited;
+    page = hits ? 36'h00134 : 36'h00135;
+    name = hits ? "HITS" : "MISSES";
+    model.context_text = $sformatf("%s counters through the carry into bit 16", name);
+
+    // Eight lines of two micro-ops for each thread, in sets of their own; the
+    // lookups of the misses use the same sets in a page that holds no line.
+    if (hits) begin
+      for (int s = 0; s < 16; s++) build(s / 8, address(page, s, 0), 2'd0, 1'b0, CARRY_COUNT, 24);
+    end
+    settle();
+
+    // The loops, judged by the bench
+    counting_hits = hits;
+    counting_wait = 0;
+    foreach (fetch[t]) begin
+      counting_accepted[t] = 0;
+      counting_answered[t] = 0;
+      counting_uops[t]     = 0;
+      fetch[t].code = {};
+      for (int i = 0; i < 8; i++) fetch[t].code.push_back(fetch_item(address(page, 8 * t + i, 0), 2'd0, 1'b0));
+      fetch[t].code_pc = 0;
+      fetch[t].looping = 1'b1;
+    end
+    @(negedge clk);
+    counting = 1'b1;
+    while (fetch[0].looping || fetch[1].looping) begin
+      @(posedge clk);
+      foreach (fetch[t]) begin
+        if (counted(hits, t) + counting_answered[t] >= 32'hFFFF - CARRY_MARGIN) fetch[t].looping = 1'b0;
+      end
+    end
+    waited = 0;
+    while (!(fetch[0].idle() && fetch[1].idle() && counting_answered == counting_accepted &&
+             counting_uops[0] == (hits ? CARRY_COUNT * counting_answered[0] : 0) &&
+             counting_uops[1] == (hits ? CARRY_COUNT * counting_answered[1] : 0))) begin
+      @(posedge clk);
+      if (++waited > stall_limit) begin
+        bench_fail($sformatf("counter loop does not drain: %0d and %0d lookups, %0d and %0d responses, %0d and %0d micro-ops",
+                             counting_accepted[0], counting_accepted[1], counting_answered[0], counting_answered[1],
+                             counting_uops[0], counting_uops[1]));
+      end
+    end
+    cycles(8);
+    @(negedge clk);
+    counting = 1'b0;
+    foreach (fetch[t]) begin
+      if (counting_uops[t] != (hits ? CARRY_COUNT * counting_answered[t] : 0)) begin
+        bench_fail($sformatf("thread %0d: %0d micro-ops after %0d responses of the counter loop", t,
+                             counting_uops[t], counting_answered[t]));
+      end
+      if (hits) model.hits[t] += counting_answered[t];
+      else      model.misses[t] += counting_answered[t];
+    end
+    $display("note counters: the %s loops took %0d and %0d responses", name, counting_answered[0], counting_answered[1]);
+
+    // Single lookups to each step, judged by the model
+    for (int target = 32'hFFFF; target <= 32'h1_0001; target++) begin
+      foreach (fetch[t]) begin
+        if (counted(hits, t) > target) begin
+          bench_fail($sformatf("thread %0d: %0d %s before the step to %h", t, counted(hits, t), name, target));
+        end
+        repeat (target - counted(hits, t)) look(t, address(page, 8 * t, 0), 2'd0, 1'b0);
+      end
+      settle();
+      foreach (fetch[t]) begin
+        if (counted(hits, t) != target) begin
+          bench_fail($sformatf("thread %0d: %0d %s seen, expected %0d", t, counted(hits, t), name, target));
+        end
+        reg_check((hits ? REG_HITS0 : REG_MISSES0) + t, 32'(target));
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2775,6 +2988,7 @@ module siskin_uoc_tb;
     #1;
     if (test_name == "reset_core" || test_name == "reset_transfer") watchdog_cycles = 3 * WATCHDOG_CYCLES;
     if (test_name == "sweep") watchdog_cycles = 2 * WATCHDOG_CYCLES;
+    if (test_name == "regs" && $test$plusargs("counters")) watchdog_cycles = 4 * WATCHDOG_CYCLES;
     if (test_name != "reset_both") start_run();
     case (test_name)
       "workload":   test_workload();
