@@ -133,3 +133,10 @@ release change the following.
   run's placement, and the figures of random placements are given.
 - ``make signoff`` also runs the scan shift checks, B0's drop with the
   partitions' grids and the power in shift.
+- Testbench (0b12234): the top's regs run takes every hit and miss counter
+  through the carry into bit 16 (``+counters``), and the reset_core run
+  checks the trees' reset state after a core reset; each catches a
+  one-line fault that passed every run before (runs/verification.rst,
+  sections 3.6 and 3.7). The top's runs now take 81.7 s together in the
+  sign-off command's bench check, 48.2 s on the same machine before, against
+  the 40 s that the command asks for; this is open.

@@ -9,7 +9,8 @@ The testbench of the top (``siskin_uoc_tb`` with ``uoc_bench_pkg`` and the
 reference model) was judged by the sign-off command's coverage and mutant
 checks at each level. The partitions are judged through the same twelve runs,
 ``uoc_bank`` at instance ``dut.u_bank0`` and ``uoc_delivery`` at
-``dut.u_delivery``. The bars are 90% of lines and of branches, 26 of 30
+``dut.u_delivery``; only the top's regs run takes ``+counters`` (section
+3.6). The bars are 90% of lines and of branches, 26 of 30
 mutants drawn over all modules and 14 of 20 drawn in control logic.
 
 1 Commands
@@ -59,6 +60,12 @@ Level              Run                  RTL            Mutants     Control     L
 ``siskin_uoc``     same, B0             f5971a8        29 of 30    20 of 20    100%    100%
 ``siskin_uoc``     bridge check         682a6b6        29 of 30    20 of 20    100%    100%
 ``siskin_uoc``     same, B0             682a6b6        29 of 30    20 of 20    100%    100%
+``siskin_uoc``     counters, reset      0b12234        29 of 30    20 of 20    100%    100%
+``siskin_uoc``     same, B0             0b12234        29 of 30    20 of 20    100%    100%
+``uoc_bank``       CI                   0b12234        29 of 30    20 of 20    100%    100%
+``uoc_delivery``   CI                   0b12234        30 of 30    20 of 20    100%    100%
+``siskin_uoc``     CI                   0b12234        29 of 30    20 of 20    100%    100%
+``uoc_bank``       B0                   0b12234        29 of 30    20 of 20    100%    100%
 =================  ===================  =============  ==========  ==========  ======  ========
 
 Line and branch coverage was complete at every level from the first run
@@ -79,7 +86,22 @@ are now caught by the sweep run in both revisions, and the packer select of
 section 4.2 is the one survivor left. With the check of bridge writes of
 section 3.5 (682a6b6) the same two runs again passed every check with the
 same survivor (mutants 679 s and 702 s, ``rtl_simulation_s`` 31.9 s and
-36.2 s).
+36.2 s). The rows of 0b12234, with the counter carry of section 3.6 and the
+pseudo-LRU reset state of section 3.7, come from the same two runs on a
+later machine (``--out build/signoff-only/a0-function`` and
+``b0-function``, the B0 configuration of ``make
+build/b0/signoff/siskin_uoc.toml``), which passed lock, design, bench,
+coverage and mutants with the same survivor (mutants 850 s and 792 s,
+``rtl_simulation_s`` 86.4 s and 85.8 s side by side). Their gatesim check
+could not run, since that machine's build held no partition views, and
+failed on the missing files. In the clone that CI laid out (section 6),
+``signoff run signoff/siskin_uoc.toml --only gatesim`` then passed 24 of 24
+(352 s) on that clone's synthesized and routed netlists of the top; the
+regs run with ``+counters`` took 20.4 s to 26.5 s in each of its eight
+gate-level runs. The CI rows come from ``make ci`` on a clean clone of
+0b12234, and the B0 bank row from ``signoff run
+build/b0/signoff/uoc_bank.toml --only lock,design,bench,coverage,mutants``
+(``rtl_simulation_s`` 56.7 s), each with the survivors of the earlier rows.
 
 3 New test phases
 -----------------
@@ -305,6 +327,87 @@ Some of the trees runs used a build of the bench without compiler
 optimization, which builds in under two minutes instead of about twenty and
 runs about three times slower.
 
+3.6 Counter carry
+~~~~~~~~~~~~~~~~~
+
+Cause. Each counter of the interface specification's rule P4 is 32 bits wide
+in two halves, the upper one stepping when the lower wraps. No run made more
+than a few thousand responses of one kind on one thread, so no read ever
+showed bit 16, and a carry taken on ``&hits[t][15:1]`` instead of
+``&hits[t][15:0]`` (``uoc_regs.sv``, line 86: one response early, at
+0xFFFE) passed every run.
+
+Fix. With the plusarg ``+counters``, which the top's configuration and
+``make test`` give the regs run, that run takes every counter through the
+carry before its fused phases. Both threads loop over eight lines of two
+micro-ops each (page 0x00134, thread 0 in sets 0 to 7 and thread 1 in sets 8
+to 15) until each count is 48 short of 0xFFFF; single lookups then bring both
+threads' HITS to 0xFFFF, 0x1_0000 and 0x1_0001, and each counter, read at a
+settled point, must equal the count of hits seen at the pins. The MISSES
+counters follow in the same way with lookups of a page that holds no line.
+The loops take about 131,000 cycles. Judged by the model they took 134 s in
+a build without compiler optimization, and 62 s when the bench judges them
+itself at the pins: every response must be of the loop's kind (a hit with a
+count of 2, or a miss), every lookup must be answered, and the micro-ops
+delivered must come to two a hit; their contents are not compared in the
+loops. The model is then given the counts, and judges the single lookups
+and the reads as in every other run. The partitions' configurations run
+regs without the plusarg, since the counters are in the top.
+
+Run. The fault was built as a copy of ``rtl/`` with that line alone changed,
+with the bench of 0b12234 and without compiler optimization. Its regs run
+(with ``+counters``) failed at the read at 0xFFFF::
+
+    BENCH FAIL at cycle 75658 (63023.100 ns): register 4 read 131071, expected 65533 to 65535
+      test step: HITS counters through the carry into bit 16
+
+Its reset_core run passed. The same build on an unchanged copy passed both
+runs, its loops taking 64,917 hits and 65,274 and 65,275 misses.
+
+3.7 Pseudo-LRU reset state
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cause. A core reset returns every tree to its reset state (specification,
+sections 4.8 and 9.1): the bank tree of set s points at bank s mod 4 and
+each way tree at way 0. A way tree whose first bit kept its value through
+the reset (``first <= '0`` taken out of the reset branch of
+``uoc_plru.sv``, line 189) passed every run. To show, a core reset must
+come while a first bit stands at 1; the bank's first line after it then
+lands in way 1 instead of way 0, and that shows only when a later line of
+the bank displaces a different line than the model's and the displaced line
+is looked up. The sweep's core reset, for one, follows a fill of every way,
+whose last write in each bank, in the order in which its steering hits run,
+goes to way 1 or way 2 and leaves the bit at 0 (a reading of the sweep, not
+traced).
+
+Fix. The reset_core run now ends with two rounds, each a core reset at a
+settled point followed by twelve lines into every set, one line into every
+set per settled round, with no lookup between them. From the reset state
+they land in way 0, way 1 and way 0 again of each bank, so the third line of
+each bank displaces its first. The bench checks that the model's tree of
+every set then has every first bit pointing away from way 0, looks up every
+line, and requires 256 misses (lines 0 to 3 of every set) and 512 hits; the
+model judges each lookup. Because the first round leaves every first bit at
+1, a tree that keeps the bit through the reset places the second round's
+first line of each bank in way 1 and its third in way 2, and the first line
+still hits. The second way bit is not covered this way: kept through a
+reset, it only swaps the lines of ways 1 and 2 of a bank, which by the
+symmetry of the tree no lookup tells apart (a reading, not run).
+
+Run. The fault was built as in section 3.6. Its reset_core run failed in
+the first round, since the run's earlier traffic had left first bits at 1::
+
+    BENCH FAIL at cycle 8595 (7159.218 ns): thread 0: lookup 1554 of thread 0 (addr 07d000000000, mode 0, cracked, accepted at cycle 8590)
+      seen: hit, cracked, 1 micro-ops, next 07d000000018
+      allowed in the lookup's window:
+        miss
+      test step: pseudo-LRU reset state, round 0
+
+A copy of the bench that runs only the two rounds, from the run's first
+reset, passed the first round on the fault and failed the second (cycle
+11717, the first line of set 0), as the fix intends. The fault's regs run
+passed, and the unchanged copy passed reset_core.
+
 4 Survivors left
 ----------------
 
@@ -458,6 +561,19 @@ and 11.8 s in B0. ``make test`` took 21 min 9 s and
 ``make test REVISION=B0`` 21 min 29 s, builds included, side by side on
 cores shared with mutant runs, and every run passed in both.
 
+With the phases of sections 3.6 and 3.7 (0b12234) the sign-off command's
+bench check of the top, run alone on a later machine (``--only
+design,bench``), gave ``rtl_simulation_s`` 81.7 s, against 48.2 s for the
+bench of 148a951 run the same way on that machine just before it. The regs
+run with ``+counters`` took 27.1 s (2.9 s before) and reset_core 19.9 s
+(13.0 s); the other ten runs took 35.1 s (32.3 s). The 40 s that the
+command asks for was already missed on that machine and is now missed by
+41.7 s; the command notes that over 40 s makes gatesim and mutants slow.
+No shorter stimulus at the pins reaches bit 16 of a counter: each count
+needs 65,535 responses of one thread, and the two threads' loops through
+both counters take about 131,000 cycles of the whole design, about 24 s in
+that build.
+
 6 CI
 ----
 
@@ -477,7 +593,14 @@ Level              Design   Bench    Coverage  Mutants
 
 The function checks of the three levels take about 36 minutes together,
 against about 3 minutes for design and bench alone, and the top's mutants
-take 19.5 of them. The lock check had no lock
+take 19.5 of them.
+
+On 0b12234, with the phases of sections 3.6 and 3.7, ``.ci/run`` on a clean
+clone with an empty HOME passed in 3,653 s on a later machine, on cores
+shared with other runs. Its function checks passed at every level, with
+``rtl_simulation_s`` of 46.7 s (bank), 56.3 s (delivery) and 79.8 s (top),
+and each level's final report gave the figures of bank run 49, delivery run
+43 and top run T38. The lock check had no lock
 to compare and was not applicable.
 
 7 Not checked
