@@ -98,7 +98,10 @@ failed on the missing files. In the clone that CI laid out (section 6),
 ``signoff run signoff/siskin_uoc.toml --only gatesim`` then passed 24 of 24
 (352 s) on that clone's synthesized and routed netlists of the top; the
 regs run with ``+counters`` took 20.4 s to 26.5 s in each of its eight
-gate-level runs. The CI rows come from ``make ci`` on a clean clone of
+gate-level runs. After ``make eco-b0-uoc_bank eco-views-b0-uoc_bank
+eco-b0-siskin_uoc`` in the same clone, B0's gatesim (``--only gatesim`` of
+``build/b0/signoff/siskin_uoc.layout.toml``) passed 24 of 24 as well (278 s;
+regs 22.7 s to 27.7 s). The CI rows come from ``make ci`` on a clean clone of
 0b12234, and the B0 bank row from ``signoff run
 build/b0/signoff/uoc_bank.toml --only lock,design,bench,coverage,mutants``
 (``rtl_simulation_s`` 56.7 s), each with the survivors of the earlier rows.
@@ -572,7 +575,10 @@ command asks for was already missed on that machine and is now missed by
 No shorter stimulus at the pins reaches bit 16 of a counter: each count
 needs 65,535 responses of one thread, and the two threads' loops through
 both counters take about 131,000 cycles of the whole design, about 24 s in
-that build.
+that build. ``make test`` and ``make test REVISION=B0`` on 0b12234 passed
+all twelve runs (41 min 20 s and 40 min 28 s, builds included, on cores
+shared with CI), with ``FIGURE uops_per_cycle 10.67``; in both the counter
+loops took 64,917 hits on each thread and 65,274 and 65,275 misses.
 
 6 CI
 ----
